@@ -1,0 +1,218 @@
+MARACAS-ALB implementation plan
+===============================
+
+MARACAS-ALB is the adaptive multipath load balancer of a 64-port CXL 3
+port-based-routing spine switch. One block serves 16 ingress ports on eight
+decision pipes. For every routing header it picks the least-loaded egress port
+of the header's path group, and it keeps every cache-line address on one port
+until the address has been quiet for the programmed path-skew bound, so that
+same-address order holds across paths of different delay.
+
+The block is four placements of one hardened slice, ``alb_slice``
+(``u_slice0`` to ``u_slice3``, west to east), under the top level
+``maracas_alb``, in ASAP7 at 1.11 GHz. The ports and registers are specified in
+the interface document. This plan gives the internal design, the floorplan and
+the clocking, and derives the main sizes and margins.
+
+Hierarchy
+---------
+
+==========================  ================================================================
+Instance                    Contents
+==========================  ================================================================
+``maracas_alb``             top: occupancy filters, quantizer, sampler and counter macros,
+                            AHB slave and crossing, core register file, configuration bus,
+                            reset synchronizers
+``u_slice0`` .. ``3``       ``alb_slice``: ``PIPES_PER_SLICE`` pipes, the congestion
+                            register and its per-pipe copies, configuration decode,
+                            sample outputs
+``u_slice*/u_pipe*``        one decision pipe: hash, path-set and flow-table access,
+                            SEC-DED, scoring, minimum tree, decide, per-pipe registers
+                            and status counters, two ``alb_sram_256x128`` and two
+                            ``alb_rf_128x64``
+==========================  ================================================================
+
+``PIPES_PER_SLICE`` is a parameter of ``alb_pkg``, planned 2 and accepted from
+1 to 2. It is never overridden at an instance.
+
+Decision pipe
+-------------
+
+A pipe accepts one header per cycle and gives one decision per cycle, in
+order, ten cycles after acceptance.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+P0     header register at the slice port, clock-gated by acceptance
+P1     CRC-32C of source and address (bucket, tag), path group, class decode
+P2     macro addresses: path-set row, flow-table row; commit and sweep
+       requests take the macros here
+P3     macro read; half-row and lane select
+P4     SEC-DED correct and detect on both halves; idle test of the stored
+       bucket; bucket compares against the younger headers start
+P5     congestion lookup, 16 candidates by 64:1 over 8 bits; 9-bit scores;
+       64-bit valid-port mask; fallback index
+P6     16-way minimum, first two levels
+P7     16-way minimum, last two levels; forwarding compares
+P8     decide: the one-cycle loop
+P9     decision output register; flow-table write
+=====  =====================================================================
+
+The hash is an XOR tree of 58 inputs, one per CRC bit that is used (18 of 32).
+The minimum tree compares 13-bit keys {score, index XOR tag[3:0]}, which are
+unique within a group, so the result does not depend on the tree's shape.
+
+Flow-table loop
+~~~~~~~~~~~~~~~
+
+A header H reads its bucket with the row address registered at the macro at
+the end of P2 and decides at P8. The macros write at the end of P9. A read and
+a write of one row at the same edge return the old data. A later header H'
+that entered *k* cycles after H therefore reads the macro before H's write
+lands for *k* = 1 to 7, and from *k* = 8 on it reads H's write.
+
+* For *k* = 1, the P9 register feeds P8 directly.
+* For *k* = 2 to 7, a window holds the six bucket writes that were in P9 in
+  the previous six cycles. H' compares its bucket with P8, P9 and the first
+  five window entries at P7 and registers the match bits. At P8 the youngest
+  entry that matches and writes is taken.
+
+P9 and the window hold the bucket's next state as written: write flag, bucket,
+valid, port, tag and timestamp. They never hold the decision's port, so a
+fallback or an unordered header is never forwarded as the bucket's port. P8
+tests a forwarded port against the 64-bit valid-port mask formed at P5. Since
+the skew bound is at least 8 cycles, a forwarded state is always busy, and the
+idle test is only made on data read from the macro, at P4, against the value
+of the cycle count that P8 will see. The ordering models (see Ordering models)
+check this window depth and the read rule.
+
+Macro 0 of the flow table is written only when a bucket takes a new port.
+Macro 1, the timestamp, is written on every ordered decision without
+``dec_err``.
+
+Path-set commit
+~~~~~~~~~~~~~~~
+
+A commit request lowers ``hdr_ready`` for two cycles, which leaves two empty
+slots at P2 four cycles later. In the first slot both path-set macros read
+the group's row. In the second they write it: the macro output is merged with
+the new half-row, which was encoded from the staging registers, and XORed with
+the flip masks on the way back to the macro input. The path from macro output
+to macro input is one cycle.
+
+Sweep, flush and wait
+~~~~~~~~~~~~~~~~~~~~~
+
+After the core reset the pipe writes zeros into all 256 rows of both path-set
+macros and all 128 rows of both flow-table macros. A flush waits ten cycles
+for the pipeline to drain, then clears the flow table alone. A counter of the
+cycles since the pipe's last decision (17 bits, saturating, cleared by reset
+and by every ``dec_valid``) gives ``QUIET`` and ends the wait: after a flush
+when it exceeds the bound, after a reset when it reaches 65,536.
+
+Congestion path
+---------------
+
+The top registers ``occ_data`` (cycle 1), filters it (cycle 2) and quantizes
+it (cycle 3). The 512-bit level vector then travels through the slices rather
+than across the top. The spine drives ``cong_in`` of slices 1 and 2, which
+register it (cycle 4) and forward it from ``cong_out`` on their outer edges to
+slices 0 and 3 (cycle 5). Each pipe keeps its own copy (cycle 6, or 5 in the
+inner slices), and the P5 lookup uses it (cycle 7 at most). This meets the
+10-cycle limit from the occupancy pin to every selector with three cycles to
+spare.
+
+Sampling counters
+-----------------
+
+Each slice registers its decisions for the top on ``smp_valid`` (valid without
+``dec_err``) and ``smp_group``. The top registers them once more in the spine.
+A phase bit toggles every cycle. In a slot cycle the sampler picks the pipe
+that the round-robin pointer names, and both counter macros read the group's
+row. In the next cycle they write it back with the group's lane incremented:
+macro 0 holds the low 32 bits and macro 1 the high 32 bits, two groups a row,
+so every slot reads and writes both macros (R9). The 64-bit increment runs
+from the macro outputs to the macro inputs in one cycle. A ``SAMPLE_CMD`` takes
+the next slot in place of a sample and captures both halves at once.
+
+Register port and crossing
+--------------------------
+
+The AHB slave decodes the ``hclk`` registers itself. A core register access
+crosses to ``clk`` by a request toggle with held payload (address, write flag,
+write data), and comes back by an acknowledge toggle with held response
+(status, read data). Each toggle enters the other domain through a two-flop
+``alb_sync``. The held payloads are loaded before their toggle changes and stay
+until the other side has answered, so they cross without synchronizers.
+
+The core side answers every request: while the core domain is in reset or
+initializing it returns ERROR at once, otherwise it decodes the address,
+accesses the top registers or sends the access on the configuration bus, and
+returns the result. The core side's acknowledge toggle is not cleared by the
+core reset. It follows the synchronized request during reset, so a request
+that is pending when the core reset asserts completes with ERROR, and none is
+created or repeated when the reset ends.
+
+``ahb_hresetn`` resets the AHB slave directly, as a synchronous reset, so the
+slave takes a transfer in the first cycle after it rises (R4). Its assertion
+can be asynchronous, so the request toggle must not depend on it directly.
+The request toggle changes only two ``hclk`` edges after the payload was
+captured, and only if a two-flop synchronized copy of ``ahb_hresetn``, sampled
+at those edges, shows no reset. A reset that began while a payload was being
+captured therefore stops the request before it toggles. The payload registers
+have no reset. The wait states of a core access cover the two-cycle delay.
+
+The request toggle keeps its value through an AHB reset. When the synchronized
+core reset state is also asserted (at power-up, or with both resets), it is
+cleared to 0, and the core side follows it. Neither reset alone then creates,
+repeats or loses a transfer. The core domain needs no copy of the AHB reset
+state, since its side of the handshake only follows the request toggle.
+
+Configuration bus
+-----------------
+
+The core register file drives a registered bus to every slice: ``cfg_valid``
+(one per slice), ``cfg_write``, ``cfg_bcast``, ``cfg_addr[4:0]`` ({pipe in
+slice, register word offset [5:2]}) and ``cfg_wdata``. A slice registers the
+bus, performs the access in the next cycle, and returns ``cfg_rdata`` from a
+register, so the top samples it three cycles after it drove ``cfg_valid``. A
+broadcast writes every pipe of every slice in the same cycle. The top checks
+access rights and address ranges before it drives the bus, so a slice never
+sees an access that completes with ERROR.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``hclk`` are asynchronous. The register port is the only crossing,
+together with the core reset and initialization state that the core sends to
+the AHB side through ``alb_sync``. Every flop has a synchronous reset or none.
+
+``rst_n`` enters a two-flop synchronizer in the top. Its output, registered
+once more, resets the top's core logic and drives each slice's ``rst_n`` port,
+which the slice registers again before use. The core domain therefore leaves
+reset two to five cycles after ``rst_n`` rises. The core register file counts
+300 cycles of initialization after that, which covers the slices' 256-row
+sweep.
+
+Registers behind a clock gate that have a reset value are gated by (write
+enable OR reset), since a synchronous reset needs a clock edge (R6).
+
+Minimum reset lengths:
+
+================  =========================  =========================================
+Reset             Minimum                    What it must cover
+================  =========================  =========================================
+``rst_n``         16 ``clk`` cycles          synchronizer (3 cycles), distribution to
+                                             the slices (2), the pipeline, and the AHB
+                                             side seeing the reset state (4 ``hclk``
+                                             cycles are 11 ``clk`` cycles)
+``ahb_hresetn``   8 ``hclk`` cycles          slave state, the two-flop copy that stops
+                                             a pending launch, and the clearing of the
+                                             request toggle when the core is in reset
+================  =========================  =========================================
+
+In mode ``func`` ``scan_en`` is 0 and ``clk`` runs at 900.9 ps and ``hclk`` at
+2.5 ns. In mode ``shift`` ``scan_en`` is 1 and both run at 10 ns. Every flop
+is a scan flop (``SDFH*``, inverting output only). Clock gates are ``ICGx*``
+cells behind ``alb_clock_gate``, with SE on ``scan_en``.
