@@ -81,8 +81,8 @@ Decisions
 ---------
 
 Each accepted header gives exactly one decision, in order, ten cycles after
-acceptance: a header accepted at edge *n* is answered with ``dec_valid[p]``
-high after edge *n* + 10. There is no back-pressure on the decision side.
+acceptance: for a header accepted at edge *n*, ``dec_valid[p]`` is high from
+edge *n* + 9, so that a receiver samples the decision at edge *n* + 10. There is no back-pressure on the decision side.
 While ``dec_valid[p]`` is low, ``dec_port``, ``dec_group`` and ``dec_err`` of
 that pipe are 0.
 
@@ -121,7 +121,11 @@ A header is ordered when bit *class* of ``ORDER_MASK`` is 1. An unordered
 header leaves on the least-loaded candidate and neither reads nor writes its
 bucket. An ordered header reads its bucket {valid, port, tag, timestamp} and
 applies this rule, where *now* is the pipe's 16-bit cycle count in the cycle
-of the decision and the bound is ``max(SKEW_BOUND, 8)``:
+of the decision and the bound is ``max(SKEW_BOUND, 8)``. For two headers of one
+bucket, (now - timestamp) is the number of cycles between their acceptance
+edges.
+
+
 
 ==========================================  ==================  ===========================
 Bucket                                      Egress port         Bucket written
@@ -193,11 +197,11 @@ the level follow the occupancy, gain 1). The level is
 
     level = min(QUANT_MAX, (a >> 8) >> QUANT_SHIFT)
 
-An occupancy value on ``occ_data`` is used by every pipe's selector within 7
-cycles: a header whose scores are formed in cycle *t* uses levels computed from
-``occ_data`` sampled at edge *t* - 6 (slices 1 and 2) or *t* - 7 (slices 0 and
-3) or later. The bound that you can rely on is 10 cycles from the occupancy
-pin to a decision's scores.
+The scores of a header accepted at edge *n* use the levels computed from the
+filter state that ``occ_data`` sampled at edge *n* left in slices 1 and 2, and
+at edge *n* - 1 in slices 0 and 3. The filter state after a sample depends on
+every earlier sample since the reset. An occupancy value therefore reaches
+every selector within 7 cycles, against the 10 allowed.
 
 Sampling counters
 -----------------

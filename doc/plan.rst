@@ -39,7 +39,12 @@ Decision pipe
 -------------
 
 A pipe accepts one header per cycle and gives one decision per cycle, in
-order, ten cycles after acceptance.
+order, ten cycles after acceptance. Counting edges from the one that accepts
+a header (edge 0, which loads P0), stage P*k* ends at edge *k*. The macros
+capture the P2 addresses at edge 2 themselves. The P8 logic loads the decide
+register at edge 8, which holds the bucket's next state and the decision; the
+flow-table macros capture its write at edge 9, and the decision output
+register loads at edge 9 too.
 
 =====  =====================================================================
 Stage  Work
@@ -50,13 +55,13 @@ P2     macro addresses: path-set row, flow-table row; commit and sweep
        requests take the macros here
 P3     macro read; half-row and lane select
 P4     SEC-DED correct and detect on both halves; idle test of the stored
-       bucket; bucket compares against the younger headers start
+       bucket
 P5     congestion lookup, 16 candidates by 64:1 over 8 bits; 9-bit scores;
        64-bit valid-port mask; fallback index
 P6     16-way minimum, first two levels
 P7     16-way minimum, last two levels; forwarding compares
-P8     decide: the one-cycle loop
-P9     decision output register; flow-table write
+P8     decide into the decide register: the one-cycle loop
+P9     decision output register; flow-table write from the decide register
 =====  =====================================================================
 
 The hash is an XOR tree of 58 inputs, one per CRC bit that is used (18 of 32).
@@ -66,26 +71,28 @@ unique within a group, so the result does not depend on the tree's shape.
 Flow-table loop
 ~~~~~~~~~~~~~~~
 
-A header H reads its bucket with the row address registered at the macro at
-the end of P2 and decides at P8. The macros write at the end of P9. A read and
-a write of one row at the same edge return the old data. A later header H'
-that entered *k* cycles after H therefore reads the macro before H's write
-lands for *k* = 1 to 7, and from *k* = 8 on it reads H's write.
+A header H reads its bucket at edge 2 and decides in P8, which loads the
+decide register at edge 8. The flow-table macros capture the write at edge 9.
+A read and a write of one row at the same edge return the old data. A later
+header H' that entered *k* cycles after H reads the macro at edge *k* + 2, so
+it misses H's write for *k* = 1 to 7 and reads it from *k* = 8 on.
 
-* For *k* = 1, the P9 register feeds P8 directly.
-* For *k* = 2 to 7, a window holds the six bucket writes that were in P9 in
-  the previous six cycles. H' compares its bucket with P8, P9 and the first
-  five window entries at P7 and registers the match bits. At P8 the youngest
-  entry that matches and writes is taken.
+* For *k* = 1, the decide register feeds P8 directly.
+* For *k* = 2 to 7, a window holds the six bucket states that the decide
+  register held in the six cycles before. In P7, H' compares its bucket with
+  the header in P8, the decide register and the first five window entries,
+  and registers the match bits. In P8 the youngest entry that matches and
+  writes is taken.
 
-P9 and the window hold the bucket's next state as written: write flag, bucket,
-valid, port, tag and timestamp. They never hold the decision's port, so a
-fallback or an unordered header is never forwarded as the bucket's port. P8
-tests a forwarded port against the 64-bit valid-port mask formed at P5. Since
-the skew bound is at least 8 cycles, a forwarded state is always busy, and the
-idle test is only made on data read from the macro, at P4, against the value
-of the cycle count that P8 will see. The ordering models (see Ordering models)
-check this window depth and the read rule.
+The decide register and the window hold the bucket's next state as written:
+write flag, bucket, valid, port, tag and timestamp. They never hold the
+decision's port, so a fallback or an unordered header is never forwarded as
+the bucket's port. P8 tests a forwarded port against the 64-bit valid-port
+mask formed in P5. Since the skew bound is at least 8 cycles, a forwarded
+state is always busy, and the idle test is only made on data read from the
+macro, in P4, against the value of the cycle count that P8 will see. The
+ordering models (see Ordering models) check this window depth and the read
+rule.
 
 Macro 0 of the flow table is written only when a bucket takes a new port.
 Macro 1, the timestamp, is written on every ordered decision without
