@@ -1,0 +1,38 @@
+include = "signoff/maracas_alb.limits.toml"
+design = "designs/maracas_alb.json"
+
+[files]
+synth = "build/maracas_alb/synth/maracas_alb.v"
+def = "build/maracas_alb/final.def"
+gds = "build/maracas_alb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/maracas_alb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maracas_alb/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous core reset pin, synchronized by two flops before use"
