@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of the
+plan against the requirements added cases S1 to S5. Every finding is listed
+with the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two headers of a new flow one cycle apart: the second made its idle
+       and membership tests on the swept entry and could leave on another
+       port. A fallback port in the decide register was forwarded as if it
+       were the bucket's port.
+     - serious
+     - The decide register and the window carry the bucket's next state as
+       written, never the decision's port. P8 tests a forwarded port against
+       the valid-port mask. The skew bound is at least 8 cycles. Macro 0 is
+       written only when the bucket takes a new port.
+     - Pipeline ordering model, two addresses of different groups in one
+       bucket at 1 to 8 cycles. Bench ``samebucket``.
+   * - R2
+     - One valid candidate at level 255 and fifteen invalid ones at the top
+       level tie, and the tie-break sends most headers outside the path set.
+       A group without valid candidates had no outcome.
+     - serious
+     - Scores are 9 bits, {not valid, level}. No valid candidate or an
+       uncorrectable error gives ``dec_err`` and writes no bucket.
+     - Bench ``saturate`` over all 16 tag values, and an assertion in every
+       run that a decision without ``dec_err`` names a valid candidate.
+   * - R3
+     - A flush clears a busy bucket while its last header is still on a slow
+       path, and the next header of the address overtakes it on a fast path.
+     - serious
+     - After every sweep ``hdr_ready`` stays low until the bound has passed
+       since the pipe's last decision.
+     - Message ordering model with a flush. Bench ``flush`` with two path
+       delays.
+   * - R4
+     - With a synchronized AHB reset the slave stays in reset two cycles
+       after ``ahb_hresetn`` rises, and a transfer in the first cycle is
+       acknowledged and lost.
+     - serious
+     - ``ahb_hresetn`` resets the slave directly as a synchronous reset and
+       is timed as an AHB input.
+     - Bench ``ahbreset``: writes in the first and second cycle after the
+       reset, read back.
+   * - R5
+     - A reset of one side changes a handshake toggle, so the other side
+       sees a transfer, or a read completes OKAY with stale data after a core
+       reset.
+     - serious
+     - The core side answers every request, with ERROR in reset, and its
+       acknowledge follows the request during reset. The request toggle
+       keeps its value through an AHB reset alone.
+     - Bench ``resets``: each reset at every cycle offset of a transfer,
+       with a varied clock phase; a simulation with a synchronizer model
+       that adds a random cycle.
+   * - R6
+     - A clock-gated register with a reset value never sees its synchronous
+       reset and keeps a written value, or is unknown after reset.
+     - serious
+     - Gated registers with a reset value are gated by (write enable OR
+       reset).
+     - Bench ``regreset``; four-state simulation after reset.
+   * - R7
+     - 512 occupancy pins, the spine's width and 62% utilization of the top
+       conflict; spread along the edge they need about 250 tracks a side.
+     - serious
+     - Pins on M5 and M7 over the spine with the straps stopped short; all
+       top logic but the AHB corner in the spine; regions sized from
+       measured pin and track counts.
+     - First floorplan run of the top, reporting pin slots, free tracks and
+       utilization per region; the floorplan check in CI.
+   * - R8
+     - A slice clock buffer at 0.5% inside the slice under a 1.9% top drop
+       sees 2.4%, against the clock cells' 1.6% at virus power.
+     - serious
+     - Clock cells are budgeted 0.4% inside the slice and 1.2% at every
+       slice power pin; 1.6% at the top's own clock cells.
+     - IR run at each level and the script that sums both levels' voltages
+       at every clock cell.
+   * - R9
+     - With one sample every other cycle only the macro of the sampled group
+       is used, so the power virus cannot use every macro every cycle.
+     - minor
+     - Each 64-bit counter is split into halves across both macros; every
+       sample reads and writes both.
+     - Probe run of ``virus`` that counts chip enables per macro per cycle
+       and fails below 100%.
+   * - R10
+     - The kit's views give the 128x64 two-port 6.0 mW and the 256x64
+       3.0 mW, against 1.8 and 1.6 mW required.
+     - minor
+     - Run-time copies of those two views with internal power scaled to the
+       required figures.
+     - ``power/instances.tsv`` of the virus run, one line per SRAM.
+   * - R11
+     - The stage budget allowed 60 ps for the flop, where an RVT scan flop
+       at the slow corner takes about 135 ps with setup.
+     - minor
+     - Stage budget of 660 ps; paths between levels budgeted on their own.
+     - Placed timing at the slow corner of the first placed slice and top.
+   * - R12
+     - A slice may synthesize to 198,000 cells under the cell limit, beyond
+       what sign-off fits on this machine (about 110,000 a level).
+     - minor
+     - No change to the limit. If the first synthesis gives more than
+       110,000 cells a level, ``PIPES_PER_SLICE`` goes below its range.
+     - Cell count at the first synthesis, in the runs table.
+   * - S1
+     - A path-set change while a bucket is busy reorders its address: the
+       next header takes the fallback on a faster path. A flush after the
+       commit cannot undo it, and a flush before it lets traffic restart
+       first.
+     - serious
+     - ``PIPE_CTRL.HOLD`` keeps ``hdr_ready`` low and ``PIPE_STATUS.QUIET``
+       shows when the bound has passed since the last decision. The
+       interface gives the procedure: hold, wait for quiet, commit, clear.
+     - Message ordering model with and without the procedure. Bench
+       ``flush``.
+   * - S2
+     - After power-up the path-set macros hold random words, about 6% of
+       which decode clean or correctable on both halves, so a header can
+       leave on a random port without ``dec_err``.
+     - serious
+     - The core reset sweeps every path-set row to zero, which is a valid
+       codeword with no candidate, and the counters to zero.
+     - Bench ``resets``: a group never loaded gives ``dec_err`` after the
+       reset wait; gate-level runs from random starts.
+   * - S3
+     - ``ahb_hresetn`` may assert asynchronously. Falling in the setup window
+       of an ``hclk`` edge, it can clear the held payload while the request
+       toggle still changes, and the core performs a wrong write.
+     - serious
+     - The payload has no reset. The request toggle changes two edges after
+       the capture, and only if a synchronized copy of the reset shows none;
+       wait states cover the delay.
+     - Bench ``resets`` with the AHB reset asserted at every offset of a
+       transfer.
+   * - S4
+     - A core reset returns the skew bound to its default and clears the
+       record of the last decision; 150 cycles later the next header of an
+       address can take a faster path and overtake one still in flight.
+     - serious
+     - After the core reset ``hdr_ready`` stays low for 65,536 cycles, longer
+       than any bound. Register accesses work during the wait.
+     - Bench ``resets``: ``hdr_ready`` rises between 65,536 and 65,600
+       cycles after ``rst_n``.
+   * - S5
+     - The power virus changed the occupancy every cycle, but a filter and
+       a quantizer can hold the levels steady, so the 512-bit broadcast and
+       its copies stop toggling and IR is judged at too low a load.
+     - serious
+     - The virus programs unity filter gain, no quantizer shift and the
+       full level range, and drives complementary occupancy each cycle.
+     - Probe run of ``virus`` that checks every level bit of every pipe's
+       copy toggles every cycle.
+
+The reviewers also worked these cases and found them sound: forwarding depth
+for 1 to 7 cycles with macro data from 8, the 7-cycle congestion path and the
+10-cycle decision latency, the 16-bit timestamp wrap, skew bounds at their
+extremes, a counter clear against an increment, SEC-DED through the path-set
+read-modify-write, the 64-bit increment in one cycle, the slice floorplan and
+its M6 crossing, the south and west pin counts, and the 1.25 scaling of the
+IR limit.
