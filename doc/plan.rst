@@ -223,3 +223,97 @@ In mode ``func`` ``scan_en`` is 0 and ``clk`` runs at 900.9 ps and ``hclk`` at
 2.5 ns. In mode ``shift`` ``scan_en`` is 1 and both run at 10 ns. Every flop
 is a scan flop (``SDFH*``, inverting output only). Clock gates are ``ICGx*``
 cells behind ``alb_clock_gate``, with SE on ``scan_en``.
+
+Timing budget
+-------------
+
+A stage has about 660 ps of logic and wire at the slow corner. From the
+900.9 ps period you lose 27 ps of setup uncertainty, about 135 ps for an RVT
+scan flop's clock-to-output and setup, the 5% late derate on the data path
+(about 35 ps) and the derate on the unshared part of the clock paths (about
+20 ps inside a slice). Paths between the levels lose about 40 ps more to the
+derate, since their clock paths share less, and are budgeted on their own:
+
+=======================  ===========  ==========================================
+Path                     Budget       Note
+=======================  ===========  ==========================================
+header pin to P0         405 ps       top's input delay; top buffer and wire
+                         outside      take about 60 ps, so the slice sees 470 ps
+decide register to pin   450 ps       top's output delay; the slice sees 510 ps
+                         outside
+spine to ``cong_in``     500 ps in    slice input delay; the sending register
+                                      and the spine's wire use it
+``cong_out`` to next     400 ps out   crossing the slice on M6 (about 130 um)
+slice                                 gets the other 500 ps
+configuration bus        500 in,      registered at both ends
+                         400 out
+=======================  ===========  ==========================================
+
+The SRAM read stage has about 240 ps of macro delay after the 10% derate that
+the typical-only macro views carry. The P8 loop holds one mux, the 64:1
+membership test and the decide logic. The top's counter increment and the
+slice-to-slice congestion hop are single cycles. Hold is closed at the fast
+corner with 8 ps of uncertainty.
+
+Clock tree
+----------
+
+``clk`` enters at the north centre. The top's tree runs along the north strip
+to each slice's clock pin and to the spine's and strips' registers. The cap of
+650 ps of insertion from the block pin to any sink is split as 250 ps from
+the block pin to a slice pin and 330 ps inside the slice, which leaves 70 ps.
+The 120 ps skew limit is split as 50 ps inside a slice and 50 ps between the
+levels, with 20 ps left. The top's own registers are balanced to the slices'
+mean arrival. The SRAM clock pins hang on the register tree, not on a
+separate macro tree, so that the SRAMs are clocked with the flops that talk to
+them. ``hclk`` has its own small tree in the AHB corner.
+
+Power grid and IR
+-----------------
+
+Bumps sit on a 50 um array with centres at (25 + 50i, 25 + 50j) um from the
+die's lower-left corner, VDD where i + j is even. Each bump feeds its rail's
+M9 straps under a 16 um pad. M9 and M8 carry power only. The top builds M7
+straps over everything and joins the slices' M6 straps, which are the slices'
+power pins. Each slice builds its own grid up to M6.
+
+The static-drop limit is 3% at 1.25 times the virus's power, which is 2.4% at
+the virus's power since drop scales with current. It is shared as 0.5% inside
+the slice and 1.9% from the bumps to the slice pins and the top's cells. Clock
+buffers and gates may see at most 2% at 1.25 times, or 1.6% at the virus's
+power, summed over both levels. Slice clock cells sit everywhere in a slice,
+so they are budgeted 0.4% inside the slice and 1.2% at every slice power pin.
+The top's own clock cells get the whole 1.6%.
+
+Each SRAM counts at 3.0 mW (256x128), 1.8 mW (128x64 two-port) and 1.6 mW
+(256x64) in the IR run. The kit's views charge every clock edge of both ports,
+which gives the two-port 6.0 mW and the 256x64 3.0 mW, so the flow gives
+sign-off run-time copies of those views with their internal power scaled.
+
+Floorplan
+---------
+
+The outline is about 2.5 to 1. The four slices stand in a row just above a
+thin south strip that holds the port buffers, with header and decision pins in
+slice order. The top's north strip holds the AHB corner at its west end, the
+clock root at its centre, the configuration and sample buses, and the
+occupancy pins over the spine. The spine, between slices 1 and 2, holds all
+the top's logic but the AHB corner, and the two counter SRAMs side by side.
+Slices 0 and 1 are placed mirrored (MY) and 2 and 3 unmirrored (R0), so that
+every slice's local west edge faces the spine. Plain channels of 6 um separate
+slices 0 and 1 and slices 2 and 3. The west channel carries the AHB, reset and
+test wires to the AHB corner.
+
+Inside a slice, the four path-set macros stand in the middle as two
+back-to-back columns of two, with each column's pins facing its own pipe:
+pipe 0 on the inner side and pipe 1 on the outer side. Headers enter and
+decisions leave on the south edge. Hashing and the decide stage sit in the
+south part beside the four flow-table macros. The congestion register sits at
+the inner edge, and its vector crosses the macros on M6 to the outer pipe and
+to ``cong_out``. The slice's clock, configuration and sample pins are on its
+north edge.
+
+The 512 occupancy pins stand over the spine on M5 and M7, between the top's
+straps, which stop short of the pin zone. The spine is at least 20 um wide for
+its SRAMs and their halos. Rows beside the SRAMs are narrower than the tap
+command serves, so the flow places those taps itself.
