@@ -1,0 +1,60 @@
+# Tool commands and options
+#
+# The Makefile and the flow includes use only these variables, so a change of
+# tool stays inside this folder.
+
+TOOL_THREADS ?= 4
+
+# synthesis
+GATESYN ?= gatesyn
+GATESYN_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
+
+# Synthesize a level into folder $2: $(call synth_command,LEVEL,FOLDER)
+synth_command = SYNTH_TOP=$1 \
+  SYNTH_RTL='$(RTL_$1)' \
+  SYNTH_BLACKBOX='$(BLACKBOX_$1)' \
+  SYNTH_LIBS='$(LIBS_SLOW) $(MACRO_LIBS_$1)' \
+  SYNTH_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$1)' \
+  SYNTH_DONT_USE='$(DONT_USE)' \
+  SYNTH_SDC=$(SDC_FUNC_$1) \
+  SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+  SYNTH_OUT=$2 \
+  SYNTH_THREADS=$(TOOL_THREADS) \
+  $(GATESYN) tools/synth.tcl
+
+# Write the word-level reference of a level: $(call reference_command,LEVEL,FILE)
+reference_command = $(GATESYN) ref --top $1 \
+  $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS_$1)) \
+  $(addprefix --blackbox ,$(BLACKBOX_$1)) \
+  --findings $2.findings --threads $(TOOL_THREADS) -o $2 $(RTL_$1)
+
+# equivalence
+EQCHECK ?= eqcheck
+EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>/dev/null | head -1)
+EQCHECK_WALL_S ?= 3600
+
+# Run a job file from its own folder: $(call eqcheck_command,JOB)
+eqcheck_command = cd $(dir $1) && $(EQCHECK) --config $(notdir $1)
+
+# simulation
+POPPY ?= poppy
+POPPY_VERSION = $(shell $(POPPY) --version 2>/dev/null | head -1)
+SIM ?= $(POPPY) sim
+VERILATE ?= $(POPPY) verilate
+
+# place and route
+LAYPNR ?= laypnr
+LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
+LAYPNR_THREADS ?= $(TOOL_THREADS)
+
+# Summarize a synthesis run: $(synth_summary_command) LEVEL FOLDER
+synth_summary_command = $(PYTHON) tools/synth_summary.py
+
+# Prove a netlist equal to the RTL of a level:
+# $(call eqcheck_job_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER)
+eqcheck_job_command = $(PYTHON) tools/eqcheck/run_job.py --top $1 --work $4 \
+  --netlist $3 --stages $2/stages \
+  --reference-command '$(call reference_command,$1,REFERENCE)' \
+  $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS_$1)) \
+  $(addprefix --clock ,$(CLOCKS_$1)) --constant scan_en=0 \
+  --wall $(EQCHECK_WALL_S) --threads $(TOOL_THREADS) --eqcheck '$(EQCHECK)'
