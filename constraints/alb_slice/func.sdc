@@ -1,0 +1,7 @@
+# alb_slice functional mode
+set_units -time ps -capacitance fF
+set constraints [file dirname [info script]]
+
+source $constraints/clocks_func.sdc
+source $constraints/environment.sdc
+source $constraints/ports_func.sdc
