@@ -1,0 +1,72 @@
+// Flow table
+module alb_flow_table (
+  input  logic        clk,
+
+  // P2 read
+  input  logic        read_valid,
+  input  logic [6:0]  read_row,
+
+  // P3 lane select
+  input  logic [1:0]  read_lane,
+  output logic        stored_valid,
+  output logic [5:0]  stored_port,
+  output logic [15:0] stored_time,
+
+  // P9 write from the decide register
+  input  logic        write_time,
+  input  logic        write_port,
+  input  logic [8:0]  write_bucket,
+  input  logic [5:0]  write_state_port,
+  input  logic [8:0]  write_tag,
+  input  logic [15:0] write_timestamp,
+
+  // sweep
+  input  logic        sweep,
+  input  logic [6:0]  sweep_row
+);
+
+  logic [63:0] entry_row;
+  logic [63:0] time_row;
+  logic [15:0] entry;
+  logic [63:0] lane_mask;
+  logic [63:0] write_mask;
+  logic [6:0]  write_row;
+  logic [63:0] entry_data;
+  logic [63:0] time_data;
+
+  // Write the lane alone: replicate the data and mask the other lanes.
+  assign lane_mask = {48'b0, 16'hFFFF} << (16 * write_bucket[1:0]);
+  assign write_mask = sweep ? '1 : lane_mask;
+  assign write_row = sweep ? sweep_row : write_bucket[8:2];
+  assign entry_data = sweep ? '0 : {4{1'b1, write_state_port, write_tag}};
+  assign time_data = sweep ? '0 : {4{write_timestamp}};
+
+  alb_rf_128x64 u_entry (
+    .clk  (clk),
+    .ren  (read_valid),
+    .raddr(read_row),
+    .rdata(entry_row),
+    .wen  (sweep | write_port),
+    .waddr(write_row),
+    .wdata(entry_data),
+    .wmask(write_mask)
+  );
+
+  alb_rf_128x64 u_time (
+    .clk  (clk),
+    .ren  (read_valid),
+    .raddr(read_row),
+    .rdata(time_row),
+    .wen  (sweep | write_time),
+    .waddr(write_row),
+    .wdata(time_data),
+    .wmask(write_mask)
+  );
+
+  // select the bucket's lane
+  assign entry = entry_row[16*read_lane +: 16];
+  assign stored_valid = entry[15];
+  assign stored_port = entry[14:9];
+  assign stored_time = time_row[16*read_lane +: 16];
+
+endmodule
