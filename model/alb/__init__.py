@@ -1,0 +1,1 @@
+"""MARACAS-ALB reference model"""

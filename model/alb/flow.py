@@ -1,0 +1,62 @@
+"""Flow table and decide rule"""
+
+from dataclasses import dataclass
+from typing import NamedTuple, Optional
+
+from . import scoring
+
+BUCKETS = 512
+MINIMUM_BOUND = 8
+
+ERROR = "error"
+UNORDERED = "unordered"
+IDLE = "idle"
+KEEP = "keep"
+FALLBACK = "fallback"
+
+
+@dataclass(frozen=True)
+class Bucket:
+    valid: bool = False
+    port: int = 0
+    tag: int = 0
+    timestamp: int = 0
+
+
+SWEPT = Bucket()
+
+
+class Outcome(NamedTuple):
+    error: bool
+    port: int
+    rule: str
+    bucket: Optional[Bucket]
+
+
+def effective_bound(skew_bound):
+    return max(skew_bound & 0xFFFF, MINIMUM_BOUND)
+
+
+def is_idle(bucket, now, bound):
+    return not bucket.valid or ((now - bucket.timestamp) & 0xFFFF) > bound
+
+
+def decide(lookup, levels, tag, ordered, bucket, now, bound):
+    """Return the outcome and the bucket as written, or None for no write."""
+    candidates = lookup.candidates
+    if lookup.uncorrectable or not lookup.has_valid:
+        return Outcome(True, 0, ERROR, None)
+
+    best = candidates[scoring.least_loaded(candidates, levels, tag)].port
+    if not ordered:
+        return Outcome(False, best, UNORDERED, None)
+
+    now &= 0xFFFF
+    if is_idle(bucket, now, bound):
+        return Outcome(False, best, IDLE, Bucket(True, best, tag & 0x1FF, now))
+
+    written = Bucket(True, bucket.port, bucket.tag, now)
+    if (scoring.valid_ports(candidates) >> bucket.port) & 1:
+        return Outcome(False, bucket.port, KEEP, written)
+    port = candidates[scoring.fallback(candidates, tag)].port
+    return Outcome(False, port, FALLBACK, written)
