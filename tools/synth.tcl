@@ -34,7 +34,7 @@ if {[llength $gates]} {
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # build
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results
 report_estimate -path_count 4
 write_netlist $out/$top.v

@@ -8,6 +8,7 @@ TOOL_THREADS ?= 4
 # synthesis
 GATESYN ?= gatesyn
 GATESYN_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
+SYNTH_EFFORT ?= medium
 
 # Synthesize a level into folder $2: $(call synth_command,LEVEL,FOLDER)
 synth_command = SYNTH_TOP=$1 \
@@ -20,6 +21,7 @@ synth_command = SYNTH_TOP=$1 \
   SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
   SYNTH_OUT=$2 \
   SYNTH_THREADS=$(TOOL_THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(GATESYN) tools/synth.tcl
 
 # Write the word-level reference of a level: $(call reference_command,LEVEL,FILE)
