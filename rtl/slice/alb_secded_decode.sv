@@ -16,7 +16,7 @@ module alb_secded_decode (
   // find the data bit in error
   always_comb begin
     for (int j = 0; j < 56; j++) begin
-      data_hit[j] = syndrome == alb_hsiao_pkg::column(j);
+      data_hit[j] = syndrome == alb_hsiao_pkg::COLUMN[j];
     end
   end
 
