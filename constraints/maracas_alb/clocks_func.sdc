@@ -1,7 +1,8 @@
 # Core and AHB clocks, functional mode
 set core_period 900.9
 create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name hclk -period 2500 [get_ports hclk]
+set ahb_period 2500
+create_clock -name hclk -period $ahb_period [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,7 +1,8 @@
 # Core and AHB clocks, scan shift mode
 set core_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name hclk -period 10000 [get_ports hclk]
+set ahb_period 10000
+create_clock -name hclk -period $ahb_period [get_ports hclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

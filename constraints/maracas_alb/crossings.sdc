@@ -1,10 +1,11 @@
 # Clock crossings and the asynchronous core reset
 
 # The register port crosses by request and acknowledge toggles through alb_sync,
-# with payloads held until the other side answers. Bound each direction by one
-# core period so that a payload settles before its synchronized toggle is seen.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Bound the AHB-to-core direction alike.
+# with payloads held until the other side answers. The receiver acts on a payload
+# two of its own edges after the toggle, so bound each direction by one period of
+# the receiving clock.
+set_max_delay $ahb_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Bound the AHB-to-core direction by one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Skip hold from core to AHB, since the clocks are unrelated.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
