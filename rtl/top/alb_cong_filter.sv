@@ -13,26 +13,38 @@ module alb_cong_filter
 
   localparam int AVERAGE_WIDTH = 2 * LEVEL_WIDTH;
 
-  logic        [LEVEL_WIDTH-1:0]   occupancy_q;
-  logic        [AVERAGE_WIDTH-1:0] average;
-  logic signed [AVERAGE_WIDTH:0]   difference;
-  logic        [AVERAGE_WIDTH-1:0] step;
-  logic        [LEVEL_WIDTH-1:0]   scaled;
+  logic [LEVEL_WIDTH-1:0]   occupancy_q;
+  logic [2:0]               shift;
+  logic [AVERAGE_WIDTH-1:0] average;
+  logic [AVERAGE_WIDTH-1:0] average_shifted;
+  logic [AVERAGE_WIDTH-1:0] occupancy_shifted;
+  logic [AVERAGE_WIDTH-1:0] remainder_mask;
+  logic                     exact;
+  logic [LEVEL_WIDTH-1:0]   scaled;
 
   // register the occupancy pins
   always_ff @(posedge clk) begin
     occupancy_q <= occupancy;
   end
 
-  // move the 8.8 average toward the sample by 2^-k
-  assign difference = $signed({1'b0, occupancy_q, {LEVEL_WIDTH{1'b0}}}) - $signed({1'b0, average});
-  assign step = AVERAGE_WIDTH'(difference >>> filter_shift);
+  // Keep a copy of the gain beside each filter, so that the shared register does not
+  // fan out into the one-cycle update. A new gain takes effect a cycle later.
+  always_ff @(posedge clk) begin
+    shift <= filter_shift;
+  end
+
+  // The update a + (((occ << 8) - a) >>> k) is summed as a - ceil(a / 2^k) + (occ << 8 >> k),
+  // which is exact for k up to 8 and leaves one carry-save adder in place of two carry chains.
+  assign average_shifted = average >> shift;
+  assign occupancy_shifted = {occupancy_q, {LEVEL_WIDTH{1'b0}}} >> shift;
+  assign remainder_mask = ~({AVERAGE_WIDTH{1'b1}} << shift);
+  assign exact = ~|(average & remainder_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       average <= '0;
     end else begin
-      average <= average + step;
+      average <= average + ~average_shifted + occupancy_shifted + AVERAGE_WIDTH'(exact);
     end
   end
 
