@@ -206,7 +206,7 @@ module alb_ahb_slave
     launch_second <= launch_first & reset_sync_n;
   end
 
-  // Keep the toggle through an AHB reset alone; clear it only when the core is in
+  // Keep the toggle through an AHB reset alone. Clear it only when the core is in
   // reset too, since the core side then follows it.
   assign request_clear = ~reset_sync_n & core_in_reset;
 

@@ -48,7 +48,7 @@ module alb_cong_filter
     end
   end
 
-  // quantize: shift the integer part and saturate
+  // shift the integer part and saturate
   assign scaled = average[AVERAGE_WIDTH-1:LEVEL_WIDTH] >> quant_shift;
 
   always_ff @(posedge clk) begin

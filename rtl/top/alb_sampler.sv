@@ -75,7 +75,7 @@ module alb_sampler
     assign group_q[p] = group_held;
   end
 
-  // slot every other cycle, pipes in turn
+  // take a slot every other cycle, pipes in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
