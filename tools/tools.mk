@@ -44,6 +44,10 @@ POPPY_VERSION = $(shell $(POPPY) --version 2>/dev/null | head -1)
 SIM ?= $(POPPY) sim
 VERILATE ?= $(POPPY) verilate
 
+# Simulate a file list in four states: $(call fourstate_command,FILE LIST,TOP,SEED)
+fourstate_command = $(SIM) -f $1 --top $2 --seed $3 \
+  --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
 # place and route
 LAYPNR ?= laypnr
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
