@@ -214,8 +214,8 @@ decision that its pipe presented, if that decision was valid without
 of 2 x ``NPIPE``, its sampled decisions number exactly N / (2 x ``NPIPE``).
 
 You read a counter with ``SAMPLE_CMD``. The command takes the next sample
-slot. If that slot's pipe had a valid decision, its sample is dropped and
-``SAMPLE_DROPS`` counts it. The 64-bit value is captured in one cycle, so
+slot. If that slot would have taken a sample (a valid decision without
+``dec_err``), the sample is dropped and ``SAMPLE_DROPS`` counts it. The 64-bit value is captured in one cycle, so
 ``SAMPLE_LO`` and ``SAMPLE_HI`` always belong together. With ``CLEAR`` set the
 counter is zeroed in the same slot, and the value read is the one before the
 clear, so no sample is lost between read and clear.
@@ -304,7 +304,8 @@ Offset   Name             Acc   Reset        Bits
 =======  ===============  ====  ===========  ===============================================
 
 In ``PS_DATAn`` candidate 4n + b is in byte b: bit 7 valid, bits [5:0] port,
-bit 6 ignored and read as written. The three counters count the pipe's
+bit 6 ignored and read as written. In the other registers, bits that the
+tables do not name read as 0 and ignore writes. The three counters count the pipe's
 lookups (every accepted header is one lookup) that corrected an error in
 either half, that found an uncorrectable error in either half, and that gave
 ``dec_err``. A lookup can count in more than one. They wrap at 2^32 and are

@@ -103,9 +103,10 @@ Path-set commit
 
 A commit request lowers ``hdr_ready`` for two cycles, which leaves two empty
 slots at P2 four cycles later. In the first slot both path-set macros read
-the group's row. In the second they write it: the macro output is merged with
-the new half-row, which was encoded from the staging registers, and XORed with
-the flip masks on the way back to the macro input. The path from macro output
+the group's row. In the second they write it: the new half-row, encoded from the
+staging registers and XORed with the flip masks, replaces the group's half of
+the macro output on the way back to the macro input, and the other half goes
+back as it was read. The path from macro output
 to macro input is one cycle.
 
 Sweep, flush and wait
