@@ -1,0 +1,301 @@
+# Top floorplan
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/floorplan.tcl
+
+read_corners slow
+read_verilog $::env(NETLIST)
+link_design maracas_alb
+read_sdc $::env(SDC_FUNC)
+set_wire_values
+
+set block [ord::get_db_block]
+set target_utilization 0.62
+set row_height 0.27
+
+# Measure the slice, the counter macros and the top's own cells
+set slices [instances_of alb_slice]
+if {[llength $slices] != 4} {
+  error "found [llength $slices] slices, not 4"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set counters [instances_of fakeram_256x64]
+set counter_width 16.72
+set counter_height 42.0
+set counter_area [expr {[llength $counters] * $counter_width * $counter_height}]
+set cell_area [scan_cell_area]
+
+# Collect the AHB corner's cells: the slave's registers by name, then the
+# unnamed gates whose loads, or whose drivers, all lie in the slave already
+set ahb_pattern {^u_ahb\.}
+set ahb_members [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [regexp $ahb_pattern [$inst getName]]} {
+    dict set ahb_members $inst 1
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $ahb_members $inst] || [$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set loads_inside 1
+    set loads 0
+    set drivers_inside 1
+    set drivers 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[$term isOutputSignal] && [$other isInputSignal]} {
+          incr loads
+          if {![dict exists $ahb_members $other_inst]} {
+            set loads_inside 0
+          }
+        } elseif {[$term isInputSignal] && [$other isOutputSignal]} {
+          incr drivers
+          if {![dict exists $ahb_members $other_inst]} {
+            set drivers_inside 0
+          }
+        }
+      }
+      if {[$term isOutputSignal] && [llength [$net getBTerms]] > 0} {
+        set loads_inside 0
+      }
+    }
+    if {($loads > 0 && $loads_inside) || ($drivers > 0 && $drivers_inside)} {
+      dict set ahb_members $inst 1
+      set grown 1
+    }
+  }
+}
+set ahb_cells [dict keys $ahb_members]
+set ahb_area 0.0
+foreach inst $ahb_cells {
+  set master [$inst getMaster]
+  set ahb_area [expr {$ahb_area + [ord::dbu_to_microns [$master getWidth]] \
+                                  * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffer_area [expr {[ord::dbu_to_microns [$port_buffer getWidth]] * $row_height}]
+set port_count [llength [$block getBTerms]]
+set buffer_area [expr {$port_count * $port_buffer_area}]
+puts [format "top cells %.0f um2 (scan), AHB corner %.0f um2, %d port buffers %.0f um2, counters %.0f um2" \
+  $cell_area $ahb_area $port_count $buffer_area $counter_area]
+
+# Plain channels between slices 0-1 and 2-3, and the west channel for the AHB wires
+set channel 6.048
+set west_channel 6.048
+set halo 1.08
+
+# Size the south strip for a row of port buffers under the slices, at least eight
+# rows clear of the slices' halo
+set south_height [snap_up [expr {$halo + max(8 * $row_height, \
+  $buffer_area / ($target_utilization * 4 * $slice_width))}] [expr {4 * $row_height}]]
+
+# Size the north strip for the nets that pass over the inner end of slice 1 (or 2):
+# those of the north pins of slices 0 and 1 and the AHB corner's, on M4 and M6 at 60% use
+set north_nets [dict create]
+foreach inst [lrange $slices 0 1] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [[$term getMTerm] getSigType] eq "SIGNAL"
+        && [[$term getBBox] yMax] == [[$inst getBBox] yMax]} {
+      dict set north_nets [$net getName] 1
+    }
+  }
+}
+set ahb_nets 0
+foreach net [$block getNets] {
+  set inside 0
+  set outside 0
+  foreach term [$net getITerms] {
+    if {[dict exists $ahb_members [$term getInst]]} {
+      set inside 1
+    } else {
+      set outside 1
+    }
+  }
+  if {$inside && $outside} {
+    incr ahb_nets
+  }
+}
+set crossing_wires [expr {[dict size $north_nets] + $ahb_nets}]
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set north_height [snap_up [expr {$crossing_wires / (0.6 * $tracks_per_um) + 4 * $row_height + $halo}] \
+  [expr {4 * $row_height}]]
+set ahb_width [snap_up [expr {max(10.0, $ahb_area / ($target_utilization * $north_height))}] 1.728]
+puts [format "north strip: %d slice nets and %d AHB nets pass over slice 1" \
+  [dict size $north_nets] $ahb_nets]
+
+# Size the spine: counter macros with halos, the occupancy pins, or its logic at 62%
+set occupancy_pitch_m5 0.096
+set occupancy_pitch_m7 0.128
+set clock_gap 1.0
+set pin_width [expr {512.0 / (1 / $occupancy_pitch_m5 + 1 / $occupancy_pitch_m7) + $clock_gap}]
+set spine_logic [expr {$cell_area - $ahb_area - $buffer_area + $counter_area}]
+set logic_width [expr {$spine_logic / ($target_utilization * $slice_height)}]
+set spine_width [snap_up [expr {max($counter_width + 2 * $halo + 4.0, $pin_width, $logic_width)}] 1.728]
+puts [format "spine: %.1f um for the macros, %.1f um for the pins, %.1f um for its logic at 62%%" \
+  [expr {$counter_width + 2 * $halo + 4.0}] $pin_width $logic_width]
+
+set width [expr {$west_channel + 4 * $slice_width + 2 * $channel + $spine_width}]
+set height [expr {$south_height + $slice_height + $north_height}]
+puts [format "die %.3f x %.3f um (%.2f to 1): south strip %.2f, north strip %.2f, spine %.3f, AHB corner %.3f wide" \
+  $width $height [expr {$width / $height}] $south_height $north_height $spine_width $ahb_width]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the slices west to east, 0 and 1 mirrored so that every inner edge faces the spine
+set slice_bottom $south_height
+set x $west_channel
+set spine_left [expr {$west_channel + 2 * $slice_width + $channel}]
+set spine_right [expr {$spine_left + $spine_width}]
+set slice_lefts [list $x [expr {$x + $slice_width + $channel}] \
+  $spine_right [expr {$spine_right + $slice_width + $channel}]]
+foreach inst $slices left $slice_lefts orient {MY MY R0 R0} {
+  place_fixed $inst $left $slice_bottom $orient
+}
+
+# Stack the counter macros at the spine's south end against slice 2, pins toward the spine's logic
+set y $slice_bottom
+foreach inst $counters {
+  place_fixed $inst [expr {$spine_right - $counter_width}] $y R0
+  set y [expr {$y + $counter_height}]
+}
+
+# Cut rows around the blocks and place taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
+
+# Clear the plain channels of rows and taps
+set slice_top [expr {$slice_bottom + $slice_height}]
+set channels [list \
+  west [list 0 $slice_bottom $west_channel $slice_top] \
+  slices_0_1 [list [expr {$west_channel + $slice_width}] $slice_bottom \
+    [expr {$west_channel + $slice_width + $channel}] $slice_top] \
+  slices_2_3 [list [expr {$spine_right + $slice_width}] $slice_bottom \
+    [expr {$spine_right + $slice_width + $channel}] $slice_top]]
+foreach {name box} $channels {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMin] >= $x0 && [$inst_box xMax] <= $x1
+        && [$inst_box yMin] >= $y0 && [$inst_box yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $x0 && [$row_box xMax] <= $x1
+        && [$row_box yMin] >= $y0 && [$row_box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr cleared
+    }
+  }
+  puts "channel $name: cleared $cleared row pieces"
+}
+fill_tap_gaps TAPCELL_ASAP7_75t_R 25
+
+# Fence the AHB logic into the corner at the west end of the north strip, and
+# the rest of the top's logic into the spine
+proc fence {name box insts} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "$name: [llength $insts] cells fenced"
+}
+
+set ahb_box [list 0 $slice_top $ahb_width $height]
+set spine_box [list $spine_left $slice_bottom $spine_right $slice_top]
+fence ahb_corner $ahb_box $ahb_cells
+set spine_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] eq "CORE" && ![dict exists $ahb_members $inst]} {
+    lappend spine_cells $inst
+  }
+}
+fence spine $spine_box $spine_cells
+
+# Put each south port under the slice pin that it feeds
+set south 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[lsearch -exact $slices [$term getInst]] >= 0} {
+      set pin_box [$term getBBox]
+      if {[$pin_box yMin] == [ord::microns_to_dbu $slice_bottom]} {
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        place_pin -pin_name [$port getName] -layer M5 \
+          -location [list [ord::dbu_to_microns $x] 0] -force_to_die_boundary
+        incr south
+        break
+      }
+    }
+  }
+}
+puts "south edge: $south ports under their slice pins"
+
+# Spread the occupancy pins over the spine, M5 and M7 in turn, with clk in the middle
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+place_pin_row {clk} M5 north $spine_middle 0
+set m5_bits {}
+set m7_bits {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  if {$bit % 7 < 4} {
+    lappend m5_bits "occ_data\[$bit\]"
+  } else {
+    lappend m7_bits "occ_data\[$bit\]"
+  }
+}
+foreach bits [list $m5_bits $m7_bits] layer {M5 M7} pitch [list $occupancy_pitch_m5 $occupancy_pitch_m7] {
+  set half [expr {[llength $bits] / 2}]
+  set start [expr {$spine_middle - $clock_gap / 2 - $half * $pitch}]
+  place_pin_row [lrange $bits 0 [expr {$half - 1}]] $layer north $start $pitch
+  place_pin_row [lrange $bits $half end] $layer north [expr {$spine_middle + $clock_gap / 2}] $pitch
+}
+
+# Stack the west ports from the north corner down, AHB first, then clocks, resets and test
+set west_ports [concat ahb_hsel ahb_hwrite ahb_hready [bus_bits ahb_htrans 2] \
+  [bus_bits ahb_hsize 3] [bus_bits ahb_haddr 16] [bus_bits ahb_hwdata 32] \
+  ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata 32] \
+  hclk ahb_hresetn rst_n scan_en [bus_bits scan_in 4 16] [bus_bits scan_out 4 16]]
+place_pin_row $west_ports M4 west [expr {$height - 1.0}] -0.192
+
+# Describe the regions for the reports
+write_regions $results/floorplan.regions.json [list 0 0 $width $height] \
+  [list \
+    south_strip [list 0 0 $width $south_height] \
+    north_strip [list $ahb_width $slice_top $width $height] \
+    ahb_corner $ahb_box \
+    spine $spine_box] \
+  $channels
+
+# Swap the flops for scan flops
+source $flow_dir/scan/swap.tcl
+
+report_design_area
+save_stage floorplan

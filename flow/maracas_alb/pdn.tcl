@@ -1,0 +1,103 @@
+# Top power grid
+
+source [file dirname [info script]]/../common/setup.tcl
+load_stage floorplan {slow}
+set block [ord::get_db_block]
+
+# Tie every supply pin to its net, the slices' too
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Close M5 to M7 over the occupancy pins while the grid is built, so that the
+# straps stop short of the pin zone; the blockages go once the grid stands.
+set zone_depth 3.0
+set occupancy_x {}
+foreach port [$block getBTerms] {
+  if {[string match occ_data* [$port getName]]} {
+    set box [$port getBBox]
+    lappend occupancy_x [$box xMin] [$box xMax]
+  }
+}
+set occupancy_x [lsort -integer $occupancy_x]
+set die [$block getDieArea]
+set zone [list [expr {[lindex $occupancy_x 0] - [ord::microns_to_dbu 0.5]}] \
+  [expr {[$die yMax] - [ord::microns_to_dbu $zone_depth]}] \
+  [expr {[lindex $occupancy_x end] + [ord::microns_to_dbu 0.5]}] [$die yMax]]
+set zone_blockages {}
+foreach layer {M5 M6 M7} {
+  lappend zone_blockages [odb::dbObstruction_create $block \
+    [[ord::get_db_tech] findLayer $layer] {*}$zone]
+}
+
+# Build rails, M5 and M6 over the top's own rows, M7 over everything and an M8-M9 mesh
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
+
+# Centre each rail pair of M8 and M9 on the bump rows and columns, 25 um from the
+# die's corner on a 50 um pitch, so that a bump's 16 um pad covers both straps.
+# The offset places the centre of the first (VDD) strap.
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_spacing 3.2
+set mesh_offset [expr {$bump_pitch / 2 - ($mesh_width + $mesh_spacing) / 2}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch $bump_pitch -offset $mesh_offset -starts_with POWER
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices' M6 supply pins to the M7 straps above them
+define_pdn_grid -name slices -macro -voltage_domains CORE -cells alb_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Join the counter macros' M4 rails to the M5 straps that cross them
+define_pdn_grid -name counters -macro -voltage_domains CORE -cells fakeram_256x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid counters -layers {M4 M5}
+
+pdngen
+foreach blockage $zone_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Write the bump feed points for IR analysis: three points on each rail strap under a pad
+set sources [open $results/power_sources.toml w]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+foreach net {VDD VSS} {
+  set points {}
+  for {set i 0} {25 + 50 * $i < $width} {incr i} {
+    for {set j 0} {25 + 50 * $j < $height} {incr j} {
+      set rail [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+      if {$rail ne $net} {
+        continue
+      }
+      set centre_x [expr {25.0 + 50 * $i}]
+      set centre_y [expr {25.0 + 50 * $j}]
+      set strap_x [expr {$net eq "VDD" ? $centre_x - ($mesh_width + $mesh_spacing) / 2 \
+                                       : $centre_x + ($mesh_width + $mesh_spacing) / 2}]
+      foreach dy {-6.0 0.0 6.0} {
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$centre_y + $dy}]]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+puts "wrote $results/power_sources.toml"
+
+save_stage pdn

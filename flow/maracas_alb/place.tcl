@@ -1,0 +1,24 @@
+# Top placement and repair
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/place.tcl
+load_stage pdn
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place once to learn where the flops stand, keeping repairs off scan_en
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -routability_driven \
+  -density [placement_density 0.10]
+
+# Stitch three chains on clk and chain 19 on hclk by location
+set scan_chains {}
+foreach chain {16 17 18} {
+  lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk]
+}
+lappend scan_chains {scan_in[19] scan_out[19] hclk}
+source $flow_dir/scan/stitch.tcl
+
+# Repair at the slow corner, then report and save
+repair_placement
+report_placement place
+save_stage place

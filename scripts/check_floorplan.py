@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of both placed levels"""
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+from layout_db import inside, overlap, placed_box, read_def, read_lefs
+
+TARGET_UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.5
+PLACED_UTILIZATION_MAX = 75.0
+CHANNEL_MAX = 12.0
+HALO_MIN = 0.9
+SCAN_EN_FANOUT_MAX = 32
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 25.0
+
+
+class Checker:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = []
+
+    def check(self, key, passed, detail):
+        if passed:
+            print(f"PASS {key}: {detail}")
+        elif key in self.pending:
+            print(f"MISS {key}: {detail} (pending: {self.pending[key]})")
+        else:
+            print(f"FAIL {key}: {detail}")
+            self.failed.append(key)
+
+
+def read_pending(path):
+    pending = {}
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                pending[words[0]] = words[1] if len(words) > 1 else ""
+    return pending
+
+
+def utilization(layout, macros, box, include_unplaced):
+    """Cells (centre inside), taps and macros (clipped) over the box, in percent."""
+    used = 0.0
+    for component in layout.components.values():
+        macro = macros[component.master]
+        if component.status == "UNPLACED":
+            if include_unplaced and not macro.kind.startswith("BLOCK"):
+                used += macro.width * macro.height
+            continue
+        outline = placed_box(component, macro)
+        if macro.kind.startswith("BLOCK"):
+            used += overlap(outline, box)
+        elif inside(((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2), box):
+            used += macro.width * macro.height
+    area = (box[2] - box[0]) * (box[3] - box[1])
+    return 100.0 * used / area
+
+
+def routing_limit(flow_script):
+    """Upper signal layer that a placement script sets."""
+    match = re.search(r"set_routing_layers\s+-signal\s+M\d+-(M\d+)", flow_script.read_text())
+    return match.group(1) if match else None
+
+
+def layer_number(layer):
+    return int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
+
+
+def std_cell(macro):
+    return not macro.kind.startswith("BLOCK")
+
+
+def drivers_and_loads(layout, macros):
+    """For each net its driving (component, pin) and its loads; ports count as components named PIN."""
+    drivers = {}
+    loads = {}
+    pin_nets = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                port = layout.pins.get(pin)
+                if port is not None and port.direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = macros[layout.components[component].master]
+            direction = master.pins.get(pin, "")
+            pin_nets[(component, pin)] = net
+            if direction == "OUTPUT":
+                drivers[net] = (component, pin)
+            else:
+                loads.setdefault(net, []).append((component, pin))
+    return drivers, loads, pin_nets
+
+
+def clock_port(layout, macros, drivers, pin_nets, component):
+    """Port that clocks a flop, through buffers, inverters and clock gates."""
+    net = pin_nets.get((component, "CLK"))
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return None
+        driver, pin = drivers[net]
+        if driver == "PIN":
+            return pin
+        master = layout.components[driver].master
+        net = pin_nets.get((driver, "CLK")) if master.startswith("ICG") else pin_nets.get((driver, "A"))
+    return None
+
+
+def passes(master):
+    """Cells that a scan or data path may cross on its way: buffers and inverters."""
+    return master.startswith(("BUF", "INV", "HB"))
+
+
+def reach(layout, loads, pin_nets, net, wanted_pin):
+    """Loads on wanted_pin, and ports, that a net reaches through buffers and inverters."""
+    found = []
+    ports = []
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        ports += [pin for component, pin in layout.nets.get(net, []) if component == "PIN"]
+        for component, pin in loads.get(net, []):
+            master = layout.components[component].master
+            if pin == wanted_pin and master.startswith("SDFH"):
+                found.append(component)
+            elif passes(master):
+                stack.append(pin_nets.get((component, "Y")))
+    return found, ports
+
+
+def trace_chains(layout, macros, ports):
+    """Follow each scan_in port through SI and QN to a scan_out port."""
+    drivers, loads, pin_nets = drivers_and_loads(layout, macros)
+    chains = {}
+    for scan_in, scan_out in ports:
+        net = scan_in
+        order = []
+        seen = set()
+        ends = False
+        while True:
+            flops, reached_ports = reach(layout, loads, pin_nets, net, "SI")
+            if not flops:
+                ends = scan_out in reached_ports
+                break
+            if len(flops) != 1 or flops[0] in seen:
+                break
+            seen.add(flops[0])
+            order.append(flops[0])
+            net = pin_nets.get((flops[0], "QN"))
+        chains[scan_in] = (order, ends)
+    return chains, drivers, loads, pin_nets
+
+
+def check_chains(checker, level, layout, macros, ports, clocks):
+    chains, drivers, loads, pin_nets = trace_chains(layout, macros, ports)
+    flops = {name for name, component in layout.components.items() if component.master.startswith("SDFH")}
+    stitched = [flop for order, ends in chains.values() for flop in order]
+    for (scan_in, scan_out), clock in zip(ports, clocks):
+        order, ends = chains[scan_in]
+        checker.check(f"{level}.chain_{scan_in}", ends and order,
+                      f"{scan_in} -> {scan_out}: {len(order)} flops, {'reaches' if ends else 'does not reach'} {scan_out}")
+        domains = {clock_port(layout, macros, drivers, pin_nets, flop) for flop in order}
+        checker.check(f"{level}.chain_{scan_in}_clock", domains == {clock},
+                      f"{scan_in} flops clocked by {sorted(str(domain) for domain in domains)}, plan {clock}")
+        if order:
+            checker.check(f"{level}.chain_{scan_in}_end", "first_stage" not in order[-1],
+                          f"{scan_in} ends on {order[-1]}")
+    checker.check(f"{level}.chain_cover", len(stitched) == len(set(stitched)) == len(flops),
+                  f"{len(set(stitched))} of {len(flops)} scan flops on chains, {len(stitched) - len(set(stitched))} twice")
+
+    # A synchronizer's first stage must be followed by the flop it feeds
+    successor = {}
+    for order, ends in chains.values():
+        for first, second in zip(order, order[1:]):
+            successor[first] = second
+    bad = []
+    for flop in flops:
+        if "first_stage" not in flop:
+            continue
+        follower = successor.get(flop)
+        fed, reached_ports = reach(layout, loads, pin_nets, pin_nets.get((flop, "QN")), "D")
+        if follower is None or follower not in fed:
+            bad.append(flop)
+    checker.check(f"{level}.chain_synchronizers", not bad,
+                  f"{len(bad)} synchronizer first stages not followed by their second stage"
+                  + (f", first {bad[0]}" if bad else ""))
+
+    # scan_en must reach every scan enable through a buffer tree
+    root = "scan_en"
+    fanout = len(loads.get(root, []))
+    reached = 0
+    stack = [root]
+    while stack:
+        net = stack.pop()
+        for component, pin in loads.get(net, []):
+            master = layout.components[component].master
+            if passes(master):
+                stack.append(pin_nets.get((component, "Y")))
+            elif pin in ("SE", "scan_en"):
+                reached += 1
+    wanted = sum(1 for (component, pin), net in pin_nets.items() if pin in ("SE", "scan_en"))
+    checker.check(f"{level}.scan_en_tree", fanout <= SCAN_EN_FANOUT_MAX and reached == wanted,
+                  f"scan_en drives {fanout} loads, reaches {reached} of {wanted} scan enables")
+
+
+def check_supply_pins(checker, level, layout, top_supply_layer):
+    layers = set()
+    for pin in layout.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            layers.add(pin.layer)
+    wires = {layer for net, layer, box in layout.special_wires}
+    highest = max(wires, key=layer_number) if wires else ""
+    checker.check(f"{level}.supply_layer", highest == top_supply_layer,
+                  f"supply wires up to {highest}, limit top_supply_layer {top_supply_layer}")
+    return layers
+
+
+def check_signal_layers(checker, level, layout, flow_dir, limits):
+    top_layer = limits["routing"]["top_layer"]
+    flow_layer = routing_limit(flow_dir / level / "place.tcl")
+    checker.check(f"{level}.routing_layers", flow_layer == top_layer,
+                  f"placement routes signals up to {flow_layer}, limit top_layer {top_layer}")
+    high = [pin.name for pin in layout.pins.values()
+            if pin.use == "SIGNAL" and layer_number(pin.layer) > layer_number(top_layer)]
+    checker.check(f"{level}.pin_layers", not high, f"{len(high)} signal pins above {top_layer}")
+
+
+def slice_checks(checker, build, flow_dir, signoff_dir, macros):
+    level = "alb_slice"
+    folder = build / level / "layout"
+    limits = tomllib.loads((signoff_dir / f"{level}.limits.toml").read_text())
+    start = read_def(folder / "floorplan.def")
+    placed = read_def(folder / "place.def")
+    die = placed.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"{level}: outline {width:.3f} x {height:.3f} um")
+
+    # utilization
+    figure = utilization(start, macros, die, True)
+    checker.check(f"{level}.utilization", abs(figure - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"starting utilization {figure:.1f}%, plan {TARGET_UTILIZATION:.0f}%")
+    figure = utilization(placed, macros, die, False)
+    checker.check(f"{level}.placed_utilization", figure <= PLACED_UTILIZATION_MAX,
+                  f"placed utilization {figure:.1f}%, at most {PLACED_UTILIZATION_MAX:.0f}%")
+
+    # macros
+    rams = sorted((name, component) for name, component in placed.components.items()
+                  if component.master == "fakeram_256x128")
+    files = sorted((name, component) for name, component in placed.components.items()
+                   if component.master == "fakeregfile_128x64")
+    pipe = lambda name: int(re.search(r"pipe[^0-9]*([0-9]+)", name).group(1))
+    ram_orients = {pipe(name): set() for name, component in rams}
+    for name, component in rams:
+        ram_orients[pipe(name)].add(component.orient)
+    checker.check(f"{level}.path_set_orientation", ram_orients == {0: {"N"}, 1: {"FN"}},
+                  f"path-set macros by pipe {ram_orients}, plan pipe 0 R0 and pipe 1 MY")
+    inner = max(placed_box(c, macros[c.master])[2] for n, c in rams if pipe(n) == 0)
+    outer = min(placed_box(c, macros[c.master])[0] for n, c in rams if pipe(n) == 1)
+    checker.check(f"{level}.path_set_columns", abs(inner - outer) < 0.001 and len(rams) == 4,
+                  f"{len(rams)} path-set macros, columns meet at {inner:.3f} and {outer:.3f} um")
+    file_place = []
+    for name, component in files:
+        box = placed_box(component, macros[component.master])
+        wanted = ("FN", die[0]) if pipe(name) == 0 else ("N", die[2])
+        edge = box[0] if pipe(name) == 0 else box[2]
+        file_place.append(component.orient == wanted[0] and abs(edge - wanted[1]) < 0.001 and box[3] < height / 2)
+    checker.check(f"{level}.flow_table_place", len(files) == 4 and all(file_place),
+                  f"{sum(file_place)} of {len(files)} flow-table macros at their pipe's outer south corner, pins inward")
+
+    # keep-outs
+    near = []
+    for name, component in placed.components.items():
+        macro = macros[component.master]
+        if not std_cell(macro) or component.master.startswith("TAPCELL"):
+            continue
+        box = placed_box(component, macro)
+        for ram_name, ram in rams + files:
+            ram_box = placed_box(ram, macros[ram.master])
+            grown = (ram_box[0] - HALO_MIN, ram_box[1] - HALO_MIN, ram_box[2] + HALO_MIN, ram_box[3] + HALO_MIN)
+            if overlap(box, grown) > 0:
+                near.append(name)
+                break
+    checker.check(f"{level}.halo", not near, f"{len(near)} cells within {HALO_MIN} um of a macro")
+    facing = 0
+    for name, component in rams:
+        box = placed_box(component, macros[component.master])
+        pin_x = box[0] if component.orient == "N" else box[2]
+        for kind, soft, blockage in placed.blockages:
+            if kind == "PLACEMENT" and soft and blockage[1] <= box[1] + 0.01 and blockage[3] >= box[3] - 0.01 \
+                    and min(abs(blockage[0] - pin_x), abs(blockage[2] - pin_x)) < 3.0:
+                facing += 1
+                break
+    checker.check(f"{level}.pin_keepouts", facing == len(rams),
+                  f"{facing} of {len(rams)} path-set pin edges have a keep-out strip")
+
+    # pins
+    rules = [(r"hdr_|dec_|scan_", "south"), (r"cong_in", "west"), (r"cong_out", "east"),
+             (r"clk$|rst_n$|cfg_|smp_", "north")]
+    wrong = []
+    for pin in placed.pins.values():
+        if pin.use != "SIGNAL":
+            continue
+        edge = next((side for pattern, side in rules if re.match(pattern, pin.name)), None)
+        if edge is None or pin.edge(die) != edge:
+            wrong.append(f"{pin.name} on {pin.edge(die) or 'no edge'}")
+    checker.check(f"{level}.pin_sides", not wrong, f"{len(wrong)} pins off their edge" + (f", first {wrong[0]}" if wrong else ""))
+    pipe_wrong = []
+    per_pipe = {"hdr_valid": 1, "hdr_ready": 1, "hdr_data": 96, "dec_valid": 1, "dec_err": 1, "dec_port": 6,
+                "dec_group": 9}
+    for pin in placed.pins.values():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin.name)
+        if match and match.group(1) in per_pipe:
+            number = int(match.group(2)) // per_pipe[match.group(1)]
+            if (pin.x < width / 2) != (number == 0):
+                pipe_wrong.append(pin.name)
+    checker.check(f"{level}.pipe_pins", not pipe_wrong,
+                  f"{len(pipe_wrong)} header or decision pins on the other pipe's half")
+    skew = [bit for bit in range(512)
+            if abs(placed.pins[f"cong_in[{bit}]"].y - placed.pins[f"cong_out[{bit}]"].y) > 0.001]
+    checker.check(f"{level}.congestion_rows", not skew, f"{len(skew)} congestion bits with in and out at different heights")
+
+    # layers and scan
+    check_signal_layers(checker, level, placed, flow_dir, limits)
+    supply_layers = check_supply_pins(checker, level, placed, limits["routing"]["top_supply_layer"])
+    checker.check(f"{level}.supply_pins", supply_layers == {"M6"}, f"supply pins on {sorted(supply_layers)}, plan M6")
+    ports = [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(4)]
+    check_chains(checker, level, placed, macros, ports, ["clk"] * 4)
+
+
+def top_checks(checker, build, flow_dir, signoff_dir, macros):
+    level = "maracas_alb"
+    folder = build / level / "layout"
+    limits = tomllib.loads((signoff_dir / f"{level}.limits.toml").read_text())
+    plan = json.loads((folder / "floorplan.regions.json").read_text())
+    start = read_def(folder / "floorplan.def")
+    placed = read_def(folder / "place.def")
+    die = placed.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"{level}: die {width:.3f} x {height:.3f} um ({width / height:.2f} to 1)")
+
+    # utilization of the top's own regions, slices and channels aside
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in plan["regions"].values())
+    used = 0.0
+    for component in start.components.values():
+        macro = macros[component.master]
+        if component.master == "alb_slice":
+            continue
+        if macro.kind.startswith("BLOCK"):
+            used += sum(overlap(placed_box(component, macro), box) for box in plan["regions"].values())
+        elif component.status == "UNPLACED":
+            used += macro.width * macro.height
+        else:
+            outline = placed_box(component, macro)
+            centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+            if any(inside(centre, box) for box in plan["regions"].values()):
+                used += macro.width * macro.height
+    figure = 100.0 * used / area
+    checker.check(f"{level}.utilization", abs(figure - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"starting utilization of the top's own regions {figure:.1f}%, plan {TARGET_UTILIZATION:.0f}%")
+    for name, box in plan["regions"].items():
+        figure = utilization(placed, macros, box, False)
+        checker.check(f"{level}.placed_utilization_{name}", figure <= PLACED_UTILIZATION_MAX,
+                      f"{name} placed utilization {figure:.1f}%, at most {PLACED_UTILIZATION_MAX:.0f}%")
+
+    # plain channels
+    for name, box in plan["channels"].items():
+        cells = [component.name for component in placed.components.values()
+                 if std_cell(macros[component.master]) and component.status != "UNPLACED"
+                 and overlap(placed_box(component, macros[component.master]), box) > 0]
+        rows = [row for row in placed.rows if box[0] <= row[0] < box[2] and box[1] <= row[1] < box[3]]
+        checker.check(f"{level}.channel_{name}", box[2] - box[0] <= CHANNEL_MAX and not cells and not rows,
+                      f"{box[2] - box[0]:.3f} um wide, {len(cells)} cells and {len(rows)} rows inside")
+
+    # slices and counters
+    slices = sorted((name, component) for name, component in placed.components.items()
+                    if component.master == "alb_slice")
+    orients = [component.orient for name, component in slices]
+    order = [name for name, component in sorted(slices, key=lambda item: item[1].x)]
+    checker.check(f"{level}.slice_orientation", orients == ["FN", "FN", "N", "N"]
+                  and order == [f"u_slice{index}" for index in range(4)],
+                  f"slices west to east {order}, orientations {orients}, plan MY MY R0 R0")
+    spine = plan["regions"]["spine"]
+    counters = [component for component in placed.components.values() if component.master == "fakeram_256x64"]
+    inside_spine = [component for component in counters
+                    if overlap(placed_box(component, macros[component.master]), spine)
+                    > macros[component.master].width * macros[component.master].height - 0.01]
+    checker.check(f"{level}.counters", len(counters) == 2 and len(inside_spine) == 2,
+                  f"{len(inside_spine)} of {len(counters)} counter macros inside the spine")
+
+    # pins
+    boxes = {name: placed_box(component, macros[component.master]) for name, component in slices}
+    widths = {"hdr_valid": 1, "hdr_ready": 1, "hdr_data": 96, "dec_valid": 1, "dec_err": 1, "dec_port": 6,
+              "dec_group": 9, "scan_in": 2, "scan_out": 2}
+    wrong = []
+    for pin in placed.pins.values():
+        if pin.use != "SIGNAL":
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin.name)
+        name, bit = (match.group(1), int(match.group(2))) if match else (pin.name, 0)
+        edge = pin.edge(die)
+        if name in widths and not (name.startswith("scan") and bit >= 16):
+            slice_box = boxes[f"u_slice{bit // (2 * widths[name])}"]
+            good = edge == "south" and slice_box[0] <= pin.x <= slice_box[2]
+        elif name == "occ_data":
+            good = edge == "north" and spine[0] <= pin.x <= spine[2] and pin.layer in ("M5", "M7")
+        elif name == "clk":
+            good = edge == "north" and spine[0] <= pin.x <= spine[2]
+        else:
+            good = edge == "west"
+        if not good:
+            wrong.append(f"{pin.name} on {edge or 'no edge'} at {pin.x:.2f}")
+    checker.check(f"{level}.pin_sides", not wrong, f"{len(wrong)} pins off their edge or slice"
+                  + (f", first {wrong[0]}" if wrong else ""))
+
+    # straps stop short of the occupancy pins
+    zone_x = [pin.x for name, pin in placed.pins.items() if name.startswith("occ_data")]
+    crossing = [wire for net, layer, wire in placed.special_wires
+                if layer in ("M5", "M7") and wire[3] > die[3] - 1.0 and wire[2] > min(zone_x) and wire[0] < max(zone_x)]
+    checker.check(f"{level}.pin_zone", not crossing, f"{len(crossing)} supply wires on M5 or M7 in the occupancy pin zone")
+
+    # bump mesh: M9 rail pairs centred on the bump columns
+    columns = sorted({round((wire[0] + wire[2]) / 2, 3) for net, layer, wire in placed.special_wires
+                      if layer == "M9" and net == "VDD" and wire[3] - wire[1] > BUMP_PITCH})
+    off = [x for x in columns
+           if abs((x + 2.4 - BUMP_OFFSET) - BUMP_PITCH * round((x + 2.4 - BUMP_OFFSET) / BUMP_PITCH)) > 0.01]
+    checker.check(f"{level}.bump_mesh", columns and not off,
+                  f"{len(columns)} VDD straps on M9, {len(off)} off the bump columns")
+
+    # layers and scan
+    check_signal_layers(checker, level, placed, flow_dir, limits)
+    check_supply_pins(checker, level, placed, limits["routing"]["top_supply_layer"])
+    ports = [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in (16, 17, 18, 19)]
+    check_chains(checker, level, placed, macros, ports, ["clk", "clk", "clk", "hclk"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed levels to the floorplan and scan plan.")
+    parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--flow", type=Path, default=Path("flow"))
+    parser.add_argument("--signoff", type=Path, default=Path("signoff"))
+    parser.add_argument("--lef", action="append", required=True, help="every LEF that the layouts use")
+    parser.add_argument("--level", action="append", choices=["alb_slice", "maracas_alb"])
+    args = parser.parse_args()
+
+    macros = read_lefs(args.lef)
+    checker = Checker(read_pending(args.signoff / "pending"))
+    levels = args.level or ["alb_slice", "maracas_alb"]
+    for level in levels:
+        print(f"check_floorplan: {level}")
+        try:
+            (slice_checks if level == "alb_slice" else top_checks)(checker, args.build, args.flow, args.signoff,
+                                                                   macros)
+        except (OSError, KeyError, ValueError, AttributeError) as error:
+            checker.check(f"{level}.readable", False, f"could not check: {error!r}")
+    if checker.failed:
+        print(f"check_floorplan: FAIL ({len(checker.failed)}: {', '.join(checker.failed)})")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()
