@@ -1,0 +1,124 @@
+# Continuous integration
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+CI_RESULTS := $(CI_OUT)/steps.tsv
+CI_THREADS ?= 4
+CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
+
+# Steps in the order that CI runs them. A step joins the list once it works
+# from a clean checkout; a listed step whose inputs are missing fails.
+CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate
+
+# layout stages that CI runs, and the database each level's early checks read
+CI_LAYOUT_TARGETS ?= place-alb_slice place-maracas_alb
+$(foreach level,$(LEVELS),$(eval CI_PLACED_DEF_$(level) ?= $(BUILD)/$(level)/layout/place.def))
+
+# Run every step, keep going past a failure, and record each result and time.
+.PHONY: ci ci-steps
+ci:
+	@mkdir -p $(CI_OUT)
+	@: > $(CI_RESULTS)
+	@status=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== CI step $$step"; \
+	  start=$$(date +%s); \
+	  if taskset -c $(CI_CPUS) $(MAKE) --no-print-directory ci-$$step; then result=passed; else result=failed; status=1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  printf '%s\t%s\t%s\n' "$$step" "$$result" "$$seconds" >> $(CI_RESULTS); \
+	  echo "==== CI step $$step $$result in $$seconds s"; \
+	done; \
+	echo "==== CI summary"; \
+	awk -F'\t' '{ printf "%-22s %-7s %6d s\n", $$1, $$2, $$3; total += $$3 } END { printf "%-22s %-7s %6d s\n", "total", "", total }' $(CI_RESULTS); \
+	exit $$status
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# model unit tests
+.PHONY: ci-model
+ci-model:
+	@echo "model unit tests"
+	$(PYTHON) -m pytest -q model/tests
+
+# Run sign-off and accept only the verdict given: $(call signoff_check,CONFIG,OUT,OPTIONS,VERDICT)
+define signoff_check
+@echo "sign-off of $1 with $3, reports in $2"
+@mkdir -p $(dir $2)
+@code=0; $(SIGNOFF) run $1 $3 -j $(CI_THREADS) --out $2 > $2.log 2>&1 || code=$$?; \
+  cat $2.log; \
+  verdict=$$(grep -v '^[[:space:]]*$$' $2.log | tail -1 || true); \
+  echo "sign-off exit status $$code, verdict: $$verdict"; \
+  case "$$verdict" in "$4"|"$4 "*) test "$$code" = 0 ;; *) false ;; esac
+endef
+
+# sign-off of the sources, the early checks of the placed levels
+define ci_level_rules
+.PHONY: ci-signoff-$1 ci-early-$1
+ci-signoff-$1:
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench,SIGNOFF PARTIAL)
+
+ci-early-$1:
+	@test -s $(CI_PLACED_DEF_$1) || { echo "no placed DEF of $1 at $(CI_PLACED_DEF_$1)"; exit 1; }
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1.early,--early $(CI_PLACED_DEF_$1),SIGNOFF PARTIAL)
+endef
+comma := ,
+$(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
+
+# synthesis and equivalence of both levels
+.PHONY: ci-synth ci-eqcheck
+ci-synth:
+	@echo "synthesis of $(LEVELS)"
+	@$(MAKE) --no-print-directory synth
+
+ci-eqcheck:
+	@echo "equivalence of the synthesized netlists with the RTL"
+	@$(MAKE) --no-print-directory eqcheck
+
+# SLVT share of the synthesized and the placed levels
+.PHONY: check-slvt ci-slvt ci-slvt-placed
+check-slvt ci-slvt:
+	@echo "SLVT share of the synthesized netlists"
+	$(PYTHON) scripts/check_slvt.py $(SYNTH_NETLIST_alb_slice) $(SYNTH_NETLIST_maracas_alb)
+
+ci-slvt-placed:
+	@echo "SLVT share of the placed levels"
+	$(PYTHON) scripts/check_slvt.py $(CI_PLACED_DEF_alb_slice) $(CI_PLACED_DEF_maracas_alb)
+
+# layout through global placement, at the thread count of CI
+.PHONY: ci-layout ci-floorplan
+ci-layout:
+	@echo "layout stages: $(CI_LAYOUT_TARGETS)"
+	@$(MAKE) --no-print-directory $(CI_LAYOUT_TARGETS) PNR_THREADS=$(CI_THREADS) PNR_CPUS=$(CI_CPUS)
+
+ci-floorplan:
+	@echo "placed levels against the floorplan plan"
+	@$(MAKE) --no-print-directory check-floorplan
+
+# four-state reset simulation of the block
+FOURSTATE_RTL_ROOT ?= .
+FOURSTATE_SEED ?= 1
+FOURSTATE_DIR := $(CI_OUT)/fourstate
+FOURSTATE_RTL_DIRS := lib models slice top
+FOURSTATE_FILES = $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*_pkg.sv $(FOURSTATE_RTL_ROOT)/rtl/*/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL_DIRS:%=$(FOURSTATE_RTL_ROOT)/rtl/%/*.sv)))) \
+  tests/fourstate/alb_fourstate_tb.sv
+
+.PHONY: fourstate ci-fourstate
+fourstate ci-fourstate:
+	@echo "four-state reset simulation of maracas_alb, sources in $(FOURSTATE_RTL_ROOT)/rtl"
+	@test -s $(FOURSTATE_RTL_ROOT)/rtl/top/maracas_alb.sv || { echo "no RTL of maracas_alb in $(FOURSTATE_RTL_ROOT)/rtl"; exit 1; }
+	@mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(FOURSTATE_FILES) > $(FOURSTATE_DIR)/files.f
+	@code=0; $(call fourstate_command,$(FOURSTATE_DIR)/files.f,alb_fourstate_tb,$(FOURSTATE_SEED)) \
+	  > $(FOURSTATE_DIR)/sim.log 2>&1 || code=$$?; \
+	  cat $(FOURSTATE_DIR)/sim.log; \
+	  echo "simulator exit status $$code"; \
+	  test "$$code" = 0 && grep -qx 'FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log \
+	    && ! grep -q 'FOURSTATE FAIL' $(FOURSTATE_DIR)/sim.log
+
+FLOW_HELP += \
+  "  ci                   every CI step in turn: $(CI_STEPS)" \
+  "  ci-STEP              one CI step" \
+  "  fourstate            four-state reset simulation of the block" \
+  "  check-slvt           SLVT share of the synthesized levels"
