@@ -48,6 +48,9 @@ VERILATE ?= $(POPPY) verilate
 fourstate_command = $(SIM) -f $1 --top $2 --seed $3 \
   --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
+# The same for a netlist, with the cell models' timing left out
+fourstate_netlist_command = $(call fourstate_command,$1,$2,$3) -nospecify
+
 # place and route
 LAYPNR ?= laypnr
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
