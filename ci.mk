@@ -8,7 +8,7 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 
 # Steps in the order that CI runs them. A step joins the list once it works
 # from a clean checkout; a listed step whose inputs are missing fails.
-CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate
+CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate fourstate-netlist
 
 # layout stages that CI runs, and the database each level's early checks read
 CI_LAYOUT_TARGETS ?= place-alb_slice place-maracas_alb
@@ -117,8 +117,51 @@ fourstate ci-fourstate:
 	  test "$$code" = 0 && grep -qx 'FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log \
 	    && ! grep -q 'FOURSTATE FAIL' $(FOURSTATE_DIR)/sim.log
 
+# four-state reset simulation of the synthesized block
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+FOURSTATE_NETLIST_DIR := $(CI_OUT)/fourstate_netlist
+FOURSTATE_NETLISTS ?= $(SYNTH_NETLIST_alb_slice) $(SYNTH_NETLIST_maracas_alb)
+FOURSTATE_MACRO_MODELS := $(sort $(wildcard rtl/models/fake*.sv))
+
+.PHONY: fourstate-netlist ci-fourstate-netlist
+fourstate-netlist ci-fourstate-netlist:
+	@echo "four-state reset simulation of the netlists $(FOURSTATE_NETLISTS)"
+	@for netlist in $(FOURSTATE_NETLISTS); do \
+	  test -s $$netlist || { echo "no netlist at $$netlist"; exit 1; }; \
+	done
+	@rm -rf $(FOURSTATE_NETLIST_DIR)/cells
+	@mkdir -p $(FOURSTATE_NETLIST_DIR)/cells
+
+	@# Copy the kit's RVT models once for each threshold. The copies for LVT and
+	@# SLVT drop the shared primitives, and every primitive instance gets a name,
+	@# which the simulator requires.
+	@models=$$(ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v); \
+	test -n "$$models" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }; \
+	for model in $$models; do \
+	  name=$$(basename $$model .v); \
+	  for vt in R L SL; do \
+	    if [ $$vt = R ]; then cat $$model; \
+	    else sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model; fi \
+	    | awk '{ if (match($$0, /^[ \t]*altos_[a-z_0-9]+ \(/)) sub(/ \(/, " udp_" NR " ("); print }' \
+	    > $(FOURSTATE_NETLIST_DIR)/cells/$${name}_$$vt.v; \
+	  done; \
+	done
+
+	@# List the RVT copies first, since they alone define the primitives.
+	@{ echo rtl/alb_pkg.sv; ls $(FOURSTATE_NETLIST_DIR)/cells/*_R.v; \
+	  ls $(FOURSTATE_NETLIST_DIR)/cells/*_L.v $(FOURSTATE_NETLIST_DIR)/cells/*_SL.v; \
+	  printf '%s\n' $(FOURSTATE_MACRO_MODELS) $(FOURSTATE_NETLISTS) tests/fourstate/alb_fourstate_tb.sv; \
+	} > $(FOURSTATE_NETLIST_DIR)/files.f
+	@code=0; $(call fourstate_netlist_command,$(FOURSTATE_NETLIST_DIR)/files.f,alb_fourstate_tb,$(FOURSTATE_SEED)) \
+	  > $(FOURSTATE_NETLIST_DIR)/sim.log 2>&1 || code=$$?; \
+	  cat $(FOURSTATE_NETLIST_DIR)/sim.log; \
+	  echo "simulator exit status $$code"; \
+	  test "$$code" = 0 && grep -qx 'FOURSTATE PASS' $(FOURSTATE_NETLIST_DIR)/sim.log \
+	    && ! grep -q 'FOURSTATE FAIL' $(FOURSTATE_NETLIST_DIR)/sim.log
+
 FLOW_HELP += \
   "  ci                   every CI step in turn: $(CI_STEPS)" \
   "  ci-STEP              one CI step" \
   "  fourstate            four-state reset simulation of the block" \
+  "  fourstate-netlist    the same on the synthesized netlists" \
   "  check-slvt           SLVT share of the synthesized levels"
