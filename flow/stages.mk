@@ -75,6 +75,7 @@ $(LAYOUT_DIR_$1)/pdn.inputs: FORCE $(LAYOUT_DIR_$1)/floorplan.odb
 
 $(LAYOUT_DIR_$1)/pdn.odb: $(LAYOUT_DIR_$1)/pdn.inputs
 	$$(call run_layout,$1,flow/$1/pdn.tcl,$(LAYOUT_DIR_$1)/pdn.log)
+	@$(call report_regions,$1,pdn)
 	@$(call draw_layout,$1,pdn)
 
 $(LAYOUT_DIR_$1)/place.inputs: FORCE $(LAYOUT_DIR_$1)/pdn.odb

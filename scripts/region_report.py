@@ -171,7 +171,7 @@ def main():
 
     print()
     print(f"{'region':<14} {'edge':<6} {'layer':<6} {'slots':>6} {'pins':>6}")
-    for name, box in plan["regions"].items():
+    for name, box in list(plan["regions"].items()) + list(plan.get("pin_zones", {}).items()):
         for edge, layer, slots, pins in pin_slots(layout, macros, box):
             print(f"{name:<14} {edge:<6} {layer:<6} {slots:6d} {pins:6d}")
 

@@ -157,8 +157,8 @@ proc fill_tap_gaps {tap_master max_distance} {
   return $added
 }
 
-# Write the outline and regions, name {x0 y0 x1 y1} pairs, for the reports
-proc write_regions {file outline regions channels} {
+# Write the outline, regions, channels and pin zones, name {x0 y0 x1 y1} pairs, for the reports
+proc write_regions {file outline regions channels {zones {}}} {
   set boxes {}
   foreach {name box} $regions {
     lappend boxes [format {"%s": [%s]} $name [join $box ", "]]
@@ -167,11 +167,16 @@ proc write_regions {file outline regions channels} {
   foreach {name box} $channels {
     lappend gaps [format {"%s": [%s]} $name [join $box ", "]]
   }
+  set pin_zones {}
+  foreach {name box} $zones {
+    lappend pin_zones [format {"%s": [%s]} $name [join $box ", "]]
+  }
   set out [open $file w]
   puts $out "{"
   puts $out [format {  "outline": [%s],} [join $outline ", "]]
   puts $out "  \"regions\": {[join $boxes {, }]},"
-  puts $out "  \"channels\": {[join $gaps {, }]}"
+  puts $out "  \"channels\": {[join $gaps {, }]},"
+  puts $out "  \"pin_zones\": {[join $pin_zones {, }]}"
   puts $out "}"
   close $out
 }

@@ -292,7 +292,8 @@ write_regions $results/floorplan.regions.json [list 0 0 $width $height] \
     north_strip [list $ahb_width $slice_top $width $height] \
     ahb_corner $ahb_box \
     spine $spine_box] \
-  $channels
+  $channels \
+  [list occupancy [list $spine_left $slice_top $spine_right $height]]
 
 # Swap the flops for scan flops
 source $flow_dir/scan/swap.tcl
