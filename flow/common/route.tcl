@@ -1,0 +1,66 @@
+# Routing helpers
+
+# Open a stage behind the clock tree. The SDC must see the built tree, so that
+# its port budgets count from the registers' mean arrival.
+proc load_clocked_stage {stage {corners {slow fast}}} {
+  set ::clock_tree_built 1
+  load_stage $stage $corners
+  set_propagated_clock [all_clocks]
+}
+
+# Fill the rows, with decap cells where they fit and plain fillers in the rest.
+# Each threshold voltage needs fillers of its own implant.
+proc fill_rows {} {
+  set masters {}
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach vt {R L SL} {
+      lappend masters ${size}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $masters
+  global_connect
+  check_placement -verbose
+}
+
+# Extract the routed wires and give the timer each corner's parasitics
+proc extract_corners {corners} {
+  global results
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/extracted.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/extracted.spef
+  }
+}
+
+# Write one line of figures for the run table, and keep it beside the stage
+proc write_stage_summary {stage fields} {
+  global results
+  set line "$stage:"
+  foreach {name value} $fields {
+    append line " $name=$value"
+  }
+  puts $line
+  set summary [open $results/$stage.summary.txt w]
+  puts $summary $line
+  close $summary
+}
+
+# Count the router's markers on the routed wires
+proc router_markers {report} {
+  detailed_route -check_only -output_drc $report
+  return [detailed_route_num_drvs]
+}
+
+# Repair what the extracted timing shows on a routed design, then route the
+# changed nets again: fillers out, repair, legalize, reroute, fillers back
+proc repair_routed {hold_margin} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -verbose 1
+  fill_rows
+}
