@@ -1,0 +1,15 @@
+# Slice hand-off views
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/views.tcl
+set views $::env(VIEWS_DIR)
+file mkdir $views
+set corner $::env(VIEW_CORNER)
+
+write_corner_views alb_slice $corner $views
+
+# Write the abstract once, with every layer that the slice uses closed over its area
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/alb_slice.lef
+  puts "wrote $views/alb_slice.lef"
+}

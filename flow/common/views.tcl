@@ -1,0 +1,37 @@
+# Hand-off view helpers
+
+# Copy a mode's constraints without set_driving_cell, since write_timing_model
+# would count the clock port's driver into every arc of the model
+proc constraints_without_driver {source target} {
+  set in [open $source]
+  set out [open $target w]
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+}
+
+# Write one corner's parasitics and timing model from a session that holds
+# that corner alone, so that no view takes another corner's clock-to-output
+proc write_corner_views {design corner views} {
+  global results
+  set model_sdc $views/${design}_model.sdc
+  constraints_without_driver $::env(SDC_FUNC) $model_sdc
+
+  read_corners [list $corner]
+  read_db $results/final.odb
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_wire_values
+  set_propagated_clock [all_clocks]
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+  write_timing_model -corner $corner -library_name ${design}_$corner \
+    $views/${design}_$corner.lib
+  puts "wrote $views/${design}_$corner.lib and $views/${design}_$corner.spef"
+}

@@ -1,0 +1,132 @@
+# Layout stages behind placement: clock tree, global and detailed route, ECO,
+# final database, GDS and hand-off views of each level
+#
+# Each stage reads the database of the one before and writes its own under
+# build/<level>/layout. The final stage also writes build/<level>/final.def and
+# final.v, which sign-off and the views read. A stage is redone when the hash of
+# its inputs changes (update_stamp in the Makefile).
+
+# These stages run on cores of their own, apart from placement's.
+ROUTE_THREADS ?= 4
+ROUTE_CPUS ?= 8-11
+VIEW_CORNERS := slow fast typical
+ROUTE_FLOW_COMMON = $(LAYOUT_FLOW_COMMON) flow/route.mk
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(foreach level,$(LEVELS),\
+  $(eval FINAL_DEF_$(level) := $(BUILD)/$(level)/final.def)\
+  $(eval FINAL_NETLIST_$(level) := $(BUILD)/$(level)/final.v)\
+  $(eval FINAL_GDS_$(level) := $(BUILD)/$(level)/final.gds)\
+  $(eval VIEWS_DIR_$(level) := $(BUILD)/$(level)/views)\
+  $(eval VIEW_LEF_$(level) := $(BUILD)/$(level)/views/$(level).lef)\
+  $(eval VIEW_LIBS_$(level) := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))\
+  $(eval VIEW_SPEFS_$(level) := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).spef))\
+  $(eval VIEW_FILES_$(level) := $(VIEW_LEF_$(level)) $(VIEW_LIBS_$(level)) $(VIEW_SPEFS_$(level)) \
+    $(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level)_func.sdc \
+    $(BUILD)/$(level)/views/$(level)_shift.sdc))
+
+# The top times the slices by the routed slice's views, not by the placement
+# abstract, whose clock tree is ideal.
+ROUTE_ENV_alb_slice :=
+ROUTE_ENV_maracas_alb := \
+  LIBS_SLOW='$(LIBS_SLOW) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_slow.lib' \
+  LIBS_FAST='$(LIBS_FAST) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_fast.lib' \
+  LIBS_TYPICAL='$(LIBS_TYPICAL) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_typical.lib'
+ROUTE_INPUTS_alb_slice :=
+ROUTE_INPUTS_maracas_alb := $(VIEW_LIBS_alb_slice)
+
+# LEFs and GDS that the GDS merge of a level reads
+MERGE_LEFS_alb_slice := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice)
+MERGE_LEFS_maracas_alb := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_maracas_alb) $(VIEW_LEF_alb_slice)
+MERGE_BLOCKS_alb_slice :=
+MERGE_BLOCKS_maracas_alb := alb_slice=$(FINAL_GDS_alb_slice)
+MERGE_INPUTS_alb_slice :=
+MERGE_INPUTS_maracas_alb := $(VIEW_LEF_alb_slice) $(FINAL_GDS_alb_slice)
+
+# One stage of a level: $(call route_stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE)
+define route_stage
+$(LAYOUT_DIR_$1)/$2.inputs: FORCE $(LAYOUT_DIR_$1)/$4.odb $(ROUTE_INPUTS_$1)
+	$$(call update_stamp,$(LAYOUT_DIR_$1)/$4.odb $(ROUTE_INPUTS_$1) $(ROUTE_FLOW_COMMON) \
+	  flow/$1/$3.tcl,$(call layout_env,$1) $(ROUTE_ENV_$1))
+
+$(LAYOUT_DIR_$1)/$2.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR_$1)/$2.odb: private PNR_CPUS = $(ROUTE_CPUS)
+$(LAYOUT_DIR_$1)/$2.odb: $(LAYOUT_DIR_$1)/$2.inputs
+	$$(call run_layout,$1,flow/$1/$3.tcl,$(LAYOUT_DIR_$1)/$2.log,$(ROUTE_ENV_$1))
+	@cat $(LAYOUT_DIR_$1)/$2.summary.txt 2>/dev/null || cat $(LAYOUT_DIR_$1)/$2.timing.txt
+
+.PHONY: $2-$1
+$2-$1: $(LAYOUT_DIR_$1)/$2.odb
+endef
+
+# Stages, GDS and views of one level
+define route_rules
+$(call route_stage,$1,cts,cts,place)
+$(call route_stage,$1,groute,groute,cts)
+$(call route_stage,$1,route,route,groute)
+$(call route_stage,$1,eco,eco,route)
+$(call route_stage,$1,final,finish,eco)
+
+$(FINAL_DEF_$1) $(FINAL_NETLIST_$1): $(LAYOUT_DIR_$1)/final.odb
+	@test -s $$@ || { echo "the final stage of $1 wrote no $$@"; exit 1; }
+
+# Draw the routed level
+$(LAYOUT_DIR_$1)/final.png: $(LAYOUT_DIR_$1)/final.odb
+	@$(call draw_layout,$1,final)
+
+# Stream the GDS with the platform's layer map, cells kept as instances
+$(BUILD)/$1/gds.inputs: FORCE $(FINAL_DEF_$1) $(MERGE_INPUTS_$1)
+	$$(call update_stamp,$(FINAL_DEF_$1) $(MERGE_INPUTS_$1) scripts/merge_gds.py flow/route.mk,\
+	  $(MERGE_LEFS_$1) $(SC_GDS) $(GDS_ALLOW_EMPTY))
+
+$(FINAL_GDS_$1): $(BUILD)/$1/gds.inputs
+	@echo "layout $1: streaming $$@"
+	@$(PIN_CPUS) $(PYTHON_KLAYOUT) scripts/merge_gds.py $(FINAL_DEF_$1) $$@ --design $1 \
+	  --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(MERGE_LEFS_$1)) $(addprefix --cells ,$(SC_GDS)) \
+	  $(addprefix --block ,$(MERGE_BLOCKS_$1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/$1/gds.log 2>&1 || { tail -20 $(BUILD)/$1/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$1/gds.log
+
+$(FINAL_GDS_$1): private PNR_CPUS = $(ROUTE_CPUS)
+
+# Write each corner's views in a session of its own, then the netlist and constraints
+$(VIEWS_DIR_$1)/inputs: FORCE $(LAYOUT_DIR_$1)/final.odb $(ROUTE_INPUTS_$1)
+	$$(call update_stamp,$(LAYOUT_DIR_$1)/final.odb $(ROUTE_INPUTS_$1) $(ROUTE_FLOW_COMMON) \
+	  flow/$1/views.tcl $(SYNTH_SHIFT_SDC_$1),$(call layout_env,$1) $(ROUTE_ENV_$1))
+
+$(VIEW_FILES_$1): private PNR_THREADS = $(ROUTE_THREADS)
+$(VIEW_FILES_$1): private PNR_CPUS = $(ROUTE_CPUS)
+$(VIEW_FILES_$1) &: $(VIEWS_DIR_$1)/inputs $(FINAL_NETLIST_$1)
+	@mkdir -p $(VIEWS_DIR_$1)
+	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/slow.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=slow)
+	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/fast.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=fast)
+	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/typical.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=typical)
+	@cp $(FINAL_NETLIST_$1) $(VIEWS_DIR_$1)/$1.v
+	@cp $(SYNTH_SDC_$1) $(VIEWS_DIR_$1)/$1_func.sdc
+	@cp $(SYNTH_SHIFT_SDC_$1) $(VIEWS_DIR_$1)/$1_shift.sdc
+	@echo "views of $1 in $(VIEWS_DIR_$1)"
+
+.PHONY: gds-$1 views-$1 routed-$1
+gds-$1: $(FINAL_GDS_$1)
+views-$1: $(FINAL_GDS_$1) $(VIEW_FILES_$1)
+routed-$1: $(FINAL_DEF_$1) $(FINAL_NETLIST_$1) $(FINAL_GDS_$1) $(LAYOUT_DIR_$1)/final.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+.PHONY: views routed
+views: $(addprefix views-,$(LEVELS))
+routed: $(addprefix routed-,$(LEVELS))
+
+FLOW_HELP += \
+  "  cts-LEVEL            clock tree and repair at both corners" \
+  "  groute-LEVEL         global route, repair, antennas, decap and fill" \
+  "  route-LEVEL          detailed route" \
+  "  eco-LEVEL            repair of what the extracted timing and the router left" \
+  "  final-LEVEL          final database, DEF and netlist, timing on extracted wires" \
+  "  gds-LEVEL            GDS of the final DEF, merged with the cells' and blocks' layouts" \
+  "  views-LEVEL          GDS, LEF, Liberty and SPEF of each corner, netlist and SDC" \
+  "  routed               both levels to GDS" \
+  "  views                views of both levels"
