@@ -93,6 +93,7 @@ eqcheck: $(addprefix eqcheck-,$(LEVELS))
 
 # layout stages of the flow
 -include flow/stages.mk
+-include flow/route.mk
 -include ci.mk
 
 .PHONY: help
