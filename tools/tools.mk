@@ -56,6 +56,9 @@ LAYPNR ?= laypnr
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
 LAYPNR_THREADS ?= $(TOOL_THREADS)
 
+# Run one layout script and exit: $(PNR) SCRIPT
+PNR ?= $(LAYPNR) -exit
+
 # Summarize a synthesis run: $(synth_summary_command) LEVEL FOLDER
 synth_summary_command = $(PYTHON) tools/synth_summary.py
 
