@@ -29,12 +29,6 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# Chain outputs have no defined value in this mode, so they get no outside delay.
-set core_chains {}
-for {set chain 0} {$chain < 19} {incr chain} {
-  lappend core_chains "scan_out\[$chain\]"
-}
-set_output_delay {*}$core -max 0 [get_ports $core_chains]
-set_output_delay {*}$core -min 0 [get_ports $core_chains]
-set_output_delay {*}$ahb -max 0 [get_ports {scan_out[19]}]
-set_output_delay {*}$ahb -min 0 [get_ports {scan_out[19]}]
+# Chain outputs carry only scan data, which has no defined value in this mode,
+# so no functional path ends at them.
+set_false_path -to [get_ports scan_out*]
