@@ -1,4 +1,4 @@
-include = "signoff/maracas_alb.limits.toml"
+include = ["signoff/maracas_alb.limits.toml", "signoff/maracas_alb.power.toml"]
 design = "designs/maracas_alb.json"
 
 [files]
@@ -13,6 +13,13 @@ sdc = ["constraints/maracas_alb/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/maracas_alb/shift.sdc"]
+
+# the hardened slice, from its own flow
+[[macro]]
+name = "alb_slice"
+lef = "build/alb_slice/layout/abstract/alb_slice.lef"
+gds = "build/alb_slice/final.gds"
+lib = { slow = "build/alb_slice/layout/abstract/alb_slice_slow.lib", typical = "build/alb_slice/layout/abstract/alb_slice_typical.lib", fast = "build/alb_slice/layout/abstract/alb_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
