@@ -318,3 +318,48 @@ The 512 occupancy pins stand over the spine on M5 and M7, between the top's
 straps, which stop short of the pin zone. The spine is at least 20 um wide for
 its SRAMs and their halos. Rows beside the SRAMs are narrower than the tap
 command serves, so the flow places those taps itself.
+
+Size and outline
+----------------
+
+The first synthesis of the full-size RTL gave these figures. They replace the
+plan's estimates of 66,000 cells a slice and 30,000 at the top, which assumed
+0.1 um2 a cell.
+
+===============  ========  =========  =============  ====================
+Level            Cells     Flops      Cell area      Synthesis run
+===============  ========  =========  =============  ====================
+``alb_slice``    25,635    5,175      10,527 um2     first synthesis
+``maracas_alb``  18,859    2,671      3,869 um2      first synthesis
+block            121,399                             four slices and top
+===============  ========  =========  =============  ====================
+
+The block is about 121,000 cells against the 300,000 that the requirements
+estimate. ``PIPES_PER_SLICE`` is already 2, the top of its range, and no logic
+is added to reach a size. Each level is well under the 110,000 cells that
+sign-off fits on this machine (R12).
+
+Utilization is standard cells, taps and macros over the core. After the scan
+swap the slice's cells take 4,299 um2 of placement area, its macros 6,742 um2
+(four 16.72 x 84.0 and four 8.36 x 33.6) and its taps about 120 um2. At 62%
+that needs 18,002 um2. The height holds two stacked 84 um macros with 8.88 um
+margins on the 2.16 um row-pair grid, 185.76 um, so the width is 97.2 um on
+the 0.432 um grid: the slice is 97.2 x 185.76 um (18,056 um2) and starts at
+61.7%.
+
+The top's die is set by the row of slices: a 6.048 um west channel, four
+slices of 97.2 um, two plain channels of 6.048 um and a spine of 34.56 um make
+441.5 um. The spine's width is the largest of three needs: 22.9 um for the
+counter macros and their halos, 29.1 um for the 512 occupancy pins at the
+free M5 and M7 tracks between the straps, and 34.1 um for its logic at 62%.
+The height is the slices' 185.76 um plus a south strip of 3.24 um (port
+buffers) and a north strip of 12.96 um (146 slice nets and 85 AHB nets over
+slice 1 at 60% of the free M4 and M6 tracks, with rows and halo): 201.96 um.
+The die is 441.5 x 201.96 um, 2.19 to 1, narrower than the planned 2.5 to 1
+because the slices are.
+
+The top's own regions cannot reach 62%. The strips alone take 7,018 um2,
+more than the 6,703 um2 that the top's 2,688 um2 of cells and 1,404 um2 of
+macros need at 62%, and they are sized by wires and the row of slices, not by
+cells. The top's own regions start at 30.6%, with the spine at 65.5% after
+placement. This is an open item.
