@@ -1,0 +1,300 @@
+Ordering models
+===============
+
+Same-address order in MARACAS-ALB rests on the flow bucket. A bucket keeps its
+port until every flow in it has been quiet for the skew bound, and the
+flow-table loop makes each decision see the bucket state left by the decisions
+before it, even those still in the pipeline. Two small Murphi models check
+this before the flow-table RTL is written. The message model follows headers
+from the pipe over two paths of different delay to the far end. The pipeline
+model follows the flow-table pipeline cycle by cycle and compares every
+decision with an atomic reference flow table.
+
+Both models are in ``model/murphi`` and run with rumur, which generates a C
+verifier from each model. They are kept at the smallest size at which
+requests collide: two addresses in one bucket, two ports and a timestamp of a
+few bits with the same wrap rule as the 16-bit one.
+
+Running the models
+------------------
+
+Run every configuration with::
+
+    make -C model/murphi
+
+The default target generates each model's C with rumur (``--threads 2
+--pack-state off``), compiles it with ``cc -O2 -mcx16``, and runs it pinned to
+two cores (``CPUS``, default ``0,1``). Each run writes its log to
+``build/murphi/<run>.log`` and prints its state count and the line of its
+error, if any. A configuration other than the base one is made by a ``sed``
+edit of one constant into ``build/murphi/<run>.m``, and make stops if the edit
+did not apply.
+
+Make fails if a positive run finds an error, or if a negative run does not
+stop on one of the errors expected of it. ``make -C model/murphi pass`` and
+``make -C model/murphi fail`` run each half alone. A full run takes about 15
+minutes on two cores, most of it in the pipeline model's positive runs. The
+models are not part of CI.
+
+Message model
+-------------
+
+``flow_order.m`` holds one pipe that decides atomically when it accepts a
+header, two addresses that share one bucket, and two paths. A message on a
+path arrives exactly that path's delay after its decision, in order per path.
+Messages due in the same cycle on both paths arrive in either order. The
+model also holds software, which changes path sets with or without the
+HOLD and QUIET procedure and flushes, and a core reset that can come at any
+time.
+
+======================================  ==============================================
+Item                                    Size in the model
+======================================  ==============================================
+addresses                               2, in one bucket, group 0 and group 1, tag 0 and 1
+ports and paths                         2: port 0 on a slow path (3 cycles), port 1 on a fast path (1 cycle)
+timestamp                               3 bits (wraps at 8)
+skew bound                              2 cycles, the slow delay less the fast delay
+wait after the core reset               8 cycles, one timestamp span, as 65,536 is at 16 bits
+messages in flight per address          at most 2, sequence numbers modulo 4
+path sets                               any non-empty subset of the two ports per group
+decisions                               at most one a cycle
+======================================  ==============================================
+
+The model checks these properties:
+
+* Order. The far end expects each address's messages in issue order. A
+  message with any other sequence number is an error.
+* Ownership. A reference owner, which no sweep or reset clears, records the
+  port that the bucket took last and the cycles since any header of the bucket
+  was decided. The bucket taking a different port while that count is within
+  the bound is an error.
+* Unexpected requests. The pipe treats a path-set commit outside HOLD and
+  QUIET (in the base configuration), a second HOLD, or a HOLD clear without
+  HOLD as an error.
+* Progress. From every state, states must be reachable in which headers are
+  accepted, both paths are empty, and software has finished its procedure
+  (rumur liveness properties). Rumur's deadlock check also fails a state in
+  which no rule changes the state.
+
+The message model leaves out the pipeline latency (model 2 covers it), the
+headers that a reset drops inside the pipe, groups without a valid candidate
+and uncorrectable errors (no bucket is written, as for an unordered header),
+unordered headers, path-set changes during the reset wait, and a second core
+reset in one run. After a core reset the path sets keep their contents, which
+stands for software reloading the same sets.
+
+Pipeline model
+--------------
+
+``flow_pipeline.m`` holds the stages P0 to P9 of one pipe, the two flow-table
+macros of one bucket, the P9 register, the window of the last six bucket
+writes, the flush with its drain, sweep and wait, and the core reset with its
+sweep and wait. Each rule firing is one clock edge. A header accepted at an
+edge is in P0 in the next cycle. Its read address is registered at the end of
+P2 and its read data is in P3. It decides at P8 from, in order of priority,
+the P9 register, the youngest window entry with its write flag set, or its own
+read data. Its bucket next state is in P9 in the next cycle, and the macros
+are written at the end of P9. A read and a write at the same edge return the
+old data.
+
+A reference flow table decides each header atomically in its P8 cycle, from
+the same least-loaded candidate. The congestion vector is free, so any valid
+candidate can be the least-loaded one at any decision.
+
+======================================  ==============================================
+Item                                    Size in the model
+======================================  ==============================================
+stages                                  P0 to P9, every stage cycle by cycle
+headers                                 address 0 (group 0, tag 0), address 1 (group 1, tag 1), unordered (group 0)
+headers in P0 to P9 at once             at most 3
+buckets                                 1
+ports                                   2
+timestamp                               4 bits (wraps at 16)
+skew bound                              8 cycles, the minimum
+window                                  6 entries
+path sets (group 0, group 1)            {0,1} {0,1}; {0,1} {1}; {0,1} {0}; {0} {1}; {0,1} none
+wait after the core reset               16 cycles, one timestamp span
+core reset                              one a run, in ``flow_pipeline_reset`` only
+======================================  ==============================================
+
+The model checks these properties:
+
+* Decision. Each ordered header's port equals the reference's.
+* Ownership. The pipe taking a new port while the reference bucket is busy is
+  an error.
+* Data. When a bucket write lands, the macros must hold the reference's port
+  as the reference stood after that write's decision, and no timestamp may be
+  written to an invalid bucket.
+* Progress. From every state a state must be reachable in which headers are
+  accepted, and rumur's deadlock check fails a state in which no rule changes
+  the state.
+
+The pipeline model leaves out other buckets, so the bucket compare at P7 always
+matches and only the write flag selects a window entry. It also leaves out the
+other lanes of the macro row, the stored tag (the decide rule never reads it),
+SEC-DED, path-set changes in traffic, more than three headers in the pipe at
+once, a second core reset in one run, and the length of the sweep (one cycle
+here, 128 in the design).
+
+Results
+-------
+
+Each figure below comes from the run named in the first column, made with
+``make -C model/murphi`` on two cores. A positive run passes when it finds no
+error. A negative run passes when it stops on the error named.
+
+======================================  ==================================  =====================================  ==========  =========
+Run                                     Change from the base model          Result                                 States      Time (s)
+======================================  ==================================  =====================================  ==========  =========
+``flow_order``                          none                                no error                               2,469,232   39
+``flow_pipeline``                       none (no core reset)                no error                               4,209,450   207
+``flow_pipeline_reset``                 one core reset allowed              no error                               8,418,980   273
+``flow_pipeline_read_new``              read returns the new data           no error                               3,878,550   197
+``flow_pipeline_window_5_read_new``     read-new, window of 5               no error                               3,205,450   156
+``flow_order_no_hold``                  commit allowed without HOLD         order                                  3,264       0
+``flow_order_flush_no_wait``            no wait after a flush               ownership                              130         0
+``flow_order_short_reset_wait``         reset wait of 2 cycles              ownership                              357         0
+``flow_order_never_quiet``              QUIET never rises                   progress (headers accepted again)      197,952     7
+``flow_pipeline_window_5``              window of 5                         ownership                              497,618     3
+``flow_pipeline_forward_decision``      P9 holds the decision's port        decision                               65,304      1
+``flow_pipeline_idle_test_now``         idle test at its own stage's count  decision                               1,066,704   11
+``flow_pipeline_write_decision_port``   macro 0 takes the decision's port   data                                   65,035      0
+``flow_pipeline_never_quiet``           flush wait never ends               deadlock                               51,270      1
+======================================  ==================================  =====================================  ==========  =========
+
+States are those explored before the run ended, and times are rumur's own
+count on two threads of a shared machine. The pipeline runs spend most of
+their time in the progress check, and their times varied by a factor of two
+between repeated runs with other jobs on the machine. ``flow_pipeline_reset``
+is the longest run, under the five-minute limit. A run stops on its first
+error, so each negative run shows one counterexample, the shortest that
+rumur's breadth-first search found.
+
+No run has made the message model's unexpected-request errors fire, because
+its software follows the procedure in every configuration. Those checks are
+untested.
+
+Modelling decisions
+-------------------
+
+The models rest on these choices, which the specification either states or
+leaves to the designer:
+
+* Time is scaled down. The message model's bound equals the slow delay less
+  the fast delay, the smallest bound that keeps order with the strict idle
+  test. The pipeline model keeps the real minimum bound of 8 and a 4-bit
+  timestamp.
+* The pipeline model keeps each timestamp as its age, (now - ts) mod 16, which
+  is the quantity that the idle test reads. The cycle count itself is left out
+  of the state.
+* The idle test of the read data is taken against the cycle count of the
+  decision, which is five cycles ahead of P3 (four ahead of P4). The plan
+  places the test at P4 without saying which count it uses.
+* P8 treats every forwarded state as busy and does not test its timestamp.
+  The reference comparison checks that this holds at the minimum bound.
+* A flush lowers ``hdr_ready``, lets the pipe drain and only then sweeps,
+  because the sweep needs the macros' write port. The pipeline model starts its
+  wait count at the flush command or at the last decision after it, which
+  makes the wait longer than the specification's only when the pipe was
+  already empty. The message model counts from the last decision exactly.
+* The count since the last decision saturates above the bound and never
+  wraps, unlike the bucket timestamp, so QUIET stays set in an idle pipe.
+* A core reset clears every stage's valid bit, the P9 and window write flags
+  and the macros at once. Software sees the reset and starts its path-set
+  procedure again. Each run allows one core reset, because a reset can leave
+  any state and would otherwise satisfy every progress check.
+* In the message model, ownership is judged against a reference that sweeps do
+  not clear, because a sweep clears the bucket but not the messages on the
+  paths.
+
+Findings
+--------
+
+* The forwarding window of six entries is exactly enough with the read-old
+  rule. With five entries a header 7 cycles behind another of its bucket reads
+  the state from before that header's write and misses it in the window
+  (run ``flow_pipeline_window_5``).
+* With a read-new macro, five entries would be enough (run
+  ``flow_pipeline_window_5_read_new``), and six entries pass with either rule
+  (runs ``flow_pipeline`` and ``flow_pipeline_read_new``). In one bucket the
+  read rule therefore costs exactly one window entry and nothing else. The
+  read-old rule still matters for a read of another lane of the row that is
+  written at the same edge, which the model does not hold.
+* The idle test before P8 must use the decision's cycle count. A test against
+  the count of its own stage keeps a stale port for up to five cycles after
+  the bucket became idle (run ``flow_pipeline_idle_test_now``). The
+  specification should say that (now - timestamp) is taken in the decision's
+  cycle wherever the test is placed.
+* P9 and the window must hold the bucket's next state. Forwarding the
+  decision's port sends a fallback port to the next header of the bucket as if
+  it were the bucket's port (run ``flow_pipeline_forward_decision``, the
+  failing case of design review finding R1). Writing the fallback port into macro 0 is also
+  caught (run ``flow_pipeline_write_decision_port``).
+* A flush wait that never ends is seen as a deadlock, and a QUIET bit that
+  never rises as a HOLD procedure that never completes (runs
+  ``flow_pipeline_never_quiet`` and ``flow_order_never_quiet``). These two
+  runs show that the progress checks can fail.
+* The HOLD and QUIET procedure, the wait after a flush and the wait after a
+  core reset are each needed: without any one of them the message model
+  reorders or takes a new port while a flow is busy (runs
+  ``flow_order_no_hold``, ``flow_order_flush_no_wait`` and
+  ``flow_order_short_reset_wait``). A path-set change without HOLD reorders
+  without breaking ownership. The bucket keeps its port and only the
+  address's fallback moves to the faster path.
+
+Bench tests from the counterexamples
+------------------------------------
+
+Each counterexample is written below as a testbench case. Cycles count
+acceptance edges of one pipe. "Least-loaded" means the congestion vector is
+set so that port to be the least-loaded valid candidate of the header's group
+at that header's P5. Use the bound that the case names, and give every address
+of a case the same bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case (run)
+     - Header sequence and spacing
+     - Expected decisions
+   * - ``order_commit_without_hold`` (``flow_order_no_hold``)
+     - Bound 2,000. Group G has candidates on ports P and F. Address A at
+       cycle 0 with P least-loaded. Commit G = {F} without HOLD. A again once
+       ``PIPE_STATUS.COMMIT`` reads 0, within the bound of the first.
+     - First A on P, second A on F by fallback, bucket port still P. Repeat
+       with the HOLD procedure: QUIET reads 0 until more than the bound has
+       passed since the first decision, and A after HOLD clears goes to F.
+   * - ``order_flush_wait`` (``flow_order_flush_no_wait``)
+     - Bound 2,000. A at cycle 0 with P least-loaded. Flush at cycle 100.
+       Offer A from then on with F least-loaded.
+     - First A on P. ``hdr_ready`` stays low until more than 2,000 cycles after
+       the first decision. The next A is accepted at the first cycle it
+       rises and goes to F (the bucket is idle).
+   * - ``order_reset_wait`` (``flow_order_short_reset_wait``)
+     - A in traffic, then ``rst_n`` at its minimum length. Offer A from the end
+       of reset on.
+     - ``hdr_ready`` stays low for 65,536 cycles after the reset ends. The
+       first A accepted after it takes the least-loaded port.
+   * - ``forward_window_edge`` (``flow_pipeline_window_5``)
+     - Bound 8. A at cycle 0 with P least-loaded, A again at cycle k for k = 1
+       to 9 (one run per k), with F least-loaded from cycle 1 on.
+     - Second A on P for k = 1 to 8 and on F for k = 9. Cases k = 7 (last
+       window entry) and k = 8 (first read of the written macro) are the
+       edges.
+   * - ``forward_next_state`` (``flow_pipeline_forward_decision``)
+     - Bound 8. Address A in group {P, F}, address B of the same bucket in
+       group {F}. A, B, A on consecutive cycles, P least-loaded. Repeat with
+       the second A 2 to 7 cycles after B.
+     - A on P, B on F by fallback, A on P.
+   * - ``fallback_no_port_write`` (``flow_pipeline_write_decision_port``)
+     - Bound 20. A and B as above, B one cycle after A, P least-loaded. A
+       again 8 to 20 cycles after B (one run per spacing), so that it reads
+       the macros, with F least-loaded.
+     - A on P, B on F by fallback, the last A on P. Once A comes more than 20
+       cycles after B, it takes F.
+   * - ``idle_test_edge`` (``flow_pipeline_idle_test_now``)
+     - Bound 8. A at cycle 0 with F least-loaded, A again at cycle 8 and, in a
+       second run, at cycle 9, with P least-loaded from cycle 1 on. Repeat
+       with bound 20 and cycles 20 and 21.
+     - Second A on F at cycle 8 (20), on P at cycle 9 (21).

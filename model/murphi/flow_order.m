@@ -1,0 +1,372 @@
+-- Flow-bucket ordering across paths
+
+const
+  -- timestamp and skew bound, scaled down with the same wrap rule
+  TIME_BITS : 3;
+  TIME_SPAN : 8;
+  SKEW_BOUND : 2;
+
+  -- path delays in cycles: port 0 is the slow path, port 1 the fast one
+  SLOW_DELAY : 3;
+  FAST_DELAY : 1;
+
+  -- The core reset wait is 2^16 cycles, one full timestamp span, so it scales
+  -- to TIME_SPAN here.
+  RESET_WAIT : TIME_SPAN;
+
+  -- source credits and sequence numbers
+  MAX_OUTSTANDING : 2;
+  SEQ_SPAN : 4;
+  PATH_SLOTS : 4;
+
+  -- configurations kept as negative runs
+  HOLD_PROCEDURE : true;
+  FLUSH_WAIT : true;
+
+type
+  address_t : 0..1;
+  port_t : 0..1;
+  time_t : 0..TIME_SPAN-1;
+  age_t : 0..SKEW_BOUND+1;
+  seq_t : 0..SEQ_SPAN-1;
+  port_mask_t : 1..3;
+  slot_t : 0..PATH_SLOTS-1;
+  count_t : 0..PATH_SLOTS;
+  wait_t : 0..RESET_WAIT;
+
+  message_t : record
+    address : address_t;
+    seq : seq_t;
+    remaining : 0..SLOW_DELAY;
+  end;
+
+  path_t : record
+    slots : array [slot_t] of message_t;
+    count : count_t;
+  end;
+
+  bucket_t : record
+    valid : boolean;
+    port : port_t;
+    tag : address_t;
+    ts : time_t;
+  end;
+
+  software_t : enum { SW_IDLE, SW_HOLD, SW_COMMITTED };
+
+var
+  now : time_t;
+  bucket : bucket_t;
+  path_set : array [address_t] of port_mask_t;
+
+  -- pipe control
+  hold : boolean;
+  sweep_wait : boolean;
+  reset_wait : wait_t;
+  reset_done : boolean;
+  since_decision : age_t;
+  decided : boolean;
+
+  -- sources, paths and destination
+  issued : array [address_t] of seq_t;
+  expected : array [address_t] of seq_t;
+  path : array [port_t] of path_t;
+  software : software_t;
+
+  -- reference owner, which no sweep or reset clears
+  ghost_age : age_t;
+  ghost_owner : port_t;
+
+-- Helpers
+
+function delay_of(port : port_t) : 0..SLOW_DELAY;
+begin
+  return (port = 0) ? SLOW_DELAY : FAST_DELAY;
+end;
+
+function member(port : port_t; mask : port_mask_t) : boolean;
+begin
+  return ((mask >> port) & 1) = 1;
+end;
+
+function bucket_busy() : boolean;
+begin
+  return bucket.valid & ((now + TIME_SPAN - bucket.ts) % TIME_SPAN) <= SKEW_BOUND;
+end;
+
+function quiet() : boolean;
+begin
+  return since_decision > SKEW_BOUND;
+end;
+
+function hdr_ready() : boolean;
+begin
+  return !hold & !sweep_wait & reset_wait = 0;
+end;
+
+function outstanding(address : address_t) : seq_t;
+begin
+  return (issued[address] + SEQ_SPAN - expected[address]) % SEQ_SPAN;
+end;
+
+-- first valid candidate at or after index tag, candidate i being port i
+function fallback(mask : port_mask_t; tag : address_t) : port_t;
+begin
+  if member(tag, mask) then
+    return tag;
+  end;
+  return 1 - tag;
+end;
+
+function head_due() : boolean;
+begin
+  for p : port_t do
+    if path[p].count > 0 & path[p].slots[0].remaining = 0 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure sweep();
+begin
+  bucket.valid := false;
+  undefine bucket.port;
+  undefine bucket.tag;
+  undefine bucket.ts;
+end;
+
+procedure send(address : address_t; port : port_t);
+begin
+  assert path[port].count < PATH_SLOTS "path overflow";
+  path[port].slots[path[port].count].address := address;
+  path[port].slots[path[port].count].seq := issued[address];
+  path[port].slots[path[port].count].remaining := delay_of(port);
+  path[port].count := path[port].count + 1;
+  issued[address] := (issued[address] + 1) % SEQ_SPAN;
+end;
+
+-- Register-port requests seen by the pipe
+
+procedure request_set_hold();
+begin
+  if hold then
+    error "SET_HOLD while HOLD is set";
+  end;
+  hold := true;
+end;
+
+procedure request_commit(group : address_t; mask : port_mask_t);
+begin
+  if HOLD_PROCEDURE & !(hold & quiet()) then
+    error "path-set commit outside HOLD and QUIET";
+  end;
+  path_set[group] := mask;
+end;
+
+procedure request_clear_hold();
+begin
+  if !hold then
+    error "CLEAR_HOLD while HOLD is clear";
+  end;
+  hold := false;
+end;
+
+procedure request_flush();
+begin
+  sweep();
+  if FLUSH_WAIT then
+    sweep_wait := !quiet();
+  end;
+end;
+
+startstate
+begin
+  now := 0;
+  sweep();
+  for g : address_t do
+    path_set[g] := 3;
+  end;
+  hold := false;
+  sweep_wait := false;
+  reset_wait := 0;
+  reset_done := false;
+  since_decision := SKEW_BOUND + 1;
+  decided := false;
+  for a : address_t do
+    issued[a] := 0;
+    expected[a] := 0;
+  end;
+  for p : port_t do
+    path[p].count := 0;
+    for s : slot_t do
+      undefine path[p].slots[s];
+    end;
+  end;
+  software := SW_IDLE;
+  ghost_age := SKEW_BOUND + 1;
+  undefine ghost_owner;
+end;
+
+-- Header decision
+
+-- The congestion vector is free, so an idle bucket may take any valid
+-- candidate. A busy bucket fires only with choice 0 to avoid duplicate rules.
+ruleset address : address_t; choice : port_t do
+  rule "decide"
+    hdr_ready() & !decided & outstanding(address) < MAX_OUTSTANDING
+    & (bucket_busy() ? choice = 0 : member(choice, path_set[address]))
+  ==>
+  var port : port_t;
+  begin
+    if !bucket_busy() then
+      port := choice;
+      if ghost_age <= SKEW_BOUND & port != ghost_owner then
+        error "ownership: bucket took a new port while its flows were busy";
+      end;
+      bucket.valid := true;
+      bucket.port := port;
+      bucket.tag := address;
+      ghost_owner := port;
+    elsif member(bucket.port, path_set[address]) then
+      port := bucket.port;
+    else
+      port := fallback(path_set[address], address);
+    end;
+    bucket.ts := now;
+
+    send(address, port);
+    decided := true;
+    since_decision := 0;
+    ghost_age := 0;
+  end;
+end;
+
+-- Delivery at the far end
+
+ruleset port : port_t do
+  rule "deliver"
+    path[port].count > 0 & path[port].slots[0].remaining = 0
+  ==>
+  var message : message_t;
+  begin
+    message := path[port].slots[0];
+    if message.seq != expected[message.address] then
+      error "order: message delivered ahead of an earlier one of its address";
+    end;
+    expected[message.address] := (expected[message.address] + 1) % SEQ_SPAN;
+
+    for s : 0..PATH_SLOTS-2 do
+      path[port].slots[s] := path[port].slots[s + 1];
+    end;
+    undefine path[port].slots[PATH_SLOTS - 1];
+    path[port].count := path[port].count - 1;
+  end;
+end;
+
+-- Clock
+
+-- Messages that are due are delivered before time moves on.
+rule "tick"
+  !head_due()
+==>
+begin
+  now := (now + 1) % TIME_SPAN;
+  decided := false;
+
+  for p : port_t do
+    for s : slot_t do
+      if s < path[p].count then
+        path[p].slots[s].remaining := path[p].slots[s].remaining - 1;
+      end;
+    end;
+  end;
+
+  if since_decision <= SKEW_BOUND then
+    since_decision := since_decision + 1;
+  end;
+  if ghost_age <= SKEW_BOUND then
+    ghost_age := ghost_age + 1;
+  end;
+
+  if reset_wait > 0 then
+    reset_wait := reset_wait - 1;
+  end;
+  if sweep_wait & quiet() then
+    sweep_wait := false;
+  end;
+end;
+
+-- Software
+
+rule "software sets HOLD"
+  software = SW_IDLE
+==>
+begin
+  request_set_hold();
+  software := SW_HOLD;
+end;
+
+ruleset group : address_t; mask : port_mask_t do
+  rule "software commits a path set after QUIET"
+    software = SW_HOLD & quiet() & mask != path_set[group]
+  ==>
+  begin
+    request_commit(group, mask);
+    software := SW_COMMITTED;
+  end;
+
+  -- the known hazard, enabled only in the negative configuration
+  rule "software commits a path set without HOLD"
+    !HOLD_PROCEDURE & software = SW_IDLE & mask != path_set[group]
+  ==>
+  begin
+    request_commit(group, mask);
+  end;
+end;
+
+rule "software flushes"
+  software = SW_IDLE | software = SW_COMMITTED
+==>
+begin
+  request_flush();
+end;
+
+rule "software clears HOLD"
+  software = SW_COMMITTED
+==>
+begin
+  request_clear_hold();
+  software := SW_IDLE;
+end;
+
+-- Core reset
+
+-- Software sees the reset through the register port and starts its
+-- procedure again. Path sets are reloaded with the same contents. One reset a
+-- run is enough, and a second one would hide a stuck state from the progress
+-- check.
+rule "core reset"
+  !reset_done
+==>
+begin
+  reset_done := true;
+  sweep();
+  hold := false;
+  sweep_wait := false;
+  reset_wait := RESET_WAIT;
+  since_decision := SKEW_BOUND + 1;
+  decided := false;
+  software := SW_IDLE;
+end;
+
+-- Properties
+
+liveness "headers are accepted again"
+  hdr_ready();
+
+liveness "paths drain"
+  path[0].count = 0 & path[1].count = 0;
+
+liveness "the path-set procedure completes"
+  software = SW_IDLE;

@@ -1,0 +1,454 @@
+-- Flow-table pipeline, cycle by cycle
+
+const
+  -- timestamp and skew bound, scaled down with the same wrap rule
+  TIME_SPAN : 16;
+  SKEW_BOUND : 8;
+
+  -- stages P0 to P9
+  LAST_STAGE : 9;
+  READ_STAGE : 3;
+  DECIDE_STAGE : 8;
+
+  -- The idle test is taken on the P3 read data, five cycles ahead of the
+  -- decision, so it adds five to the cycle count to use the decision's own
+  -- timestamp.
+  IDLE_TEST_AHEAD : 5;
+
+  WINDOW_DEPTH : 6;
+  READ_OLD : true;
+  FORWARD_NEXT_STATE : true;
+  WRITE_DECISION_PORT : false;
+  CORE_RESET : false;
+
+  -- headers in P0 to P9 at once, and the core reset wait (2^16 scaled)
+  MAX_IN_PIPE : 3;
+  RESET_WAIT : TIME_SPAN;
+
+type
+  port_t : 0..1;
+  group_t : 0..1;
+  time_t : 0..TIME_SPAN-1;
+  age_t : 0..SKEW_BOUND+1;
+  stage_t : 0..LAST_STAGE;
+  window_index_t : 0..WINDOW_DEPTH-1;
+  port_mask_t : 0..3;
+  wait_t : 0..RESET_WAIT;
+  pair_t : 0..4;
+
+  -- two addresses of one bucket and a header of an unordered class
+  kind_t : enum { NONE, ADDRESS_0, ADDRESS_1, UNORDERED };
+
+  -- Every timestamp is kept as its age, (now - ts) mod TIME_SPAN, which is
+  -- the quantity that the idle test reads. The cycle count is left out.
+  entry_t : record
+    valid : boolean;
+    port : port_t;
+    age : time_t;
+  end;
+
+  -- stored state as seen by the header, carried from P4 to P8
+  stored_t : record
+    busy : boolean;
+    port : port_t;
+  end;
+
+  -- bucket next state, whose timestamp is the decision cycle (age 1 in P9)
+  write_t : record
+    write : boolean;
+    take : boolean;
+    port : port_t;
+    decision : port_t;
+  end;
+
+  mode_t : enum { RUN, FLUSH_DRAIN, SWEEP, SWEEP_WAIT, RESET_HOLD };
+
+var
+  path_set : array [group_t] of port_mask_t;
+
+  -- pipeline registers
+  kind : array [stage_t] of kind_t;
+  read_data : entry_t;
+  stored : array [4..DECIDE_STAGE] of stored_t;
+  p9 : write_t;
+  window : array [window_index_t] of write_t;
+
+  -- flow-table macros, one bucket
+  table : entry_t;
+
+  -- control
+  mode : mode_t;
+  since_decision : age_t;
+  reset_wait : wait_t;
+  reset_done : boolean;
+
+  -- reference flow table, atomic at the decision
+  reference : entry_t;
+
+-- Helpers
+
+function group_of(header : kind_t) : group_t;
+begin
+  return (header = ADDRESS_1) ? 1 : 0;
+end;
+
+function tag_of(header : kind_t) : port_t;
+begin
+  return (header = ADDRESS_1) ? 1 : 0;
+end;
+
+function ordered(header : kind_t) : boolean;
+begin
+  return header = ADDRESS_0 | header = ADDRESS_1;
+end;
+
+function member(port : port_t; mask : port_mask_t) : boolean;
+begin
+  return ((mask >> port) & 1) = 1;
+end;
+
+function busy_after(entry : entry_t; cycles : 0..IDLE_TEST_AHEAD) : boolean;
+begin
+  return entry.valid & ((entry.age + cycles) % TIME_SPAN) <= SKEW_BOUND;
+end;
+
+procedure advance(var entry : entry_t);
+begin
+  if entry.valid then
+    entry.age := (entry.age + 1) % TIME_SPAN;
+  end;
+end;
+
+-- first valid candidate at or after index tag, candidate i being port i
+function fallback(mask : port_mask_t; tag : port_t) : port_t;
+begin
+  return member(tag, mask) ? tag : 1 - tag;
+end;
+
+function headers_in_pipe() : 0..LAST_STAGE+1;
+var count : 0..LAST_STAGE+1;
+begin
+  count := 0;
+  for s : stage_t do
+    if kind[s] != NONE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function flushing() : boolean;
+begin
+  return mode = FLUSH_DRAIN | mode = SWEEP | mode = SWEEP_WAIT;
+end;
+
+function hdr_ready() : boolean;
+begin
+  return mode = RUN & headers_in_pipe() < MAX_IN_PIPE;
+end;
+
+-- the P8 header needs a least-loaded pick when it is unordered or its bucket is idle
+function needs_pick() : boolean;
+var header : kind_t;
+begin
+  header := kind[DECIDE_STAGE];
+  if header = NONE | path_set[group_of(header)] = 0 then
+    return false;
+  end;
+  if header = UNORDERED then
+    return true;
+  end;
+  if p9.write then
+    return false;
+  end;
+  for j : window_index_t do
+    if window[j].write then
+      return false;
+    end;
+  end;
+  return !stored[DECIDE_STAGE].busy;
+end;
+
+procedure clear_entry(var entry : entry_t);
+begin
+  entry.valid := false;
+  undefine entry.port;
+  undefine entry.age;
+end;
+
+procedure clear_write(var slot : write_t);
+begin
+  slot.write := false;
+  undefine slot.take;
+  undefine slot.port;
+  undefine slot.decision;
+end;
+
+procedure clear_pipe();
+begin
+  for s : stage_t do
+    kind[s] := NONE;
+  end;
+  undefine read_data;
+  undefine stored;
+  clear_write(p9);
+  for j : window_index_t do
+    clear_write(window[j]);
+  end;
+end;
+
+-- Reference flow table, for an ordered header with a valid candidate
+
+function reference_decide(header : kind_t; pick : port_t) : port_t;
+var mask : port_mask_t;
+begin
+  mask := path_set[group_of(header)];
+  if !busy_after(reference, 0) then
+    return pick;
+  end;
+  if member(reference.port, mask) then
+    return reference.port;
+  end;
+  return fallback(mask, tag_of(header));
+end;
+
+procedure reference_update(pick : port_t);
+begin
+  if !busy_after(reference, 0) then
+    reference.valid := true;
+    reference.port := pick;
+  end;
+  reference.age := 0;
+end;
+
+-- Path sets are fixed for a run, one start state for each pair: both groups
+-- on both ports, group 1 on port 1 or port 0 alone, disjoint groups, and
+-- group 1 with no valid candidate.
+function path_set_pair(pair : pair_t; group : group_t) : port_mask_t;
+begin
+  switch pair
+  case 0: return 3;
+  case 1: return (group = 0) ? 3 : 2;
+  case 2: return (group = 0) ? 3 : 1;
+  case 3: return (group = 0) ? 1 : 2;
+  else return (group = 0) ? 3 : 0;
+  end;
+end;
+
+ruleset pair : pair_t do
+  startstate "path sets loaded"
+  begin
+    for g : group_t do
+      path_set[g] := path_set_pair(pair, g);
+    end;
+    clear_pipe();
+    clear_entry(table);
+    clear_entry(reference);
+    mode := RUN;
+    undefine since_decision;
+    reset_wait := 0;
+    reset_done := false;
+  end;
+end;
+
+-- Clock edge
+
+ruleset incoming : kind_t; pick : port_t do
+  rule "clock"
+    (incoming = NONE | hdr_ready())
+    & (needs_pick() ? member(pick, path_set[group_of(kind[DECIDE_STAGE])]) : pick = 0)
+  ==>
+  var header : kind_t;
+      mask : port_mask_t;
+      source : stored_t;
+      forwarded : boolean;
+      port : port_t;
+      next_p9 : write_t;
+      expected : port_t;
+      before : entry_t;
+      read_now : entry_t;
+  begin
+    -- Keep the reference as it stands after the decision in P9
+    before := reference;
+
+    -- Decide at P8
+    header := kind[DECIDE_STAGE];
+    clear_write(next_p9);
+    if header != NONE then
+      mask := path_set[group_of(header)];
+      if flushing() then
+        since_decision := 0;
+      end;
+
+      if ordered(header) & mask != 0 then
+        expected := reference_decide(header, pick);
+
+        -- select the youngest forwarded state, else the SRAM read
+        forwarded := true;
+        if p9.write then
+          source.busy := true;
+          source.port := p9.port;
+        else
+          forwarded := false;
+          for j : window_index_t do
+            if !forwarded & window[j].write then
+              forwarded := true;
+              source.busy := true;
+              source.port := window[j].port;
+            end;
+          end;
+          if !forwarded then
+            source := stored[DECIDE_STAGE];
+          end;
+        end;
+
+        next_p9.write := true;
+        if !source.busy then
+          port := pick;
+          next_p9.take := true;
+          next_p9.port := pick;
+        elsif member(source.port, mask) then
+          port := source.port;
+          next_p9.take := false;
+          next_p9.port := source.port;
+        else
+          port := fallback(mask, tag_of(header));
+          next_p9.take := false;
+          next_p9.port := FORWARD_NEXT_STATE ? source.port : port;
+        end;
+
+        if WRITE_DECISION_PORT then
+          next_p9.decision := port;
+        end;
+
+        if expected != port then
+          error "decision: port differs from the reference flow table";
+        end;
+        if next_p9.take & busy_after(reference, 0) then
+          error "ownership: new port taken while the reference bucket is busy";
+        end;
+        reference_update(pick);
+      end;
+    elsif flushing() then
+      if since_decision <= SKEW_BOUND then
+        since_decision := since_decision + 1;
+      end;
+    end;
+
+    -- Flow-table macros: read for P2, write from P9
+    if READ_OLD then
+      read_now := table;
+    end;
+    if p9.write then
+      table.age := 1;
+      if p9.take then
+        table.valid := true;
+        table.port := p9.port;
+      elsif WRITE_DECISION_PORT then
+        table.port := p9.decision;
+      end;
+      if !table.valid | table.port != before.port then
+        error "data: flow table differs from the reference after a write";
+      end;
+    end;
+    if !READ_OLD then
+      read_now := table;
+    end;
+
+    -- Idle test of the read data, at the decision's timestamp
+    for s := DECIDE_STAGE to 5 by -1 do
+      stored[s] := stored[s - 1];
+    end;
+    if ordered(kind[READ_STAGE]) then
+      stored[4].busy := busy_after(read_data, IDLE_TEST_AHEAD);
+      if stored[4].busy then
+        stored[4].port := read_data.port;
+      else
+        undefine stored[4].port;
+      end;
+    else
+      undefine stored[4];
+    end;
+    if ordered(kind[READ_STAGE - 1]) then
+      read_data := read_now;
+    else
+      undefine read_data;
+    end;
+
+    -- Shift the window, P9 and the stages
+    for j := WINDOW_DEPTH - 1 to 1 by -1 do
+      window[j] := window[j - 1];
+    end;
+    window[0] := p9;
+    p9 := next_p9;
+    for s := LAST_STAGE to 1 by -1 do
+      kind[s] := kind[s - 1];
+    end;
+    kind[0] := incoming;
+
+    -- Sweep and waits
+    switch mode
+    case FLUSH_DRAIN:
+      if headers_in_pipe() = 0 & !p9.write then
+        mode := SWEEP;
+      end;
+    case SWEEP:
+      clear_entry(table);
+      clear_entry(reference);
+      mode := SWEEP_WAIT;
+    case SWEEP_WAIT:
+      if since_decision > SKEW_BOUND then
+        mode := RUN;
+        undefine since_decision;
+      end;
+    case RESET_HOLD:
+      reset_wait := reset_wait - 1;
+      if reset_wait = 0 then
+        mode := RUN;
+      end;
+    else
+    end;
+
+    -- Age every timestamp by one cycle
+    advance(table);
+    advance(reference);
+    if ordered(kind[READ_STAGE]) then
+      advance(read_data);
+    end;
+  end;
+end;
+
+-- Flush and core reset
+
+-- The count since the last decision starts at the command, which can only
+-- make the wait longer when the pipe is already empty. It is not kept in RUN
+-- to hold the state count down.
+rule "flush command"
+  mode = RUN
+==>
+begin
+  mode := FLUSH_DRAIN;
+  since_decision := 0;
+end;
+
+-- The reset sweep is taken at once here because the pipe is cleared with it.
+-- One reset a run is enough, and a second one would hide a stuck state from
+-- the progress check. The reset has a run of its own to keep each run under
+-- five minutes.
+rule "core reset"
+  CORE_RESET & mode != RESET_HOLD & !reset_done
+==>
+begin
+  reset_done := true;
+  clear_pipe();
+  clear_entry(table);
+  clear_entry(reference);
+  undefine since_decision;
+  mode := RESET_HOLD;
+  reset_wait := RESET_WAIT;
+end;
+
+-- Progress
+
+liveness "headers are accepted again"
+  mode = RUN;
