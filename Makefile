@@ -96,6 +96,11 @@ eqcheck: $(addprefix eqcheck-,$(LEVELS))
 -include flow/route.mk
 -include ci.mk
 
+# Murphi ordering models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
 .PHONY: help
 help:
 	@echo "Targets:"
@@ -106,5 +111,6 @@ help:
 	@echo "  eqcheck-maracas_alb  prove the top netlist equal to its RTL"
 	@echo "  eqcheck              both levels"
 	@echo "  sram-libs            SRAM views with the specification's power, in $(MACRO_POWER_LIB_DIR)"
+	@echo "  model                run the Murphi ordering models (about 15 minutes)"
 	@echo "  help                 this list"
 	@$(if $(FLOW_HELP),printf '%s\n' $(FLOW_HELP),true)
