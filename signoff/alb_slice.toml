@@ -59,6 +59,14 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# chain outputs in functional mode, budgeted as the decisions
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # synchronous core reset from the top's reset register
 [[timing.port]]
 name = "rst_n"

@@ -14,6 +14,14 @@ sdc = ["constraints/maracas_alb/func.sdc"]
 name = "shift"
 sdc = ["constraints/maracas_alb/shift.sdc"]
 
+# chain outputs in functional mode, budgeted as the decisions
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # the hardened slice, from its own flow
 [[macro]]
 name = "alb_slice"

@@ -32,6 +32,7 @@ set_output_delay {*}$core -min 0 [get_ports cfg_rdata*]
 set_output_delay {*}$core -max 400 [get_ports {smp_valid* smp_group*}]
 set_output_delay {*}$core -min 0 [get_ports {smp_valid* smp_group*}]
 
-# Chain outputs carry only scan data, which has no defined value in this mode,
-# so no functional path ends at them.
-set_false_path -to [get_ports scan_out*]
+# Chain outputs carry only scan data in this mode, but the path from each
+# chain's last flop is real, so it gets the decisions' budget.
+set_output_delay {*}$core -max 510 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -29,6 +29,7 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# Chain outputs carry only scan data, which has no defined value in this mode,
-# so no functional path ends at them.
-set_false_path -to [get_ports scan_out*]
+# Chain outputs carry only scan data in this mode, but the path from each
+# chain's last flop is real, so it gets the decisions' budget.
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
