@@ -95,6 +95,7 @@ eqcheck: $(addprefix eqcheck-,$(LEVELS))
 -include flow/stages.mk
 -include flow/route.mk
 -include ci.mk
+-include tests/checks.mk
 
 # Murphi ordering models, outside CI
 .PHONY: model
