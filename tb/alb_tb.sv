@@ -290,6 +290,10 @@ module alb_tb;
     decision_t   expected;
     logic        ordered;
     int          case_index;
+    logic [2:0]  rule;
+    logic [5:0]  stored_port;
+    logic [15:0] stored_age;
+    logic [15:0] candidates_valid;
   } pending_t;
 
   // Decide one accepted header and update the model's flow table and counters
@@ -314,11 +318,16 @@ module alb_tb;
     entry.expected.error = 1'b0;
     entry.expected.port = '0;
     entry.ordered = order_mask[p][header_class(header)];
+    entry.rule = 3'd0;
+    entry.stored_port = '0;
+    entry.stored_age = '0;
 
     crc = flow_crc(header_source(header), header_address(header));
     bucket = crc[8:0];
     tag = crc[17:9];
     set = ps_set[p][header_group(header)];
+    for (int c = 0; c < candidate_count; c++)
+      entry.candidates_valid[c] = set.candidates[c].valid;
     levels = inner_pipe(p) ? levels_now : levels_previous;
     now = edge_index[15:0];
 
@@ -342,6 +351,9 @@ module alb_tb;
 
     state = flow[p][bucket];
     idle = !state.valid || (16'(now - state.stamp) > 16'(effective_bound(p)));
+    entry.stored_port = state.port;
+    entry.stored_age = state.valid ? 16'(now - state.stamp) : 16'hFFFF;
+    entry.rule = idle ? 3'd2 : (set.port_mask[state.port] ? 3'd3 : 3'd4);
     if (idle) begin
       entry.expected.port = set.candidates[least].port;
       flow[p][bucket] = '{valid: 1'b1, port: set.candidates[least].port, tag: tag, stamp: now};
@@ -680,6 +692,11 @@ module alb_tb;
               window_count[p]++;
             `CHECK(latency == LATENCY,
                         $sformatf("pipe %0d: decision sampled %0d cycles after acceptance, not %0d", p, latency, LATENCY));
+            if (!(group == entry.expected.group && decision_error[p] == entry.expected.error &&
+                  port == entry.expected.port))
+              $display("  model: ordered %0d rule %0d (2 idle, 3 keep, 4 fallback) stored port %0d age %0d, valid candidates %b, tag %0d",
+                       entry.ordered, entry.rule, entry.stored_port, entry.stored_age, entry.candidates_valid,
+                       header_tag(entry.header));
             `CHECK(group == entry.expected.group && decision_error[p] == entry.expected.error &&
                         port == entry.expected.port,
                         $sformatf("pipe %0d: header %h accepted at edge %0d decided port %0d err %0d group %0d, model port %0d err %0d group %0d",
@@ -829,6 +846,9 @@ module alb_tb;
       if (offset == OFF_PIPE_CTRL) begin
         if (request.wdata[0])
           hold_possible[p] = 1'b1;
+        // The pipe may take headers as soon as the core performs the clear, before it completes.
+        else
+          hold[p] = 1'b0;
         if (request.wdata[1]) begin
           flush_possible[p] = 1'b1;
           flush_completed[p] = 1'b0;

@@ -528,8 +528,9 @@
     for (int p = 0; p < pipe_count; p++)
       reg_write(pipe_reg(p, OFF_SKEW_BOUND), (p < NPIPE / 2) ? ((p % 2) ? 32'd5 : 32'd0) : 32'd10);
     reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'h7FFF);
-    occ_mode = OCC_RANDOM;
     wait_running();
+    directed_ordering_cases();
+    occ_mode = OCC_RANDOM;
     traffic(1'b1);
     log_decisions = 1'b1;
 
@@ -579,6 +580,105 @@
     end
     progress($sformatf("%0d same-flow pairs within 8 cycles kept their port", checked));
     `CHECK(checked > NPIPE * 90, "too few same-flow pairs checked");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Directed ordering cases on one inner pipe; offers start at a chosen edge
+
+  localparam int DIRECTED_PIPE = PIPES_PER_SLICE;
+
+  function automatic logic [CONG_WIDTH-1:0] occupancy_favouring(int low_port, int high_port);
+    logic [CONG_WIDTH-1:0] value;
+    value = '1;
+    value[8*low_port +: 8] = 8'd10;
+    value[8*high_port +: 8] = 8'd60;
+    return value;
+  endfunction
+
+  // Offer the queued headers from start_edge; the occupancy switches so that headers
+  // accepted from switch_edge on see it
+  task automatic directed_run(int p, longint start_edge, longint switch_edge, logic [CONG_WIDTH-1:0] switched);
+    offer_edge[p] = start_edge;
+    if (switch_edge > 0) begin
+      occ_switch_value = switched;
+      occ_switch_edge = inner_pipe(p) ? switch_edge : switch_edge - 1;
+    end
+    log_decisions = 1'b1;
+    traffic_enable[p] = 1'b1;
+    wait_pipe_drained(p);
+    wait_clk(2);
+    log_decisions = 1'b0;
+  endtask
+
+  function automatic void expect_logged(int p, int index, longint edge_index, int port, string what);
+    if (decision_log[p].size() <= index) begin
+      fail($sformatf("%s: decision %0d missing", what, index));
+      return;
+    end
+    `CHECK(decision_log[p][index].accept_edge == edge_index && decision_log[p][index].port == 6'(port),
+           $sformatf("%s: header %0d accepted at edge %0d (wanted %0d) left on port %0d, expected %0d", what, index,
+                     decision_log[p][index].accept_edge, edge_index, decision_log[p][index].port, port));
+  endfunction
+
+  task automatic directed_ordering_cases();
+    localparam int PORT_P = 3;
+    localparam int PORT_F = 4;
+    int          p;
+    int          bounds [3];
+    int          group;
+    int          group_f;
+    longint      start;
+    logic [95:0] a;
+    logic [95:0] b;
+
+    p = DIRECTED_PIPE;
+    group = 401;
+    group_f = 402;
+    load_group(p, group, {112'h0, 8'h80 | 8'(PORT_F), 8'h80 | 8'(PORT_P)});
+    load_group(p, group_f, {120'h0, 8'h80 | 8'(PORT_F)});
+    wait_commits_applied();
+
+    // forward_window_edge and idle_test_edge: the second header keeps the port up to the bound
+    bounds = '{8, 0, 20};
+    for (int b = 0; b < 3 + unroll_guard; b++) begin
+      int bound;
+      bound = (bounds[b] < 8) ? 8 : bounds[b];
+      reg_write(pipe_reg(p, OFF_SKEW_BOUND), 32'(bounds[b]));
+      for (int k = 1; k <= bound + 1; k++) begin
+        if (bound > 8 && k < bound - 1)
+          continue;
+        occ_static = occupancy_favouring(PORT_P, PORT_F);
+        wait_clk(40);
+        a = random_header(group, 0);
+        push_offer(p, a, 1);
+        push_offer(p, same_flow(a, group, 0), k);
+        start = clk_edge + 8;
+        directed_run(p, start, start + 1, occupancy_favouring(PORT_F, PORT_P));
+        expect_logged(p, 0, start, PORT_P, $sformatf("bound %0d, k %0d, first", bounds[b], k));
+        expect_logged(p, 1, start + k, (k <= bound) ? PORT_P : PORT_F, $sformatf("bound %0d, k %0d, second", bounds[b], k));
+        decision_log[p].delete();
+      end
+    end
+
+    // forward_next_state and fallback_no_port_write: another group's fallback never becomes the bucket's port
+    reg_write(pipe_reg(p, OFF_SKEW_BOUND), 32'h8);
+    for (int j = 1; j <= 9 + unroll_guard; j++) begin
+      occ_static = occupancy_favouring(PORT_P, PORT_F);
+      wait_clk(40);
+      a = random_header(group, 0);
+      b = header_in_bucket(group_f, 0, int'(header_bucket(a)));
+      push_offer(p, a, 1);
+      push_offer(p, b, 1);
+      push_offer(p, same_flow(a, group, 0), j);
+      start = clk_edge + 8;
+      directed_run(p, start, start + 3, occupancy_favouring(PORT_F, PORT_P));
+      expect_logged(p, 0, start, PORT_P, $sformatf("next state, j %0d, A", j));
+      expect_logged(p, 1, start + 1, PORT_F, $sformatf("next state, j %0d, B by fallback", j));
+      expect_logged(p, 2, start + 1 + j, (j <= 8) ? PORT_P : PORT_F, $sformatf("next state, j %0d, A after B", j));
+      decision_log[p].delete();
+    end
+    occ_switch_edge = -1;
+    progress("directed ordering cases done");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -667,7 +767,10 @@
     end
     flow_traffic(group, 200, 3);
     wait_clk(600);
+    flow_traffic(group, 100, 3);
+    wait_clk(100);
     reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h2);
+    flow_traffic(group, 100, 3);
     reg_read(pipe_reg(3, OFF_PIPE_STATUS), status);
     `CHECK(status[4] == 1'b0, $sformatf("pipe 3: PIPE_STATUS %h shows READY during a flush", status));
     `CHECK(status[0] || status[1], $sformatf("pipe 3: PIPE_STATUS %h shows neither SWEEP nor WAIT after a flush", status));
@@ -705,7 +808,7 @@
       order_exempt[key] = 1'b1;
     end
     log_decisions = 1'b1;
-    flow_traffic(group_busy, 150, 2);
+    flow_traffic(group_busy, 500, 2);
     wait_clk(120);
     load_group(-1, group_busy, {8'h80 | 8'(FAST), 8'h00 | 8'(SLOW_B), 8'h80 | 8'(SPARE), 104'h0});
     wait_drained();
@@ -787,13 +890,13 @@
                                 delay + 1, response, data, value));
         end
         default: begin
-          first = ahb_submit(1'b1, REG_CONG_CTRL, 32'h0011_0100 + 32'(i), 3'd2, 2'b10, delay);
+          first = ahb_submit(1'b1, REG_CONG_CTRL, 32'h0011_0100 + 32'(i % 8), 3'd2, 2'b10, delay);
           second = ahb_submit(1'b1, pipe_reg(-1, OFF_ORDER_MASK), 32'(i * 11));
           ahb_wait(first, response, data);
           `CHECK(response == RESP_OKAY, $sformatf("CONG_CTRL write in cycle %0d after AHB reset: %0d", delay + 1, response));
           ahb_wait(second, response, data);
           `CHECK(response == RESP_OKAY, $sformatf("broadcast write after it: %0d", response));
-          reg_check(REG_CONG_CTRL, 32'h0011_0100 + 32'(i), "CONG_CTRL read-back");
+          reg_check(REG_CONG_CTRL, 32'h0011_0100 + 32'(i % 8), "CONG_CTRL read-back");
           for (int p = 0; p < pipe_count; p++)
             reg_check(pipe_reg(p, OFF_ORDER_MASK), 32'(i * 11), "broadcast ORDER_MASK read-back");
         end
