@@ -55,6 +55,45 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 .PHONY: scan-shift
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
+# flat timing across the hierarchy
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := slow fast typical
+FLAT_MODES := func shift
+FLAT_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_TOP_NETLIST ?= $(BUILD)/maracas_alb/final.v
+FLAT_BLOCK_NETLIST ?= $(BUILD)/alb_slice/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/maracas_alb/layout/extracted.spef
+FLAT_BLOCK_SPEF ?= $(BUILD)/alb_slice/layout/extracted.spef
+FLAT_MACRO_LIBS := $(sort $(MACRO_LIBS_alb_slice) $(MACRO_LIBS_maracas_alb))
+FLAT_LIBS_slow = $(LIBS_SLOW) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast = $(LIBS_FAST) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_typical = $(LIBS_TYPICAL) $(FLAT_MACRO_LIBS)
+
+# One corner and mode in a session of its own: $(call flat_session,CORNER,MODE)
+define flat_session
+echo "flat timing at $1 in $2"; \
+FLAT_CORNER=$1 FLAT_MODE=$2 FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_THREADS=$(CHECKS_THREADS) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+  FLAT_SDC=constraints/maracas_alb/$2.sdc FLAT_INSTANCES='$(FLAT_INSTANCES)' \
+  FLAT_LIBS='$(FLAT_LIBS_$1)' TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' \
+  MACRO_LEFS='$(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb))' \
+  $(CHECKS_PIN) $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$1.$2.log 2>&1 || failed="$$failed $1.$2"; \
+grep -E '^(flat timing|corner=|FLAT TIMING)' $(FLAT_DIR)/$1.$2.log || tail -20 $(FLAT_DIR)/$1.$2.log; \
+cat $(FLAT_DIR)/$1.$2.worst 2>/dev/null || true;
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	@failed=; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode)))) \
+	echo "flat timing summary (ps), netlists $(FLAT_TOP_NETLIST) and $(FLAT_BLOCK_NETLIST):"; \
+	cat $(FLAT_DIR)/*.summary 2>/dev/null || true; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
 FLOW_HELP += \
   "  scan-shift-LEVEL     trace the chains of the level's netlist and shift a pattern through each" \
-  "  scan-shift           both levels"
+  "  scan-shift           both levels" \
+  "  flat-timing          setup and hold of the flat block at every corner in both modes"
