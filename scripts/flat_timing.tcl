@@ -87,16 +87,58 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# Fail where a driver has no parasitics, or loads that its resistors do not
-# reach, since such a load gets no wire delay
-with_output_to_variable annotation {report_parasitic_annotation}
-puts [string trim $annotation]
-if {![regexp {Found\s+(\d+)\s+unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found\s+(\d+)\s+partially unannotated drivers} $annotation -> partial]} {
-  puts "FLAT TIMING FAIL: the parasitic annotation report could not be read"
+# List the drivers without parasitics and those with loads off their resistors
+with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+set section ""
+set counts {}
+set unannotated {}
+set partial {}
+foreach line [split $listing "\n"] {
+  if {[regexp {^Found\s+(\d+)\s+(unannotated|partially unannotated) drivers} $line -> count kind]} {
+    set section $kind
+    lappend counts $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$section eq "unannotated"} {
+    lappend unannotated [string trim $line]
+  } elseif {$section eq "partially unannotated"} {
+    lappend partial [string trim $line]
+  } else {
+    puts "FLAT TIMING FAIL: unreadable line of the annotation report: $line"
+    exit 1
+  }
+}
+if {$counts ne [list [llength $unannotated] [llength $partial]]} {
+  puts "FLAT TIMING FAIL: the annotation report counts $counts drivers but lists\
+    [llength $unannotated] and [llength $partial]"
   exit 1
 }
-say "drivers without parasitics: $unannotated, with loads off their resistors: $partial"
+
+# Drivers whose net has no load need no parasitics (unused adder outputs, for one)
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return -1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+set missing {}
+foreach name $unannotated {
+  if {[load_count $name] != 0} {
+    lappend missing $name
+  }
+}
+say "drivers without parasitics: [llength $unannotated], [llength $missing] of them with loads;\
+  drivers with loads off their resistors: [llength $partial]"
+foreach name [lrange [concat $missing $partial] 0 9] {
+  say "  not fully annotated: $name"
+}
+set unannotated [llength $missing]
+set partial [llength $partial]
 
 # Time setup and hold
 set setup_wns [worst_slack -max]
