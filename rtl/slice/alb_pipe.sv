@@ -377,7 +377,7 @@ module alb_pipe (
 
   // Age the bucket against the count that P8 will see, four cycles on; bounds below 8 act as 8.
   assign age = now + 16'd4 - p3_stored_time;
-  assign stored_idle = ~p3_stored_valid | ((age > skew_bound) & (age[15:3] != '0));
+  assign stored_idle = ~p3_stored_valid | ((age > skew_bound) & (age > 16'd8));
 
   alb_clock_gate u_p4_gate (
     .clk    (clk),
