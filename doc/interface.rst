@@ -310,7 +310,9 @@ lookups (every accepted header is one lookup) that corrected an error in
 either half, that found an uncorrectable error in either half, and that gave
 ``dec_err``. A lookup can count in more than one. They wrap at 2^32 and are
 cleared by a write of any value.
-``PIPE_STATUS`` bits [3:0] read 0 when nothing is pending.
+``PIPE_STATUS.SWEEP``, ``WAIT`` and ``COMMIT`` read 0 when nothing is pending.
+``SWEEP`` also covers the ten cycles in which a flush lets the pipeline drain.
+``QUIET`` may set one cycle after the bound has passed.
 
 Path-set changes
 ----------------
@@ -343,7 +345,10 @@ Flush
 -----
 
 Writing ``PIPE_CTRL.FLUSH`` = 1 stops the pipe taking headers, lets the
-pipeline drain, then clears all 512 buckets (128 cycles). ``hdr_ready`` then
+pipeline drain, then clears all 512 buckets (128 cycles). A flush requested
+while the pipe is still sweeping or waiting after a reset or another flush is
+ignored, since the table is already clear or being cleared, and the wait in
+progress is not shortened. ``hdr_ready`` then
 stays low until the bound has passed since the pipe's last decision, so no
 earlier header of an address can still be in flight on another path.
 

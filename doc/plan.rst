@@ -78,21 +78,24 @@ header H' that entered *k* cycles after H reads the macro at edge *k* + 2, so
 it misses H's write for *k* = 1 to 7 and reads it from *k* = 8 on.
 
 * For *k* = 1, the decide register feeds P8 directly.
-* For *k* = 2 to 7, a window holds the six bucket states that the decide
-  register held in the six cycles before. In P7, H' compares its bucket with
-  the header in P8, the decide register and the first five window entries,
-  and registers the match bits. In P8 the youngest entry that matches and
-  writes is taken.
+* For *k* = 2 to 7, H' compares its bucket in P7 with the decide register
+  and a window of five registers that hold the decide register's states of
+  the five cycles before. P7 picks the youngest entry that matches and
+  writes, tests its port's membership, and registers the result, which is
+  the sixth state. H' also compares its bucket with the header in P8, whose
+  state P8 then takes from the decide register (*k* = 1).
 
-The decide register and the window hold the bucket's next state as written:
-write flag, bucket, valid, port, tag and timestamp. They never hold the
-decision's port, so a fallback or an unordered header is never forwarded as
-the bucket's port. P8 tests a forwarded port against the 64-bit valid-port
-mask formed in P5. Since the skew bound is at least 8 cycles, a forwarded
-state is always busy, and the idle test is only made on data read from the
-macro, in P4, against the value of the cycle count that P8 will see. The
-ordering models (see Ordering models) check this window depth and the read
-rule.
+The decide register holds the bucket's next state as written: write flag,
+bucket, valid, port, tag and timestamp. The window keeps only the write flag,
+bucket and port, since a written state is always valid and a forwarded state
+is never idle. Neither holds the decision's port, so a fallback or an
+unordered header is never forwarded as the bucket's port. The youngest
+forwarded port is tested against the 64-bit valid-port mask formed in P5.
+Since the skew bound is at least 8 cycles, a forwarded state is always busy,
+and the idle test is only made on data read from the macro, in P4, against
+the value of the cycle count that P8 will see. The Murphi pipeline model
+checks this window depth and the read rule; its findings are in the ordering
+models document.
 
 Macro 0 of the flow table is written only when a bucket takes a new port.
 Macro 1, the timestamp, is written on every ordered decision without
