@@ -249,20 +249,20 @@ module alb_decide (
   end
 
   // A state forwarded from the decide register is one cycle old, so it is never idle.
-  a_recent_busy : assert property (@(posedge clk) disable iff (!rst_n)
+  a_recent_busy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     forward |-> (now - decide_time) == 16'd1);
 
   // A younger matching write always wins over an older one.
-  a_youngest_first : assert property (@(posedge clk) disable iff (!rst_n)
+  a_youngest_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hit[0] |-> window_port == hit_port[0]);
 
   for (genvar j = 1; j <= WINDOW; j++) begin : g_youngest
-    a_youngest : assert property (@(posedge clk) disable iff (!rst_n)
+    a_youngest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (hit[j] && hit[j-1:0] == '0) |-> window_port == hit_port[j]);
   end
 
   // A bucket takes only a valid candidate of its group.
-  a_new_member : assert property (@(posedge clk) disable iff (!rst_n)
+  a_new_member : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (p7_write && p7_take_new && !forward) |-> p7_mask[p7_best]);
 
 endmodule

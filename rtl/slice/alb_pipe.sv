@@ -572,10 +572,10 @@ module alb_pipe (
   end
 
   // The sweeps never meet traffic: the drain and the commit's ready gap keep them apart.
-  a_sweep_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  a_sweep_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sweep_flow |-> !decide_write && !(p1_valid && p1_ordered));
 
-  a_commit_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_commit_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (commit_read || commit_write || sweep_path) |-> !p1_valid);
 
 endmodule

@@ -143,7 +143,7 @@ module alb_pipe_ctrl (
   end
 
   // Each commit request finds the previous one finished.
-  a_commit_spaced : assert property (@(posedge clk) disable iff (!rst_n)
+  a_commit_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit |-> !commit_pending);
 
 endmodule
