@@ -248,7 +248,8 @@ module alb_tb;
   localparam int RESET_WAIT_MAX = 65600;
 
   // A synchronous core reset reaches the outputs a few edges after rst_n falls, as it does after it rises.
-  localparam int SETTLE_EDGES = 6;
+  // A synchronizer model with a random extra cycle needs one edge more (+settle_edges=7).
+  int SETTLE_EDGES = 6;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -3371,6 +3372,7 @@ module alb_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("settle_edges=%d", SETTLE_EDGES));
     for (int p = 0; p < pipe_count; p++) begin
       traffic_enable[p] = 1'b0;
       accepted_count[p] = 0;
