@@ -93,7 +93,62 @@ flat-timing:
 	cat $(FLAT_DIR)/*.summary 2>/dev/null || true; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
+# summed IR drop at the clock cells of both levels
+CLOCK_IR_LIMIT_PCT ?= 1.6
+CLOCK_IR_TOP ?= $(BUILD)/signoff/maracas_alb
+CLOCK_IR_SLICE ?= $(BUILD)/signoff/alb_slice
+CLOCK_IR_LIBERTY ?= $(firstword $(LIBS_TYPICAL))
+
+.PHONY: clock-ir
+clock-ir:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/clock_ir.py --top-run $(CLOCK_IR_TOP) --slice-run $(CLOCK_IR_SLICE) \
+	  --top-def $(BUILD)/maracas_alb/final.def --slice-def $(BUILD)/alb_slice/final.def \
+	  --instances $(FLAT_INSTANCES) --liberty $(CLOCK_IR_LIBERTY) --limit-pct $(CLOCK_IR_LIMIT_PCT) \
+	  --report $(CHECKS_DIR)/clock_ir.tsv
+
+.PHONY: checks
+checks: scan-shift flat-timing clock-ir
+
+# Rebuild every level to GDS, sign off the slice and then the top, and run
+# the project's checks. Every step runs, so that one run shows every failure.
+# A level's step passes only on the verdict SIGNOFF PASS.
+SIGNOFF_CHECKS ?= scan-shift flat-timing clock-ir fourstate fourstate-netlist check-floorplan
+SIGNOFF_STEPS := build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
+
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff:
+	@mkdir -p $(CHECKS_DIR)
+	@: > $(CHECKS_DIR)/signoff_steps.tsv
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-step-$$step; then result=passed; else result=failed; status=1; fi; \
+	  printf '%s\t%s\t%s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/signoff_steps.tsv; \
+	done; \
+	echo "==== summary"; \
+	cat $(CHECKS_DIR)/signoff_steps.tsv; \
+	exit $$status
+
+signoff-step-build:
+	$(MAKE) --no-print-directory routed views
+
+$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%:
+	@mkdir -p $(CHECKS_DIR)
+	@code=0; $(SIGNOFF) run signoff/$*.toml -j $(CHECKS_THREADS) --out $(BUILD)/signoff/$* \
+	  2>&1 | tee $(CHECKS_DIR)/signoff_$*.log || code=$$?; \
+	  verdict=$$(grep '^SIGNOFF ' $(CHECKS_DIR)/signoff_$*.log | tail -1); \
+	  echo "sign-off of $* exit status $$code, verdict: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) test "$$code" = 0 ;; *) false ;; esac
+
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%:
+	$(MAKE) --no-print-directory $*
+
 FLOW_HELP += \
   "  scan-shift-LEVEL     trace the chains of the level's netlist and shift a pattern through each" \
   "  scan-shift           both levels" \
-  "  flat-timing          setup and hold of the flat block at every corner in both modes"
+  "  flat-timing          setup and hold of the flat block at every corner in both modes" \
+  "  clock-ir             IR drop at every clock cell, summed over both levels" \
+  "  checks               the three checks above" \
+  "  signoff              rebuild to GDS, sign off both levels and run the checks (outside CI)"
