@@ -2065,6 +2065,19 @@ module alb_tb;
       reg_check(pipe_reg(p, OFF_CNT_UNCORR), 32'h0, "CNT_UNCORR after core reset");
       reg_check(pipe_reg(p, OFF_CNT_DEC_ERR), 32'h0, "CNT_DEC_ERR after core reset");
     end
+
+    // the reset sweep empties every path set that was loaded
+    wait_running();
+    traffic(1'b1);
+    for (int row = 8; row < 121 + unroll_guard; row++) begin
+      lookup_everywhere(2 * row);
+      lookup_everywhere(2 * row + 1);
+    end
+    wait_drained();
+    for (int p = 0; p < pipe_count; p++)
+      `CHECK(count_dec_err[p] == 2 * 113, $sformatf("pipe %0d: %0d lookups after the reset sweep gave dec_err, expected %0d",
+                                                   p, count_dec_err[p], 2 * 113));
+    check_pipe_counters("after the reset sweep");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2340,6 +2353,43 @@ module alb_tb;
     end while (status[bit_index] != value);
   endtask
 
+  // A header of a group without candidates, between two headers of a bucket, leaves its timestamp alone
+  task automatic dec_err_writes_no_bucket();
+    localparam int PORT_P = 3;
+    localparam int PORT_F = 4;
+    int          p;
+    int          group;
+    int          empty;
+    longint      start;
+    logic [95:0] a;
+    logic [95:0] e;
+    group = 403;
+    empty = 404;
+    load_group(-1, group, {112'h0, 8'h80 | 8'(PORT_F), 8'h80 | 8'(PORT_P)});
+    load_group(-1, empty, 128'h0);
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'h8);
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'hFFFF);
+    wait_commits_applied();
+    for (int i = 0; i < 4 * pipe_count; i++) begin
+      p = i % pipe_count;
+      occ_static = occupancy_favouring(PORT_P, PORT_F);
+      wait_clk(40);
+      a = random_header(group, 0);
+      e = header_in_bucket(empty, 1, int'(header_bucket(a)));
+      push_offer(p, a, 1);
+      push_offer(p, e, 5);
+      push_offer(p, same_flow(a, group, 0), 7);
+      start = clk_edge + 8;
+      directed_run(p, start, start + 1, occupancy_favouring(PORT_F, PORT_P));
+      expect_logged(p, 0, start, PORT_P, "dec_err case, first header");
+      `CHECK(decision_log[p].size() > 1 && decision_log[p][1].error, "dec_err case: the empty group gave no dec_err");
+      expect_logged(p, 2, start + 12, PORT_F, "dec_err case, header 12 cycles after the first");
+      decision_log[p].delete();
+    end
+    occ_switch_edge = -1;
+    progress("dec_err header left the bucket alone");
+  endtask
+
   task automatic test_flush();
     localparam int BOUND = 200;
     localparam int SLOW = 5;
@@ -2454,6 +2504,8 @@ module alb_tb;
                             p, SLOW_B, count_old, count_new));
       decision_log[p].delete();
     end
+    order_check = 1'b0;
+    dec_err_writes_no_bucket();
     progress($sformatf("%0d arrivals checked in order", order_checked));
     `CHECK(order_checked > 1000, "too few arrivals checked");
     order_check = 1'b0;
@@ -2989,7 +3041,8 @@ module alb_tb;
     occ_static = random_occupancy();
     reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'($urandom_range(0, 16'hFFFF)));
     for (int p = 0; p < pipe_count; p++) begin
-      groups[p] = (p == NPIPE - 1) ? groups[p - 1] : 40 + 37 * p;
+      // groups 40 and 296 share every row bit but bit 8
+      groups[p] = (p == NPIPE - 1) ? groups[p - 1] : ((p == 1) ? 296 : 40 + 37 * p);
       if (p != NPIPE - 1) begin
         distinct.push_back(groups[p]);
         load_group(-1, groups[p], random_path_set(random_range(1, 16)));
