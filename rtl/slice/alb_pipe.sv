@@ -48,6 +48,7 @@ module alb_pipe (
 
   // cycle count
   logic [15:0]  now;
+  logic         decision_out;
 
   // P0
   logic         accept;
@@ -557,18 +558,13 @@ module alb_pipe (
   );
 
   // P9: decision output register, zero while not valid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_valid <= 1'b0;
-    end else begin
-      dec_valid <= decide_valid;
-    end
-  end
+  assign decision_out = rst_n & decide_valid;
 
   always_ff @(posedge clk) begin
-    dec_port <= decide_valid ? decide_port : '0;
-    dec_group <= decide_valid ? decide_group : '0;
-    dec_err <= decide_valid & decide_error;
+    dec_valid <= decision_out;
+    dec_port <= decision_out ? decide_port : '0;
+    dec_group <= decision_out ? decide_group : '0;
+    dec_err <= decision_out & decide_error;
   end
 
   // The sweeps never meet traffic: the drain and the commit's ready gap keep them apart.
