@@ -33,6 +33,9 @@ if {[llength $gates]} {
 # functional-mode constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Leave room for what layout loses: a late derate 5% over the constraints' own.
+set_timing_derate -late 1.10
+
 # build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results
