@@ -366,9 +366,11 @@ initialization ``PORT_STATUS`` shows it, and core register accesses complete
 with ERROR. After initialization core registers work normally, so you can load
 path sets, but ``hdr_ready`` stays low until 65,536 cycles after the reset
 ended, so it rises between 65,536 and 65,600 cycles after ``rst_n`` rises. This wait is longer than any skew bound, so every header decided
-before the reset has arrived before a new one is decided. Headers and
-decisions in flight when ``rst_n`` falls are lost, and no ``dec_valid`` is
-given for them.
+before the reset has arrived before a new one is decided. Since the reset
+passes a synchronizer, the pipes go on for up to 6 ``clk`` cycles after
+``rst_n`` falls: in that time ``hdr_ready`` can still be high and correct
+decisions can still appear in order. From then on no header is taken, and the
+headers still in the pipes are lost without a ``dec_valid``.
 
 ``ahb_hresetn`` (AHB domain). The AHB slave is held in reset while
 ``ahb_hresetn`` is low, and takes a transfer in the first cycle after it

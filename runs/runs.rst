@@ -1,0 +1,60 @@
+Runs
+====
+
+One line a run and level, newest last. Slack is at the slow corner for setup
+and the fast corner for hold, with ideal clocks at placement. Each run that
+decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `first-placement <2026-12-24-first-placement.rst>`_ A
+     - 8874900
+     - ``alb_slice``
+     - placement
+     - +44.2
+     - 0
+     - +2.8
+     - not routed
+     - not routed
+     - 18,056 die
+   * - `first-placement <2026-12-24-first-placement.rst>`_ A
+     - 8874900
+     - ``maracas_alb``
+     - placement
+     - -35.8
+     - -1,207
+     - +9.4
+     - not routed
+     - not routed
+     - 89,165 die
+   * - `first-placement <2026-12-24-first-placement.rst>`_ B
+     - 8874900 and the synthesis derate (2f5f311)
+     - ``alb_slice``
+     - placement
+     - +34.9
+     - 0
+     - +1.9
+     - not routed
+     - not routed
+     - 18,056 die
+   * - `first-placement <2026-12-24-first-placement.rst>`_ B
+     - 8874900 and the synthesis derate (2f5f311)
+     - ``maracas_alb``
+     - placement
+     - +6.1
+     - 0
+     - +9.3
+     - not routed
+     - not routed
+     - 89,165 die
