@@ -1,25 +1,69 @@
 {
   "top": "alb_slice",
-  "files": ["rtl/alb_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/alb_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9009, "target_ns": 0.9009}
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "alb_tb",
-    "files": ["rtl/top/*.sv", "tb/alb_tb.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/alb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "seconds": 40,
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=virus",
+      "+test=cases +case=lookup",
+      "+test=secded",
+      "+test=saturate",
+      "+test=bucket",
+      "+test=flush",
+      "+test=resets",
+      "+test=reset_offsets",
+      "+test=registers",
+      "+test=counters",
+      "+test=occupancy",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/alb/__init__.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/alb_slice/func.sdc"]},
-  "goal": {"figure": "bench_pipe_gps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/alb_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pipe_gps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

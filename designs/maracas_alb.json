@@ -1,26 +1,82 @@
 {
   "top": "maracas_alb",
-  "files": ["rtl/alb_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/alb_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9009, "target_ns": 0.9009},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "alb_tb",
-    "files": ["tb/alb_tb.sv"],
+    "files": [
+      "tb/alb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=virus",
+      "+test=cases +case=lookup",
+      "+test=secded",
+      "+test=saturate",
+      "+test=bucket",
+      "+test=flush",
+      "+test=resets",
+      "+test=reset_offsets",
+      "+test=registers",
+      "+test=counters",
+      "+test=occupancy",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/alb/__init__.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "alb_slice",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/maracas_alb/func.sdc"]},
-  "goal": {"figure": "bench_pipe_gps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/maracas_alb/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pipe_gps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
