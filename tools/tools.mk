@@ -34,6 +34,7 @@ reference_command = $(GATESYN) ref --top $1 \
 EQCHECK ?= eqcheck
 EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 EQCHECK_WALL_S ?= 3600
+EQCHECK_LAYOUT_WALL_S ?= 1800
 
 # Run a job file from its own folder: $(call eqcheck_command,JOB)
 eqcheck_command = cd $(dir $1) && $(EQCHECK) --config $(notdir $1)
@@ -69,4 +70,10 @@ eqcheck_job_command = $(PYTHON) tools/eqcheck/run_job.py --top $1 --work $4 \
   --reference-command '$(call reference_command,$1,REFERENCE)' \
   $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS_$1)) \
   $(addprefix --clock ,$(CLOCKS_$1)) --constant scan_en=0 \
-  --wall $(EQCHECK_WALL_S) --threads $(TOOL_THREADS) --eqcheck '$(EQCHECK)'
+  --wall $(or $5,$(EQCHECK_WALL_S)) --threads $(TOOL_THREADS) --eqcheck '$(EQCHECK)' $6
+
+# Prove a laid-out netlist equal to the RTL of a level, with the stitched scan
+# outputs left out of the reference and of a copy of the netlist. The control
+# rule is off because every scan input reads another register, which the RTL
+# lacks: $(call eqcheck_layout_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER,SCAN OUTPUTS)
+eqcheck_layout_command = $(call eqcheck_job_command,$1,$2,$3,$4,$(EQCHECK_LAYOUT_WALL_S),$(addprefix --remove-port ,$5) --control-rule-off)

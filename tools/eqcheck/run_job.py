@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Prove a synthesized netlist equal to the RTL of its level."""
+"""Prove a synthesized or laid-out netlist equal to the RTL of its level."""
 
 import argparse
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -26,7 +27,9 @@ def parse_args():
     parser.add_argument('--clock', action='append', default=[])
     parser.add_argument('--constant', action='append', default=[])
     parser.add_argument('--remove-port', action='append', default=[],
-                        help='an output that the netlist lacks, such as a stitched scan output')
+                        help='an output left out of both designs, such as a stitched scan output')
+    parser.add_argument('--control-rule-off', action='store_true',
+                        help='for a stitched netlist, whose scan paths add readers to registers')
     parser.add_argument('--wall', type=int, required=True)
     parser.add_argument('--threads', type=int, required=True)
     parser.add_argument('--eqcheck', default='eqcheck')
@@ -35,6 +38,26 @@ def parse_args():
 
 def quoted(items):
     return ', '.join(f"'{item}'" for item in items)
+
+
+def remove_outputs(text, top, ports):
+    """Turn outputs of the top module into plain wires and drop them from its port list."""
+    header = re.search(rf'^module\s+{re.escape(top)}\s*\((.*?)\);', text, re.M | re.S)
+    if not header:
+        sys.exit(f'no module {top} in the netlist')
+    end = text.find('endmodule', header.end())
+    names = [name.strip() for name in header.group(1).split(',')]
+    body = text[header.end():end]
+    for port in ports:
+        if port not in names:
+            sys.exit(f'the netlist has no port {port} on {top}')
+        names.remove(port)
+        body, count = re.subn(rf'^(\s*)output(\s+\[[^\]]*\])?\s+{re.escape(port)}\s*;',
+                              rf'\1wire\2 {port};', body, flags=re.M)
+        if count != 1:
+            sys.exit(f'the netlist declares no output {port} on {top}')
+    ports_text = ',\n    '.join(names)
+    return f'{text[:header.start()]}module {top} ({ports_text});{body}{text[end:]}'
 
 
 def main():
@@ -66,8 +89,12 @@ def main():
         kinds = sorted({line.split()[0] for line in findings.read_text().splitlines() if line.strip()})
         print(f'reference findings: {", ".join(kinds) or "none"}')
 
-    # copy the netlist and the synthesis stages beside it
-    shutil.copyfile(args.netlist, inputs / 'net.v')
+    # copy the netlist, less the removed outputs, and the synthesis stages beside it
+    netlist = args.netlist.read_text()
+    if args.remove_port:
+        print(f'leaving out {", ".join(args.remove_port)} on both sides')
+        netlist = remove_outputs(netlist, args.top, args.remove_port)
+    (inputs / 'net.v').write_text(netlist)
     shutil.copytree(args.stages.resolve(), inputs / 'stages')
     boxes = Path(f'{reference}.boxes')
     if boxes.is_file():
@@ -78,16 +105,17 @@ def main():
         candidate = "'in/net.v'"
 
     # fill in the job
+    control_rule_off = args.control_rule_off or len(args.clock) > 1
     constants = ', '.join(item.replace('=', ': ') for item in args.constant)
     job = TEMPLATE.read_text()
     for key, value in {'REFERENCE': golden, 'NETLIST': candidate, 'TOP': args.top,
                        'LIBS': quoted(os.path.realpath(lib) for lib in args.lib),
                        'CLOCKS': quoted(args.clock), 'CONSTANTS': constants,
-                       'CONTROL_RULE': 'off' if len(args.clock) > 1 else 'on',
+                       'CONTROL_RULE': 'off' if control_rule_off else 'on',
                        'WALL': str(args.wall), 'THREADS': str(args.threads)}.items():
         job = job.replace(f'@{key}@', value)
-    if len(args.clock) > 1:
-        print('several clocks: glitches and crossings are not checked by this job')
+    if control_rule_off:
+        print('control rule off: glitches and crossings are not checked by this job')
     (work / 'job.yaml').write_text(job)
 
     # run the proof; only a proof of equivalence passes
