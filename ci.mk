@@ -8,10 +8,21 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 
 # Steps in the order that CI runs them. A step joins the list once it works
 # from a clean checkout; a listed step whose inputs are missing fails.
-CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate fourstate-netlist
+CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate fourstate-netlist \
+  layout slvt-placed early-alb_slice early-maracas_alb floorplan eqcheck-layout
 
-# layout stages that CI runs, and the database each level's early checks read
-CI_LAYOUT_TARGETS ?= place-alb_slice place-maracas_alb
+# Every step's make gets the same threads and cores. The layout stamps hold
+# the thread count, so a step with other settings would redo the layout.
+CI_MAKE_VARS = TOOL_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) PNR_CPUS=$(CI_CPUS) \
+  ROUTE_THREADS=$(CI_THREADS) ROUTE_CPUS=$(CI_CPUS) CHECKS_THREADS=$(CI_THREADS) CHECKS_CPUS=$(CI_CPUS)
+CI_MAKE = $(MAKE) --no-print-directory $(CI_MAKE_VARS)
+
+# Last layout stage that CI runs at every level. Set it to final once both
+# levels route, and the layout and equivalence steps follow.
+LAST_LAYOUT_STAGE ?= place
+CI_LAYOUT_TARGETS ?= $(addprefix $(LAST_LAYOUT_STAGE)-,$(LEVELS))
+
+# database that each level's early checks read
 $(foreach level,$(LEVELS),$(eval CI_PLACED_DEF_$(level) ?= $(BUILD)/$(level)/layout/place.def))
 
 # Run every step, keep going past a failure, and record each result and time.
@@ -23,7 +34,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "==== CI step $$step"; \
 	  start=$$(date +%s); \
-	  if taskset -c $(CI_CPUS) $(MAKE) --no-print-directory ci-$$step; then result=passed; else result=failed; status=1; fi; \
+	  if taskset -c $(CI_CPUS) $(CI_MAKE) ci-$$step; then result=passed; else result=failed; status=1; fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  printf '%s\t%s\t%s\n' "$$step" "$$result" "$$seconds" >> $(CI_RESULTS); \
 	  echo "==== CI step $$step $$result in $$seconds s"; \
@@ -69,11 +80,11 @@ $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
 .PHONY: ci-synth ci-eqcheck
 ci-synth:
 	@echo "synthesis of $(LEVELS)"
-	@$(MAKE) --no-print-directory synth
+	@$(CI_MAKE) synth
 
 ci-eqcheck:
 	@echo "equivalence of the synthesized netlists with the RTL"
-	@$(MAKE) --no-print-directory eqcheck
+	@$(CI_MAKE) eqcheck
 
 # SLVT share of the synthesized and the placed levels
 .PHONY: check-slvt ci-slvt ci-slvt-placed
@@ -85,15 +96,47 @@ ci-slvt-placed:
 	@echo "SLVT share of the placed levels"
 	$(PYTHON) scripts/check_slvt.py $(CI_PLACED_DEF_alb_slice) $(CI_PLACED_DEF_maracas_alb)
 
-# layout through global placement, at the thread count of CI
+# layout through the last stage, at the thread count of CI
 .PHONY: ci-layout ci-floorplan
 ci-layout:
 	@echo "layout stages: $(CI_LAYOUT_TARGETS)"
-	@$(MAKE) --no-print-directory $(CI_LAYOUT_TARGETS) PNR_THREADS=$(CI_THREADS) PNR_CPUS=$(CI_CPUS)
+	@$(CI_MAKE) $(CI_LAYOUT_TARGETS)
 
 ci-floorplan:
 	@echo "placed levels against the floorplan plan"
-	@$(MAKE) --no-print-directory check-floorplan
+	@$(CI_MAKE) check-floorplan
+
+# Netlist of a layout stage, written from its database
+LAYOUT_NETLIST_STAGES := place cts groute route eco final
+SCAN_OUTPUTS := scan_out
+
+define layout_netlist_rules
+$(BUILD)/$1/layout/$2.v: $(BUILD)/$1/layout/$2.odb scripts/write_netlist.tcl
+	@echo "writing the netlist of $1 from $$<"
+	@LAYOUT_DATABASE=$$< LAYOUT_NETLIST=$$@ $$(PIN_CPUS) $$(PNR) scripts/write_netlist.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; echo "no netlist of $1 from $$<"; exit 1; }
+	@test -s $$@ || { echo "the netlist $$@ is empty"; exit 1; }
+
+.PHONY: eqcheck-$2-$1
+eqcheck-$2-$1: $(BUILD)/$1/layout/$2.v $(SYNTH_NETLIST_$1)
+	@echo "equivalence of the $2 netlist of $1 with the RTL"
+	@$$(call eqcheck_layout_command,$1,$(SYNTH_DIR_$1),$$<,$(BUILD)/$1/eqcheck_$2,$(SCAN_OUTPUTS))
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_NETLIST_STAGES),\
+  $(eval $(call layout_netlist_rules,$(level),$(stage)))))
+
+# Equivalence of the last stage's netlist of every level. Each level runs even
+# when one before it fails, and a level whose database is missing fails.
+.PHONY: eqcheck-layout ci-eqcheck-layout
+eqcheck-layout ci-eqcheck-layout:
+	@echo "equivalence of the $(LAST_LAYOUT_STAGE) netlists with the RTL"
+	@failed=; \
+	for level in $(LEVELS); do \
+	  database=$(BUILD)/$$level/layout/$(LAST_LAYOUT_STAGE).odb; \
+	  if [ ! -s $$database ]; then echo "no $(LAST_LAYOUT_STAGE) database of $$level at $$database"; failed="$$failed $$level"; continue; fi; \
+	  $(CI_MAKE) eqcheck-$(LAST_LAYOUT_STAGE)-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equivalence of the $(LAST_LAYOUT_STAGE) netlist failed:$$failed"; exit 1; fi
 
 # four-state reset simulation of the block
 FOURSTATE_RTL_ROOT ?= .
@@ -162,6 +205,8 @@ fourstate-netlist ci-fourstate-netlist:
 FLOW_HELP += \
   "  ci                   every CI step in turn: $(CI_STEPS)" \
   "  ci-STEP              one CI step" \
+  "  eqcheck-STAGE-LEVEL  prove the netlist of a layout stage (place, ..., final) equal to the RTL" \
+  "  eqcheck-layout       the same at $(LAST_LAYOUT_STAGE), the last stage that CI runs, for both levels" \
   "  fourstate            four-state reset simulation of the block" \
   "  fourstate-netlist    the same on the synthesized netlists" \
   "  check-slvt           SLVT share of the synthesized levels"
