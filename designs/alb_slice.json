@@ -49,7 +49,8 @@
   "model": "model/alb/__init__.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
