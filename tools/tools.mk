@@ -34,7 +34,7 @@ reference_command = $(GATESYN) ref --top $1 \
 EQCHECK ?= eqcheck
 EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 EQCHECK_WALL_S ?= 3600
-EQCHECK_LAYOUT_WALL_S ?= 1800
+EQCHECK_LAYOUT_WALL_S ?= 1200
 
 # Run a job file from its own folder: $(call eqcheck_command,JOB)
 eqcheck_command = cd $(dir $1) && $(EQCHECK) --config $(notdir $1)
