@@ -70,7 +70,10 @@ def ps_end():
 
 # headers
 def hdr_word(pipe, gap, header):
-    return ((pipe & 0xF) << 108) | ((gap & 0xFF) << 96) | header.pack()
+    # Refuse a gap that the 8-bit field would wrap, since the case would still replay.
+    if not 1 <= gap <= 0xFF:
+        raise ValueError(f"pipe {pipe}: gap {gap} does not fit the header word")
+    return ((pipe & 0xF) << 108) | (gap << 96) | header.pack()
 
 
 def hdr_entries(words):

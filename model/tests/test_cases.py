@@ -11,6 +11,7 @@ from alb import hexfile
 from alb.cases import BUILDERS, COMMAND, expected_entries, replay, run_case
 from alb.congestion import occupancy_vector
 from alb.crc import flow_hash
+from alb.header import Header
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 KINDS = ("cfg", "ps", "occ", "hdr", "exp")
@@ -116,6 +117,41 @@ def test_skew_case_meets_every_bound_at_both_sides():
         bound = max(cfg[0x1104 + 0x40 * pipe], 8)
         assert {bound, bound + 1} <= distances[pipe]
         assert set(range(1, 9)) <= distances[pipe]
+
+
+def test_header_word_keeps_the_gap_in_bits_103_to_96():
+    full = Header(destination=0xFFF, source=0xFFF, address=(1 << 46) - 1, message_class=0xF,
+                  reserved=(1 << 22) - 1)
+    assert hexfile.hdr_word(0, 0xFF, Header(0, 0, 0, 0)) == 0xFF << 96
+    assert hexfile.hdr_word(0xE, 1, full) >> 96 == 0xE001
+    assert hexfile.hdr_entries([hexfile.hdr_word(5, 20, full), hexfile.hdr_end()]) == [(5, 20, full)]
+
+
+def test_skew_pipe_5_keeps_its_port_at_exactly_the_bound():
+    # Header 1 of pipe 5 meets header 0's bucket 20 cycles later with a bound of 20, so the
+    # bucket is still busy. Read with the gap taken from bits [99:92], it arrives 78 cycles
+    # later and goes to the least-loaded port 7 instead.
+    cfg = dict(hexfile.cfg_entries(words("skew", "cfg")))
+    headers = [entry for entry in hexfile.hdr_entries(words("skew", "hdr")) if entry[0] == 5]
+    expected = [entry for entry in hexfile.exp_entries(words("skew", "exp")) if entry[0] == 5]
+    first, second = headers[0][2], headers[1][2]
+    assert cfg[0x1104 + 0x40 * 5] == 20 and headers[1][1] == 20
+    assert flow_hash(first.source, first.address)[0] == flow_hash(second.source, second.address)[0]
+    assert expected[1][2] == expected[0][2] == 37
+
+    # replay with that one gap misread
+    raw = words("skew", "hdr")
+    position = [index for index, word in enumerate(raw) if word >> 108 == 5][1]
+    misread_gap = (raw[position] >> 92) & 0xFF
+    assert misread_gap == 78
+    misread = replay(CASES, "skew", gap_override=lambda index, gap: misread_gap if index == position else gap)
+    assert [entry for entry in misread if entry[0] == 5][1][2] == 7
+
+
+@pytest.mark.parametrize("gap", [0, 256, 300])
+def test_header_word_refuses_a_gap_that_does_not_fit(gap):
+    with pytest.raises(ValueError):
+        hexfile.hdr_word(0, gap, Header(0, 0, 0, 0))
 
 
 def test_secded_case_corrects_and_detects_in_every_pipe():
