@@ -1,6 +1,7 @@
 # Slice hand-off views
 
 source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/clock.tcl
 source $flow_dir/common/views.tcl
 set views $::env(VIEWS_DIR)
 file mkdir $views
@@ -8,8 +9,9 @@ set corner $::env(VIEW_CORNER)
 
 write_corner_views alb_slice $corner $views
 
-# Write the abstract once, with every layer that the slice uses closed over its area
+# Write the abstract once, with every layer that the slice uses closed over its area.
+# The build then opens the signal pins in it, which the closed layers also cover.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/alb_slice.lef
-  puts "wrote $views/alb_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $views/alb_slice_closed.lef
+  puts "wrote $views/alb_slice_closed.lef"
 }

@@ -112,3 +112,58 @@ proc report_clock_tree {corner file} {
   report_clock_latency -corner $corner -digits 1 >> $file
   report_clock_skew -corner $corner -digits 1 >> $file
 }
+
+# Rising-edge arrival at a pin at one corner, midway between early and late
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] ($corner)"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean arrival at the register clock pins at one corner, memories (the cells
+# outside the standard-cell library) and clock gates left out
+proc mean_register_arrival {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_* $master] || [string match ICG* $master]} {
+      continue
+    }
+    set total [expr {$total + [pin_arrival $pin $corner]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register clock pins to measure"
+  }
+  return [expr {$total / $count}]
+}
+
+# Place a clock buffer at x y (microns) on an input net and return its output net
+proc place_clock_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Run a straight chain of clock buffers from x0 to x1 along y, no two more
+# than span apart, the last at x1; returns the chain's output net
+proc clock_chain {prefix master input_net x0 x1 y span} {
+  set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $span)))}]
+  set net $input_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set net [place_clock_buffer ${prefix}_$stage $master $net $x $y]
+  }
+  return $net
+}

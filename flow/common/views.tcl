@@ -31,6 +31,12 @@ proc write_corner_views {design corner views} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/${design}_$corner.spef
   read_spef $views/${design}_$corner.spef
+  # Record the mean register arrival behind the clock pin, which the top
+  # balances its own registers to
+  set latency [open $views/${design}_$corner.latency w]
+  puts $latency [format %.2f [mean_register_arrival $corner]]
+  close $latency
+
   write_timing_model -corner $corner -library_name ${design}_$corner \
     $views/${design}_$corner.lib
   puts "wrote $views/${design}_$corner.lib and $views/${design}_$corner.spef"
