@@ -10,7 +10,7 @@
 ROUTE_THREADS ?= 4
 ROUTE_CPUS ?= 8-11
 VIEW_CORNERS := slow fast typical
-ROUTE_FLOW_COMMON = $(LAYOUT_FLOW_COMMON) flow/route.mk
+ROUTE_FLOW_COMMON = $(LAYOUT_FLOW_COMMON)
 GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -23,7 +23,8 @@ $(foreach level,$(LEVELS),\
   $(eval VIEW_LEF_$(level) := $(BUILD)/$(level)/views/$(level).lef)\
   $(eval VIEW_LIBS_$(level) := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))\
   $(eval VIEW_SPEFS_$(level) := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).spef))\
-  $(eval VIEW_FILES_$(level) := $(VIEW_LEF_$(level)) $(VIEW_LIBS_$(level)) $(VIEW_SPEFS_$(level)) \
+  $(eval VIEW_LATENCIES_$(level) := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).latency))\
+  $(eval VIEW_FILES_$(level) := $(VIEW_LEF_$(level)) $(VIEW_LIBS_$(level)) $(VIEW_SPEFS_$(level)) $(VIEW_LATENCIES_$(level)) \
     $(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level)_func.sdc \
     $(BUILD)/$(level)/views/$(level)_shift.sdc))
 
@@ -33,9 +34,10 @@ ROUTE_ENV_alb_slice :=
 ROUTE_ENV_maracas_alb := \
   LIBS_SLOW='$(LIBS_SLOW) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_slow.lib' \
   LIBS_FAST='$(LIBS_FAST) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_fast.lib' \
-  LIBS_TYPICAL='$(LIBS_TYPICAL) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_typical.lib'
+  LIBS_TYPICAL='$(LIBS_TYPICAL) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_typical.lib' \
+  BLOCK_LATENCY_SLOW=$(VIEWS_DIR_alb_slice)/alb_slice_slow.latency
 ROUTE_INPUTS_alb_slice :=
-ROUTE_INPUTS_maracas_alb := $(VIEW_LIBS_alb_slice)
+ROUTE_INPUTS_maracas_alb := $(VIEW_LIBS_alb_slice) $(VIEW_LATENCIES_alb_slice)
 
 # LEFs and GDS that the GDS merge of a level reads
 MERGE_LEFS_alb_slice := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice)
@@ -94,7 +96,7 @@ $(FINAL_GDS_$1): private PNR_CPUS = $(ROUTE_CPUS)
 # Write each corner's views in a session of its own, then the netlist and constraints
 $(VIEWS_DIR_$1)/inputs: FORCE $(LAYOUT_DIR_$1)/final.odb $(ROUTE_INPUTS_$1)
 	$$(call update_stamp,$(LAYOUT_DIR_$1)/final.odb $(ROUTE_INPUTS_$1) $(ROUTE_FLOW_COMMON) \
-	  flow/$1/views.tcl $(SYNTH_SHIFT_SDC_$1),$(call layout_env,$1) $(ROUTE_ENV_$1))
+	  flow/$1/views.tcl scripts/abstract_lef.py $(SYNTH_SHIFT_SDC_$1),$(call layout_env,$1) $(ROUTE_ENV_$1))
 
 $(VIEW_FILES_$1): private PNR_THREADS = $(ROUTE_THREADS)
 $(VIEW_FILES_$1): private PNR_CPUS = $(ROUTE_CPUS)
@@ -103,6 +105,7 @@ $(VIEW_FILES_$1) &: $(VIEWS_DIR_$1)/inputs $(FINAL_NETLIST_$1)
 	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/slow.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=slow)
 	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/fast.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=fast)
 	$$(call run_layout,$1,flow/$1/views.tcl,$(VIEWS_DIR_$1)/typical.log,$(ROUTE_ENV_$1) VIEWS_DIR=$(VIEWS_DIR_$1) VIEW_CORNER=typical)
+	@$(PYTHON) scripts/abstract_lef.py $(VIEWS_DIR_$1)/$1_closed.lef --macro $1 --output $(VIEW_LEF_$1)
 	@cp $(FINAL_NETLIST_$1) $(VIEWS_DIR_$1)/$1.v
 	@cp $(SYNTH_SDC_$1) $(VIEWS_DIR_$1)/$1_func.sdc
 	@cp $(SYNTH_SHIFT_SDC_$1) $(VIEWS_DIR_$1)/$1_shift.sdc
@@ -130,3 +133,46 @@ FLOW_HELP += \
   "  views-LEVEL          GDS, LEF, Liberty and SPEF of each corner, netlist and SDC" \
   "  routed               both levels to GDS" \
   "  views                views of both levels"
+
+# Clock insertion and skew from each level's clock ports to every sink, flat
+# through the slices, at every corner in both modes
+CLOCK_INSERTION_LIMIT := 650
+CLOCK_SKEW_LIMIT := 120
+CLOCK_MODES := func shift
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+CLOCK_MACRO_LEFS := $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb))
+CLOCK_NETLISTS_alb_slice := $(FINAL_NETLIST_alb_slice)
+CLOCK_NETLISTS_maracas_alb := $(FINAL_NETLIST_maracas_alb) $(FINAL_NETLIST_alb_slice)
+CLOCK_INPUTS_alb_slice := $(VIEW_SPEFS_alb_slice)
+CLOCK_INPUTS_maracas_alb := $(VIEW_SPEFS_maracas_alb) $(VIEW_SPEFS_alb_slice)
+uc = $(if $(filter slow,$1),SLOW,$(if $(filter fast,$1),FAST,TYPICAL))
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval CLOCK_LIBS_$(corner) := $(LIBS_$(call uc,$(corner))) $(sort $(MACRO_LIBS_alb_slice) $(MACRO_LIBS_maracas_alb)))\
+  $(eval CLOCK_SPEFS_alb_slice_$(corner) := =$(VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef)\
+  $(eval CLOCK_SPEFS_maracas_alb_$(corner) := =$(VIEWS_DIR_maracas_alb)/maracas_alb_$(corner).spef \
+    $(addsuffix =$(VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef,$(SLICE_INSTANCES))))
+CLOCK_SDC_func = $(SYNTH_SDC_$1)
+CLOCK_SDC_shift = $(SYNTH_SHIFT_SDC_$1)
+
+# One session: $(call clock_session,LEVEL,CORNER,MODE,SDC,REPORT)
+clock_session = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' CLOCK_MACRO_LEFS='$(CLOCK_MACRO_LEFS)' \
+  CLOCK_DESIGN=$1 CLOCK_CORNER=$2 CLOCK_MODE=$3 CLOCK_SDC=$4 CLOCK_REPORT=$5 \
+  CLOCK_LIBS='$(CLOCK_LIBS_$2)' CLOCK_NETLISTS='$(CLOCK_NETLISTS_$1)' CLOCK_SPEFS='$(CLOCK_SPEFS_$1_$2)' \
+  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  PNR_THREADS=$(ROUTE_THREADS) taskset -c $(ROUTE_CPUS) $(PNR) flow/clock_report.tcl
+
+define clock_rules
+.PHONY: check-clock-$1
+check-clock-$1: $(CLOCK_NETLISTS_$1) $(CLOCK_INPUTS_$1)
+	@mkdir -p $(BUILD)/$1/clock
+	@failed=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_MODES),\
+	  $(call clock_session,$1,$(corner),$(mode),$(call CLOCK_SDC_$(mode),$1),$(BUILD)/$1/clock/$(mode)_$(corner).txt) \
+	    > $(BUILD)/$1/clock/$(mode)_$(corner).log 2>&1 || failed=1; \
+	  grep '^clock_report' $(BUILD)/$1/clock/$(mode)_$(corner).log || { echo "clock_report $1 $(mode) $(corner): FAIL, no report"; failed=1; };)) \
+	test $$$$failed = 0
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
+
+FLOW_HELP += \
+  "  check-clock-LEVEL    clock insertion and skew to every sink, flat, every corner and mode"
