@@ -22,6 +22,9 @@ CI_MAKE = $(MAKE) --no-print-directory $(CI_MAKE_VARS)
 LAST_LAYOUT_STAGE ?= place
 CI_LAYOUT_TARGETS ?= $(addprefix $(LAST_LAYOUT_STAGE)-,$(LEVELS))
 
+# The placed top reads the slice's views of placement.
+EARLY_ARGS_maracas_alb = -D slice_views=$(BUILD)/alb_slice/layout/abstract
+
 # database that each level's early checks read
 $(foreach level,$(LEVELS),$(eval CI_PLACED_DEF_$(level) ?= $(BUILD)/$(level)/layout/place.def))
 
@@ -71,7 +74,7 @@ ci-signoff-$1:
 
 ci-early-$1:
 	@test -s $(CI_PLACED_DEF_$1) || { echo "no placed DEF of $1 at $(CI_PLACED_DEF_$1)"; exit 1; }
-	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1.early,--early $(CI_PLACED_DEF_$1),SIGNOFF PARTIAL)
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1.early,--early $(CI_PLACED_DEF_$1) $(EARLY_ARGS_$1),SIGNOFF PARTIAL)
 endef
 comma := ,
 $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))

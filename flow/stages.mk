@@ -94,7 +94,7 @@ place-$1: $(LAYOUT_DIR_$1)/place.odb
 
 # Hold the placed level's constraints and taps to sign-off's early checks.
 early-$1: $(LAYOUT_DIR_$1)/place.odb
-	signoff run signoff/$1.toml --early $(LAYOUT_DIR_$1)/place.def
+	signoff run signoff/$1.toml --early $(LAYOUT_DIR_$1)/place.def $(EARLY_ARGS_$1)
 endef
 
 $(eval $(call layout_rules,alb_slice,))

@@ -1,6 +1,12 @@
 include = ["signoff/maracas_alb.limits.toml", "signoff/maracas_alb.power.toml"]
 design = "designs/maracas_alb.json"
 
+# The slice's views: those of the routed slice, or with
+# -D slice_views=build/alb_slice/layout/abstract those of the placed slice,
+# which the early checks of a placed top read.
+[vars]
+slice_views = "build/alb_slice/views"
+
 [files]
 synth = "build/maracas_alb/synth/maracas_alb.v"
 def = "build/maracas_alb/final.def"
@@ -25,9 +31,9 @@ load_ff = 10
 # the hardened slice, from its own flow
 [[macro]]
 name = "alb_slice"
-lef = "build/alb_slice/layout/abstract/alb_slice.lef"
+lef = "$slice_views/alb_slice.lef"
 gds = "build/alb_slice/final.gds"
-lib = { slow = "build/alb_slice/layout/abstract/alb_slice_slow.lib", typical = "build/alb_slice/layout/abstract/alb_slice_typical.lib", fast = "build/alb_slice/layout/abstract/alb_slice_fast.lib" }
+lib = { slow = "$slice_views/alb_slice_slow.lib", typical = "$slice_views/alb_slice_typical.lib", fast = "$slice_views/alb_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
