@@ -28,7 +28,7 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
        the valid-port mask. The skew bound is at least 8 cycles. Macro 0 is
        written only when the bucket takes a new port.
      - Pipeline ordering model, two addresses of different groups in one
-       bucket at 1 to 8 cycles. Bench ``samebucket``.
+       bucket at 1 to 8 cycles. Bench ``bucket``.
    * - R2
      - One valid candidate at level 255 and fifteen invalid ones at the top
        level tie, and the tie-break sends most headers outside the path set.
@@ -53,8 +53,8 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - serious
      - ``ahb_hresetn`` resets the slave directly as a synchronous reset and
        is timed as an AHB input.
-     - Bench ``ahbreset``: writes in the first and second cycle after the
-       reset, read back.
+     - Bench ``registers``: accesses in the first and second cycle after
+       the reset, read back.
    * - R5
      - A reset of one side changes a handshake toggle, so the other side
        sees a transfer, or a read completes OKAY with stale data after a core
@@ -63,16 +63,17 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - The core side answers every request, with ERROR in reset, and its
        acknowledge follows the request during reset. The request toggle
        keeps its value through an AHB reset alone.
-     - Bench ``resets``: each reset at every cycle offset of a transfer,
-       with a varied clock phase; a simulation with a synchronizer model
-       that adds a random cycle.
+     - Bench ``reset_offsets``: each reset at every cycle offset of a
+       transfer, with a varied clock phase; the same runs with a
+       synchronizer model that adds a random cycle (``tests/bench``).
    * - R6
      - A clock-gated register with a reset value never sees its synchronous
        reset and keeps a written value, or is unknown after reset.
      - serious
      - Gated registers with a reset value are gated by (write enable OR
        reset).
-     - Bench ``regreset``; four-state simulation after reset.
+     - Bench ``registers``; the four-state reset simulation
+       (``tests/fourstate``) on the RTL and the synthesized netlists.
    * - R7
      - 512 occupancy pins, the spine's width and 62% utilization of the top
        conflict; spread along the edge they need about 250 tracks a side.
@@ -96,8 +97,8 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - minor
      - Each 64-bit counter is split into halves across both macros; every
        sample reads and writes both.
-     - Probe run of ``virus`` that counts chip enables per macro per cycle
-       and fails below 100%.
+     - Probe run of ``virus`` (``tests/bench``) that counts chip enables
+       per macro per cycle and fails below 100%.
    * - R10
      - The kit's views give the 128x64 two-port 6.0 mW and the 256x64
        3.0 mW, against 1.8 and 1.6 mW required.
@@ -146,8 +147,8 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - The payload has no reset. The request toggle changes two edges after
        the capture, and only if a synchronized copy of the reset shows none;
        wait states cover the delay.
-     - Bench ``resets`` with the AHB reset asserted at every offset of a
-       transfer.
+     - Bench ``reset_offsets`` with the AHB reset asserted at every
+       offset of a transfer.
    * - S4
      - A core reset returns the skew bound to its default and clears the
        record of the last decision; 150 cycles later the next header of an
