@@ -70,7 +70,7 @@ endef
 define ci_level_rules
 .PHONY: ci-signoff-$1 ci-early-$1
 ci-signoff-$1:
-	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench,SIGNOFF PARTIAL)
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench$$(comma)mutants,SIGNOFF PARTIAL)
 
 ci-early-$1:
 	@test -s $(CI_PLACED_DEF_$1) || { echo "no placed DEF of $1 at $(CI_PLACED_DEF_$1)"; exit 1; }
