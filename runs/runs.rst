@@ -58,3 +58,33 @@ decided something has a record beside this file.
      - not routed
      - not routed
      - 89,165 die
+   * - `first-route <2026-12-24-first-route.rst>`_
+     - 5aa7858
+     - ``alb_slice``
+     - clock tree
+     - +31.6
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 18,056 die
+   * - `first-route <2026-12-24-first-route.rst>`_
+     - 5aa7858
+     - ``alb_slice``
+     - global route
+     - +18.6
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 18,056 die
+   * - `first-route <2026-12-24-first-route.rst>`_
+     - 5aa7858
+     - ``alb_slice``
+     - detailed route, extracted
+     - +28.0
+     - 0
+     - +10.0
+     - 0
+     - 2 markers
+     - 18,056 die
