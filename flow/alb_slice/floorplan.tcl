@@ -32,7 +32,12 @@ set path_sets [instances_of fakeram_256x128]
 set ram_width 16.72
 set ram_height 84.0
 set middle [snap_down [expr {$width / 2}] 0.432]
-set column_bottom [snap_down [expr {($height - 2 * $ram_height) / 2}] 0.432]
+
+# Leave a gap between the two macros of a column. The upper macro's lowest pin
+# lies 48 nm above its own edge, closer to an abutting macro's obstruction than
+# M4 spacing allows.
+set stack_gap 0.864
+set column_bottom [snap_down [expr {($height - 2 * $ram_height - $stack_gap) / 2}] 0.432]
 foreach pipe {0 1} {
   set column {}
   foreach inst $path_sets {
@@ -50,10 +55,10 @@ foreach pipe {0 1} {
     set x $middle
     set orient MY
   }
-  set y [expr {$column_bottom + $ram_height}]
+  set y [expr {$column_bottom + $ram_height + $stack_gap}]
   foreach inst $column {
     place_fixed $inst $x $y $orient
-    set y [expr {$y - $ram_height}]
+    set y [expr {$y - $ram_height - $stack_gap}]
   }
 }
 
