@@ -28,16 +28,17 @@ $(foreach level,$(LEVELS),\
     $(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level)_func.sdc \
     $(BUILD)/$(level)/views/$(level)_shift.sdc))
 
-# The top times the slices by the routed slice's views, not by the placement
-# abstract, whose clock tree is ideal.
+# The top times and routes the slices by the routed slice's views, not by the
+# placement abstract, whose clock tree is ideal and whose pins are closed.
 ROUTE_ENV_alb_slice :=
 ROUTE_ENV_maracas_alb := \
+  MACRO_LEFS='$(MACRO_LEFS_maracas_alb) $(VIEW_LEF_alb_slice)' \
   LIBS_SLOW='$(LIBS_SLOW) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_slow.lib' \
   LIBS_FAST='$(LIBS_FAST) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_fast.lib' \
   LIBS_TYPICAL='$(LIBS_TYPICAL) $(MACRO_LIBS_maracas_alb) $(VIEWS_DIR_alb_slice)/alb_slice_typical.lib' \
   BLOCK_LATENCY_SLOW=$(VIEWS_DIR_alb_slice)/alb_slice_slow.latency
 ROUTE_INPUTS_alb_slice :=
-ROUTE_INPUTS_maracas_alb := $(VIEW_LIBS_alb_slice) $(VIEW_LATENCIES_alb_slice)
+ROUTE_INPUTS_maracas_alb := $(VIEW_LEF_alb_slice) $(VIEW_LIBS_alb_slice) $(VIEW_LATENCIES_alb_slice)
 
 # LEFs and GDS that the GDS merge of a level reads
 MERGE_LEFS_alb_slice := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice)

@@ -41,6 +41,17 @@ proc load_stage {stage {corners {slow fast}}} {
   set_wire_values
 }
 
+# Open an earlier stage from its DEF on the views read above. A database
+# keeps the block views that it was made with, so a stage that must take a
+# block's newer views starts from the DEF.
+proc load_stage_def {stage {corners {slow fast}}} {
+  global results
+  read_corners $corners
+  read_def $results/$stage.def
+  read_sdc $::env(SDC_FUNC)
+  set_wire_values
+}
+
 # Save a stage's database and its DEF
 proc save_stage {stage} {
   global results

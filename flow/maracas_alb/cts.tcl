@@ -4,7 +4,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/floorplan.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/common/place.tcl
-load_stage place
+load_stage_def place
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

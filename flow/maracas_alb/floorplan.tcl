@@ -100,9 +100,10 @@ set west_channel 6.048
 set halo 1.08
 
 # Size the south strip for a row of port buffers under the slices, at least eight
-# rows clear of the slices' halo
+# rows clear of the slices' halo. The slices' bottom must lie on the 2.16 um
+# grid, where their own M4 tracks meet the top's.
 set south_height [snap_up [expr {$halo + max(8 * $row_height, \
-  $buffer_area / ($target_utilization * 4 * $slice_width))}] [expr {4 * $row_height}]]
+  $buffer_area / ($target_utilization * 4 * $slice_width))}] 2.16]
 
 # Size the north strip for the nets that pass over the inner end of slice 1 (or 2):
 # those of the north pins of slices 0 and 1 and the AHB corner's, on M4 and M6 at 60% use
@@ -150,7 +151,24 @@ set spine_width [snap_up [expr {max($counter_width + 2 * $halo + 4.0, $pin_width
 puts [format "spine: %.1f um for the macros, %.1f um for the pins, %.1f um for its logic at 62%%" \
   [expr {$counter_width + 2 * $halo + 4.0}] $pin_width $logic_width]
 
-set width [expr {$west_channel + 4 * $slice_width + 2 * $channel + $spine_width}]
+# Set the slices' left edges west to east on the M5 tracks. A mirrored slice
+# needs x = 0.024 mod 0.048, because mirroring moves its 0.012 um track offset
+# to the far side of its width, which is a whole number of tracks.
+proc on_tracks {x orient} {
+  set offset [expr {$orient eq "MY" ? 0.024 : 0.0}]
+  return [expr {[snap_up [expr {$x - $offset}] 0.048] + $offset}]
+}
+set slice_orients {MY MY R0 R0}
+set slice_lefts [list [on_tracks $west_channel MY]]
+lappend slice_lefts [on_tracks [expr {[lindex $slice_lefts 0] + $slice_width + $channel}] MY]
+set spine_left [expr {[lindex $slice_lefts 1] + $slice_width}]
+set spine_right [on_tracks [expr {$spine_left + $spine_width}] R0]
+lappend slice_lefts $spine_right
+lappend slice_lefts [on_tracks [expr {$spine_right + $slice_width + $channel}] R0]
+set spine_width [expr {$spine_right - $spine_left}]
+
+set site_width 0.054
+set width [snap_up [expr {[lindex $slice_lefts 3] + $slice_width}] $site_width]
 set height [expr {$south_height + $slice_height + $north_height}]
 puts [format "die %.3f x %.3f um (%.2f to 1): south strip %.2f, north strip %.2f, spine %.3f, AHB corner %.3f wide" \
   $width $height [expr {$width / $height}] $south_height $north_height $spine_width $ahb_width]
@@ -161,34 +179,36 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the slices west to east, 0 and 1 mirrored so that every inner edge faces the spine
 set slice_bottom $south_height
-set x $west_channel
-set spine_left [expr {$west_channel + 2 * $slice_width + $channel}]
-set spine_right [expr {$spine_left + $spine_width}]
-set slice_lefts [list $x [expr {$x + $slice_width + $channel}] \
-  $spine_right [expr {$spine_right + $slice_width + $channel}]]
-foreach inst $slices left $slice_lefts orient {MY MY R0 R0} {
+foreach inst $slices left $slice_lefts orient $slice_orients {
   place_fixed $inst $left $slice_bottom $orient
 }
 
-# Stack the counter macros at the spine's south end against slice 2, pins toward the spine's logic
+# Stack the counter macros at the spine's south end, next to each other for the
+# carry and with their pins west toward the spine's logic. Keep them a channel
+# clear of slice 2, whose lowest cong_in pins face the upper macro, so that
+# those pins can leave on M5 and cross the macros higher up.
+set counter_channel 4.32
+set counter_x [expr {$spine_right - $counter_channel - $counter_width}]
 set y $slice_bottom
 foreach inst $counters {
-  place_fixed $inst [expr {$spine_right - $counter_width}] $y R0
+  place_fixed $inst $counter_x $y R0
   set y [expr {$y + $counter_height}]
 }
+set counter_top [snap_up $y $row_height]
 
 # Cut rows around the blocks and place taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
-# Clear the plain channels of rows and taps
+# Clear the plain channels, and the one beside the counters, of rows and taps
 set slice_top [expr {$slice_bottom + $slice_height}]
 set channels [list \
-  west [list 0 $slice_bottom $west_channel $slice_top] \
-  slices_0_1 [list [expr {$west_channel + $slice_width}] $slice_bottom \
-    [expr {$west_channel + $slice_width + $channel}] $slice_top] \
-  slices_2_3 [list [expr {$spine_right + $slice_width}] $slice_bottom \
-    [expr {$spine_right + $slice_width + $channel}] $slice_top]]
+  west [list 0 $slice_bottom [lindex $slice_lefts 0] $slice_top] \
+  slices_0_1 [list [expr {[lindex $slice_lefts 0] + $slice_width}] $slice_bottom \
+    [lindex $slice_lefts 1] $slice_top] \
+  slices_2_3 [list [expr {[lindex $slice_lefts 2] + $slice_width}] $slice_bottom \
+    [lindex $slice_lefts 3] $slice_top] \
+  counters_slice_2 [list [expr {$counter_x + $counter_width}] $slice_bottom $spine_right $counter_top]]
 foreach {name box} $channels {
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   set cleared 0
