@@ -9,11 +9,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails, M5 columns and M6 rows; the M6 rows are the slice's supply pins
+# Build rails, M5 columns and M6 rows; the M6 rows are the slice's supply pins.
+# The M5 pitch of 2.16 um puts a column over every short row beside a memory,
+# where the 5.4 um pitch left clock buffers at the end of long M1 rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
   -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
