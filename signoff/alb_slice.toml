@@ -88,18 +88,23 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The SRAMs' views are run-time copies of the kit's with the internal power
+# scaled to the specification's (make sram-libs); their timing is the kit's.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+lib = { slow = "build/lib/fakeram_256x128.lib", typical = "build/lib/fakeram_256x128.lib", fast = "build/lib/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/lib/fakeregfile_128x64.lib", typical = "build/lib/fakeregfile_128x64.lib", fast = "build/lib/fakeregfile_128x64.lib" }
 
 # the top's counter macros, which the slice's bench (the top's) simulates
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = { slow = "build/lib/fakeram_256x64.lib", typical = "build/lib/fakeram_256x64.lib", fast = "build/lib/fakeram_256x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -134,7 +134,7 @@ signoff:
 signoff-step-build:
 	$(MAKE) --no-print-directory routed views
 
-$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%:
+$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%: sram-libs
 	@mkdir -p $(CHECKS_DIR)
 	@code=0; $(SIGNOFF) run signoff/$*.toml -j $(CHECKS_THREADS) --out $(BUILD)/signoff/$* \
 	  2>&1 | tee $(CHECKS_DIR)/signoff_$*.log || code=$$?; \
