@@ -9,7 +9,8 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 # Steps in the order that CI runs them. A step joins the list once it works
 # from a clean checkout; a listed step whose inputs are missing fails.
 CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate fourstate-netlist \
-  layout slvt-placed early-alb_slice early-maracas_alb floorplan eqcheck-layout
+  layout slvt-placed early-alb_slice early-maracas_alb floorplan route-check \
+  routed-alb_slice routed-maracas_alb eqcheck-layout
 
 # Every step's make gets the same threads and cores. The layout stamps hold
 # the thread count, so a step with other settings would redo the layout.
@@ -17,9 +18,9 @@ CI_MAKE_VARS = TOOL_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) PNR_CPUS=$(C
   ROUTE_THREADS=$(CI_THREADS) ROUTE_CPUS=$(CI_CPUS) CHECKS_THREADS=$(CI_THREADS) CHECKS_CPUS=$(CI_CPUS)
 CI_MAKE = $(MAKE) --no-print-directory $(CI_MAKE_VARS)
 
-# Last layout stage that CI runs at every level. Set it to final once both
-# levels route, and the layout and equivalence steps follow.
-LAST_LAYOUT_STAGE ?= place
+# Last layout stage that CI runs at every level, which the layout and
+# equivalence steps follow
+LAST_LAYOUT_STAGE ?= final
 CI_LAYOUT_TARGETS ?= $(addprefix $(LAST_LAYOUT_STAGE)-,$(LEVELS))
 
 # The placed top reads the slice's views of placement.
@@ -66,15 +67,24 @@ define signoff_check
   case "$$verdict" in "$4"|"$4 "*) test "$$code" = 0 ;; *) false ;; esac
 endef
 
-# sign-off of the sources, the early checks of the placed levels
+# Sign-off's checks of a routed level that need no GDS, power or simulation
+CI_ROUTED_CHECKS := macros,grid,routing,antenna,sdc,constrained,exceptions
+
+# sign-off of the sources, the early checks of the placed levels and the
+# layout checks of the routed ones
 define ci_level_rules
 .PHONY: ci-signoff-$1 ci-early-$1
-ci-signoff-$1:
+ci-signoff-$1: sram-libs
 	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench$$(comma)mutants,SIGNOFF PARTIAL)
 
-ci-early-$1:
+ci-early-$1: sram-libs
 	@test -s $(CI_PLACED_DEF_$1) || { echo "no placed DEF of $1 at $(CI_PLACED_DEF_$1)"; exit 1; }
 	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1.early,--early $(CI_PLACED_DEF_$1) $(EARLY_ARGS_$1),SIGNOFF PARTIAL)
+
+.PHONY: ci-routed-$1
+ci-routed-$1: sram-libs
+	@test -s $(BUILD)/$1/final.def || { echo "no routed DEF of $1 at $(BUILD)/$1/final.def"; exit 1; }
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1.routed,--only $$(CI_ROUTED_CHECKS),SIGNOFF PARTIAL)
 endef
 comma := ,
 $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
@@ -108,6 +118,12 @@ ci-layout:
 ci-floorplan:
 	@echo "placed levels against the floorplan plan"
 	@$(CI_MAKE) check-floorplan
+
+# Router markers, wiring faults, antennas and slack of the routed levels, each
+# zero or better unless signoff/pending lists it
+.PHONY: check-route ci-route-check
+check-route ci-route-check:
+	$(PYTHON) scripts/check_route.py $(LEVELS) --build $(BUILD) --stage final --pending signoff/pending
 
 # Netlist of a layout stage, written from its database
 LAYOUT_NETLIST_STAGES := place cts groute route eco final
