@@ -36,7 +36,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('lef', type=Path)
     parser.add_argument('--macro', required=True)
-    parser.add_argument('--clearance', type=float, default=0.024,
+    parser.add_argument('--clearance', type=float, default=0.072,
                         help='room kept open around each pin, in um')
     parser.add_argument('--output', type=Path, required=True)
     args = parser.parse_args()
@@ -71,17 +71,33 @@ def main():
     if width is None:
         sys.exit(f'abstract_lef: {args.macro} has no SIZE')
 
-    # Clip each obstruction to the outline and open the pins of its layer
+    # Clip each obstruction to the outline and open the pins of its layer.
+    # The closed layers count as wide metal, which needs 0.072 um to any
+    # wire in the kit's spacing tables, so the windows keep that much.
     out = lines[:start]
     layer = None
     in_obs = False
     windows = 0
+    closed = set()
     for line in lines[start:end]:
         words = line.split()
         if words[:1] == ['OBS']:
             in_obs = True
         elif words[:1] == ['LAYER']:
             layer = words[1]
+            if in_obs:
+                closed.add(layer)
+        elif in_obs and words == ['END']:
+            # Close each cut layer between two closed metals, so that the
+            # router leaves the pins by their own layer and drops no via
+            # inside the block, where the slice's own wires lie.
+            cut_count = 0
+            for number in range(1, 10):
+                if f'M{number}' in closed and f'M{number + 1}' in closed:
+                    out.append(f'    LAYER V{number} ;')
+                    out.append(f'     RECT 0.0000 0.0000 {width:.4f} {height:.4f} ;')
+                    cut_count += 1
+            print(f'abstract_lef: {cut_count} cut layers closed')
         match = RECT.match(line) if in_obs else None
         if not match:
             out.append(line)

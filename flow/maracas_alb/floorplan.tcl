@@ -189,12 +189,17 @@ foreach inst $slices left $slice_lefts orient $slice_orients {
 # those pins can leave on M5 and cross the macros higher up.
 set counter_channel 4.32
 set counter_x [expr {$spine_right - $counter_channel - $counter_width}]
+
+# Leave a gap between the two counters. The upper macro's rd_out[0] lies 48 nm
+# above its own edge, closer to an abutting macro's obstruction than M4
+# spacing allows.
+set stack_gap 0.864
 set y $slice_bottom
 foreach inst $counters {
   place_fixed $inst $counter_x $y R0
-  set y [expr {$y + $counter_height}]
+  set y [expr {$y + $counter_height + $stack_gap}]
 }
-set counter_top [snap_up $y $row_height]
+set counter_top [snap_up [expr {$y - $stack_gap}] $row_height]
 
 # Cut rows around the blocks and place taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
