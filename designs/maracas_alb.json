@@ -43,7 +43,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=cases +case=lookup",
+      "+test=cases",
       "+test=secded",
       "+test=saturate",
       "+test=bucket",

@@ -705,6 +705,7 @@ module alb_tb;
   bit         flush_possible [NPIPE];
   bit         flush_completed [NPIPE];
   bit         flush_wait_check [NPIPE];
+  int         flush_bound [NPIPE];
   int         low_run [NPIPE];
   bit         low_run_hold [NPIPE];
   bit         low_run_flush [NPIPE];
@@ -877,9 +878,9 @@ module alb_tb;
           if (flush_wait_check[p]) begin
             flush_wait_check[p] = 1'b0;
             flush_waits_checked++;
-            `CHECK(clk_edge - last_decision_edge[p] >= effective_bound(p),
+            `CHECK(clk_edge - last_decision_edge[p] >= flush_bound[p],
                         $sformatf("pipe %0d: header accepted %0d cycles after the last decision, within the bound %0d after a flush",
-                                  p, clk_edge - last_decision_edge[p], effective_bound(p)));
+                                  p, clk_edge - last_decision_edge[p], flush_bound[p]));
           end
           entry = model_decide(p, header, clk_edge);
           if (offers[p].size() > 0 && offers[p][0].header == header)
@@ -1140,6 +1141,7 @@ module alb_tb;
             clear_flow_table(p);
             flush_completed[p] = 1'b1;
             flush_wait_check[p] = 1'b1;
+            flush_bound[p] = effective_bound(p);
           end
         end
         OFF_SKEW_BOUND: skew_bound[p] = request.wdata[15:0];
@@ -1433,12 +1435,60 @@ module alb_tb;
                        4'(message_class), 22'($urandom));
   endfunction
 
-  function automatic logic [95:0] header_in_bucket(int group, int message_class, int bucket);
-    logic [95:0] header;
-    do
-      header = random_header(group, message_class);
-    while (header_bucket(header) != 9'(bucket));
+  // Address bits that move a header to any other bucket. The CRC is affine in the message, so
+  // flipping the bits of moves[d] changes the bucket by d whatever the rest of the header holds.
+  logic [8:0] bucket_moves [2][512];
+  bit         bucket_moves_ready = 1'b0;
+  int         move_base [2] = '{0, 20};
+
+  function automatic void build_bucket_moves();
+    logic [31:0] base;
+    logic [8:0]  column [9];
+    logic [8:0]  change;
+    bit          found [512];
+    base = flow_crc(12'h0, 46'h0);
+    for (int window = 0; window < 2; window++) begin
+      for (int i = 0; i < 9; i++) begin
+        logic [31:0] crc;
+        crc = flow_crc(12'h0, 46'(1) << (move_base[window] + i));
+        column[i] = crc[8:0] ^ base[8:0];
+      end
+      for (int d = 0; d < 512; d++)
+        found[d] = 1'b0;
+      for (int mask = 0; mask < 512; mask++) begin
+        change = '0;
+        for (int i = 0; i < 9; i++)
+          if (mask[i])
+            change ^= column[i];
+        if (!found[change]) begin
+          found[change] = 1'b1;
+          bucket_moves[window][change] = 9'(mask);
+        end
+      end
+      for (int d = 0; d < 512; d++)
+        if (!found[d])
+          fail($sformatf("address bits %0d to %0d cannot move a header by %0d buckets", move_base[window],
+                         move_base[window] + 8, d));
+    end
+    bucket_moves_ready = 1'b1;
+  endfunction
+
+  // Move a header into a bucket by flipping address bits of one window
+  function automatic logic [95:0] move_to_bucket(logic [95:0] header, int bucket, int window = 0);
+    logic [8:0]  change;
+    logic [45:0] address;
+    if (!bucket_moves_ready)
+      build_bucket_moves();
+    change = header_bucket(header) ^ 9'(bucket);
+    address = header_address(header) ^ (46'(bucket_moves[window][change]) << move_base[window]);
+    header = make_header(header[11:0], header_source(header), address, header_class(header), header[95:74]);
+    if (header_bucket(header) != 9'(bucket))
+      fail($sformatf("header moved to bucket %0d, not %0d", header_bucket(header), bucket));
     return header;
+  endfunction
+
+  function automatic logic [95:0] header_in_bucket(int group, int message_class, int bucket);
+    return move_to_bucket(random_header(group, message_class), bucket);
   endfunction
 
   function automatic logic [95:0] header_with_tag(int group, int message_class, int tag_low);
@@ -1821,8 +1871,10 @@ module alb_tb;
     progress($sformatf("%s: %0d words", path, words.size()));
   endtask
 
-  task automatic test_cases();
-    string        name;
+  // One case from its files. A case after the first starts from a flush, which empties the flow
+  // table as the core reset does, and it writes its own bounds before that flush so that the
+  // flush's wait is the new bound and not the last case's.
+  task automatic run_case(string name, bit first);
     string        base;
     logic [511:0] words [$];
     bit           ok;
@@ -1831,11 +1883,13 @@ module alb_tb;
     int           index;
     bit           ended;
 
-    name = "lookup";
-    void'($value$plusargs("case=%s", name));
     base = {"tests/cases/", name};
-    junk_offers = 1'b1;
-    power_up();
+    progress($sformatf("case %s", name));
+    if (first) begin
+      junk_offers = 1'b1;
+      power_up();
+    end
+    traffic(1'b0);
 
     // configuration writes
     read_hex_words({base, ".cfg.hex"}, words, ok);
@@ -1850,6 +1904,15 @@ module alb_tb;
       reg_write(words[i][47:32], words[i][31:0]);
     end
     `CHECK(ended, "cfg file has no end marker");
+
+    // empty the flow table of the last case
+    if (!first) begin
+      reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h2);
+      for (int p = 0; p < pipe_count; p++) begin
+        poll_status(p, 0, 1'b0, 400, "SWEEP after the flush between cases");
+        poll_status(p, 1, 1'b0, 400, "WAIT after the flush between cases");
+      end
+    end
 
     // path sets
     read_hex_words({base, ".ps.hex"}, words, ok);
@@ -1911,6 +1974,7 @@ module alb_tb;
     end
     `CHECK(ended, "exp file has no end marker");
 
+    // header word {pipe[3:0], 4'b0, gap[7:0], header[95:0]}
     read_hex_words({base, ".hdr.hex"}, words, ok);
     if (!ok)
       return;
@@ -1922,8 +1986,10 @@ module alb_tb;
         break;
       end
       p = int'(words[i][111:108]);
+      `CHECK(words[i][107:104] == 4'h0 && words[i][103:96] != 8'h0,
+             $sformatf("hdr word %0d has gap %0d or a nonzero pad", i, words[i][103:96]));
       if (p < NPIPE) begin
-        push_offer(p, words[i][95:0], int'(words[i][99:92]), headers[p]);
+        push_offer(p, words[i][95:0], int'(words[i][103:96]), headers[p]);
         headers[p]++;
       end else begin
         fail($sformatf("hdr word %0d names pipe %0d", i, p));
@@ -1934,8 +2000,10 @@ module alb_tb;
       `CHECK(headers[p] == expects[p],
                   $sformatf("case gives pipe %0d %0d headers and %0d expected decisions", p, headers[p], expects[p]));
 
-    wait_running();
-    junk_offers = 1'b0;
+    if (first) begin
+      wait_running();
+      junk_offers = 1'b0;
+    end
     wait_clk(30);
     case_compare = 1'b1;
     if (occ_list.size() > 0)
@@ -1943,10 +2011,23 @@ module alb_tb;
     traffic(1'b1);
     progress("case traffic started");
     wait_drained();
+    case_compare = 1'b0;
     for (int p = 0; p < pipe_count; p++)
       `CHECK(case_expect[p].size() == 0,
                   $sformatf("pipe %0d: %0d expected decisions of the case never came", p, case_expect[p].size()));
-    check_pipe_counters("cases");
+    check_pipe_counters({"case ", name});
+  endtask
+
+  // Run the lookup and skew cases one after the other, or the one that +case= names
+  task automatic test_cases();
+    string names [$];
+    string name;
+    if ($value$plusargs("case=%s", name))
+      names.push_back(name);
+    else
+      names = '{"lookup", "skew"};
+    foreach (names[i])
+      run_case(names[i], i == 0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2056,6 +2137,16 @@ module alb_tb;
     check_pipe_counters("after clearing and more lookups");
     set_flips_broadcast('0);
 
+    // fill every row that is still empty, so that a row the reset sweep skips keeps a path set
+    for (int row = 0; row < 256; row++)
+      if (!ps_set[0][2 * row].port_mask && !ps_set[0][2 * row + 1].port_mask)
+        reg_write(pipe_reg(-1, OFF_PS_COMMIT), 32'(2 * row + (row % 2)));
+    wait_commits_applied();
+    for (int row = 0; row < 256; row++)
+      `CHECK(ps_set[0][2 * row].port_mask || ps_set[0][2 * row + 1].port_mask,
+             $sformatf("row %0d holds no valid candidate before the core reset", row));
+    progress("every path-set row holds a valid candidate");
+
     // a core reset clears the counters
     traffic(1'b0);
     core_reset(16);
@@ -2066,17 +2157,15 @@ module alb_tb;
       reg_check(pipe_reg(p, OFF_CNT_DEC_ERR), 32'h0, "CNT_DEC_ERR after core reset");
     end
 
-    // the reset sweep empties every path set that was loaded
+    // the reset sweep empties every group of every row
     wait_running();
     traffic(1'b1);
-    for (int row = 8; row < 121 + unroll_guard; row++) begin
-      lookup_everywhere(2 * row);
-      lookup_everywhere(2 * row + 1);
-    end
+    for (int group = 0; group < 512 + unroll_guard; group++)
+      lookup_everywhere(group);
     wait_drained();
     for (int p = 0; p < pipe_count; p++)
-      `CHECK(count_dec_err[p] == 2 * 113, $sformatf("pipe %0d: %0d lookups after the reset sweep gave dec_err, expected %0d",
-                                                   p, count_dec_err[p], 2 * 113));
+      `CHECK(count_dec_err[p] == 512, $sformatf("pipe %0d: %0d lookups after the reset sweep gave dec_err, expected 512",
+                                               p, count_dec_err[p]));
     check_pipe_counters("after the reset sweep");
   endtask
 
@@ -2218,6 +2307,142 @@ module alb_tb;
     end
     progress($sformatf("%0d same-flow pairs within 8 cycles kept their port", checked));
     `CHECK(checked > NPIPE * 90, "too few same-flow pairs checked");
+
+    hash_inputs();
+  endtask
+
+  // Every hash input bit reaches a decision. Two ordered headers of one bucket that differ in
+  // input bit i must share it, and two whose buckets differ in one bit must not. The second
+  // header's group keeps the busy port if it shares the bucket and takes the idle port if not.
+  // An unordered header of a group of 16 equally loaded ports leaves on port 48 + tag[3:0].
+  localparam int HASH_BUSY_PORT = 40;
+  localparam int HASH_IDLE_PORT = 41;
+  localparam int HASH_TIE_PORT = 48;
+  localparam int HASH_FIRST_GROUP = 420;
+  localparam int HASH_SECOND_GROUP = 421;
+  localparam int HASH_TIE_GROUP = 422;
+
+  function automatic logic [95:0] with_input_bit(logic [95:0] header, int i, bit value);
+    if (i < 46)
+      header[24 + i] = value;
+    else
+      header[12 + i - 46] = value;
+    return header;
+  endfunction
+
+  function automatic int fresh_bucket(int p, ref bit used [512], input int neighbour_bit = -1);
+    int bucket;
+    do
+      bucket = random_range(0, 511);
+    while (used[bucket] || flow[p][bucket].valid ||
+           (neighbour_bit >= 0 && (used[bucket ^ (1 << neighbour_bit)] || flow[p][bucket ^ (1 << neighbour_bit)].valid)));
+    used[bucket] = 1'b1;
+    if (neighbour_bit >= 0)
+      used[bucket ^ (1 << neighbour_bit)] = 1'b1;
+    return bucket;
+  endfunction
+
+  task automatic hash_inputs();
+    logic [CONG_WIDTH-1:0] occupancy;
+    logic [127:0]          set;
+    int                    kept;
+    int                    moved;
+    int                    tags_seen [NPIPE];
+
+    // empty the flow table, then keep every bucket busy
+    reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h2);
+    for (int p = 0; p < pipe_count; p++) begin
+      poll_status(p, 0, 1'b0, 400, "SWEEP after the flush before the hash pairs");
+      poll_status(p, 1, 1'b0, 400, "WAIT after the flush before the hash pairs");
+    end
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'hFFFF);
+
+    // the busy port loaded above the idle one, the tie ports alike
+    occ_mode = OCC_STATIC;
+    occupancy = '0;
+    for (int port = 0; port < egress_count; port++)
+      occupancy[8*port +: 8] = (port >= HASH_TIE_PORT) ? 8'd100 : 8'd200;
+    occupancy[8*HASH_IDLE_PORT +: 8] = 8'd10;
+    occ_static = occupancy;
+    load_group(-1, HASH_FIRST_GROUP, {120'h0, 8'h80 | 8'(HASH_BUSY_PORT)});
+    for (int c = 0; c < candidate_count; c++) begin
+      set[8*c +: 8] = 8'h80 | 8'((c == 0) ? HASH_BUSY_PORT : HASH_IDLE_PORT);
+    end
+    load_group(-1, HASH_SECOND_GROUP, set);
+    for (int c = 0; c < candidate_count; c++)
+      set[8*c +: 8] = 8'h80 | 8'(HASH_TIE_PORT + c);
+    load_group(-1, HASH_TIE_GROUP, set);
+    wait_commits_applied();
+    wait_clk(10);
+
+    for (int p = 0; p < pipe_count; p++) begin
+      bit used [512];
+      for (int b = 0; b < 512; b++)
+        used[b] = 1'b0;
+
+      // one bucket, input bit i set in the first header and clear in the second
+      for (int i = 0; i < 58 + unroll_guard; i++) begin
+        int          bucket;
+        int          window;
+        logic [95:0] x;
+        logic [95:0] y;
+        bucket = fresh_bucket(p, used);
+        window = (i < 9) ? 1 : 0;
+        x = with_input_bit(random_header(HASH_FIRST_GROUP, random_range(0, 14)), i, 1'b1);
+        y = with_input_bit(random_header(HASH_SECOND_GROUP, random_range(0, 14)), i, 1'b0);
+        push_offer(p, move_to_bucket(x, bucket, window), 3);
+        push_offer(p, move_to_bucket(y, bucket, window), 2);
+      end
+
+      // buckets one bit apart
+      for (int k = 0; k < 9 + unroll_guard; k++) begin
+        int bucket;
+        bucket = fresh_bucket(p, used, k);
+        push_offer(p, header_in_bucket(HASH_FIRST_GROUP, random_range(0, 14), bucket), 3);
+        push_offer(p, header_in_bucket(HASH_SECOND_GROUP, random_range(0, 14), bucket ^ (1 << k)), 2);
+      end
+
+      // the tag from the tie-break, each input bit set and clear
+      for (int i = 0; i < 58 + unroll_guard; i++)
+        for (int value = 0; value < 2; value++)
+          push_offer(p, with_input_bit(random_header(HASH_TIE_GROUP, 15), i, 1'(value)), 1);
+    end
+    log_decisions = 1'b1;
+    traffic(1'b1);
+    wait_drained();
+    log_decisions = 1'b0;
+
+    // the pairs and the tie-break did what they were built for
+    kept = 0;
+    moved = 0;
+    for (int p = 0; p < pipe_count; p++) begin
+      bit seen [16];
+      for (int c = 0; c < 16; c++)
+        seen[c] = 1'b0;
+      tags_seen[p] = 0;
+      foreach (decision_log[p][i]) begin
+        if (header_group(decision_log[p][i].header) == 9'(HASH_SECOND_GROUP)) begin
+          if (decision_log[p][i].port == 6'(HASH_BUSY_PORT))
+            kept++;
+          else if (decision_log[p][i].port == 6'(HASH_IDLE_PORT))
+            moved++;
+        end
+        if (header_group(decision_log[p][i].header) == 9'(HASH_TIE_GROUP)) begin
+          `CHECK(decision_log[p][i].port == 6'(HASH_TIE_PORT) + 6'(header_tag(decision_log[p][i].header) & 9'hF),
+                 $sformatf("pipe %0d: tie group left on port %0d, tag %0d", p, decision_log[p][i].port,
+                           header_tag(decision_log[p][i].header)));
+          seen[decision_log[p][i].port - 6'(HASH_TIE_PORT)] = 1'b1;
+        end
+      end
+      foreach (seen[c])
+        tags_seen[p] += seen[c];
+      `CHECK(tags_seen[p] == 16, $sformatf("pipe %0d: only %0d tag values seen in the tie group", p, tags_seen[p]));
+      decision_log[p].delete();
+    end
+    `CHECK(kept == NPIPE * 58 && moved == NPIPE * 9,
+           $sformatf("hash pairs: %0d kept the busy port and %0d took the idle one, expected %0d and %0d",
+                     kept, moved, NPIPE * 58, NPIPE * 9));
+    progress($sformatf("hash pairs on every input bit: %0d shared a bucket, %0d one bit apart did not", kept, moved));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2999,6 +3224,31 @@ module alb_tb;
     ahb_reset_async(9);
     wait_ahb_released();
     check_all_registers(1'b0, "after an asynchronous AHB reset");
+
+    broadcast_reaches_every_pipe();
+  endtask
+
+  // A broadcast write lands in every pipe of every slice, pipe 0 of each included
+  task automatic broadcast_reaches_every_pipe();
+    logic [7:0]  offsets [$];
+    logic [31:0] values [$];
+    offsets = '{OFF_SKEW_BOUND, OFF_ORDER_MASK};
+    values = '{32'h0000_2468, 32'h0000_1357};
+    for (int i = 0; i < word_count; i++) begin
+      offsets.push_back(OFF_PS_DATA0 + 8'(4 * i));
+      values.push_back(32'hC3A5_0000 | 32'(i));
+      offsets.push_back(OFF_PS_FLIP0 + 8'(4 * i));
+      values.push_back(32'h0F1E_0000 | 32'(i));
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (offsets[i])
+        reg_write(pipe_reg(-1, offsets[i]), round ? values[i] : ~values[i] & (i < 2 ? 32'hFFFF : 32'hFFFF_FFFF));
+      for (int p = 0; p < pipe_count; p++)
+        foreach (offsets[i])
+          reg_check(pipe_reg(p, offsets[i]), round ? values[i] : ~values[i] & (i < 2 ? 32'hFFFF : 32'hFFFF_FFFF),
+                    $sformatf("broadcast write of offset %h read in pipe %0d", offsets[i], p));
+    end
+    progress("broadcast writes read back from every pipe");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3204,6 +3454,137 @@ module alb_tb;
       wait_drained();
       occ_mode = OCC_STATIC;
     end
+
+    filter_boundaries();
+  endtask
+
+  // Filter rounding at a level boundary. For each gain the occupancy of every port walks near
+  // LEVEL until the exact average can land on LEVEL - 1 with fraction 0xFF, or on LEVEL with
+  // fraction 0x00, and then holds there. A rounding error of one fraction bit anywhere on the
+  // walk that lasts to the landing moves the level. QUANT_MAX clamps the reference port at
+  // LEVEL, and each probe group {reference, other, tested} resolves ties towards the tested
+  // port after a landing below the boundary and away from it after a landing on it.
+  localparam int FILTER_LEVEL = 128;
+  localparam int FILTER_HOLD = 24;
+  localparam int FILTER_GROUP = 320;
+
+  task automatic load_filter_groups();
+    for (int t = 0; t < egress_count; t++) begin
+      logic [7:0] first;
+      logic [7:0] second;
+      first = (t == egress_count - 1) ? 8'd0 : 8'(egress_count - 1);
+      second = (t == 0 || t == egress_count - 1) ? 8'd1 : 8'd0;
+      if (t == 0)
+        load_group(-1, FILTER_GROUP + t, {104'h0, 8'h80 | 8'(t), 8'h80 | second, 8'h80 | first});
+      else begin
+        reg_write(pipe_reg(-1, OFF_PS_DATA0), {8'h0, 8'h80 | 8'(t), 8'h80 | second, 8'h80 | first});
+        reg_write(pipe_reg(-1, OFF_PS_COMMIT), 32'(FILTER_GROUP + t));
+      end
+    end
+    wait_commits_applied();
+  endtask
+
+  task automatic filter_boundaries();
+    logic [95:0] body [2];
+    int          landings_total;
+    landings_total = 0;
+    body[0] = header_with_tag(0, 0, 0);
+    body[1] = header_with_tag(0, 0, 2);
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'h0);
+    load_filter_groups();
+
+    for (int k = 1; k <= 7 + unroll_guard; k++) begin
+      int          reference;
+      int          tested [$];
+      int          occupancy [$];
+      bit          below [$];
+      logic [15:0] average;
+      int          landings;
+      int          walk;
+      bit          target_below;
+      logic [CONG_WIDTH-1:0] vector;
+
+      // the reference port takes turns, so every port is tested at some gain
+      reference = (k % 2) ? egress_count - 1 : 0;
+      tested.delete();
+      occupancy.delete();
+      below.delete();
+      for (int t = 0; t < egress_count; t++)
+        if (t != reference)
+          tested.push_back(t);
+
+      // plan the walk and its landings with the model's own filter step
+      average = '0;
+      landings = 0;
+      walk = 0;
+      target_below = 1'b1;
+      while (landings < 6 && occupancy.size() < 1500) begin
+        logic [15:0] wanted;
+        int          value;
+        bit          landed;
+        wanted = target_below ? 16'(FILTER_LEVEL * 256 - 1) : 16'(FILTER_LEVEL * 256);
+        landed = 1'b0;
+        if (walk >= 8) begin
+          for (int o = FILTER_LEVEL - 8; o <= FILTER_LEVEL + 8 && !landed; o++) begin
+            if (filter_step(average, 8'(o), k) == wanted) begin
+              occupancy.push_back(o);
+              below.push_back(1'b0);
+              for (int i = 0; i < FILTER_HOLD; i++) begin
+                occupancy.push_back(FILTER_LEVEL);
+                below.push_back(target_below);
+              end
+              average = wanted;
+              landings++;
+              target_below = !target_below;
+              walk = 0;
+              landed = 1'b1;
+            end
+          end
+        end
+        if (!landed) begin
+          // Gain 1/2 halves the distance each step, so only a run of holds comes close enough to land.
+          if ((k == 1) ? random_range(0, 7) != 0 : random_range(0, 3) == 0)
+            value = FILTER_LEVEL;
+          else if (int'(average[15:8]) > FILTER_LEVEL - 3 && int'(average[15:8]) < FILTER_LEVEL + 3)
+            value = random_range(FILTER_LEVEL - 6, FILTER_LEVEL + 6);
+          else
+            value = (int'(average) < FILTER_LEVEL * 256) ? FILTER_LEVEL + 20 : FILTER_LEVEL - 20;
+          occupancy.push_back(value);
+          below.push_back(1'b0);
+          average = filter_step(average, 8'(value), k);
+          walk++;
+        end
+      end
+      `CHECK(landings == 6, $sformatf("filter shift %0d: %0d landings planned, 6 wanted", k, landings));
+      landings_total += landings;
+
+      // start from a filter at rest, with the gain and the clamp
+      occ_mode = OCC_LIST;
+      occ_list.delete();
+      set_congestion({8'h0, 8'(FILTER_LEVEL), 5'h0, 3'h0, 5'h0, 3'(k)});
+      traffic(1'b0);
+      foreach (occupancy[i]) begin
+        vector = '0;
+        for (int t = 0; t < egress_count; t++)
+          vector[8*t +: 8] = 8'(occupancy[i]);
+        vector[8*reference +: 8] = 8'hFF;
+        occ_list.push_back(vector);
+      end
+      for (int p = 0; p < pipe_count; p++)
+        for (int i = 0; i < occupancy.size(); i++) begin
+          int t;
+          t = tested[(i * NPIPE + p) % tested.size()];
+          push_offer(p, make_header({3'h0, 9'(FILTER_GROUP + t)}, header_source(body[below[i]]),
+                                    header_address(body[below[i]]), 4'h0, 22'h0), 1);
+        end
+      traffic(1'b1);
+      wait_drained();
+      occ_mode = OCC_STATIC;
+      occ_static = '0;
+      progress($sformatf("filter shift %0d: %0d cycles, %0d landings at a level boundary", k, occupancy.size(),
+                         landings));
+    end
+    `CHECK(landings_total == 42, "filter boundary landings missing");
   endtask
 
   // ---------------------------------------------------------------------------------------------
