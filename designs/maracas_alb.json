@@ -43,17 +43,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=cases",
+      "+test=cases,random +seed=7",
       "+test=secded",
-      "+test=saturate",
-      "+test=bucket",
-      "+test=flush",
+      "+test=occupancy,bucket",
+      "+test=flush,saturate",
       "+test=resets",
       "+test=reset_offsets",
       "+test=registers",
-      "+test=counters",
-      "+test=occupancy",
-      "+test=random +seed=7"
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1599,9 +1599,13 @@ module alb_tb;
     end while (status[1:0] != 2'b00);
   endtask
 
-  // Both resets from time zero, then the core comes up
+  // Both resets from time zero, then the core comes up. A later test of the run resumes instead.
   task automatic power_up(int core_cycles = 16, int ahb_cycles = 8);
     logic [31:0] id;
+    if (test_turn > 0) begin
+      resume();
+      return;
+    end
     rst_n = 1'b0;
     ahb_hresetn = 1'b0;
     ahb_reset_length = ahb_cycles;
@@ -1623,6 +1627,31 @@ module alb_tb;
     progress("core up");
     wait_clk(4);
     occ_force_zero = 1'b0;
+  endtask
+
+  // Start a later test from the running core: defaults back, then every pipe flushed, so that
+  // the flow table is empty as after a reset. Path sets, counters and the filter are left.
+  task automatic resume();
+    progress("resuming after the last test, without a reset");
+    traffic(1'b0);
+    wait_drained();
+    junk_offers = 1'b0;
+    log_decisions = 1'b0;
+    order_check = 1'b0;
+    case_compare = 1'b0;
+    occ_mode = OCC_STATIC;
+    occ_static = '0;
+    occ_switch_edge = -1;
+    for (int i = 0; i < egress_count; i++)
+      path_delay[i] = 0;
+    reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h0);
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'h0);
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'hFFFF);
+    reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h2);
+    for (int p = 0; p < pipe_count; p++) begin
+      poll_status(p, 0, 1'b0, 400, "SWEEP after the flush that resumes");
+      poll_status(p, 1, 1'b0, 400, "WAIT after the flush that resumes");
+    end
   endtask
 
   task automatic wait_running(int limit = RESET_WAIT_MAX + 400);
@@ -3699,104 +3728,148 @@ module alb_tb;
     check_pipe_counters("random");
   endtask
 
-  // Each run in its own process
-  bit test_started = 1'b0;
-  bit test_finished = 1'b0;
+  // Each test in its own process. A run may name several tests, which then follow one another
+  // in the order given, and only the first starts from the resets.
+  string test_list [$];
+  int    test_turn = 0;
+  bit    test_started = 1'b0;
+
+  function automatic int test_position(string name);
+    foreach (test_list[i])
+      if (test_list[i] == name)
+        return i;
+    return -1;
+  endfunction
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "virus") begin
+    position = test_position("virus");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_virus();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "cases") begin
+    position = test_position("cases");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_cases();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "secded") begin
+    position = test_position("secded");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_secded();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "saturate") begin
+    position = test_position("saturate");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_saturate();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "bucket") begin
+    position = test_position("bucket");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_bucket();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "flush") begin
+    position = test_position("flush");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_flush();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
-
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "resets") begin
+    position = test_position("resets");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_resets();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "reset_offsets") begin
+    position = test_position("reset_offsets");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_reset_offsets();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "registers") begin
+    position = test_position("registers");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_registers();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "counters") begin
+    position = test_position("counters");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_counters();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "occupancy") begin
+    position = test_position("occupancy");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_occupancy();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
   initial begin
+    int position;
     wait (test_started);
-    if (test_name == "random") begin
+    position = test_position("random");
+    if (position >= 0) begin
+      wait (test_turn == position);
       test_random();
-      test_finished = 1'b1;
+      test_turn++;
     end
   end
 
@@ -3818,15 +3891,33 @@ module alb_tb;
     end
     model_reset();
     progress($sformatf("seed %0d, clk period %0.4f ns, hclk phase %0.3f ns", seed, period_ns, hclk_phase_ns));
-    case (test_name)
-      "virus", "cases", "secded", "saturate", "bucket", "flush", "resets", "reset_offsets",
-      "registers", "counters", "occupancy", "random": begin
-        test_started = 1'b1;
-        while (!test_finished)
-          @(posedge clk);
+    // split a list such as occupancy,saturate
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, string'(test_name.getc(i))};
+        end
       end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    end
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "virus", "cases", "secded", "saturate", "bucket", "flush", "resets", "reset_offsets",
+        "registers", "counters", "occupancy", "random": ;
+        default: fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+      if (test_position(test_list[i]) != i)
+        fail($sformatf("test %s named twice", test_list[i]));
+    end
+    if (error_count == 0) begin
+      test_started = 1'b1;
+      while (test_turn < test_list.size())
+        @(posedge clk);
+    end
     wait_drained();
     progress($sformatf("%0d checks, %0d decisions, %0d failures", check_count, total_decisions(), error_count));
     if (check_count == 0)
