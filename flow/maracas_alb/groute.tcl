@@ -28,4 +28,22 @@ fill_rows
 
 estimate_parasitics -global_routing
 report_placement groute
+
+# Repair hold in scan shift, whose chain inputs reach their first flops
+# directly. The shift constraints replace the functional ones for this repair
+# alone, and the stages after this one read the functional constraints again.
+remove_fillers
+global_route -start_incremental
+read_sdc -mode shift [file rootname $::env(SDC_FUNC)]_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts [format "shift: hold WNS %.1f ps (slow), %.1f ps (fast)" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/groute.congestion.rpt
+fill_rows
+estimate_parasitics -global_routing
+puts [format "shift: hold WNS %.1f ps (slow), %.1f ps (fast) after repair" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 save_stage groute
