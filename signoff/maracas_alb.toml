@@ -3,14 +3,16 @@ design = "designs/maracas_alb.json"
 
 # The slice's views: those of the routed slice, or with
 # -D slice_views=build/alb_slice/layout/abstract those of the placed slice,
-# which the early checks of a placed top read.
+# which the early checks of a placed top read. A scratch build is judged
+# with -D build=FOLDER and a slice_views inside it.
 [vars]
+build = "build"
 slice_views = "build/alb_slice/views"
 
 [files]
-synth = "build/maracas_alb/synth/maracas_alb.v"
-def = "build/maracas_alb/final.def"
-gds = "build/maracas_alb/final.gds"
+synth = "$build/maracas_alb/synth/maracas_alb.v"
+def = "$build/maracas_alb/final.def"
+gds = "$build/maracas_alb/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,7 +34,7 @@ load_ff = 10
 [[macro]]
 name = "alb_slice"
 lef = "$slice_views/alb_slice.lef"
-gds = "build/alb_slice/final.gds"
+gds = "$build/alb_slice/final.gds"
 lib = { slow = "$slice_views/alb_slice_slow.lib", typical = "$slice_views/alb_slice_typical.lib", fast = "$slice_views/alb_slice_fast.lib" }
 
 # The SRAMs' views are run-time copies of the kit's with the internal power
