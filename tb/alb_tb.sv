@@ -706,6 +706,7 @@ module alb_tb;
   bit         flush_completed [NPIPE];
   bit         flush_wait_check [NPIPE];
   int         flush_bound [NPIPE];
+  int         flush_low_cycles [NPIPE];
   int         low_run [NPIPE];
   bit         low_run_hold [NPIPE];
   bit         low_run_flush [NPIPE];
@@ -739,6 +740,8 @@ module alb_tb;
   function automatic void classify_low_run(int p);
     if (low_run_hold[p] || low_run_flush[p]) begin
       if (low_run_flush[p] && flush_completed[p]) begin
+        if (!low_run_hold[p])
+          flush_low_cycles[p] = low_run[p];
         flush_possible[p] = 1'b0;
         flush_completed[p] = 1'b0;
       end
@@ -1629,6 +1632,21 @@ module alb_tb;
     occ_force_zero = 1'b0;
   endtask
 
+  // A flush of a pipe that has been idle for longer than the bound drains for 10 cycles and
+  // clears the flow table for 128, and the bound has passed by then, so hdr_ready is low for
+  // those 138 cycles and at most two more of hand-off.
+  localparam int FLUSH_CYCLES = 138;
+
+  task automatic check_flush_lengths(string what);
+    wait_clk(4);
+    for (int p = 0; p < pipe_count; p++) begin
+      `CHECK(flush_low_cycles[p] >= FLUSH_CYCLES && flush_low_cycles[p] <= FLUSH_CYCLES + 2,
+             $sformatf("pipe %0d: %s: hdr_ready low for %0d cycles, not %0d to %0d", p, what, flush_low_cycles[p],
+                       FLUSH_CYCLES, FLUSH_CYCLES + 2));
+      flush_low_cycles[p] = -1;
+    end
+  endtask
+
   // Start a later test from the running core: defaults back, then every pipe flushed, so that
   // the flow table is empty as after a reset. Path sets, counters and the filter are left.
   task automatic resume();
@@ -1652,6 +1670,7 @@ module alb_tb;
       poll_status(p, 0, 1'b0, 400, "SWEEP after the flush that resumes");
       poll_status(p, 1, 1'b0, 400, "WAIT after the flush that resumes");
     end
+    check_flush_lengths("flush that resumes");
   endtask
 
   task automatic wait_running(int limit = RESET_WAIT_MAX + 400);
@@ -1941,6 +1960,7 @@ module alb_tb;
         poll_status(p, 0, 1'b0, 400, "SWEEP after the flush between cases");
         poll_status(p, 1, 1'b0, 400, "WAIT after the flush between cases");
       end
+      check_flush_lengths("flush between cases");
     end
 
     // path sets
@@ -2384,6 +2404,7 @@ module alb_tb;
       poll_status(p, 0, 1'b0, 400, "SWEEP after the flush before the hash pairs");
       poll_status(p, 1, 1'b0, 400, "WAIT after the flush before the hash pairs");
     end
+    check_flush_lengths("flush before the hash pairs");
     reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'hFFFF);
 
     // the busy port loaded above the idle one, the tie ports alike
@@ -3886,6 +3907,7 @@ module alb_tb;
       decision_count[p] = 0;
       window_count[p] = 0;
       commit_slots_seen[p] = 0;
+      flush_low_cycles[p] = -1;
       offer_edge[p] = 0;
       first_accept_mark[p] = 0;
     end
