@@ -36,6 +36,7 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15
+repair_chain_heads clk 5
 detailed_placement
 global_connect
 check_placement -verbose

@@ -167,3 +167,21 @@ proc clock_chain {prefix master input_net x0 x1 y span} {
   }
   return $net
 }
+
+# Repair hold in shift mode, then restore the functional case analysis. The
+# functional constraints hold scan_en and scan_in constant, so no other repair
+# sees the paths from the chain inputs to the chains' first flops. Keep the
+# margin small, since every flop-to-flop shift path below it gets a buffer too.
+proc repair_chain_heads {clock margin} {
+  set enable [get_ports scan_en]
+  set inputs [get_ports scan_in*]
+  unset_case_analysis $enable
+  unset_case_analysis $inputs
+  set_case_analysis 1 $enable
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 $inputs
+  repair_timing -hold -hold_margin $margin
+  unset_case_analysis $enable
+  set_case_analysis 0 $enable
+  set_case_analysis 0 $inputs
+}

@@ -46,6 +46,24 @@ proc place_port_buffers {} {
   puts "placed $moved port buffers at their ports"
 }
 
+# Buffer the chain inputs, which buffer_ports skips because the functional
+# constraints hold them constant
+proc buffer_chain_inputs {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match {scan_in*} $name] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set index [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
+      -buffer_name chain_input_$index -net_name chain_input_$index
+    incr buffered
+  }
+  puts "buffered $buffered chain inputs"
+}
+
 # Give the cells that repairs added inside a fence to the fence's group, since
 # new cells join no group and would else be legalized out of the fence
 proc join_fences {} {
@@ -79,6 +97,7 @@ proc join_fences {} {
 proc repair_placement {} {
   estimate_parasitics -placement
   buffer_ports
+  buffer_chain_inputs
   place_port_buffers
   detailed_placement
   estimate_parasitics -placement
