@@ -11,10 +11,14 @@ set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $setup_slack $hold_slack]
 
-# Repair and reroute only where the extracted timing fails
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair and reroute only where the extracted timing fails, in up to three
+# rounds, since each reroute moves the wires of the paths next to the repair
+for {set round 1} {$round <= 3 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
   repair_routed 5
   extract_corners {slow fast}
+  set setup_slack [worst_slack -max -corner slow]
+  set hold_slack [worst_slack -min -corner fast]
+  puts [format "round %d: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $round $setup_slack $hold_slack]
 }
 
 # Mend the markers that the router left, where wiring alone can
