@@ -106,6 +106,22 @@ name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 lib = { slow = "build/lib/fakeram_256x64.lib", typical = "build/lib/fakeram_256x64.lib", fast = "build/lib/fakeram_256x64.lib" }
 
+# Header bits that the interface ignores: the destination's bits [11:9], since
+# the path group is bits [8:0], and the reserved bits [95:74] of each pipe
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[74]", "hdr_data[75]",
+  "hdr_data[76]", "hdr_data[77]", "hdr_data[78]", "hdr_data[79]", "hdr_data[80]",
+  "hdr_data[81]", "hdr_data[82]", "hdr_data[83]", "hdr_data[84]", "hdr_data[85]",
+  "hdr_data[86]", "hdr_data[87]", "hdr_data[88]", "hdr_data[89]", "hdr_data[90]",
+  "hdr_data[91]", "hdr_data[92]", "hdr_data[93]", "hdr_data[94]", "hdr_data[95]",
+  "hdr_data[105]", "hdr_data[106]", "hdr_data[107]", "hdr_data[170]", "hdr_data[171]",
+  "hdr_data[172]", "hdr_data[173]", "hdr_data[174]", "hdr_data[175]", "hdr_data[176]",
+  "hdr_data[177]", "hdr_data[178]", "hdr_data[179]", "hdr_data[180]", "hdr_data[181]",
+  "hdr_data[182]", "hdr_data[183]", "hdr_data[184]", "hdr_data[185]", "hdr_data[186]",
+  "hdr_data[187]", "hdr_data[188]", "hdr_data[189]", "hdr_data[190]", "hdr_data[191]"]
+reason = "the header format leaves destination bits [11:9] and bits [95:74] unused"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
