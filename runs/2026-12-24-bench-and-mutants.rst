@@ -72,3 +72,6 @@ Both pass the bars (85% and 70%). The survivors are listed as weaknesses:
   share changes no decision.
 * slice 105, ``alb_slice``: ``cfg_bcast`` stuck at 0 for pipe 0's writes.
   The runs that use broadcast writes do not read back pipe 0 of every slice.
+
+The case reader, the ``skew`` case, these survivors and the run time were
+taken up in the testbench second pass (``2026-12-24-bench-second-pass.rst``).
