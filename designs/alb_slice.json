@@ -33,10 +33,9 @@
     "plusargs": [
       "+test=virus",
       "+test=cases,random +seed=7",
-      "+test=secded",
+      "+test=resets,secded",
       "+test=occupancy,bucket",
       "+test=flush,saturate",
-      "+test=resets",
       "+test=reset_offsets",
       "+test=registers",
       "+test=counters"

@@ -1651,8 +1651,9 @@ module alb_tb;
   // the flow table is empty as after a reset. Path sets, counters and the filter are left.
   task automatic resume();
     progress("resuming after the last test, without a reset");
-    traffic(1'b0);
+    traffic(1'b1);
     wait_drained();
+    traffic(1'b0);
     junk_offers = 1'b0;
     log_decisions = 1'b0;
     order_check = 1'b0;
