@@ -6,6 +6,12 @@ source $flow_dir/common/clock.tcl
 source $flow_dir/common/place.tcl
 load_stage_def place
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Restore the supply rules, which the DEF does not carry, so that every cell
+# added from here on is tied to the grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 

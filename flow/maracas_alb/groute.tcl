@@ -16,6 +16,31 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 15
+
+# Repair the scan enable tree last, with the case analysis of scan_en lifted.
+# Under it the tree shows no slew, so the repairs above leave its branches
+# long or take its buffers out, and sign-off found branches down the spine at
+# up to 374 ps against 320. Keep 10% of each limit in hand for the detailed
+# routes, and keep the later repairs off the tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set tree_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set tree_cells 0
+while {[llength $tree_nets] > 0} {
+  set net [lindex $tree_nets 0]
+  set tree_nets [lrange $tree_nets 1 end]
+  set_dont_touch [get_nets [$net getName]]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr tree_cells
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "scan_en: $tree_cells tree buffers kept from later repairs"
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/groute.congestion.rpt
 
