@@ -88,3 +88,63 @@ decided something has a record beside this file.
      - 0
      - 2 markers
      - 18,056 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - 157fc8a
+     - ``maracas_alb``
+     - final, extracted
+     - +26.3
+     - 0
+     - +10.1
+     - 0
+     - 0 markers
+     - 90,005 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - 8b0a26b
+     - ``maracas_alb``
+     - final, extracted
+     - +1.6
+     - 0
+     - +13.0
+     - 0
+     - 0 markers
+     - 90,005 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - e13eafa
+     - ``maracas_alb``
+     - placement
+     - -35.9
+     - -730
+     - +9.4
+     - not routed
+     - not routed
+     - 90,005 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - e13eafa
+     - ``maracas_alb``
+     - clock tree
+     - +9.9
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 90,005 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - e13eafa
+     - ``maracas_alb``
+     - global route
+     - +24.8
+     - 0
+     - +14.7
+     - 0
+     - not routed
+     - 90,005 die
+   * - `top-route <2026-12-24-top-route.rst>`_
+     - e13eafa
+     - ``maracas_alb``
+     - final, extracted
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - 0 markers
+     - 90,005 die
