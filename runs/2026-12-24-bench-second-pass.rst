@@ -5,8 +5,8 @@ This pass mended the case reader, added the ``skew`` case to the runs, gave
 the mutant survivors of the first pass better tests and brought the bench
 under its time budget. Every figure below comes from sign-off's ``bench``,
 ``mutants`` and ``coverage`` checks, run with three threads on a shared,
-heavily loaded machine, on commit 3e73b97 (run folders
-``build/bench3/slice`` and ``build/bench3/top2``).
+heavily loaded machine. The final figures are of commit db65d08 (run folders
+``build/bench3/slice2`` and ``build/bench3/top3``).
 
 Case reader and the skew case
 -----------------------------
@@ -71,36 +71,45 @@ Run time
 --------
 
 Most of a run's time is the 65,536 cycles that the pipes wait after a core
-reset, about 1.8 s at the simulator's 30 to 36 us/s. A run can now name several
-tests, which follow one another after one such wait. Each later test resumes
-with the default bound and order mask written back by broadcast and every
-pipe flushed. Three pairs share a wait, so the twelve runs became nine.
+reset, about 59 us of simulated time and 1.8 s at the simulator's usual 30 to
+36 us/s. A run can now name several tests, which follow one another after one
+such wait. Each later test resumes with the default bound and order mask
+written back by broadcast and every pipe flushed. Four pairs share a wait, so
+the twelve runs became eight.
 
-==============================  ==========  ==========
-Run                             Top         Slice
-==============================  ==========  ==========
-``virus``                       4.3 s       3.0 s
-``cases,random +seed=7``        4.5 s       2.8 s
-``secded``                      5.1 s       3.2 s
-``occupancy,bucket``            3.7 s       3.6 s
-``flush,saturate``              2.7 s       2.1 s
-``resets``                      6.2 s       4.6 s
-``reset_offsets``               1.8 s       1.7 s
-``registers``                   1.3 s       1.0 s
-``counters``                    2.0 s       1.9 s
-total                           31.5 s      23.8 s
-==============================  ==========  ==========
+The machine ran other sign-off and layout jobs throughout, with a load of 12
+to 22 on 15 cores, and the simulator's speed went from 10 to 38 us/s between
+runs. The simulated time of each run does not depend on the load, so it is
+given beside the time that sign-off's bench check took.
 
-The two columns ran the same bench on the same commit, one after the other,
-and differ by the machine's load alone. The top's run at 55946e3 took 26.8 s.
+==============================  ===========  ==========  ==========
+Run                             Simulated    Top         Slice
+==============================  ===========  ==========  ==========
+``virus``                       63 us        3.0 s       5.0 s
+``cases,random +seed=7``        91 us        3.0 s       2.8 s
+``resets,secded``               270 us       9.5 s       9.3 s
+``occupancy,bucket``            85 us        2.9 s       4.9 s
+``flush,saturate``              74 us        3.8 s       4.6 s
+``reset_offsets``               54 us        2.4 s       2.4 s
+``registers``                   34 us        1.3 s       1.2 s
+``counters``                    65 us        1.6 s       1.7 s
+total                           736 us       27.5 s      31.9 s
+==============================  ===========  ==========  ==========
+
+The twelve runs of the first pass simulated 944 us and took 36.2 s at the
+top, measured again at commit 157fc8a before this pass
+(``build/bench3/base_top``). At commit 3e73b97, with nine runs and every test
+above, they simulated 795 us and took 31.5 s at the top and 23.8 s at the
+slice (``build/bench3/top2``, ``build/bench3/slice``).
 
 Results
 -------
 
 =======================  ==========================  ==========================
-Figure                   Before (first pass)         After (3e73b97)
+Figure                   First pass                  db65d08
 =======================  ==========================  ==========================
-bench runs               12, 36.2 s at the top       9, 31.5 s top, 23.8 s slice
+bench runs               12, 944 us, 36.2 s (top)    8, 736 us, 27.5 s (top),
+                                                     31.9 s (slice)
 top mutants, all         28 of 30                    30 of 30
 top mutants, control     19 of 20                    20 of 20
 slice mutants, all       27 of 30                    27 of 30
@@ -109,27 +118,26 @@ top lines, branches      99.5%, 98.5%                99.5%, 98.5%
 slice lines, branches    not recorded                99.2%, 98.6%
 =======================  ==========================  ==========================
 
-Sign-off's own lines::
+Sign-off's own lines at db65d08::
 
     top    PASS  mutants  100 % (at least 85), 30 of 30 caught
                           100 % (at least 70), 20 of 20 caught
+    top    PASS  coverage 99.525 % lines, 629 of 632; 98.467 % branches, 257 of 261
     slice  PASS  mutants  90 % (at least 85), 27 of 30 caught
                           95 % (at least 70), 19 of 20 caught
-    top    PASS  coverage 99.525 % lines, 629 of 632; 98.467 % branches, 257 of 261
     slice  PASS  coverage 99.244 % lines, 394 of 397; 98.611 % branches, 142 of 144
 
-The 36.2 s of the first pass was measured again at commit 157fc8a, before
-this pass, in ``build/bench3/base_top``. On commit 55946e3, which has every
-test of this pass except the flush timing, the top gave 30 of 30 and 19 of 20
-mutants, with 94 as the one survivor, 99.5% of lines and 98.5% of branches,
-and 26.8 s of bench (``build/bench3/top``).
+At 3e73b97 the top gave 30 of 30 and 20 of 20 mutants
+(``build/bench3/top2``), and at 55946e3, before the flush timing check, 30 of
+30 and 19 of 20, with 94 the one survivor (``build/bench3/top``).
 
 Remaining survivors
 -------------------
 
 * slice 7 and 14, the stored tag in ``alb_flow_table`` and
   ``alb_rf_128x64``. No decision reads the stored tag, so no test at the ports
-  can see them. This is an open design item for the project owner.
+  can see them. The unread tag is listed as open in ``signoff/pending``
+  (``alb_slice.stored_tag``).
 * slice 15, one reduction of ``alb_hash`` stuck. The mutated XOR is the one of
   CRC bit 17, which is ``tag[8]``: it was traced from the mutated netlist to
   the P1 tag register. Only ``tag[3:0]`` is read, by the tie-break and the
@@ -164,12 +172,12 @@ Point                                   Reason
                                         reasoned from the RTL, not proved
 ======================================  ==================================================
 
-The last two are top points. No exclusion was added to the sign-off
-configurations.
+The last two are top points.
 
 Not checked
 -----------
 
-The machine ran other sign-off and layout jobs throughout, with a load of 17
-to 22 on 15 cores, so the same run took from 1.9 s to 3.5 s from one attempt
-to the next. The times above are single measurements.
+No exclusion was written into the sign-off configurations. The times are
+single measurements on a loaded machine, and the flush timing check allows
+two cycles beyond the 138 that the interface gives, since it does not state
+the hand-off between a flush's end and ``hdr_ready``.
