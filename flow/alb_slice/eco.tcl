@@ -11,14 +11,19 @@ set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $setup_slack $hold_slack]
 
-# Repair and reroute only where the extracted timing fails, in up to three
-# rounds, since each reroute moves the wires of the paths next to the repair
-for {set round 1} {$round <= 3 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
+# Repair and reroute only where the extracted timing or slew fails, in up to
+# three rounds, since each reroute moves the wires of the paths next to the repair
+proc routed_misses {setup_slack hold_slack} {
+  return [expr {$setup_slack < 0 || $hold_slack < 0 || [sta::max_slew_violation_count] > 0}]
+}
+puts "routed: [sta::max_slew_violation_count] pins over their slew limit"
+for {set round 1} {$round <= 3 && [routed_misses $setup_slack $hold_slack]} {incr round} {
   repair_routed 5
   extract_corners {slow fast}
   set setup_slack [worst_slack -max -corner slow]
   set hold_slack [worst_slack -min -corner fast]
-  puts [format "round %d: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $round $setup_slack $hold_slack]
+  puts [format "round %d: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
+    $round $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
 
 # Mend the markers that the router left, where wiring alone can

@@ -52,11 +52,13 @@ proc router_markers {report} {
   return [detailed_route_num_drvs]
 }
 
-# Repair what the extracted timing shows on a routed design, then route the
-# changed nets again: fillers out, repair, legalize, reroute, fillers back
+# Repair what the extracted wires show on a routed design, slew and load first,
+# then route the changed nets again: fillers out, repair, legalize, reroute,
+# fillers back
 proc repair_routed {hold_margin} {
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
