@@ -67,15 +67,17 @@ define signoff_check
   case "$$verdict" in "$4"|"$4 "*) test "$$code" = 0 ;; *) false ;; esac
 endef
 
-# Sign-off's checks of a routed level that need no GDS, power or simulation
-CI_ROUTED_CHECKS := macros,grid,routing,antenna,sdc,constrained,exceptions
+# Sign-off's checks of a routed level that need no GDS, power or simulation.
+# Router markers and open wires are counted by check-route, since sign-off's
+# own routing check takes a quarter of an hour a level.
+CI_ROUTED_CHECKS := macros,grid,sdc,constrained,exceptions
 
 # sign-off of the sources, the early checks of the placed levels and the
 # layout checks of the routed ones
 define ci_level_rules
 .PHONY: ci-signoff-$1 ci-early-$1
 ci-signoff-$1: sram-libs
-	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench$$(comma)mutants,SIGNOFF PARTIAL)
+	$$(call signoff_check,signoff/$1.toml,$(CI_OUT)/$1,--only lock$$(comma)design$$(comma)bench$$(comma)coverage$$(comma)mutants,SIGNOFF PARTIAL)
 
 ci-early-$1: sram-libs
 	@test -s $(CI_PLACED_DEF_$1) || { echo "no placed DEF of $1 at $(CI_PLACED_DEF_$1)"; exit 1; }

@@ -279,7 +279,11 @@ Bumps sit on a 50 um array with centres at (25 + 50i, 25 + 50j) um from the
 die's lower-left corner, VDD where i + j is even. Each bump feeds its rail's
 M9 straps under a 16 um pad. M9 and M8 carry power only. The top builds M7
 straps over everything and joins the slices' M6 straps, which are the slices'
-power pins. Each slice builds its own grid up to M6.
+power pins. Each slice builds its own grid up to M6: M1 and M2 rails, M5
+columns in VDD and VSS pairs 0.12 um wide on a 2.16 um pitch, and M6 rows on a
+5.4 um pitch, which are its pins. The 2.16 um pitch puts a column over every
+short row beside a memory. At 5.4 um those rows were fed along their M1 rails
+alone, and a clock buffer there saw 0.90% of drop.
 
 The static-drop limit is 3% at 1.25 times the virus's power, which is 2.4% at
 the virus's power since drop scales with current. It is shared as 0.5% inside
@@ -302,7 +306,8 @@ thin south strip that holds the port buffers, with header and decision pins in
 slice order. The top's north strip holds the AHB corner at its west end, the
 clock root at its centre, the configuration and sample buses, and the
 occupancy pins over the spine. The spine, between slices 1 and 2, holds all
-the top's logic but the AHB corner, and the two counter SRAMs side by side.
+the top's logic but the AHB corner, and the two counter SRAMs stacked at its
+south end.
 Slices 0 and 1 are placed mirrored (MY) and 2 and 3 unmirrored (R0), so that
 every slice's local west edge faces the spine. Plain channels of 6 um separate
 slices 0 and 1 and slices 2 and 3. The west channel carries the AHB, reset and
@@ -325,44 +330,59 @@ command serves, so the flow places those taps itself.
 Size and outline
 ----------------
 
-The first synthesis of the full-size RTL gave these figures. They replace the
-plan's estimates of 66,000 cells a slice and 30,000 at the top, which assumed
-0.1 um2 a cell.
+The RTL is frozen at commit 68613de. Since the freeze, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+synthesis of the frozen RTL gave the figures below. They replace the plan's
+estimates of 66,000 cells a slice and 30,000 at the top, which assumed 0.1 um2
+a cell.
 
-===============  ========  =========  =============  ====================
+===============  ========  =========  =============  ==========================
 Level            Cells     Flops      Cell area      Synthesis run
-===============  ========  =========  =============  ====================
-``alb_slice``    25,635    5,175      10,527 um2     first synthesis
-``maracas_alb``  18,859    2,671      3,869 um2      first synthesis
-block            121,399                             four slices and top
-===============  ========  =========  =============  ====================
+===============  ========  =========  =============  ==========================
+``alb_slice``    26,551    5,175      10,570 um2     RTL of commit 68613de
+``maracas_alb``  18,848    2,671      3,890 um2      RTL of commit 68613de
+block            125,052                             four slices and top
+===============  ========  =========  =============  ==========================
 
-The block is about 121,000 cells against the 300,000 that the requirements
+The block is about 125,000 cells against the 300,000 that the requirements
 estimate. ``PIPES_PER_SLICE`` is already 2, the top of its range, and no logic
 is added to reach a size. Each level is well under the 110,000 cells that
 sign-off fits on this machine (R12).
 
 Utilization is standard cells, taps and macros over the core. After the scan
-swap the slice's cells take 4,299 um2 of placement area, its macros 6,742 um2
+swap the slice's cells take 4,342 um2 of placement area, its macros 6,742 um2
 (four 16.72 x 84.0 and four 8.36 x 33.6) and its taps about 120 um2. At 62%
-that needs 18,002 um2. The height holds two stacked 84 um macros with 8.88 um
-margins on the 2.16 um row-pair grid, 185.76 um, so the width is 97.2 um on
-the 0.432 um grid: the slice is 97.2 x 185.76 um (18,056 um2) and starts at
-61.7%.
+that needs 18,071 um2. The height holds two stacked 84 um path-set macros, a
+0.864 um gap between them (the upper macro's lowest pin lies 48 nm above its
+edge) and margins on the 2.16 um row-pair grid: 185.76 um. The width is then
+97.28 um, rounded up to the 0.432 um grid.
 
-The top's die is set by the row of slices: a 6.048 um west channel, four
-slices of 97.2 um, two plain channels of 6.048 um and a spine of 34.56 um make
-441.5 um. The spine's width is the largest of three needs: 22.9 um for the
-counter macros and their halos, 29.1 um for the 512 occupancy pins at the
-free M5 and M7 tracks between the straps, and 34.1 um for its logic at 62%.
-The height is the slices' 185.76 um plus a south strip of 3.24 um (port
-buffers) and a north strip of 12.96 um (146 slice nets and 85 AHB nets over
-slice 1 at 60% of the free M4 and M6 tracks, with rows and halo): 201.96 um.
-The die is 441.5 x 201.96 um, 2.19 to 1, narrower than the planned 2.5 to 1
-because the slices are.
+The top's die is set by the row of slices: a 6.072 um west channel, four
+slices of 97.632 um, two plain channels of 6.048 um and a spine of 34.584 um
+make 443.286 um. Each slice's left edge lies on the M5 tracks, and a mirrored
+slice needs x = 0.024 mod 0.048, so the channels and the spine are a few
+nanometres wider than their needs. The spine's width is the largest of three
+needs: 22.9 um for the counter macros and their halos, 29.1 um for the 512
+occupancy pins at the free M5 and M7 tracks between the straps, and 34.3 um
+for its logic at 62%. The counter macros stand stacked at the spine's south
+end, 4.32 um clear of slice 2 so that its lowest ``cong_in`` pins can leave on
+M5. The height is the slices' 185.76 um plus a south strip of 4.32 um (port
+buffers, with the slices' bottom edge on the 2.16 um grid where their M4
+tracks meet the top's) and a north strip of 12.96 um (146 slice nets and 85
+AHB nets over slice 1 at 60% of the free M4 and M6 tracks, with rows and
+halo): 203.04 um.
 
-The top's own regions cannot reach 62%. The strips alone take 7,018 um2,
-more than the 6,703 um2 that the top's 2,688 um2 of cells and 1,404 um2 of
+The 62% starting utilization therefore gives these outlines, which are the
+goal on ``die_area_um2`` from RTL freeze on:
+
+===============  ===========  ============  ==============  ==================
+Level            Width (um)   Height (um)   Area (um2)      Start utilization
+===============  ===========  ============  ==============  ==================
+``alb_slice``    97.632       185.76        18,136          61.6%
+``maracas_alb``  443.286      203.04        90,005          29.7% own regions
+===============  ===========  ============  ==============  ==================
+
+The top's own regions cannot reach 62%. The strips alone take 7,660 um2,
+more than the 6,634 um2 that the top's 2,709 um2 of cells and 1,404 um2 of
 macros need at 62%, and they are sized by wires and the row of slices, not by
-cells. The top's own regions start at 30.6%, with the spine at 65.5% after
-placement. This is an open item.
+cells. The top's own regions start at 29.7%. This is an open item.
