@@ -25,7 +25,7 @@ foreach lib $::env(CLOCK_LIBS) {
 foreach netlist $::env(CLOCK_NETLISTS) {
   read_verilog $netlist
 }
-link_design $design
+link_design -hier $design
 foreach entry $::env(CLOCK_SPEFS) {
   lassign [split $entry =] instance spef
   if {$instance eq ""} {
@@ -63,7 +63,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   dict set sinks [get_full_name $pin] $pin
 }
 foreach cell [get_cells -hierarchical *] {
-  if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+  if {[get_property $cell is_hierarchical] || [string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
     continue
   }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
