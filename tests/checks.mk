@@ -107,13 +107,28 @@ clock-ir:
 	  --instances $(FLAT_INSTANCES) --liberty $(CLOCK_IR_LIBERTY) --limit-pct $(CLOCK_IR_LIMIT_PCT) \
 	  --report $(CHECKS_DIR)/clock_ir.tsv
 
+# IR drop maps of each rail at the workload's power, from each level's sign-off run
+IR_MAP_DIR := $(CHECKS_DIR)/ir_maps
+IR_MAP_SIZE_alb_slice := --width 97.632 --height 185.76
+IR_MAP_SIZE_maracas_alb := --width 443.286 --height 203.04 --pixel 1.0
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@$(foreach level,$(LEVELS),\
+	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VDD.voltage.csv $(IR_MAP_DIR)/$(level)_VDD.png \
+	    --rail power $(IR_MAP_SIZE_$(level)) && \
+	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VSS.voltage.csv $(IR_MAP_DIR)/$(level)_VSS.png \
+	    --rail ground $(IR_MAP_SIZE_$(level)) &&) true
+
 .PHONY: checks
-checks: scan-shift flat-timing clock-ir
+checks: scan-shift flat-timing clock-ir ir-maps
 
 # Rebuild every level to GDS, sign off the slice and then the top, and run
 # the project's checks. Every step runs, so that one run shows every failure.
 # A level's step passes only on the verdict SIGNOFF PASS.
-SIGNOFF_CHECKS ?= scan-shift flat-timing clock-ir fourstate fourstate-netlist check-floorplan
+SIGNOFF_CHECKS ?= scan-shift check-clock-alb_slice check-clock-maracas_alb flat-timing clock-ir ir-maps \
+  fourstate fourstate-netlist check-floorplan
 SIGNOFF_STEPS := build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
 
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
@@ -150,5 +165,6 @@ FLOW_HELP += \
   "  scan-shift           both levels" \
   "  flat-timing          setup and hold of the flat block at every corner in both modes" \
   "  clock-ir             IR drop at every clock cell, summed over both levels" \
-  "  checks               the three checks above" \
+  "  ir-maps              IR drop maps of each rail of both levels, from their sign-off runs" \
+  "  checks               the four checks above" \
   "  signoff              rebuild to GDS, sign off both levels and run the checks (outside CI)"
