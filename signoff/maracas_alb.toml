@@ -64,3 +64,40 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous core reset pin, synchronized by two flops before use"
+
+# AHB to core handshake: a request toggle from hclk and an acknowledge toggle
+# back from clk, each through two flops; the request's fields and the response
+# are held from the toggle until its acknowledge returns
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_registers.acknowledge_toggle", "u_reset.core_busy"]
+reason = "request and acknowledge toggles of the register handshake, and the core's busy flag, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n"]
+reason = "the core reset, read on hclk only through the slave's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_write", "u_ahb.request_wdata", "u_ahb.request_address"]
+to = ["u_registers.write_q", "u_registers.wdata_q", "u_registers.address_q"]
+reason = "request fields held on hclk from the request toggle until the acknowledge returns, captured on clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_error", "u_registers.response_rdata"]
+to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.state", "u_ahb.u_read_gate.u_cell.ENA", "u_ahb.ahb_hrdata"]
+reason = "response held on clk from the acknowledge toggle, read on hclk once the synchronized acknowledge has changed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.ahb_hrdata[26]"]
+to = ["scan_out"]
+reason = "the last flop of the hclk scan chain drives scan_out[19], which carries no data in functional mode"
+
+# AHB transfer type: NONSEQ and SEQ are served alike, so only htrans[1] is read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave accepts every active transfer (htrans[1] set) alike, NONSEQ or SEQ"
