@@ -45,6 +45,8 @@ MERGE_LEFS_alb_slice := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice)
 MERGE_LEFS_maracas_alb := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_maracas_alb) $(VIEW_LEF_alb_slice)
 MERGE_BLOCKS_alb_slice :=
 MERGE_BLOCKS_maracas_alb := alb_slice=$(FINAL_GDS_alb_slice)
+MERGE_BLOCK_LEFS_alb_slice :=
+MERGE_BLOCK_LEFS_maracas_alb := alb_slice=$(VIEW_LEF_alb_slice)
 MERGE_INPUTS_alb_slice :=
 MERGE_INPUTS_maracas_alb := $(VIEW_LEF_alb_slice) $(FINAL_GDS_alb_slice)
 
@@ -88,7 +90,7 @@ $(FINAL_GDS_$1): $(BUILD)/$1/gds.inputs
 	@echo "layout $1: streaming $$@"
 	@$(PIN_CPUS) $(PYTHON_KLAYOUT) scripts/merge_gds.py $(FINAL_DEF_$1) $$@ --design $1 \
 	  --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(MERGE_LEFS_$1)) $(addprefix --cells ,$(SC_GDS)) \
-	  $(addprefix --block ,$(MERGE_BLOCKS_$1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  $(addprefix --block ,$(MERGE_BLOCKS_$1)) $(addprefix --block-lef ,$(MERGE_BLOCK_LEFS_$1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  > $(BUILD)/$1/gds.log 2>&1 || { tail -20 $(BUILD)/$1/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$1/gds.log
 
