@@ -74,11 +74,24 @@ foreach blockage $zone_blockages {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Write the bump feed points for IR analysis: three points on each rail strap under a pad
+# Write the bump feed points for IR analysis: three points on each rail strap
+# under a 16 um pad, kept to the length of the strap, since pdngen stops the
+# M9 straps at the last M8 strap that they cross
+set block [ord::get_db_block]
 set sources [open $results/power_sources.toml w]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 foreach net {VDD VSS} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set centre [format %.3f [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+      dict set straps $centre [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
   set points {}
   for {set i 0} {25 + 50 * $i < $width} {incr i} {
     for {set j 0} {25 + 50 * $j < $height} {incr j} {
@@ -88,10 +101,19 @@ foreach net {VDD VSS} {
       }
       set centre_x [expr {25.0 + 50 * $i}]
       set centre_y [expr {25.0 + 50 * $j}]
-      set strap_x [expr {$net eq "VDD" ? $centre_x - ($mesh_width + $mesh_spacing) / 2 \
-                                       : $centre_x + ($mesh_width + $mesh_spacing) / 2}]
-      foreach dy {-6.0 0.0 6.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$centre_y + $dy}]]
+      set strap_x [format %.3f [expr {$net eq "VDD" ? $centre_x - ($mesh_width + $mesh_spacing) / 2 \
+                                                    : $centre_x + ($mesh_width + $mesh_spacing) / 2}]]
+      if {![dict exists $straps $strap_x]} {
+        error "no $net strap on M9 at x = $strap_x under the bump at ($centre_x, $centre_y)"
+      }
+      lassign [dict get $straps $strap_x] strap_bottom strap_top
+      set low [expr {max($centre_y - 8.0, $strap_bottom + 0.8)}]
+      set high [expr {min($centre_y + 8.0, $strap_top - 0.8)}]
+      if {$low > $high} {
+        error "the $net strap at x = $strap_x does not reach the bump at ($centre_x, $centre_y)"
+      }
+      foreach share {0.1 0.5 0.9} {
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$low + $share * ($high - $low)}]]
       }
     }
   }
