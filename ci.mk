@@ -67,10 +67,11 @@ define signoff_check
   case "$$verdict" in "$4"|"$4 "*) test "$$code" = 0 ;; *) false ;; esac
 endef
 
-# Sign-off's checks of a routed level that need no GDS, power or simulation.
-# Router markers and open wires are counted by check-route, since sign-off's
-# own routing check takes a quarter of an hour a level.
-CI_ROUTED_CHECKS := macros,grid,sdc,constrained,exceptions
+# Sign-off's macro and supply checks of each routed level. The early checks of
+# the placed levels judge the constraints (sdc, constrained, exceptions), which
+# took 18 to 25 minutes a level on the routed ones, and check-route counts the
+# router's markers and open wires in place of sign-off's routing check.
+CI_ROUTED_CHECKS := macros,grid
 
 # sign-off of the sources, the early checks of the placed levels and the
 # layout checks of the routed ones
