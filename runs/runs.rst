@@ -148,3 +148,73 @@ decided something has a record beside this file.
      - 0
      - 0 markers
      - 90,005 die
+   * - `slice-signoff <2026-12-24-slice-signoff.rst>`_ A
+     - 12094a3
+     - ``alb_slice``
+     - final, extracted
+     - +5.2
+     - 0
+     - +13.7
+     - 0
+     - 0 markers
+     - 18,136 die
+   * - `slice-signoff <2026-12-24-slice-signoff.rst>`_ B
+     - 1983541
+     - ``alb_slice``
+     - final, extracted
+     - +4.8
+     - 0
+     - +14.7
+     - 0
+     - 0 markers
+     - 18,136 die
+   * - `slice-signoff <2026-12-24-slice-signoff.rst>`_ C
+     - 5cffe8d
+     - ``alb_slice``
+     - final, extracted
+     - +4.2
+     - 0
+     - +14.7
+     - 0
+     - 0 markers
+     - 18,136 die
+   * - `slice-signoff <2026-12-24-slice-signoff.rst>`_ C
+     - 5cffe8d
+     - ``alb_slice``
+     - sign-off, SS and FF
+     - +16.1
+     - 0
+     - +14.1
+     - 0
+     - 0 (PASS)
+     - 18,136 die
+   * - `top-signoff <2026-12-24-top-signoff.rst>`_
+     - 5cffe8d
+     - ``maracas_alb``
+     - global route
+     - +28.2
+     - 0
+     - +14.9
+     - 1 track
+     - not routed
+     - 90,005 die
+   * - `top-signoff <2026-12-24-top-signoff.rst>`_
+     - 5cffe8d
+     - ``maracas_alb``
+     - final, extracted
+     - +25.4
+     - 0
+     - +11.2
+     - 0
+     - 0 markers
+     - 90,005 die
+   * - `top-signoff <2026-12-24-top-signoff.rst>`_
+     - 5cffe8d
+     - ``maracas_alb``
+     - sign-off, SS and FF
+     - +17.8
+     - 0
+     - +11.3
+     - 0
+     - 0 router markers
+     - 90,005 die
