@@ -12,7 +12,7 @@ PIN_CPUS ?= taskset -c $(PNR_CPUS)
 OPENROAD ?= openroad
 
 FLOORPLAN_SCRIPTS := flow/common/setup.tcl flow/common/floorplan.tcl flow/scan/swap.tcl
-PDN_SCRIPTS := flow/common/setup.tcl
+PDN_SCRIPTS := flow/common/setup.tcl flow/common/pdn.tcl
 PLACE_SCRIPTS := flow/common/setup.tcl flow/common/place.tcl flow/scan/stitch.tcl
 
 $(foreach level,$(LEVELS),$(eval LAYOUT_DIR_$(level) := $(BUILD)/$(level)/layout))
