@@ -517,13 +517,19 @@ def top_checks(checker, build, flow_dir, signoff_dir, macros):
                 if layer in ("M5", "M7") and wire[3] > die[3] - 1.0 and wire[2] > min(zone_x) and wire[0] < max(zone_x)]
     checker.check(f"{level}.pin_zone", not crossing, f"{len(crossing)} supply wires on M5 or M7 in the occupancy pin zone")
 
-    # bump mesh: M9 rail pairs centred on the bump columns
-    columns = sorted({round((wire[0] + wire[2]) / 2, 3) for net, layer, wire in placed.special_wires
-                      if layer == "M9" and net == "VDD" and wire[3] - wire[1] > BUMP_PITCH})
-    off = [x for x in columns
-           if abs((x + 2.4 - BUMP_OFFSET) - BUMP_PITCH * round((x + 2.4 - BUMP_OFFSET) / BUMP_PITCH)) > 0.01]
-    checker.check(f"{level}.bump_mesh", columns and not off,
-                  f"{len(columns)} VDD straps on M9, {len(off)} off the bump columns")
+    # bump mesh: every bump column on the die has at least two M9 straps of
+    # each rail under its 16 um pad, a whole 1.6 um feed point from its edge
+    pad_reach = (16.0 - 1.6) / 2
+    straps = {net: sorted({round((wire[0] + wire[2]) / 2, 3) for wire_net, layer, wire in placed.special_wires
+                           if layer == "M9" and wire_net == net and wire[3] - wire[1] > BUMP_PITCH})
+              for net in ("VDD", "VSS")}
+    bump_columns = [BUMP_OFFSET + BUMP_PITCH * i for i in range(int((die[2] - BUMP_OFFSET) // BUMP_PITCH) + 1)
+                    if BUMP_OFFSET + BUMP_PITCH * i + 8.0 <= die[2]]
+    short = [f"{net} at x = {column:g}" for column in bump_columns for net in ("VDD", "VSS")
+             if sum(1 for x in straps[net] if abs(x - column) <= pad_reach) < 2]
+    checker.check(f"{level}.bump_mesh", bool(bump_columns) and not short,
+                  f"{len(bump_columns)} bump columns, {len(short)} rails with fewer than two M9 straps under the pad"
+                  + (f", first {short[0]}" if short else ""))
 
     # layers and scan
     check_signal_layers(checker, level, placed, flow_dir, limits)

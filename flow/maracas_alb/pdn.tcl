@@ -39,30 +39,36 @@ foreach layer {M5 M6 M7} {
     [[ord::get_db_tech] findLayer $layer] {*}$zone]
 }
 
-# Build rails, M5 and M6 over the top's own rows, M7 over everything and an M8-M9 mesh
+# Build rails, M5 and M6 over the top's own rows, M7 over everything and an M8-M9 mesh.
+# The M7 straps stand every 2.7 um, as over the spine: the top's signals use
+# little M7 (23 mm of wire, 0.2 mm of it over the slices), and at 5.4 um each
+# slice's current climbed from its M6 pins into half as many straps, which
+# left 1.76% of drop (both rails) at the slices' pins in the power virus.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 1.0
 
-# Centre each rail pair of M8 and M9 on the bump rows and columns, 25 um from the
-# die's corner on a 50 um pitch, so that a bump's 16 um pad covers both straps.
-# The offset places the centre of the first (VDD) strap.
+# M8 and M9 carry power only, so both are filled with straps as wide as the
+# kit allows (2 um), in VDD and VSS pairs every 6.25 um, eight pairs to the
+# bump pitch. Each bump's 16 um pad then lands on two straps of its own rail,
+# and the current spreads from it over every M8 row and M9 column. With one
+# M9 pair a bump column and an M8 pair every 10 um, both 1.6 um wide, the top
+# dropped 2.40% on VDD and 1.96% on VSS in the power virus's window (275 mW),
+# and the slices' clock cells summed up to 4.47% over both levels.
 set bump_pitch 50.0
-set mesh_width 1.6
-set mesh_spacing 3.2
-set mesh_offset [expr {$bump_pitch / 2 - ($mesh_width + $mesh_spacing) / 2}]
+set mesh_width 2.0
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_spacing 1.12
+# Centre each pair on the bump columns and rows, 25 um from the die's corner;
+# the offset places the centre of a pair's first (VDD) strap.
+set mesh_offset [expr {fmod($bump_pitch / 2 - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $bump_pitch -offset $mesh_offset -starts_with POWER
-
-# Run M8 pairs every 10 um, five to a bump row. M8 carries only power, and
-# with one pair a bump row the spine, which lies between the bump columns at
-# x = 225 and 275, drew its current 20 to 50 um along a single M8 strap: its
-# clock cells summed up to 2.0% of drop.
+  -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch [expr {$bump_pitch / 5}] -offset [expr {fmod($mesh_offset, $bump_pitch / 5)}] -starts_with POWER
+  -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -72,7 +78,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the spine's own mesh: M5 columns in pairs on 2.16 um and M6 rows on
-# 5.4 um as in the slices, under M7 straps at twice the density of the rest.
+# 5.4 um, under M7 straps at 2.7 um like the rest of the top.
 # The spine's dense logic lies between the bump rows, and with the M7 straps
 # alone a clock buffer there saw 1.79% of drop summed over both levels.
 define_pdn_grid -name spine -voltage_domains SPINE
@@ -104,17 +110,19 @@ odb::dbRegion_destroy $column
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Write the bump feed points for IR analysis: three points on each rail strap
-# under a 16 um pad, kept to the length of the strap, since pdngen stops the
-# M9 straps at the last M8 strap that they cross
+# Write the bump feed points for IR analysis: every strap of the bump's rail
+# under its 16 um pad feeds it, with a point every 1.6 um along the strap, kept
+# to the pad and to the strap's length
 set block [ord::get_db_block]
 set sources [open $results/power_sources.toml w]
 puts $sources "# Bump feed points of the top's supply nets, written by flow/maracas_alb/pdn.tcl"
 puts $sources "# (make pdn-maracas_alb, layout/power_sources.toml of the build). Generated: copy it"
-puts $sources "# again after a change of the die or the bump array."
+puts $sources "# again after a change of the die, the bump array or the M9 straps."
 puts $sources "\[power\]"
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
+set pad 16.0
+set point 1.6
 foreach net {VDD VSS} {
   set straps {}
   foreach wire [[$block findNet $net] getSWires] {
@@ -122,11 +130,12 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      set centre [format %.3f [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
-      dict set straps $centre [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
   set points {}
+  set bumps 0
   for {set i 0} {25 + 50 * $i < $width} {incr i} {
     for {set j 0} {25 + 50 * $j < $height} {incr j} {
       set rail [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
@@ -135,22 +144,28 @@ foreach net {VDD VSS} {
       }
       set centre_x [expr {25.0 + 50 * $i}]
       set centre_y [expr {25.0 + 50 * $j}]
-      set strap_x [format %.3f [expr {$net eq "VDD" ? $centre_x - ($mesh_width + $mesh_spacing) / 2 \
-                                                    : $centre_x + ($mesh_width + $mesh_spacing) / 2}]]
-      if {![dict exists $straps $strap_x]} {
-        error "no $net strap on M9 at x = $strap_x under the bump at ($centre_x, $centre_y)"
+      set fed 0
+      foreach strap $straps {
+        lassign $strap left right bottom top
+        set x [expr {($left + $right) / 2}]
+        # A strap feeds the bump if a whole point fits on it inside the pad
+        if {$right - $left < $point || abs($x - $centre_x) > ($pad - $point) / 2} {
+          continue
+        }
+        set low [expr {max($centre_y - ($pad - $point) / 2, $bottom + $point / 2)}]
+        set high [expr {min($centre_y + ($pad - $point) / 2, $top - $point / 2)}]
+        for {set y $low} {$y <= $high + 1e-6} {set y [expr {$y + $point}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr fed
+        }
       }
-      lassign [dict get $straps $strap_x] strap_bottom strap_top
-      set low [expr {max($centre_y - 8.0, $strap_bottom + 0.8)}]
-      set high [expr {min($centre_y + 8.0, $strap_top - 0.8)}]
-      if {$low > $high} {
-        error "the $net strap at x = $strap_x does not reach the bump at ($centre_x, $centre_y)"
+      if {$fed < 2 * 8} {
+        error "the $net bump at ($centre_x, $centre_y) has $fed feed points on M9, fewer than two straps' worth"
       }
-      foreach share {0.1 0.5 0.9} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$low + $share * ($high - $low)}]]
-      }
+      incr bumps
     }
   }
+  puts "$net: [llength $points] feed points under $bumps bumps"
   puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
