@@ -389,6 +389,14 @@ def main():
         say(f"worst clock cells (VDD drop plus VSS rise, % of {supply} V):")
         for total, name, master, own, pins in rows[:10]:
             say(f"  {total:6.3f}%  {name} ({master}): own level {own:.3f}%, top at slice pins {pins:.3f}%")
+        # For information only: each rail alone, summed over both levels. The
+        # check holds the sum of both rails, the drop of the cell's supply.
+        for net in NETS:
+            alone = [(slice_own[net][name] + at_pins[instance, net], f"{instance}/{name}")
+                     for instance in args.instances for name in slice_cells]
+            alone += [(top_own[net][name], name) for name in top_cells]
+            worst, where = max(alone)
+            say(f"for information, {net} alone summed over both levels: worst {worst:.3f}% at {where}")
         over = [row for row in rows if row[0] > args.limit_pct]
         say(f"{len(rows)} clock cells, worst {rows[0][0]:.3f}% against {args.limit_pct}%, "
             f"{len(over)} over; table in {args.report}")
