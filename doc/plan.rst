@@ -305,24 +305,36 @@ Power grid and IR
 -----------------
 
 Bumps sit on a 50 um array with centres at (25 + 50i, 25 + 50j) um from the
-die's lower-left corner, VDD where i + j is even. Each bump feeds its rail's
-M9 straps under a 16 um pad. M9 and M8 carry power only. The top builds M7
-straps over everything and joins the slices' M6 straps, which are the slices'
-power pins. Each slice builds its own grid up to M6: M1 and M2 rails, M5
-columns in VDD and VSS pairs 0.12 um wide on a 2.16 um pitch, and M6 rows on a
-5.4 um pitch, which are its pins. The 2.16 um pitch puts a column over every
-short row beside a memory. At 5.4 um those rows were fed along their M1 rails
-alone, and a clock buffer there saw 0.90% of drop.
+die's lower-left corner, VDD where i + j is even. M9 and M8 carry power only,
+so both are filled with straps as wide as the kit allows (2 um), in VDD and
+VSS pairs every 6.25 um, eight pairs to the bump pitch, with a pair centred
+on every bump column (M9) and bump row (M8). Each bump's 16 um pad lands on the two
+straps of its rail that lie under it, and the IR runs feed each rail at points
+every 1.6 um along those straps under every pad. The top builds M7 straps over
+everything at a 2.7 um pitch and joins the slices' M6 straps, which are the
+slices' power pins. Each slice builds its own grid up to M6: M1 and M2 rails,
+M5 columns in VDD and VSS pairs 0.12 um wide on a 2.16 um pitch, and M6 rows
+on a 2.7 um pitch, which are its pins. The 2.16 um pitch puts a column over
+every short row beside a memory. At 5.4 um those rows were fed along their M1
+rails alone, and a clock buffer there saw 0.90% of drop. The pins on the
+slice's south and north edges take the M5 columns' ends there, so the edge
+rows' outer rails lack via stacks under the pin rows; those stretches of the
+edge rows hold no logic (a placement blockage wherever a point of the row lies
+more than half a column pitch from a stack).
 
 The spine's logic lies between bump rows. At the first full pass only the top's
 M7 straps fed it, and seven of its clock cells saw up to 1.79% summed over
 both levels. The spine therefore has a lower mesh of its own under the M7
 straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 2.16 um pitch and
-M6 rows on the slices' 5.4 um pattern, with M7 straps over it at twice the
-density of the straps over the slices, which join M8 straps in VDD and VSS
-pairs every 10 um. The clock root's buffers stand at the spine's north-west
-corner, under the pad of the bump column at x = 225, not at the die's exact
-centre.
+M6 rows on a 5.4 um pitch. The clock root's buffers stand at the spine's
+north-west corner, under the pad of the bump column at x = 225, not at the
+die's exact centre.
+
+The power virus's sustained window draws about 62 mW a slice and 275 mW for
+the block. The first grid sized for it (M9 pairs on the bump columns alone,
+M8 pairs every 10 um, both 1.6 um wide, M7 and the slices' M6 at 5.4 um, three
+feed points a bump) dropped 2.40% on the top's VDD and 0.77% on the slice's
+south edge rail, and the slices' clock cells summed to 4.47%.
 
 The static-drop limit is 3% at 1.25 times the virus's power, which is 2.4% at
 the virus's power since drop scales with current. It is shared as 0.5% inside
