@@ -3,32 +3,32 @@ alb_slice,bench_decision_latency_cycles,10
 alb_slice,bench_pipe_gps,1.11
 alb_slice,bench_virus_window_end_ns,62694.1
 alb_slice,bench_virus_window_start_ns,59090.5
-alb_slice,cell_area_um2,5354.16
+alb_slice,cell_area_um2,5362.23
 alb_slice,core_area_um2,18215.4
 alb_slice,die_area_um2,18215.4
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,3
-alb_slice,hold_slack_ns,0.018722
+alb_slice,hold_slack_ns,0.017731
 alb_slice,period_ns,0.9009
-alb_slice,power_mw,62.3191
-alb_slice,setup_slack_ns,0.017513
+alb_slice,power_mw,62.4476
+alb_slice,setup_slack_ns,0.020216
 alb_slice,synth_cells,26567
 alb_slice,timed_endpoints,25004
-alb_slice,wire_length_um,422481
+alb_slice,wire_length_um,427389
 maracas_alb,bench_decision_latency_cycles,10
 maracas_alb,bench_pipe_gps,1.11
 maracas_alb,bench_virus_window_end_ns,62694.1
 maracas_alb,bench_virus_window_start_ns,59090.5
-maracas_alb,cell_area_um2,3319.38
+maracas_alb,cell_area_um2,3341.42
 maracas_alb,core_area_um2,92707.6
 maracas_alb,die_area_um2,92707.6
 maracas_alb,excepted_endpoints,354
 maracas_alb,exceptions,9
-maracas_alb,hold_slack_ns,0.014249
+maracas_alb,hold_slack_ns,0.007549
 maracas_alb,max_delays_ns,13.4009
 maracas_alb,period_ns,0.9009
-maracas_alb,power_mw,274.888
-maracas_alb,setup_slack_ns,0.024809
+maracas_alb,power_mw,275.752
+maracas_alb,setup_slack_ns,0.025348
 maracas_alb,synth_cells,18795
 maracas_alb,timed_endpoints,16980
-maracas_alb,wire_length_um,259766
+maracas_alb,wire_length_um,259099
