@@ -338,3 +338,23 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,708 die
+   * - `virus-ir <2026-12-25-virus-ir.rst>`_ E
+     - 94e18c5
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (IR in the virus window)
+     - +20.2
+     - 0
+     - +17.7
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `virus-ir <2026-12-25-virus-ir.rst>`_ E
+     - 94e18c5
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (IR in the virus window)
+     - +25.3
+     - 0
+     - +7.5
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die

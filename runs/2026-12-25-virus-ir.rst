@@ -1,0 +1,262 @@
+IR drop in the power virus's window
+===================================
+
+Run D of the closure sign-off (``2026-12-25-closure-signoff.rst``, commit
+e9eba89) took power over the power virus's sustained window, 62.32 mW a
+slice and 274.89 mW for the block, and left both levels SIGNOFF OPEN on
+static IR drop:
+
+=====================================  ===========  =======  ===================================
+Item                                   Figure       Limit    Where
+=====================================  ===========  =======  ===================================
+slice, VSS                             0.765%       0.5%     ``p0_header[36]``, (20.655, 0)
+top, VDD                               2.404%       1.9%     ``input2294``, (244.917, 185.49)
+top, VSS                               1.958%       1.9%     node of ``u_slice0``
+clock cells, both rails, both levels   4.466%       1.6%     ``u_slice0/clkbuf_leaf_41_clk``
+=====================================  ===========  =======  ===================================
+
+This record holds the diagnosis, five scratch runs that judged each fix on
+its own, and the clean-clone sign-off (run E) of the fixes together. Every
+scratch run was made in a clone of main with the change applied, its build
+folder seeded from run D's build (stages are redone when their inputs'
+content changes), 3 or 4 pinned threads, and ``signoff run ... --only
+power,ir`` into a folder of its own. Power and IR are at TT over the virus
+window (59,090.5 to 62,694.1 ns), as in the sign-off configuration.
+
+The slice's south edge
+----------------------
+
+The slice's worst points all lay in its bottom row, on the VSS rail at the
+die's edge; every point above 10 um read at most 0.25%. The via stacks on
+that rail (M2 to M5), read from run D's database::
+
+    VSS rail at y = 0:     22 stacks  (x = 11.10, 32.70 ... 47.82, 52.14 ... 75.90, 93.18)
+    VSS rail at y = 0.54:  39 stacks  (x = 11.10 to 93.18, every 2.16 um)
+
+The south pin rows (headers, decisions and scan, on M5 at a 0.144 um pitch,
+84 nm deep) take the M5 columns' ends at the edge, and pdngen leaves the
+rail without stacks under them: 21.6 um from x = 11.10 to 32.70, and
+17.3 um from 75.90 to 93.18. Cells there are fed along the 18 nm M1 and M2
+rails alone, about 28 ohm/um in parallel; a header register row 9 um from
+a stack, at about 1.3 uA/um, drops about 5 mV, as read (5.36 mV).
+
+Fix (commit 85f562f, ``block_unfed_edge_rows`` in ``flow/common/pdn.tcl``,
+called from the slice's ``pdn.tcl``): a placement blockage over every
+stretch of an edge row that lies more than half a column pitch (1.08 um)
+from a stack on its outer rail, less the fixed taps in it. It blocks
+8 stretches, 60.37 um of row at the south and north edges (16 um2).
+
+Scratch run 1, slice only, blockages alone (pitch of the slice's M6 rows
+still 5.4 um): VDD 0.365% at ``rebuffer7548`` (70.767, 165.51) and VSS
+0.316% at ``rebuffer1311`` (98.307, 160.92), at 63.39 mW; both under 0.5%.
+Final timing of the flow +13.4 ps setup, +18.5 ps hold, no router marker.
+
+The top's grid
+--------------
+
+The top's grid had been sized when the whole virus run's 119.6 mW was taken
+as the virus: M9 pairs on the bump columns alone (one strap of each rail
+every 50 um) and M8 pairs every 10 um, both 1.6 um wide, and three 1.6 um
+feed points on one strap under each bump. A bump serves about 5,000 um2 and
+draws about 20 mA at 275 mW. Spread from a small feed over M8 and M9 of
+about 2.5 and 12.5 ohms a square for one rail, that drops about
+(I / 2 pi) R ln(r / r0), some 20 to 30 mV at 35 um, which is the order of
+the 16.8 mV read.
+
+M8 and M9 carry power only, and the deck allows them 2 um wide with 1 um
+between wide edges (M8.W.5, M8.S.8 and the same for M9). Commit fc9f80a
+fills both with 2 um straps in VDD and VSS pairs every 6.25 um, 1.12 um
+apart, a pair centred on every bump column and bump row; for one rail that
+is 1.25 ohms a square each way. Each bump's 16 um pad now lands on two
+straps of its rail, and the feed points are every 1.6 um along both under
+the pad: 20 a bump, 400 a rail (``signoff/maracas_alb.power.toml``, written
+by ``pdn.tcl``). The plan already said that each bump feeds its rail's M9
+straps under its pad; the old points used one strap and three points.
+
+Scratch run 2, top only, on run D's slice: top VDD 1.064% at
+``input2321`` (247.023, 185.49), VSS 1.034% at ``input2351`` (249.237,
+185.22), at 275.49 mW. ``make clock-ir``: 2.223% at
+``u_slice0/clkbuf_leaf_41_clk`` (0.464% in the slice, 1.759% from the
+top's node for slice 0), 1,087 of 1,959 clock cells over 1.6%; the top's
+own worst 1.537%. Sign-off's DRC on this top, ``--only drc``: PASS in
+2,990 s, with 409,987 markers in 14 rules that stock blocks break too (run
+D: 289,917 in 15), which sign-off does not judge.
+
+Where the slices' clock cells lost the rest
+-------------------------------------------
+
+Sign-off's IR of the top gives each slice instance one node, which carries
+the slice's whole current. Its current file shows how that node is tied to
+the grid: it feeds each of the slice's M6 pin rows at one point, at the
+slice's middle column (x = 61.632 for slice 0), and the 32 rows' current
+then climbs into the top's M7 straps nearest that column::
+
+    M6,61.6320,172.6170,M7,61.7440,172.4650,2.601e-03
+    M6,61.6320,167.2170,M7,61.7440,166.9950,2.322e-03
+    ...
+    627 M6-M7 vias over slice 0: 88.4 mA in all
+
+So the M7 strap over the middle column carried most of a slice's 89 mA,
+and the node read 0.82% and 0.94% where the top's cells around the slice
+read 0.3% to 0.9%. The top's signals use little M7: 22.6 mm of wire, of
+which 177 um lies over the slices. Two changes spread that current:
+
+* the top's M7 straps every 2.7 um instead of 5.4 um, as over the spine
+  (commit fc9f80a);
+* the slice's M6 rows, which are its power pins, every 2.7 um instead of
+  5.4 um (commit 85f562f), which also shortens the slice's own M5 runs.
+
+Scratch run 3, top only, M7 at 2.7 um on run D's slice: top VDD 1.023%,
+VSS 0.953%, at 275.08 mW; flow timing +20.3 ps setup, +13.6 ps hold, no
+marker. ``make clock-ir``: 1.785% (0.464% in the slice, 1.321% from the
+top's node), 59 of 1,905 clock cells over; the top's own worst 1.462%.
+
+Scratch run 4, slice only, blockages and M6 at 2.7 um: VDD 0.286% at
+``output6339`` (103.815, 153.63), VSS 0.254% at ``rebuffer1311`` (98.415,
+159.3), at 62.45 mW; flow timing +14.8 ps setup, +18.7 ps hold, no marker.
+
+Scratch run 5, both changes: the top built on run 4's slice. Its first IR
+run read 25.96 mW for the block, because the slice's run that it took its
+power from was a partial run that had failed (the stale pending row), and
+the top then leaves the slices' power out. The run was made again with the
+slice's 62.448 mW given as ``macro_mw.alb_slice`` in the scratch clone's
+configuration only (not committed): top VDD 0.989% at ``input2324``
+(247.293, 185.49) and VSS 0.954% at ``input2363`` (249.075, 185.22), at
+275.75 mW. ``make clock-ir`` on it and run 4's slice: CLOCK IR PASS, worst
+1.466% (0.499% and 0.544% from the top's node for slice 0), 0 of 1,412
+clock cells over; each rail alone, summed over both levels, at most 0.743%.
+
+================================  ========  ========  ========  =========  =========
+Run                               slice     slice     top VDD   top VSS    clock
+                                  VDD       VSS                            cells
+================================  ========  ========  ========  =========  =========
+run D (e9eba89)                   0.265%    0.765%    2.404%    1.958%     4.466%
+scratch 1: slice edge rows        0.365%    0.316%
+scratch 2: M8, M9 filled                              1.064%    1.034%     2.223%
+scratch 3: and M7 at 2.7 um                           1.023%    0.953%     1.785%
+scratch 4: and slice M6 at 2.7    0.286%    0.254%
+scratch 5: all                                        0.989%    0.954%     1.466%
+================================  ========  ========  ========  =========  =========
+
+The clock-cell figure sums both rails at each cell over both levels; limits
+0.5% (slice), 1.9% (top) and 1.6% (clock cells).
+
+Run E: ``make signoff`` of the fixes together
+---------------------------------------------
+
+``make signoff`` on a clean clone of commit 94e18c5, which holds the three
+grid changes (commits 85f562f and fc9f80a), with 8 threads on cores 0 to 3
+and 8 to 11 (``PNR_THREADS=8 ROUTE_THREADS=8 TOOL_THREADS=8
+CHECKS_THREADS=8``), and ``signoff/pending`` holding only the project's
+clock-cell row. Every step passed::
+
+    build                     passed   853 s
+    signoff-alb_slice         passed  2582 s
+    signoff-maracas_alb       passed  2210 s
+    scan-shift                passed    15 s
+    check-clock-alb_slice     passed    36 s
+    check-clock-maracas_alb   passed   161 s
+    flat-timing               passed    82 s
+    clock-ir                  passed     9 s
+    ir-maps                   passed     5 s
+    fourstate                 passed     1 s
+    fourstate-netlist         passed     2 s
+    check-floorplan           passed     8 s
+    check-slvt-final          passed     2 s
+
+    SIGNOFF PASS alb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS maracas_alb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off runs wrote their figures to ``runs/signoff.csv`` (``--record``).
+The IR and clock-cell figures equal those of scratch runs 4 and 5::
+
+    alb_slice    drop/VDD 0.28557 % (at most 0.5), 2 mV at output6339 (103.815, 153.63)
+    alb_slice    drop/VSS 0.25443 % (at most 0.5), 1.78 mV at rebuffer1311 (98.415, 159.3)
+    maracas_alb  drop/VDD 0.98857 % (at most 1.9), 6.92 mV at input2324 (247.293, 185.49)
+    maracas_alb  drop/VSS 0.95357 % (at most 1.9), 6.68 mV at input2363 (249.075, 185.22)
+
+    worst clock cells (VDD drop plus VSS rise, % of 0.7 V):
+       1.466%  u_slice0/clkbuf_memory_7 (BUFx12f_ASAP7_75t_R): own level 0.423%, top at slice pins 1.043%
+    for information, VDD alone summed over both levels: worst 0.735% at u_slice0/clkbuf_memory_7
+    for information, VSS alone summed over both levels: worst 0.743% at u_slice0/clkbuf_leaf_1__06166_
+    1412 clock cells, worst 1.466% against 1.6%, 0 over
+    CLOCK IR PASS
+
+==========================================  ======================  ======================
+Figure                                      Run D (e9eba89)         Run E (94e18c5)
+==========================================  ======================  ======================
+slice verdict                               SIGNOFF OPEN            SIGNOFF PASS
+top verdict                                 SIGNOFF OPEN            SIGNOFF PASS
+slice setup, hold (sign-off)                +17.5, +18.7 ps         +20.2, +17.7 ps
+top setup, hold (sign-off)                  +24.8, +14.2 ps         +25.3, +7.5 ps
+flat setup, SS ``func``                     +7.7 ps                 +14.8 ps
+flat hold, worst corner and mode            +6.2 ps                 +7.2 ps (FF ``shift``)
+flat ``clk`` at SS: insertion, skew         479.0 to 556.3, 77.2    489.3 to 561.6, 72.3
+slice power, block power (TT, window)       62.32, 274.89 mW        62.45, 275.75 mW
+slice IR, VDD and VSS                       0.265%, 0.765%          0.286%, 0.254%
+top IR, VDD and VSS                         2.404%, 1.958%          0.989%, 0.954%
+clock cells, both rails, both levels        4.466%                  1.466%
+top's own worst clock cell                  3.650%                  1.359%
+clock cells over 1.6%                       1,926 of 1,926          0 of 1,412
+SLVT share of the final cells               1.6% slice, 2.4% top    1.8% slice, 2.7% top
+==========================================  ======================  ======================
+
+At 1.25 times the window's power the drops, scaled linearly as ``make
+ir-maps`` draws them, are 0.357% and 0.318% in the slice, 1.236% and 1.192%
+at the top, and 1.833% at the worst clock cell: against 0.625%, 2.375% and
+2%.
+
+The slice has 320 clock cells (448 in run D) and the top 132 (134), as in
+scratch runs 4 and 5; the cause of the slice's smaller tree was not
+examined. The clock reports of both levels pass (slice at SS: 311.1 to 352.1 ps, 41.0 ps
+of skew). The top's hold slack in sign-off fell from +14.2 to +7.5 ps; it
+is positive at every corner and mode, flat as well.
+
+DRC of the merged GDS passes at both levels. The top's markers in the rules
+that stock blocks break too, which sign-off does not judge, rose from
+289,917 to 593,832, almost all in two via rules that the grid's via arrays
+break, now with more vias::
+
+    rule           run D     run E
+    V7.M8.AUX.2    136,366   379,808
+    V6.M7.AUX.2     48,940   106,161
+
+The layouts of run E:
+
+.. image:: pictures/alb_slice_virus_ir.png
+   :width: 250
+
+.. image:: pictures/maracas_alb_virus_ir.png
+   :width: 900
+
+Each rail at 1.25 times the window's power (scaled, as above), red at the
+level's worst point (0.357% and 0.318% in the slice, 1.236% and 1.192% at
+the top), dark grey where the level has no node:
+
+.. image:: pictures/virus_ir_alb_slice_VDD.png
+   :width: 200
+
+.. image:: pictures/virus_ir_alb_slice_VSS.png
+   :width: 200
+
+.. image:: pictures/virus_ir_maracas_alb_VDD.png
+   :width: 900
+
+.. image:: pictures/virus_ir_maracas_alb_VSS.png
+   :width: 900
+
+The top's worst points are the occupancy port buffers under the north pin
+zone over the spine, where the straps stop 3 um short of the edge; the rest
+of the spine reads about half of that.
+
+Not run or not settled
+----------------------
+
+* The slice terms of the clock-cell sum still rest on the one node that
+  sign-off's top IR gives each slice, fed at the slice's middle column; the
+  sum takes the worst rail at that node for every clock cell of the slice.
+* No IR solve at 1.25 times the power; those figures are scaled.
+* Glitch power, dynamic drop, current density, and the drop in the bumps
+  and the package.
+* The DRC markers of the two via rules above are not judged by sign-off and
+  were not looked at one by one.
