@@ -10,18 +10,19 @@ connect its pins and power, close timing at its ports and bring it out of
 reset. The ports and registers themselves are specified in *MARACAS-ALB
 interface*.
 
-The block is not signed off. Run D of the closure sign-off, a clean build of
-commit e9eba89, takes the power virus over its sustained window, and both
-levels ended it SIGNOFF OPEN on static IR drop. The summed IR drop at the
-clock cells failed as well (see `Open items`_).
+The block is signed off. Run E of *IR drop in the power virus's window*
+(``runs/2026-12-25-virus-ir.rst``), ``make signoff`` on a clean build of
+commit 94e18c5, ended SIGNOFF PASS at the slice and at the top with power
+taken over the power virus's sustained window, and every project check of
+the run passed, the summed IR drop at the clock cells included.
 
-Every figure that depends on the layout comes from the sign-off run of
-e5bf6ea, a clean build of that commit, and names the check or command that
-printed it there. The tables generated from the LEF say so. Run D rebuilt
-the same layouts (the same final DEF and netlist at both levels), so those
-figures stand for it too. The power and IR figures come from run D of the
-closure sign-off, commit e9eba89. The power virus and its IR maps are
-recorded in *Power virus over its sustained window*.
+Power, IR, clock, pin-map and timing figures below come from run E and name
+it. Run E changed the power grid of both levels (the slice's edge rows, the
+slice's M6 pitch, the top's M7, M8 and M9) and with it the placement and
+routing, but no pin position. Figures that still come from the earlier
+sign-off run of e5bf6ea say so. The power virus and its IR maps are recorded
+in *Power virus over its sustained window* and, for run E, in *IR drop in
+the power virus's window*.
 
 Hand-off files
 --------------
@@ -49,7 +50,9 @@ File                            Contents
 The corners are the kit's: ``slow`` is SS at 0.63 V and 100 C, ``typical``
 TT at 0.70 V and 25 C, and ``fast`` FF at 0.77 V and 0 C. The kit has one set
 of extraction rules, so the three SPEF files differ only in the corner that
-wrote them. In the sign-off run of e5bf6ea the manifest lists 36 files.
+wrote them. ``make handoff`` on run E's build (commit 8cf49dc, the layouts
+of 94e18c5) read every view back with CHECK VIEWS PASS at both levels, and
+the manifest lists 36 files.
 
 Before the manifest is written, ``scripts/check_views.py`` reads every view
 back and stops the target on a mismatch. KLayout reads the LEF and the GDS,
@@ -98,8 +101,8 @@ Pin map
 
 The tables below are generated from the LEF views by
 ``scripts/handoff_pins.py --lef alb_slice=... --lef maracas_alb=...
---update doc/integration.rst``, here from the views of the sign-off run of
-e5bf6ea. Run it again on every new hand-off. Runs of one bus are listed in
+--update doc/integration.rst``, here from the views of run E (commit
+94e18c5). Run it again on every new hand-off. Runs of one bus are listed in
 their order along each edge, from west to east on the south and north edges
 and from south to north on the west and east edges. Slices 0 and 1 are
 mirrored, so the south edge carries pipes 1, 0, 3, 2, 4, 5, 6, 7 from west to
@@ -155,8 +158,8 @@ Positions are the pin centres along the edge, from the west end of the south and
 ==========  ======  ===========  ======
 Supply pin  Use     Layers       Shapes
 ==========  ======  ===========  ======
-VDD         power   M1 M2 M6     887
-VSS         ground  M1 M2 M5 M6  895
+VDD         power   M1 M2 M6     983
+VSS         ground  M1 M2 M5 M6  991
 ==========  ======  ===========  ======
 
 The abstract blocks M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5 over the whole outline, with openings only at the signal pins.
@@ -258,8 +261,8 @@ Positions are the pin centres along the edge, from the west end of the south and
 ==========  ======  ===========  ======
 Supply pin  Use     Layers       Shapes
 ==========  ======  ===========  ======
-VDD         power   M1 M2 M6 M8  149
-VSS         ground  M1 M2 M6 M8  157
+VDD         power   M1 M2 M6 M8  171
+VSS         ground  M1 M2 M6 M8  179
 ==========  ======  ===========  ======
 
 The abstract blocks M1, M2, M3, M4, M5, M6, M7, M8, M9, V1, V2, V3, V4, V5, V6, V7, V8 over the whole outline, with openings only at the signal pins.
@@ -270,17 +273,22 @@ Power
 -----
 
 The block has one supply, VDD and VSS, at 0.7 V typical. The top builds M7
-straps over the whole outline and joins the slices' M6 power pins. M8 and M9
-carry power only. The grid was designed and analysed for bumps on a 50 um
-array with centres at (25 + 50i, 25 + 50j) um from the block's lower-left
-corner, VDD where i + j is even. On this outline that is 40 bumps, ten
-columns at x = 25 to 475 um and four rows at y = 25 to 175 um, 20 on each
-rail, and every 16 um pad lies on the die. Each column carries a pair of M9
-straps, VDD 2.4 um west of the bump centres and VSS 2.4 um east, and each bump
-feeds its own rail's strap under its pad. M8 pairs run every 10 um. Your bump
-array must land on that pattern. The block's LEF shows its supply pins on M1,
-M2, M6 and M8, while the M9 straps under the pads are covered by the M9
-blockage, so take the strap positions from the GDS.
+straps over the whole outline every 2.7 um and joins the slices' M6 power
+pins, which run every 2.7 um. M8 and M9 carry power only. The grid was
+designed and analysed for bumps on a 50 um array with centres at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
+is even. On this outline that is 40 bumps, ten columns at x = 25 to 475 um
+and four rows at y = 25 to 175 um, 20 on each rail, and every 16 um pad lies
+on the die. M9 (vertical) and M8 (horizontal) are filled with 2 um straps in
+VDD and VSS pairs every 6.25 um, 1.12 um apart, with a pair centred on every
+bump column and every bump row: the VDD strap 1.56 um west (M9) or south
+(M8) of the centre line and the VSS strap 1.56 um east or north. Each pad
+covers two M9 straps of its own rail, at 1.56 and 4.69 um from the pad's
+centre, and must be joined to both; the analysis feeds each rail at points
+every 1.6 um along those two straps under each pad. Your bump array must
+land on that pattern. The block's LEF shows its supply pins on M1, M2, M6
+and M8, while the M9 straps under the pads are covered by the M9 blockage,
+so take the strap positions from the GDS.
 
 Static IR drop is limited to 3% at 1.25 times the power virus, which is
 2.4% at the virus's power, and to 2% at every clock buffer and gate, which is
@@ -291,37 +299,34 @@ in the bumps and the package is not in these figures:
 ==================================  ======  ===================  ============================
 Share at the virus's power          Limit   Measured             Run
 ==================================  ======  ===================  ============================
-inside a slice                      0.5%    VDD 0.265%,          run D of the closure
-                                            VSS 0.765% (over)    sign-off, commit e9eba89,
-                                                                 slice
-bumps to the slice pins and the     1.9%    VDD 2.404%,          run D of the closure
-top's cells                                 VSS 1.958% (both     sign-off, commit e9eba89,
-                                            over)                top
-clock buffers and gates, both       1.6%    4.466%, 1,926 of     ``make clock-ir`` in run D
-levels summed                               1,926 over           (fails)
+inside a slice                      0.5%    VDD 0.286%,          run E, slice sign-off
+                                            VSS 0.254%
+bumps to the slice pins and the     1.9%    VDD 0.989%,          run E, top sign-off
+top's cells                                 VSS 0.954%
+clock buffers and gates, both       1.6%    1.466%, 0 of 1,412   ``make clock-ir`` in run E
+levels and both rails summed                over
 ==================================  ======  ===================  ============================
 
-Summed over both levels, the worst points of each rail give 2.669% on VDD
-and 2.723% on VSS, or 3.336% and 3.404% at 1.25 times by linear scaling
-(estimates), against 3%. The slice's VSS drop is over its share only in its
-bottom row at the south edge, and the top's VDD drop is highest at the
-occupancy port buffers under the north pin zone and in the spine. The worst
-clock cell is ``clkbuf_leaf_41_clk`` of slice 0 (0.464% inside the slice and
-4.002% from the top at the slice), and the worst of the top's own is
-``clkbuf_leaf_47_clk`` in the spine (3.650%). The top's figures carry each
-slice as its abstract with the slice's own power, so they are estimates.
+The worst clock cell is ``clkbuf_memory_7`` of slice 0 (0.423% inside the
+slice and 1.043% from the top at the slice, both rails), and the worst of
+the top's own is ``clkbuf_leaf_55_clk`` (1.359%). Each rail alone, summed
+over both levels, reaches 0.735% (VDD) and 0.743% (VSS) at a clock cell. At
+1.25 times, scaled linearly (estimates): 0.357% and 0.318% in the slice,
+1.236% and 1.192% at the top, 1.833% at the worst clock cell. The top's VDD
+and VSS drops are highest at the occupancy port buffers under the north pin
+zone over the spine. The top's figures carry each slice as its abstract with
+the slice's own power, fed into the slice's M6 rows at its middle column, so
+they are estimates.
 
-Power in the virus's sustained window is 62.32 mW a slice and 274.89 mW for
-the block at TT (run D of the closure sign-off, commit e9eba89, printed by
-``scripts/virus_report.py``), of which the top's own logic and counters take
-25.61 mW and the 34 SRAMs 85.83 mW (20.59 mW in each slice and 3.47 mW at
-the top). Sign-off counts the activity over the 4,000 cycles of the window
-alone, whose start and end the bench prints as figures, and leaves out the
-initialization wait before it. Over the whole virus run the block drew 119.55 mW (run C of
-the closure sign-off, commit 6a8afdd). The SRAMs count at the
-specification's 3.0 mW (256x128), 1.8 mW (128x64 two-port) and 1.6 mW
-(256x64) of internal power on typical-only views, so the block's power and
-drop are estimates.
+Power in the virus's sustained window is 62.45 mW a slice and 275.75 mW for
+the block at TT (run E), of which the top's own logic and counters take
+about 25.9 mW and the slices' SRAMs 20.60 mW each. Sign-off counts the
+activity over the 4,000 cycles of the window alone, whose start and end the
+bench prints as figures, and leaves out the initialization wait before it.
+Over the whole virus run the block drew 119.55 mW (run C of the closure
+sign-off, commit 6a8afdd). The SRAMs count at the specification's 3.0 mW
+(256x128), 1.8 mW (128x64 two-port) and 1.6 mW (256x64) of internal power
+on typical-only views, so the block's power and drop are estimates.
 
 Clocks
 ------
@@ -329,20 +334,20 @@ Clocks
 ``clk`` enters on the north edge at the centre of the spine (x = 247.260 um)
 and ``hclk`` on the west edge (y = 181.500 um). Insertion delay runs from the
 block pin to every register and SRAM clock pin, flat through both levels
-(``make check-clock-maracas_alb`` in the sign-off run of e5bf6ea, 24,039
-``clk`` and 110 ``hclk`` sinks, the same in both modes):
+(``make check-clock-maracas_alb`` in run E, 24,039 ``clk`` and 110 ``hclk``
+sinks, the same in both modes):
 
 =========  ===========================  ==========  =====================  ==========
 Corner     ``clk`` insertion (ps)       Skew (ps)   ``hclk`` (ps)          Skew (ps)
 =========  ===========================  ==========  =====================  ==========
-slow       479.0 to 556.3               77.2        108.2 to 111.4         3.3
-typical    338.7 to 391.9               53.2        75.0 to 78.3           3.2
-fast       259.1 to 300.1               41.0        55.8 to 59.4           3.6
+slow       489.3 to 561.6               72.3        99.8 to 105.1          5.3
+typical    347.4 to 399.5               52.0        68.2 to 73.3           5.1
+fast       265.0 to 307.1               42.1        50.3 to 55.7           5.4
 =========  ===========================  ==========  =====================  ==========
 
 The limits are 650 ps of insertion and 120 ps of skew. Inside the slice, from
-its own ``clk`` pin, insertion is 308.4 to 355.0 ps at slow, 218.2 to 248.7 ps
-at typical and 166.2 to 189.1 ps at fast (``make check-clock-alb_slice``).
+its own ``clk`` pin, insertion is 311.1 to 352.1 ps at slow, 222.0 to 250.6 ps
+at typical and 169.0 to 192.4 ps at fast (``make check-clock-alb_slice``).
 The Liberty models carry the insertion in their clock-to-output and setup
 and hold values, so balance your tree to the block's ``clk`` pin and not to
 its registers.
@@ -357,11 +362,11 @@ SDC helper (``at_mean_arrival``), which you can replace by
 ``-clock clk -reference_pin`` on a register clock pin. In the sign-off run of
 e5bf6ea that mean was 521.9, 363.8 and 273.4 ps for ``clk`` and 103.2, 72.2
 and 54.5 ps for ``hclk`` at slow, typical and fast, and every port register
-of ``clk`` lay within 12.9 ps of it at slow in ``func``. The ``.latency`` files hold a mean taken in
-the views' own session, over every register of the level: 470.03, 329.94 and
-249.48 ps at the top, which also averages in the ``hclk`` registers, and
-291.21, 208.61 and 161.68 ps inside the slice. Use the sign-off figures above
-to reproduce the budgets. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+of ``clk`` lay within 12.9 ps of it at slow in ``func``. The ``.latency`` files of run E hold a mean
+taken in the views' own session, over every register of the level: 471.36,
+333.98 and 254.42 ps at the top, which also averages in the ``hclk``
+registers, and 299.11, 215.69 and 168.34 ps inside the slice. The sign-off
+means above were not read again for run E. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF in the constraints.
 
 =====================================  ============  =========  ================
@@ -384,11 +389,12 @@ both at 10 ns in ``shift``. The constraints carry 27 ps of setup and 8 ps of
 hold uncertainty and a 5% derate (10% on the SRAMs). The two clocks are
 asynchronous and the only crossings are inside the block.
 
-In the sign-off run of e5bf6ea the top met every budget with +24.8 ps of
-setup at slow and +14.2 ps of hold at fast, timing the slices by their
-Liberty views, so those figures are estimates. Flat timing of both netlists
-with each slice copy's parasitics (``make flat-timing``) read +7.7 ps of
-setup and +6.2 ps of hold at slow in ``func``, and +15.2 ps of hold at fast.
+In run E the top met every budget with +25.3 ps of setup at slow and
++7.5 ps of hold at fast, timing the slices by their Liberty views, so those
+figures are estimates. Flat timing of both netlists with each slice copy's
+parasitics (``make flat-timing``) read +14.8 ps of setup and +16.2 ps of
+hold at slow in ``func``, +14.6 ps of hold at fast in ``func``, and +7.2 ps
+of hold at fast in ``shift``, the least of every corner and mode.
 Paths through an SRAM rest on its typical-only view at every corner and are
 estimates.
 
@@ -435,8 +441,8 @@ Scan
 Every flop is a scan flop with only an inverting output, so a chain may
 invert. There are 20 chains, shifted at 100 MHz with ``scan_en`` high. The
 lengths are those that ``make scan-shift-maracas_alb`` traced in the final
-netlists of the sign-off run of e5bf6ea, which then shifted 1,404 pattern bits
-through every chain without an error:
+netlists of run E (the same as in the sign-off run of e5bf6ea), which then
+shifted 1,404 pattern bits through every chain without an error:
 
 ========================  ==========  ======================  ============
 Chains                    Clock       Length (flops)          Inverting
@@ -458,32 +464,10 @@ which the functional models leave out.
 Open items
 ----------
 
-Run D of the closure sign-off, commit e9eba89, ended SIGNOFF OPEN at both
-levels, with every other check passed at each, and every project check of
-``make signoff`` passed but the summed clock-cell IR drop. Each miss below
-stands in the project's pending list (``signoff/pending``) under the key
-given:
-
-* ``alb_slice:ir:drop/VSS``: the slice's VSS drop is 0.765% (5.36 mV)
-  against 0.5%, at ``g_pipe[0].u_pipe.p0_header[36]`` in the bottom row at
-  the south edge (20.655, 0). No point above that row reads more than
-  0.248%. That row's VSS rail at the die edge has 22 via stacks from M2 to
-  M5, where the next VSS rail up has 39, and pipe 0's header registers stand
-  on it. The slice's grid has not been changed for it.
-* ``maracas_alb:levels``: the top's check of its hardened levels fails
-  because the slice's own run is open.
-* ``maracas_alb:ir``: the top's drop is 2.404% on VDD at the occupancy port
-  buffer ``input2294`` in the north strip over the spine (244.917, 185.49)
-  and 1.958% on VSS at slice 0's node, against 1.9%. On VDD, 11,269 of the
-  top's 54,547 nodes are over, most of them in the spine. The top's grid and
-  bumps were sized while the whole virus run's 119.6 mW was taken as the
-  virus, and have not been changed since.
-* ``maracas_alb.clock_ir``: every one of the 1,926 clock cells is over
-  1.6%, the worst at 4.466% (``u_slice0/clkbuf_leaf_41_clk``). The top's
-  drop at the slices, both rails summed, is 3.03% to 4.00% against the 1.2%
-  that the plan gives the slice pins, and the top's own clock cells see
-  1.70% to 3.65%.
+None: ``signoff/pending`` is empty after run E. The static IR drop that left
+run D of the closure sign-off (commit e9eba89) SIGNOFF OPEN was closed by
+the grid changes recorded in *IR drop in the power virus's window*. The
+weaknesses that remain are listed in the README.
 
 The crossing and placement checks that the sign-off run of e5bf6ea failed
-passed in runs C and D, after commits bb6edbb and 6a8afdd. None of these
-items changes a pin or a view's format.
+passed in runs C, D and E, after commits bb6edbb and 6a8afdd.

@@ -22,6 +22,13 @@ the kit's cells for the supply, ``--block alb_slice=`` the slice's folder at
 the top, and a pixel of 0.5 um in the slice and 1.0 um at the top. The
 clock-cell figures are from ``make clock-ir`` in the same run.
 
+The grid was changed after this record: run E of *IR drop in the power
+virus's window* (``runs/2026-12-25-virus-ir.rst``, commit 94e18c5) signed
+off both levels over the same window, at 62.45 mW a slice and 275.75 mW for
+the block, with 0.286% and 0.254% of drop in the slice, 0.989% and 0.954% at
+the top and 1.466% at the worst clock cell, and holds the maps of that run
+at 1.25 times. The IR figures and maps below are run D's.
+
 Activity source
 ---------------
 
@@ -271,7 +278,8 @@ Not run
 * No IR solve at 1.25 times the power; those figures and the maps are scaled.
 * No power or IR of slices 1 to 3 from their own activity; they count at
   slice 0's.
-* No fix of the slice's bottom VSS row, the top's grid or the clock cells.
+* No fix of the slice's bottom VSS row, the top's grid or the clock cells
+  in this run; they came later, in run E.
 * The virus probe on run D's build; it ran on f7c4293.
 * Glitch power (the activity run has no cell delays), dynamic drop, current
   density, and the drop in the bumps and the package.
