@@ -9,7 +9,9 @@ showed, and each fault was mended at its cause before the next run. Run C,
 on a clean clone of commit 6a8afdd, ended SIGNOFF PASS at both levels with
 power taken over the whole virus run. That power was then found to
 understate the virus, and run D, on a clean clone of commit e9eba89, takes
-it over the virus's sustained window; run D is the sign-off of record.
+it over the virus's sustained window. Run D's IR misses were closed later by
+grid changes, and run E of *IR drop in the power virus's window*
+(``2026-12-25-virus-ir.rst``, commit 94e18c5) is now the sign-off of record.
 
 Run A: the top's ECO stopped
 ----------------------------
