@@ -91,7 +91,9 @@ test or run that covers it. Bench runs are named by their ``+test`` value.
      - Clock cells are budgeted 0.4% inside the slice and 1.2% at every
        slice power pin; 1.6% at the top's own clock cells.
      - IR run at each level and the script that sums both levels' voltages
-       at every clock cell.
+       at every clock cell (``make clock-ir``): 1.466% at the worst clock
+       cell, both rails summed, over the virus's window in run E of *IR drop
+       in the power virus's window*.
    * - R9
      - With one sample every other cycle only the macro of the sampled group
        is used, so the power virus cannot use every macro every cycle.
