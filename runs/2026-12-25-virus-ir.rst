@@ -249,6 +249,22 @@ The top's worst points are the occupancy port buffers under the north pin
 zone over the spine, where the straps stop 3 um short of the edge; the rest
 of the spine reads about half of that.
 
+Release runs
+------------
+
+On run E's build, with commit 8cf49dc checked out (``signoff/pending``
+emptied and run E's figures in ``runs/signoff.csv``, no layout change),
+``signoff run signoff/NAME.toml --release`` ran once for each level, the
+slice first, each into a folder of its own, on 8 and 12 pinned cores::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS alb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS maracas_alb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same build read every view back with CHECK VIEWS
+PASS at both levels, 36 files in the manifest.
+
 Not run or not settled
 ----------------------
 
