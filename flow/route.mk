@@ -145,6 +145,22 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 views: $(addprefix views-,$(LEVELS))
 routed: $(addprefix routed-,$(LEVELS))
 
+# Draw the routed top up to M6 for the README, with the slices and the
+# counter macros labelled. M7 to M9 carry the top's grid, which covers the
+# whole die and hides the slices, the spine and the channels. The target
+# reads the build as it stands and rebuilds nothing.
+FLOORPLAN_PICTURE := runs/pictures/maracas_alb_floorplan.png
+FLOORPLAN_LABELS = $(SLICE_INSTANCES) \
+  u_sampler.u_counter_low.u_macro=counter_low@white u_sampler.u_counter_high.u_macro=counter_high@white
+
+.PHONY: floorplan-picture
+floorplan-picture:
+	@test -s $(FINAL_DEF_maracas_alb) -a -s $(VIEW_LEF_alb_slice) \
+	  || { echo "floorplan-picture needs $(FINAL_DEF_maracas_alb) and $(VIEW_LEF_alb_slice)"; exit 1; }
+	@$(call layout_env,maracas_alb) $(ROUTE_ENV_maracas_alb) $(PIN_CPUS) $(PYTHON) scripts/layout_picture.py \
+	  $(FINAL_DEF_maracas_alb) $(FLOORPLAN_PICTURE) --width 800 --top-layer M6 \
+	  $(addprefix --label ,$(FLOORPLAN_LABELS))
+
 FLOW_HELP += \
   "  cts-LEVEL            clock tree and repair at both corners" \
   "  groute-LEVEL         global route, repair, antennas, decap and fill" \
@@ -154,6 +170,7 @@ FLOW_HELP += \
   "  gds-LEVEL            GDS of the final DEF, merged with the cells' and blocks' layouts" \
   "  views-LEVEL          GDS, LEF, Liberty of each corner and mode, SPEF of each corner, netlist and SDC" \
   "  routed               both levels to GDS" \
+  "  floorplan-picture    the routed top up to M6, slices and counter macros labelled, for the README" \
   "  views                views of both levels"
 
 # Clock insertion and skew from each level's clock ports to every sink, flat
