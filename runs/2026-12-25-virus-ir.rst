@@ -276,3 +276,97 @@ Not run or not settled
   and the package.
 * The DRC markers of the two via rules above are not judged by sign-off and
   were not looked at one by one.
+
+The slice's smaller clock tree
+------------------------------
+
+The slice had 448 clock cells in run D and 320 in run E. Between the two
+commits only the power grid changed, so the tree step read the same netlist,
+constraints and ``cts.tcl``, and a different ``place.odb``. To compare the
+trees, the slice was rebuilt from a clone of e9eba89 through its clock-tree
+stage (``make cts-alb_slice``, 3 threads on three pinned cores, a build
+folder of its own). Synthesis gave the same 26,567 cells as run E, and the
+rebuilt tree has the 448 clock cells of run D. Run E's tree is that of its
+own build. ``scripts/clock_tree_report.py`` counts both trees from the
+stage's DEF::
+
+    run D: clock cells 448: buffers 143 in the root tree, 239 behind gates, 8 at memories; gates 58
+    run D: leaf buffers 255, 4528 registers: 17.8 a leaf on average, at most 39; half-perimeter of a leaf's registers 16.7 um on average
+    run D: leaf buffers by cell: BUFx12f_ASAP7_75t_R 120, BUFx4f_ASAP7_75t_R 77, BUFx6f_ASAP7_75t_R 57, BUFx8_ASAP7_75t_R 1
+    run D: gates by buffers above them: 3: 5, 4: 7, 5: 11, 6: 31, 7: 4
+    run E: clock cells 320: buffers 139 in the root tree, 115 behind gates, 8 at memories; gates 58
+    run E: leaf buffers 163, 4480 registers: 27.5 a leaf on average, at most 58; half-perimeter of a leaf's registers 23.8 um on average
+    run E: leaf buffers by cell: BUFx12f_ASAP7_75t_R 119, BUFx4f_ASAP7_75t_R 14, BUFx6f_ASAP7_75t_R 30
+    run E: gates by buffers above them: 3: 1, 4: 1, 5: 6, 6: 35, 7: 15
+
+The tree step's own log gives the same buffer counts less the eight memory
+buffers, which the flow adds after it. It counts leaves in its own way (293
+and 200, against 255 and 163 buffers that drive registers)::
+
+    run D: [INFO CTS-0018]     Created 382 clock buffers.
+    run D: [INFO CTS-0100]  Leaf buffers 293
+    run D: [INFO CTS-0102]  Path depth 6 - 8
+    run E: [INFO CTS-0018]     Created 254 clock buffers.
+    run E: [INFO CTS-0100]  Leaf buffers 200
+    run E: [INFO CTS-0102]  Path depth 7 - 8
+
+Almost the whole fall lies behind the 58 clock gates. The root tree went
+from 143 buffers to 139, and the trees behind the gates from 239 to 115. In run E the
+builder hung the gates lower in the root tree (15 gates seven buffers below
+the port against 4, and 8 at three to five buffers against 23), and then
+drove most gates' registers from one level of large leaves. In run D a gate
+higher up fed a root, a branch and a leaf level of small buffers. Pipe 1's P6
+gate shows it: 184 registers over 27.9 x 135.3 um behind 21 buffers in run D
+(16 leaves of BUFx4f and BUFx6f with 6 to 14 registers each), and over
+26.7 x 114.5 um behind 5 leaves of BUFx12f with 28 to 43 registers in run E.
+Every register sits 7 or 8 cells below the clock port in run E, and 6 to 8
+in run D.
+
+The placement that the tree saw changed far less than the tree. Both
+placements have the same 1,282 rows, at 64.4% (run D) and 64.3% (run E)
+utilization. The edge rows, now blocked where their rail has no via stack,
+held 64 (south) and 69 (north) cells in run D and 38 and 36 in run E, and
+the 2.16 um bands at the two edges held 188 and 228 flops in run D and 179
+and 209 in run E, of 5,357. Behind 50 of the 58 gates the registers' half-
+perimeter differs by less than a fifth between the runs, and the other eight
+gates drive 16 to 32 registers each. The count therefore fell because the
+builder chose another shape for the gated trees on a slightly different
+placement, not because of anything that the new grid forces. It may move
+back with the next placement change.
+
+=========================================  ==============  ==============
+Figure (slice)                             Run D           Run E
+=========================================  ==============  ==============
+clock cells (buffers and gates)            448             320
+buffers in the root tree, behind gates     143, 239        139, 115
+leaf buffers, registers a leaf (mean)      255, 17.8       163, 27.5
+tree wire at the tree step                 13,190 um       11,945 um
+builder's latency and skew, tree step      328.0 to        329.3 to
+                                           339.0, 11.0 ps  349.1, 19.7 ps
+latency at SS after repair, tree step      287.2 to        291.2 to
+                                           385.3, 98.2 ps  385.0, 93.8 ps
+hold buffers added at the tree step        3,031           3,495
+flat ``clk`` at SS, routed                 479.0 to        489.3 to
+                                           556.3, 77.2 ps  561.6, 72.3 ps
+worst slice clock cell, own level          0.464%          0.423%
+=========================================  ==============  ==============
+
+The tree-step rows come from the rebuilt run D and from run E's build
+(``cts.log`` and ``cts.clock.rpt``, whose latest pin is a flow-table
+memory's clock in both runs). The last two rows come from the runs' records
+above. Insertion and skew hardly moved. The builder's own skew rose from
+11.0 to 19.7 ps, against its 30 ps bound, and repair added 464 more hold
+buffers at the tree step. The routed slice's own figures cannot be set side
+by side: run D's layout (the same as run C's) gave 307.6 ps and 23.6 ps in
+sign-off, and run E's record gives only the project's clock report (311.1 to
+352.1 ps, 41.0 ps at SS), which measures to every sink from the slice's pin.
+At the clock cells the slice's own share fell from 0.464% to 0.423%, but the
+tree and the slice's grid changed together, so the drop cannot be split
+between them. The sum over both levels fell mostly at the top (4.002% to
+1.043% at the slice pins).
+
+Not tested: the tree on run D's placement with the new grid, or on run E's
+placement with the old one, which would tell the placement apart from the
+grid's shapes that the builder sees, and other placement seeds. Run D's
+slice was not routed again, so its tree after routing is known only from
+run D's records.
