@@ -370,3 +370,24 @@ placement with the old one, which would tell the placement apart from the
 grid's shapes that the builder sees, and other placement seeds. Run D's
 slice was not routed again, so its tree after routing is known only from
 run D's records.
+
+The via rules V7.M8.AUX.2 and V6.M7.AUX.2
+------------------------------------------
+
+These are the two rules with most of the top's DRC markers in run E. The
+kit's KLayout DRC deck (the ASAP7 platform's deck in OpenROAD-flow-scripts,
+sections V6 and V7) states both as one condition on a cut: its two sides
+across the wire above must lie exactly on that wire's edges, so that the
+cut is as wide as the wire (M7 above V6, M8 above V7). Every cut that is
+narrower than its wire, or set in from its edges, is a marker. The rule is
+written for vias on wires as wide as the cut.
+
+A grid of wide straps breaks it in any block. A strap is wider than one
+cut, so the grid generator joins two straps with an array of minimum cuts
+(32 nm) inside the strap, and none of them reaches both edges. Each cut of every
+array is a marker. The top's M7 straps are 0.544 um wide and its M8 straps
+2 um, so every V6 and V7 of the grid is flagged. Run E placed more of these
+arrays (M7 every 2.7 um and the filled M8), and the markers rose with the
+cut count. Sign-off does not judge these rules, which stock blocks break
+too, and the markers were not looked at one by one, so it was not checked
+whether any signal via is among them.
