@@ -207,8 +207,8 @@ at the top, and 1.833% at the worst clock cell: against 0.625%, 2.375% and
 2%.
 
 The slice has 320 clock cells (448 in run D) and the top 132 (134), as in
-scratch runs 4 and 5; the cause of the slice's smaller tree was not
-examined. The clock reports of both levels pass (slice at SS: 311.1 to 352.1 ps, 41.0 ps
+scratch runs 4 and 5; the section on the slice's smaller clock tree below
+gives the cause. The clock reports of both levels pass (slice at SS: 311.1 to 352.1 ps, 41.0 ps
 of skew). The top's hold slack in sign-off fell from +14.2 to +7.5 ps; it
 is positive at every corner and mode, flat as well.
 
