@@ -7,7 +7,8 @@ TOOL_THREADS ?= 4
 
 # synthesis
 GATESYN ?= gatesyn
-GATESYN_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
+SYNTH_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
+GATESYN_VERSION = $(SYNTH_VERSION)
 SYNTH_EFFORT ?= medium
 
 # Synthesize a level into folder $2: $(call synth_command,LEVEL,FOLDER)
@@ -32,16 +33,16 @@ reference_command = $(GATESYN) ref --top $1 \
 
 # equivalence
 EQCHECK ?= eqcheck
-EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>/dev/null | head -1)
-EQCHECK_WALL_S ?= 3600
-EQCHECK_LAYOUT_WALL_S ?= 1200
+EQUIVALENCE_VERSION = $(shell $(EQCHECK) --version 2>/dev/null | head -1)
+EQUIVALENCE_WALL_S ?= 3600
+EQUIVALENCE_LAYOUT_WALL_S ?= 1200
 
 # Run a job file from its own folder: $(call eqcheck_command,JOB)
 eqcheck_command = cd $(dir $1) && $(EQCHECK) --config $(notdir $1)
 
 # simulation
 POPPY ?= poppy
-POPPY_VERSION = $(shell $(POPPY) --version 2>/dev/null | head -1)
+SIM_VERSION = $(shell $(POPPY) --version 2>/dev/null | head -1)
 SIM ?= $(POPPY) sim
 VERILATE ?= $(POPPY) verilate
 
@@ -57,26 +58,40 @@ bench_command = $(call fourstate_command,$1,$2,$3) $4
 
 # place and route
 LAYPNR ?= laypnr
-LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
-LAYPNR_THREADS ?= $(TOOL_THREADS)
+PNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
 
 # Run one layout script and exit: $(PNR) SCRIPT
 PNR ?= $(LAYPNR) -exit
+
+# The router's own wiring check and repair, which the routing stages source
+ROUTE_HOOKS := tools/route_hooks.tcl
 
 # Summarize a synthesis run: $(synth_summary_command) LEVEL FOLDER
 synth_summary_command = $(PYTHON) tools/synth_summary.py
 
 # Prove a netlist equal to the RTL of a level:
-# $(call eqcheck_job_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER)
-eqcheck_job_command = $(PYTHON) tools/eqcheck/run_job.py --top $1 --work $4 \
+# $(call equivalence_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER)
+equivalence_command = $(PYTHON) tools/eqcheck/run_job.py --top $1 --work $4 \
   --netlist $3 --stages $2/stages \
   --reference-command '$(call reference_command,$1,REFERENCE)' \
   $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS_$1)) \
   $(addprefix --clock ,$(CLOCKS_$1)) --constant scan_en=0 \
-  --wall $(or $5,$(EQCHECK_WALL_S)) --threads $(TOOL_THREADS) --eqcheck '$(EQCHECK)' $6
+  --wall $(or $5,$(EQUIVALENCE_WALL_S)) --threads $(TOOL_THREADS) --eqcheck '$(EQCHECK)' $6
 
 # Prove a laid-out netlist equal to the RTL of a level, with the stitched scan
 # outputs left out of the reference and of a copy of the netlist. The control
 # rule is off because every scan input reads another register, which the RTL
-# lacks: $(call eqcheck_layout_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER,SCAN OUTPUTS)
-eqcheck_layout_command = $(call eqcheck_job_command,$1,$2,$3,$4,$(EQCHECK_LAYOUT_WALL_S),$(addprefix --remove-port ,$5) --control-rule-off)
+# lacks: $(call equivalence_layout_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER,SCAN OUTPUTS)
+equivalence_layout_command = $(call equivalence_command,$1,$2,$3,$4,$(EQUIVALENCE_LAYOUT_WALL_S),$(addprefix --remove-port ,$5) --control-rule-off)
+
+# Names of the Makefile before the neutral ones, until it takes them
+eqcheck_job_command = $(equivalence_command)
+eqcheck_layout_command = $(equivalence_layout_command)
+
+# Print the version of each tool
+.PHONY: tool-versions
+tool-versions:
+	@echo "synthesis: $(SYNTH_VERSION)"
+	@echo "place and route: $(PNR_VERSION)"
+	@echo "simulation: $(SIM_VERSION)"
+	@echo "equivalence: $(EQUIVALENCE_VERSION)"
