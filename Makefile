@@ -62,7 +62,7 @@ sram-libs: $(foreach level,$(LEVELS),$(MACRO_POWER_LIBS_$(level)))
 define synth_rules
 $(SYNTH_DIR_$1)/inputs.sha256: FORCE
 	$$(call update_stamp,$(RTL_$1) $(SDC_PARTS_$1) tools/synth.tcl tools/synth_summary.py tools/tools.mk \
-	  flow/platform.mk scripts/flatten_sdc.py,$(GATESYN_VERSION) $(call synth_command,$1,$(SYNTH_DIR_$1)))
+	  flow/platform.mk scripts/flatten_sdc.py,$(SYNTH_VERSION) $(call synth_command,$1,$(SYNTH_DIR_$1)))
 
 $(SYNTH_NETLIST_$1) $(SYNTH_SDC_$1) $(SYNTH_SHIFT_SDC_$1) &: $(SYNTH_DIR_$1)/inputs.sha256
 	@echo "synthesizing $1"
@@ -80,16 +80,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # equivalence of the synthesized netlist with the RTL
-define eqcheck_rules
-.PHONY: eqcheck-$1
-eqcheck-$1: $(SYNTH_NETLIST_$1)
-	@$(call eqcheck_job_command,$1,$(SYNTH_DIR_$1),$(SYNTH_NETLIST_$1),$(BUILD)/$1/eqcheck)
+define equivalence_rules
+.PHONY: equivalence-$1
+equivalence-$1: $(SYNTH_NETLIST_$1)
+	@$(call equivalence_command,$1,$(SYNTH_DIR_$1),$(SYNTH_NETLIST_$1),$(BUILD)/$1/equivalence)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 synth: $(addprefix synth-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
 
 # layout stages of the flow
 -include flow/stages.mk
@@ -110,9 +110,9 @@ help:
 	@echo "  synth-alb_slice      synthesize the slice into $(SYNTH_NETLIST_alb_slice)"
 	@echo "  synth-maracas_alb    synthesize the top, with the slice as a hardened block"
 	@echo "  synth                both levels"
-	@echo "  eqcheck-alb_slice    prove the slice netlist equal to its RTL"
-	@echo "  eqcheck-maracas_alb  prove the top netlist equal to its RTL"
-	@echo "  eqcheck              both levels"
+	@echo "  equivalence-alb_slice prove the slice netlist equal to its RTL"
+	@echo "  equivalence-maracas_alb prove the top netlist equal to its RTL"
+	@echo "  equivalence          both levels"
 	@echo "  sram-libs            SRAM views with the specification's power, in $(MACRO_POWER_LIB_DIR)"
 	@echo "  model                run the Murphi ordering models (about 15 minutes)"
 	@echo "  help                 this list"

@@ -8,9 +8,9 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 
 # Steps in the order that CI runs them. A step joins the list once it works
 # from a clean checkout; a listed step whose inputs are missing fails.
-CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth eqcheck slvt fourstate fourstate-netlist \
+CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb synth equivalence slvt fourstate fourstate-netlist \
   layout slvt-placed early-alb_slice early-maracas_alb floorplan route-check \
-  routed-alb_slice routed-maracas_alb eqcheck-layout
+  routed-alb_slice routed-maracas_alb equivalence-layout
 
 # Every step's make gets the same threads and cores. The layout stamps hold
 # the thread count, so a step with other settings would redo the layout.
@@ -41,10 +41,10 @@ CI_A_THREADS ?= 4
 CI_B_CPUS ?= 4-11
 CI_B_THREADS ?= 8
 CI_LANE_A := model signoff-alb_slice signoff-maracas_alb fourstate
-CI_LANE_B := synth eqcheck slvt fourstate-netlist layout
+CI_LANE_B := synth equivalence slvt fourstate-netlist layout
 CI_LANE_C := early-alb_slice
 CI_LANE_D := early-maracas_alb slvt-placed floorplan route-check routed-alb_slice routed-maracas_alb \
-  eqcheck-layout
+  equivalence-layout
 CI_LANE_STEPS := $(CI_LANE_A) $(CI_LANE_B) $(CI_LANE_C) $(CI_LANE_D)
 ifeq ($(CI_LANES),2)
   ifneq ($(sort $(CI_LANE_STEPS)),$(sort $(CI_STEPS)))
@@ -127,14 +127,14 @@ comma := ,
 $(foreach level,$(LEVELS),$(eval $(call ci_level_rules,$(level))))
 
 # synthesis and equivalence of both levels
-.PHONY: ci-synth ci-eqcheck
+.PHONY: ci-synth ci-equivalence
 ci-synth:
 	@echo "synthesis of $(LEVELS)"
 	@$(CI_MAKE) synth
 
-ci-eqcheck:
+ci-equivalence:
 	@echo "equivalence of the synthesized netlists with the RTL"
-	@$(CI_MAKE) eqcheck
+	@$(CI_MAKE) equivalence
 
 # SLVT share of the synthesized and the placed levels
 .PHONY: check-slvt ci-slvt ci-slvt-placed
@@ -173,24 +173,24 @@ $(BUILD)/$1/layout/$2.v: $(BUILD)/$1/layout/$2.odb scripts/write_netlist.tcl
 	  || { tail -20 $$@.log; echo "no netlist of $1 from $$<"; exit 1; }
 	@test -s $$@ || { echo "the netlist $$@ is empty"; exit 1; }
 
-.PHONY: eqcheck-$2-$1
-eqcheck-$2-$1: $(BUILD)/$1/layout/$2.v $(SYNTH_NETLIST_$1)
+.PHONY: equivalence-$2-$1
+equivalence-$2-$1: $(BUILD)/$1/layout/$2.v $(SYNTH_NETLIST_$1)
 	@echo "equivalence of the $2 netlist of $1 with the RTL"
-	@$$(call eqcheck_layout_command,$1,$(SYNTH_DIR_$1),$$<,$(BUILD)/$1/eqcheck_$2,$(SCAN_OUTPUTS))
+	@$$(call equivalence_layout_command,$1,$(SYNTH_DIR_$1),$$<,$(BUILD)/$1/equivalence_$2,$(SCAN_OUTPUTS))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_NETLIST_STAGES),\
   $(eval $(call layout_netlist_rules,$(level),$(stage)))))
 
 # Equivalence of the last stage's netlist of every level. Each level runs even
 # when one before it fails, and a level whose database is missing fails.
-.PHONY: eqcheck-layout ci-eqcheck-layout
-eqcheck-layout ci-eqcheck-layout:
+.PHONY: equivalence-layout ci-equivalence-layout
+equivalence-layout ci-equivalence-layout:
 	@echo "equivalence of the $(LAST_LAYOUT_STAGE) netlists with the RTL"
 	@failed=; \
 	for level in $(LEVELS); do \
 	  database=$(BUILD)/$$level/layout/$(LAST_LAYOUT_STAGE).odb; \
 	  if [ ! -s $$database ]; then echo "no $(LAST_LAYOUT_STAGE) database of $$level at $$database"; failed="$$failed $$level"; continue; fi; \
-	  $(CI_MAKE) eqcheck-$(LAST_LAYOUT_STAGE)-$$level || failed="$$failed $$level"; \
+	  $(CI_MAKE) equivalence-$(LAST_LAYOUT_STAGE)-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "equivalence of the $(LAST_LAYOUT_STAGE) netlist failed:$$failed"; exit 1; fi
 
@@ -261,8 +261,8 @@ fourstate-netlist ci-fourstate-netlist:
 FLOW_HELP += \
   "  ci                   every CI step in turn: $(CI_STEPS)" \
   "  ci-STEP              one CI step" \
-  "  eqcheck-STAGE-LEVEL  prove the netlist of a layout stage (place, ..., final) equal to the RTL" \
-  "  eqcheck-layout       the same at $(LAST_LAYOUT_STAGE), the last stage that CI runs, for both levels" \
+  "  equivalence-STAGE-LEVEL prove the netlist of a layout stage (place, ..., final) equal to the RTL" \
+  "  equivalence-layout   the same at $(LAST_LAYOUT_STAGE), the last stage that CI runs, for both levels" \
   "  fourstate            four-state reset simulation of the block" \
   "  fourstate-netlist    the same on the synthesized netlists" \
   "  check-slvt           SLVT share of the synthesized levels"

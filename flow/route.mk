@@ -11,7 +11,7 @@ ROUTE_THREADS ?= 4
 ROUTE_CPUS ?= 8-11
 VIEW_CORNERS := slow fast typical
 ROUTE_FLOW_COMMON := flow/common/setup.tcl flow/common/clock.tcl flow/common/floorplan.tcl \
-  flow/common/place.tcl flow/common/route.tcl
+  flow/common/place.tcl flow/common/route.tcl $(ROUTE_HOOKS)
 VIEW_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/views.tcl
 GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -72,7 +72,7 @@ $(LAYOUT_DIR_$1)/$2.inputs: FORCE $(LAYOUT_DIR_$1)/$4.odb $(ROUTE_INPUTS_$1)
 $(LAYOUT_DIR_$1)/$2.odb: private PNR_THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR_$1)/$2.odb: private PNR_CPUS = $(ROUTE_CPUS)
 $(LAYOUT_DIR_$1)/$2.odb: $(LAYOUT_DIR_$1)/$2.inputs
-	$$(call run_layout,$1,flow/$1/$3.tcl,$(LAYOUT_DIR_$1)/$2.log,$(ROUTE_ENV_$1))
+	$$(call run_layout,$1,flow/$1/$3.tcl,$(LAYOUT_DIR_$1)/$2.log,$(ROUTE_ENV_$1) ROUTE_HOOKS=$(ROUTE_HOOKS))
 	@cat $(LAYOUT_DIR_$1)/$2.summary.txt 2>/dev/null || cat $(LAYOUT_DIR_$1)/$2.timing.txt
 
 .PHONY: $2-$1

@@ -48,7 +48,7 @@ mend_wiring_loops
 
 # Mend the markers that the router left, where wiring alone can
 if {[router_markers $results/eco.drc.rpt] > 0} {
-  finish_route
+  mend_router_markers
 }
 set violations [router_markers $results/eco.drc.rpt]
 

@@ -1,5 +1,8 @@
 # Routing helpers
 
+# Take the router's own wiring check and repair from the tool folder
+source $::env(ROUTE_HOOKS)
+
 # Open a stage behind the clock tree. The SDC must see the built tree, so that
 # its port budgets count from the registers' mean arrival.
 proc load_clocked_stage {stage {corners {slow fast}}} {
@@ -70,7 +73,7 @@ proc repair_routed {hold_margin} {
 # Route again the nets whose wiring closes a loop, which the router does not
 # count as a marker; returns the number of nets rerouted
 proc mend_wiring_loops {} {
-  with_output_to_variable report { check_wiring -verbose }
+  with_output_to_variable report { check_routed_wiring -verbose }
   set names {}
   foreach line [split $report "\n"] {
     if {[regexp {^Loop (\S+) } $line -> name]} {

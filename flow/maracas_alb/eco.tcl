@@ -132,7 +132,7 @@ for {set round 1} {$round <= 3 && $tree_slew > 0} {incr round} {
   global_route -end_incremental
   detailed_route -verbose 1
   if {[router_markers $results/eco.drc.rpt] > 0} {
-    finish_route
+    mend_router_markers
   }
   fill_rows
   extract_corners {slow fast}
@@ -146,7 +146,7 @@ set_case_analysis 0 $enable_port
 
 # Mend the markers that the router left, where wiring alone can
 if {[router_markers $results/eco.drc.rpt] > 0} {
-  finish_route
+  mend_router_markers
 }
 set violations [router_markers $results/eco.drc.rpt]
 

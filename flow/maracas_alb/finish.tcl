@@ -8,7 +8,7 @@ load_clocked_stage eco
 # Count the router's markers, wiring faults and antennas afresh
 detailed_route -check_only -output_drc $results/final.drc.rpt
 set violations [detailed_route_num_drvs]
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wiring]
 set antennas [check_antennas -report_file $results/final.antenna.rpt]
 
 # Give back the south halo's row positions under the spine as empty rows,

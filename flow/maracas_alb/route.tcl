@@ -11,7 +11,7 @@ detailed_route -output_drc $results/route.drc.rpt -bottom_routing_layer M2 \
 set violations [detailed_route_num_drvs]
 
 # Check the wiring by metal alone
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wiring]
 
 write_stage_summary route [list router_violations $violations wiring_faults $wiring_faults]
 save_stage route
