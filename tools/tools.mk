@@ -8,7 +8,6 @@ TOOL_THREADS ?= 4
 # synthesis
 GATESYN ?= gatesyn
 SYNTH_VERSION = $(shell $(GATESYN) --version 2>/dev/null | head -1)
-GATESYN_VERSION = $(SYNTH_VERSION)
 SYNTH_EFFORT ?= medium
 
 # Synthesize a level into folder $2: $(call synth_command,LEVEL,FOLDER)
@@ -83,10 +82,6 @@ equivalence_command = $(PYTHON) tools/eqcheck/run_job.py --top $1 --work $4 \
 # rule is off because every scan input reads another register, which the RTL
 # lacks: $(call equivalence_layout_command,LEVEL,SYNTHESIS FOLDER,NETLIST,WORK FOLDER,SCAN OUTPUTS)
 equivalence_layout_command = $(call equivalence_command,$1,$2,$3,$4,$(EQUIVALENCE_LAYOUT_WALL_S),$(addprefix --remove-port ,$5) --control-rule-off)
-
-# Names of the Makefile before the neutral ones, until it takes them
-eqcheck_job_command = $(equivalence_command)
-eqcheck_layout_command = $(equivalence_layout_command)
 
 # Print the version of each tool
 .PHONY: tool-versions
