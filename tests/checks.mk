@@ -99,6 +99,59 @@ CLOCK_IR_TOP ?= $(BUILD)/signoff/maracas_alb
 CLOCK_IR_SLICE ?= $(BUILD)/signoff/alb_slice
 CLOCK_IR_LIBERTY ?= $(firstword $(LIBS_TYPICAL))
 
+# Static IR of the routed top with each slice cell's power, from the slice's
+# sign-off run, drawn on the slice's M6 rows at the cell's place, where
+# sign-off's top run draws a slice's whole current at one node. OpenROAD
+# solves it, as in sign-off; the router's own solver read the same grid 16%
+# higher in the lumped control run.
+IR_SPREAD_DIR ?= $(CHECKS_DIR)/ir_spread
+IR_SLICE_CURRENT ?= spread
+IR_SPREAD_SLICE_LEF ?= $(BUILD)/alb_slice/views/alb_slice.lef
+IR_SPREAD_OUTPUTS := $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
+IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl signoff/maracas_alb.power.toml \
+  $(BUILD)/alb_slice/final.def $(BUILD)/maracas_alb/final.def $(IR_SPREAD_SLICE_LEF) \
+  $(CLOCK_IR_SLICE)/power/instances.tsv $(CLOCK_IR_TOP)/power/instances.tsv
+
+# One net in a session of its own: $(call ir_spread_session,NET)
+define ir_spread_session
+IR_THREADS=1 IR_NET=$1 IR_OUT=$(IR_SPREAD_DIR) IR_SLICE_CURRENT=$(IR_SLICE_CURRENT) \
+  IR_LEFS='$(TECH_LEF) $(SC_LEFS) $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb)) $(IR_SPREAD_SLICE_LEF)' \
+  IR_DEF=$(BUILD)/maracas_alb/final.def IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
+  IR_TOP_POWER=$(CLOCK_IR_TOP)/power/instances.tsv IR_SOURCES=signoff/maracas_alb.power.toml \
+  $(CHECKS_PIN) $(OPENROAD) -no_splash -exit flow/maracas_alb/ir_spread.tcl > $(IR_SPREAD_DIR)/$1.log 2>&1
+endef
+
+# Redo the run when the content of its inputs changes, without asking the
+# flow to rebuild them
+$(IR_SPREAD_DIR).inputs: FORCE
+	$(call update_stamp,$(IR_SPREAD_INPUTS),$(IR_SLICE_CURRENT) $(FLAT_INSTANCES))
+
+$(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
+	@rm -rf $(IR_SPREAD_DIR)
+	@mkdir -p $(IR_SPREAD_DIR)
+	@echo "spreading the slice cells' power over the slices' M6 rows"
+	@$(PYTHON) scripts/slice_currents.py --slice-def $(BUILD)/alb_slice/final.def \
+	  --slice-lef $(IR_SPREAD_SLICE_LEF) --cell-lefs $(SC_LEFS) $(MACRO_LEFS_alb_slice) \
+	  --slice-power $(CLOCK_IR_SLICE)/power/instances.tsv --top-def $(BUILD)/maracas_alb/final.def \
+	  --instances $(FLAT_INSTANCES) --out $(IR_SPREAD_DIR)
+	@echo "static IR of the top, $(IR_SLICE_CURRENT) slice current, VDD and VSS side by side"
+	@start=$$(date +%s); \
+	{ $(call ir_spread_session,VDD); } & vdd=$$!; \
+	{ $(call ir_spread_session,VSS); } & vss=$$!; \
+	failed=; wait $$vdd || failed="$$failed VDD"; wait $$vss || failed="$$failed VSS"; \
+	for net in VDD VSS; do \
+	  grep -E '^(u_slice|top.s own|[0-9]+ taps|Total power|Worstcase IR|Percentage)' $(IR_SPREAD_DIR)/$$net.log; \
+	  grep -qx "IR SPREAD DONE $$net $(IR_SLICE_CURRENT)" $(IR_SPREAD_DIR)/$$net.log || failed="$$failed $$net"; \
+	done; \
+	echo "IR of the top took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then \
+	  for net in $$failed; do tail -20 $(IR_SPREAD_DIR)/$$net.log; done; \
+	  echo "IR SPREAD FAIL:$$failed"; rm -f $(IR_SPREAD_OUTPUTS); exit 1; \
+	fi
+
+.PHONY: ir-spread
+ir-spread: $(IR_SPREAD_OUTPUTS)
+
 .PHONY: clock-ir
 clock-ir:
 	@mkdir -p $(CHECKS_DIR)
@@ -182,6 +235,7 @@ FLOW_HELP += \
   "  scan-shift-LEVEL     trace the chains of the level's netlist and shift a pattern through each" \
   "  scan-shift           both levels" \
   "  flat-timing          setup and hold of the flat block at every corner in both modes" \
+  "  ir-spread            static IR of the routed top with each slice cell's current at its place" \
   "  clock-ir             IR drop at every clock cell, summed over both levels" \
   "  ir-maps              IR drop maps of each rail of both levels, from their sign-off runs" \
   "  check-slvt-final     SLVT share of both final layouts" \

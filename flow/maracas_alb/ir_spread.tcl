@@ -1,0 +1,216 @@
+# Static IR of the routed top with the slices' current spread
+
+set_thread_count $::env(IR_THREADS)
+foreach lef $::env(IR_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set net_name $::env(IR_NET)
+set net [$block findNet $net_name]
+set out $::env(IR_OUT)
+file mkdir $out
+
+# Read the taps of this net
+set taps {}
+set file [open $::env(IR_TAPS)]
+gets $file header
+if {$header ne "tap\tnet\tinstance\trow\tcolumn\tx_um\ty_low_um\ty_high_um\tpower_w"} {
+  error "unexpected header in $::env(IR_TAPS): $header"
+}
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] tap tap_net instance row column x low high watts
+  if {$tap_net eq $net_name} {
+    lappend taps [list $tap $instance $x $low $high $watts]
+  }
+}
+close $file
+if {[llength $taps] == 0} {
+  error "no taps of $net_name in $::env(IR_TAPS)"
+}
+set slice_power [dict create]
+foreach tap $taps {
+  lassign $tap name instance x low high watts
+  if {![dict exists $slice_power $instance]} {
+    dict set slice_power $instance 0.0
+  }
+  dict set slice_power $instance [expr {[dict get $slice_power $instance] + $watts}]
+}
+dict for {instance watts} $slice_power {
+  puts [format "%s: %.3f mW of slice cells on %s" $instance [expr {$watts * 1e3}] $net_name]
+}
+
+# Give each layer the kit's resistance in ohms a square or a cut, M8 and M9
+# as M7 since the kit leaves them out
+foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+                      M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# Take the top's own cells at the power of the top's sign-off run
+set top_power [dict create]
+set file [open $::env(IR_TOP_POWER)]
+gets $file header
+while {[gets $file line] >= 0} {
+  set fields [split $line "\t"]
+  dict set top_power [lindex $fields 0] [lindex $fields end]
+}
+close $file
+set own 0
+set own_watts 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $slice_power $name] || ![dict exists $top_power $name]} {
+    continue
+  }
+  set watts [dict get $top_power $name]
+  if {$watts > 0} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set own_watts [expr {$own_watts + $watts}]
+    incr own
+  }
+}
+puts [format "top's own cells: %d with power, %.3f mW" $own [expr {$own_watts * 1e3}]]
+
+set mode $::env(IR_SLICE_CURRENT)
+if {$mode eq "lumped"} {
+  # Give each slice its whole power at its own pins, as sign-off does
+  dict for {instance watts} $slice_power {
+    set_pdnsim_inst_power -inst $instance -power $watts
+  }
+} elseif {$mode in {spread tied}} {
+  # Turn each slice's M6 pins of this net into plain rows of the top. The
+  # slice then draws nothing itself, and its one pin node no longer ties
+  # every row together at the slice's middle. Its pin stubs on lower layers
+  # touch nothing of the top, so they are left out. With "tied" the pins
+  # and that node are kept, to measure what the tie alone does.
+  set rows [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {instance watts} $slice_power {
+    set inst [$block findInst $instance]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set iterm [$inst findITerm $net_name]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M6"} {
+          continue
+        }
+        if {$orient eq "R0"} {
+          set x1 [expr {[$box xMin] + [$shape xMin]}]
+          set x2 [expr {[$box xMin] + [$shape xMax]}]
+        } elseif {$orient eq "MY"} {
+          set x1 [expr {[$box xMin] + $width - [$shape xMax]}]
+          set x2 [expr {[$box xMin] + $width - [$shape xMin]}]
+        } else {
+          error "$instance is placed $orient, only R0 and MY are read"
+        }
+        set y1 [expr {[$box yMin] + [$shape yMin]}]
+        set y2 [expr {[$box yMin] + [$shape yMax]}]
+        if {$mode eq "spread"} {
+          odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
+        }
+        if {$x2 - $x1 > [$box getDX] / 2} {
+          dict lappend rows $instance [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+    if {$mode eq "spread"} {
+      $iterm disconnect
+    }
+    puts "$instance ($orient): [llength [dict get $rows $instance]] M6 rows of $net_name"
+  }
+
+  # Make a tap cell whose one pin is a piece of a row
+  set first [lindex $taps 0]
+  set tap_width 0.1
+  set tap_height [expr {[lindex $first 4] - [lindex $first 3]}]
+  set lef [open $out/ir_tap_$net_name.lef w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+  puts $lef "MACRO ir_tap_$net_name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $tap_width BY $tap_height ;"
+  puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE [expr {$net_name eq {VSS} ? {GROUND} : {POWER}}] ;"
+  puts $lef "    PORT\n      LAYER M6 ;\n        RECT 0 0 $tap_width $tap_height ;\n    END\n  END $net_name"
+  puts $lef "END ir_tap_$net_name\nEND LIBRARY"
+  close $lef
+  read_lef $out/ir_tap_$net_name.lef
+  set master [[ord::get_db] findMaster ir_tap_$net_name]
+
+  # Place a tap on every row at every column, each inside its row
+  set placed 0
+  set tap_watts 0.0
+  foreach tap $taps {
+    lassign $tap name instance x low high watts
+    set x1 [expr {round(($x - $tap_width / 2) * $dbu)}]
+    set y1 [expr {round($low * $dbu)}]
+    set y2 [expr {$y1 + [$master getHeight]}]
+    set inside 0
+    foreach row [dict get $rows $instance] {
+      lassign $row row_x1 row_y1 row_x2 row_y2
+      if {$y1 >= $row_y1 && $y2 <= $row_y2 && $x1 >= $row_x1 && $x1 + [$master getWidth] <= $row_x2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      error "tap $name at ($x, $low) lies on no M6 row of $net_name in $instance"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x1 $y1
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $net_name] connect $net
+    if {$watts > 0} {
+      set_pdnsim_inst_power -inst $name -power $watts
+      set tap_watts [expr {$tap_watts + $watts}]
+    }
+    incr placed
+  }
+  puts [format "%d taps on the slices' %s rows, %.3f mW" $placed $net_name [expr {$tap_watts * 1e3}]]
+} else {
+  error "IR_SLICE_CURRENT is $mode, not spread, tied or lumped"
+}
+
+# Feed the net at the bump points of the sign-off configuration only, each a
+# square as wide as the M9 strap under it
+set wire [odb::dbSWire_create $net ROUTED]
+foreach port [$net getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    }
+    odb::dbBPin_destroy $pin
+  }
+}
+set port [lindex [$net getBTerms] 0]
+if {$port eq ""} {
+  set port [odb::dbBTerm_create $net ${net_name}_bumps]
+}
+set pin [odb::dbBPin_create $port]
+set points [open $::env(IR_SOURCES)]
+set count 0
+foreach line [split [read $points] "\n"] {
+  if {[regexp "^sources\\.$net_name = (.*)" $line -> list]} {
+    foreach point [regexp -all -inline {\["M9", [-0-9.]+, [-0-9.]+\]} $list] {
+      regexp {"M9", ([-0-9.]+), ([-0-9.]+)} $point -> x y
+      odb::dbBox_create $pin [$tech findLayer M9] [ord::microns_to_dbu [expr {$x - 1.0}]] \
+        [ord::microns_to_dbu [expr {$y - 1.0}]] [ord::microns_to_dbu [expr {$x + 1.0}]] \
+        [ord::microns_to_dbu [expr {$y + 1.0}]]
+      incr count
+    }
+  }
+}
+close $points
+if {$count == 0} {
+  error "no bump points of $net_name in $::env(IR_SOURCES)"
+}
+$pin setPlacementStatus FIRM
+puts "$net_name: $count bump points"
+
+# Solve at the typical corner's supply
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+puts "IR SPREAD DONE $net_name $mode"
