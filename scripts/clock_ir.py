@@ -209,6 +209,48 @@ def slice_pin_drops(top_rows, instance, placement, slice_def, net):
     return drops, "top nodes on the slice's M6 pins"
 
 
+def read_spread(folder, supply, instances, cells, top_cells):
+    """The top's drop under each slice clock cell, and at its own clock cells, in the run with
+    the slices' current spread."""
+    sites = {}
+    with open(need(folder / "sites.tsv", "site table of the spread run"), newline="") as stream:
+        reader = csv.DictReader(stream, delimiter="\t")
+        for number, row in enumerate(reader, start=2):
+            try:
+                sites[row["cell"]] = (int(row["column"]),
+                                      {net: [int(value) for value in row[f"{net}_rows"].split(",")] for net in NETS})
+            except (AttributeError, KeyError, TypeError, ValueError):
+                raise CheckError(f"{folder / 'sites.tsv'}:{number}: unreadable row {row}")
+    expected = defaultdict(int)
+    with open(need(folder / "taps.tsv", "tap table of the spread run"), newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            expected[row["net"]] += 1
+    drops = {}
+    own = {}
+    for net in NETS:
+        worst = worst_by_instance(read_voltages(folder / f"{net}.voltage.csv", supply))
+        taps = {name: pct for name, pct in worst.items() if name.startswith("ir_tap_")}
+        missing = sorted(name for name in top_cells if name not in worst)
+        if missing:
+            raise CheckError(f"{folder / (net + '.voltage.csv')}: no row of {len(missing)} top clock cells, "
+                             f"such as {', '.join(missing[:3])}")
+        own[net] = {name: worst[name] for name in top_cells}
+        if not expected[net] or len(taps) != expected[net]:
+            raise CheckError(f"{folder / (net + '.voltage.csv')}: {len(taps)} taps of the {expected[net]} "
+                             f"that taps.tsv lists")
+        for instance in instances:
+            for name in cells:
+                if name not in sites:
+                    raise CheckError(f"{folder / 'sites.tsv'}: no row of clock cell {name}")
+                column, rows = sites[name]
+                try:
+                    drops[instance, name, net] = max(taps[f"ir_tap_{instance}_{net}_{row}_{column}"]
+                                                     for row in rows[net])
+                except KeyError as error:
+                    raise CheckError(f"no voltage of tap {error} under {instance}/{name}")
+    return drops, own
+
+
 def run_summary(folder):
     """Power and date of a sign-off run, to name the run that the figures come from."""
     report = folder / "report.json"
@@ -308,6 +350,9 @@ def main():
                         help="judge the top's share alone, before the slice has a run: its own clock cells "
                              "against --limit-pct and its drop at every slice power pin against --pin-limit-pct")
     parser.add_argument("--pin-limit-pct", type=float, help="the top's share at the slice power pins")
+    parser.add_argument("--spread-run", type=Path,
+                        help="folder of the top's IR with each slice cell's current at its place (make ir-spread); "
+                             "at every slice clock cell the higher of its drop and the single node's is taken")
     args = parser.parse_args()
     if args.top_only:
         if args.pin_limit_pct is None:
@@ -369,30 +414,52 @@ def main():
                 say(f"{instance} ({master}, {orient}) {net}: top drop {min(drops):.3f} to {max(drops):.3f}% "
                     f"over {len(drops)} points, from {source}")
 
+        # Take the top's drop under each slice clock cell from the spread run
+        spread = {}
+        if args.spread_run:
+            say(f"spread run: {args.spread_run}")
+            spread, spread_own = read_spread(args.spread_run, supply, args.instances, slice_cells, top_cells)
+            for net in NETS:
+                top_own[net] = {name: max(top_own[net][name], spread_own[net][name]) for name in top_cells}
+            say("top's own clock cells: the higher of the two runs' drops, worst " +
+                ", ".join(f"{net} {max(top_own[net].values()):.3f}%" for net in NETS))
+
+        def top_term(instance, name, net):
+            single = at_pins[instance, net]
+            return max(single, spread[instance, name, net]) if spread else single
+
         # Sum both levels at every clock cell
         rows = []
+        higher = 0
         for instance in args.instances:
-            pins = sum(at_pins[instance, net] for net in NETS)
+            single = sum(at_pins[instance, net] for net in NETS)
             for name, (master, _, _) in slice_cells.items():
                 own = sum(slice_own[net][name] for net in NETS)
-                rows.append((own + pins, f"{instance}/{name}", master, own, pins))
+                spread_sum = sum(spread[instance, name, net] for net in NETS) if spread else float("nan")
+                pins = max(single, spread_sum) if spread else single
+                higher += spread_sum > single
+                rows.append((own + pins, f"{instance}/{name}", master, own, pins, single, spread_sum))
         for name, (master, _, _) in top_cells.items():
             own = sum(top_own[net][name] for net in NETS)
-            rows.append((own, name, master, own, 0.0))
+            rows.append((own, name, master, own, 0.0, 0.0, 0.0))
         rows.sort(reverse=True)
 
         args.report.parent.mkdir(parents=True, exist_ok=True)
         with open(args.report, "w") as stream:
-            stream.write("cell\tmaster\ttotal_pct\tlevel_pct\tslice_pins_pct\n")
-            for total, name, master, own, pins in rows:
-                stream.write(f"{name}\t{master}\t{total:.4f}\t{own:.4f}\t{pins:.4f}\n")
+            stream.write("cell\tmaster\ttotal_pct\tlevel_pct\ttop_pct\tsingle_node_pct\tspread_pct\n")
+            for total, name, master, own, pins, single, spread_sum in rows:
+                stream.write(f"{name}\t{master}\t{total:.4f}\t{own:.4f}\t{pins:.4f}\t{single:.4f}\t{spread_sum:.4f}\n")
+        if spread:
+            say(f"top's drop under a slice clock cell: the spread run's is higher at {higher} of "
+                f"{len(args.instances) * len(slice_cells)}, the single node's at the rest")
         say(f"worst clock cells (VDD drop plus VSS rise, % of {supply} V):")
-        for total, name, master, own, pins in rows[:10]:
-            say(f"  {total:6.3f}%  {name} ({master}): own level {own:.3f}%, top at slice pins {pins:.3f}%")
+        for total, name, master, own, pins, single, spread_sum in rows[:10]:
+            say(f"  {total:6.3f}%  {name} ({master}): own level {own:.3f}%, top {pins:.3f}% "
+                f"(single node {single:.3f}%, spread {spread_sum:.3f}%)")
         # For information only: each rail alone, summed over both levels. The
         # check holds the sum of both rails, the drop of the cell's supply.
         for net in NETS:
-            alone = [(slice_own[net][name] + at_pins[instance, net], f"{instance}/{name}")
+            alone = [(slice_own[net][name] + top_term(instance, name, net), f"{instance}/{name}")
                      for instance in args.instances for name in slice_cells]
             alone += [(top_own[net][name], name) for name in top_cells]
             worst, where = max(alone)

@@ -153,12 +153,12 @@ $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 ir-spread: $(IR_SPREAD_OUTPUTS)
 
 .PHONY: clock-ir
-clock-ir:
+clock-ir: $(IR_SPREAD_OUTPUTS)
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/clock_ir.py --top-run $(CLOCK_IR_TOP) --slice-run $(CLOCK_IR_SLICE) \
 	  --top-def $(BUILD)/maracas_alb/final.def --slice-def $(BUILD)/alb_slice/final.def \
 	  --instances $(FLAT_INSTANCES) --liberty $(CLOCK_IR_LIBERTY) --limit-pct $(CLOCK_IR_LIMIT_PCT) \
-	  --report $(CHECKS_DIR)/clock_ir.tsv
+	  --spread-run $(IR_SPREAD_DIR) --report $(CHECKS_DIR)/clock_ir.tsv
 
 # IR drop maps of each rail at the workload's power, from each level's sign-off run, and
 # at 1.25 times that power, to which a static drop scales
