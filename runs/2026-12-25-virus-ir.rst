@@ -265,12 +265,143 @@ slice first, each into a folder of its own, on 8 and 12 pinned cores::
 ``make handoff`` on the same build read every view back with CHECK VIEWS
 PASS at both levels, 36 files in the manifest.
 
+The slices' current spread over their area
+------------------------------------------
+
+Sign-off's top IR draws each slice's 62.45 mW at one node, tied by 1 mOhm
+links to the middle of every M6 pin row of the slice. That node also ties
+the 65 rows of each rail to each other at the middle column. To bound that
+model, ``make ir-spread`` solves the routed top again with each slice cell's
+current at its own place. ``scripts/slice_currents.py`` takes every cell's
+power from the slice's sign-off run (``power/instances.tsv``, virus window),
+maps its centre through the placement and orientation of ``u_slice0`` to
+``u_slice3`` in the top's final DEF (slices 0 and 1 are mirrored), and
+shares it between the M6 rows of each rail just below and just above it, by
+distance, in 1.08 um columns. That is where the slice's own grid hands the
+current to its pin rows, which the top's M7 straps meet every 2.7 um. An
+SRAM is cut into 0.27 um points, since it draws over its whole area.
+``flow/maracas_alb/ir_spread.tcl`` then turns the slices' M6 pins into plain
+rows of the top's nets and places a small tap on every row in every column
+(25,220 a rail), each carrying its share. The top's own cells take the power
+of the top's sign-off run, and the feeds are the 400 bump points of each
+rail in ``signoff/maracas_alb.power.toml``, as in sign-off.
+
+The same script with ``IR_SLICE_CURRENT=lumped`` gives each slice its whole
+power at its own pins, as sign-off does, which checks the script against
+sign-off. Run in OpenROAD, as sign-off is, it reproduced sign-off's voltage
+files of run E exactly: 55,018 rows of each rail, largest difference 0.0 mV.
+The router's own solver, on the same script and database, read 8.05 mV
+(VDD) and 7.66 mV (VSS) where sign-off reads 6.92 and 6.68 mV, so the spread
+run uses OpenROAD. A third variant, ``tied``, spreads the current but keeps
+each slice's pin node, to show what the tie alone does. All runs were on run
+E's build, two nets side by side on 3 pinned cores:
+
+===============================  ==========  ==========  ==========  =========
+Run of the routed top            block       worst VDD   worst VSS   wall time
+                                 power
+===============================  ==========  ==========  ==========  =========
+sign-off, run E                  275.75 mW   0.989%      0.954%      820 s
+lumped, OpenROAD                 275.75 mW   0.989%      0.954%      98 s
+lumped, the router's solver      275.75 mW   1.150%      1.094%      6 s
+spread, tied at the slice node   275.75 mW   1.002%      0.985%      103 s
+spread (``make ir-spread``)      275.75 mW   1.155%      1.149%      63 s
+===============================  ==========  ==========  ==========  =========
+
+The total current agrees in every run (25.961 mW of the top's own cells and
+4 x 62.448 mW of slice cells). The top's own cells read on average 0.87 mV
+(VDD) and 1.35 mV (VSS) more drop with the current spread, at most 2.6 and
+2.9 mV. The worst points stay where sign-off puts them, the occupancy
+buffers in the north strip over the spine (``input2324``, 6.92 to 8.09 mV).
+With the tie kept, the top's cells are within 1.2 mV of sign-off. Most of
+the difference is therefore the tie, which acts as a conductor of almost no
+resistance down the middle of each slice, and not the place of the current.
+The slice's real grid ties its rows through its M5 columns, with resistance,
+and neither run models that. The spread run leaves it out and is the upper
+bound. The tied run keeps an ideal tie and is close to sign-off.
+
+Under each slice cell the spread run's drop ranges from 0.01% to 0.80%
+(VDD) and 0.83% (VSS) per rail. The single node reads 0.27% to 0.54%. The
+highest taps sit at the slices' inner corners next to the spine's north end.
+
+The 20 worst slice clock cells of run E's sum, the top's drop by both rails
+summed (% of 0.7 V):
+
+==================================  ========  ===========  ========  ===========  ========
+Cell                                slice     top, single  top,      sum, single  sum,
+                                              node         spread    node         spread
+==================================  ========  ===========  ========  ===========  ========
+``u_slice0/clkbuf_memory_7``        0.423     1.043        0.980     1.466        1.403
+``u_slice0/clkbuf_leaf_1__06166_``  0.400     1.043        0.986     1.443        1.386
+``u_slice0/clkbuf_memory_6``        0.389     1.043        0.867     1.432        1.256
+``u_slice0/clkbuf_6_7__f_clk``      0.386     1.043        1.071     1.429        1.457
+``u_slice0/clkbuf_leaf_43_clk``     0.368     1.043        1.086     1.411        1.454
+``u_slice0/clkbuf_leaf_44_clk``     0.358     1.043        1.050     1.401        1.408
+``u_slice0/clkbuf_leaf_59_clk``     0.346     1.043        1.014     1.389        1.360
+``u_slice0/clkbuf_leaf_89_clk``     0.345     1.043        1.041     1.389        1.387
+``u_slice0/clkbuf_leaf_45_clk``     0.345     1.043        1.035     1.388        1.380
+``u_slice0/clkbuf_leaf_91_clk``     0.342     1.043        1.043     1.386        1.385
+``u_slice0/clkbuf_leaf_3__06166_``  0.332     1.043        1.071     1.375        1.402
+``u_slice0/clkbuf_memory_5``        0.331     1.043        0.574     1.375        0.905
+``u_slice0/clkbuf_6_12__f_clk``     0.324     1.043        1.037     1.368        1.362
+``u_slice0/clkbuf_leaf_50_clk``     0.323     1.043        0.601     1.366        0.924
+``u_slice0/clkbuf_leaf_88_clk``     0.323     1.043        1.070     1.366        1.393
+``u_slice0/clkbuf_leaf_0__06160_``  0.319     1.043        0.753     1.362        1.072
+``u_slice0/clkbuf_leaf_0_clk``      0.316     1.043        0.726     1.360        1.042
+``u_slice0/clkbuf_6_8__f_clk``      0.315     1.043        0.727     1.358        1.042
+``u_slice0/clkbuf_leaf_92_clk``     0.310     1.043        1.004     1.354        1.314
+``u_slice0/clkbuf_leaf_65_clk``     0.306     1.043        0.839     1.349        1.145
+==================================  ========  ===========  ========  ===========  ========
+
+The spread figure under a cell is the worse of the two rows that feed it,
+in its column, on each rail. Over all 1,280 slice clock cells the spread run
+reads higher at 596. Slice 0's single node is the worst of the four, so its
+cells gain little. Slices 1 and 2, whose nodes read 0.661% and 0.863% (both rails), gain
+most at their inner edges: ``u_slice1/clkbuf_leaf_43_clk`` sums to 1.565%
+(0.368% in the slice, 1.198% from the spread run, 0.661% from the single
+node), against 1.6%.
+
+``make clock-ir`` now depends on ``make ir-spread`` (through a hash of its
+inputs, so that it asks the flow to rebuild nothing) and takes, at every
+slice clock cell, the higher of the two top terms, and at every top clock
+cell the higher of the two runs' own drops. In ``make signoff`` it still
+runs after both sign-offs, whose outputs it reads. On run E's build it now
+fails::
+
+    top's own clock cells: the higher of the two runs' drops, worst VDD 0.956%, VSS 0.927%
+    top's drop under a slice clock cell: the spread run's is higher at 596 of 1280, the single node's at the rest
+       1.712%  clkbuf_leaf_55_clk (BUFx12f_ASAP7_75t_R): own level 1.712%, top 0.000% (single node 0.000%, spread 0.000%)
+    1412 clock cells, worst 1.712% against 1.6%, 8 over; table in build/checks/clock_ir.tsv
+    CLOCK IR FAIL: 8 clock cells over 1.6%
+
+The misses are 8 of the top's own clock cells in the spine, from 1.614% to
+1.712% (``clkbuf_leaf_55_clk`` at (250.668, 177.66): VDD 0.850% and VSS
+0.862% spread, 0.711% and 0.648% in sign-off). No slice clock cell is over.
+The cause is the slices' current near the spine, drawn at the slices' inner
+edges instead of at their middle, on a grid without the ideal tie. With the
+tie kept, the same cell reads 1.396%. The design was not changed for it, and
+the miss stands in ``signoff/pending``.
+
+The new inputs of the step were each seen to fail once, on copies of the
+spread run's folder::
+
+    VDD file cut after 40,000 lines   no row of 132 top clock cells, such as clk_delay_0, ...
+    VSS file cut inside a line        VSS.voltage.csv:55962: unreadable row {... 'Voltage': None}
+    97 tap rows taken out             VDD.voltage.csv: 25123 taps of the 25220 that taps.tsv lists
+    no sites.tsv, or no folder        no site table of the spread run at .../sites.tsv
+    no slice power report             (make ir-spread) sha256sum: ... No such file or directory
+
+``scripts/slice_currents.py`` took 6 s, ``make ir-spread`` 70 s in all and
+``make clock-ir`` 12 s.
+
 Not run or not settled
 ----------------------
 
-* The slice terms of the clock-cell sum still rest on the one node that
-  sign-off's top IR gives each slice, fed at the slice's middle column; the
-  sum takes the worst rail at that node for every clock cell of the slice.
+* Neither top run models the slice's own M5 columns, which tie its M6 rows
+  inside the slice. The spread run leaves the tie out (upper bound), and
+  sign-off's run puts an ideal one at the slice's middle. Copying the
+  slice's M5 columns and V5 vias into the spread run would narrow the two.
+* The spread run was made on run E's build only; ``make signoff`` has not
+  been run with the changed check.
 * No IR solve at 1.25 times the power; those figures are scaled.
 * Glitch power, dynamic drop, current density, and the drop in the bumps
   and the package.
