@@ -437,6 +437,7 @@ module alb_tb;
   logic [31:0]  count_dec_err [NPIPE];
   longint       shared_seen [NPIPE];
   longint       shared_taken [NPIPE];
+  longint       shared_slack [NPIPE];
   bit           shared_unknown [NPIPE];
   longint       shared_reads = 0;
   logic [31:0]  cong_ctrl;
@@ -466,6 +467,7 @@ module alb_tb;
   function automatic void clear_shared(int p);
     shared_seen[p] = 0;
     shared_taken[p] = 0;
+    shared_slack[p] = 0;
     shared_unknown[p] = 1'b0;
   endfunction
 
@@ -1109,14 +1111,19 @@ module alb_tb;
 
   // A read returns the events up to some cycle between its address phase and its completion,
   // and clears them, so it lies between the count at the two times and leaves the rest behind.
+  // After a read of a saturated count the slack is the number of events that may or may not
+  // have been cleared with it.
   function automatic void shared_read_complete(ahb_request_t request, int response, logic [31:0] data);
     int     p;
+    longint issued;
     longint lowest;
     longint highest;
+    longint taken_low;
     p = shared_read_pipe(request);
     if (p < 0 || !shared_issue_seen.exists(request.id))
       return;
-    lowest = shared_issue_seen[request.id] - shared_taken[p];
+    issued = shared_issue_seen[request.id];
+    lowest = issued - shared_taken[p] - shared_slack[p];
     highest = shared_count(p);
     shared_issue_seen.delete(request.id);
     if (request.epoch != model_epoch)
@@ -1134,7 +1141,18 @@ module alb_tb;
     `CHECK(longint'(data) >= lowest && longint'(data) <= highest,
            (lowest == highest) ? $sformatf("pipe %0d: CNT_SHARED reads %0d, model %0d", p, data, lowest) :
            $sformatf("pipe %0d: CNT_SHARED read in traffic gave %0d, model %0d to %0d", p, data, lowest, highest));
-    shared_taken[p] += longint'(data);
+
+    // The saturated value does not tell which events the read took, only that it took every
+    // event up to its address phase.
+    if (data == 32'hFFFF_FFFF && highest == 64'hFFFF_FFFF) begin
+      shared_taken[p] = issued;
+      shared_slack[p] = shared_seen[p] - issued;
+      return;
+    end
+    taken_low = shared_taken[p] + longint'(data);
+    shared_taken[p] = (taken_low > issued) ? taken_low : issued;
+    shared_slack[p] = ((taken_low + shared_slack[p] < shared_seen[p]) ? taken_low + shared_slack[p] : shared_seen[p])
+                      - shared_taken[p];
   endfunction
 
   // Register write seen by the model when its address phase is taken
@@ -4095,6 +4113,118 @@ module alb_tb;
     check_pipe_counters("random");
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // 13. Shared-bucket counter at saturation
+
+  // Saturation takes 2^32 events, so this test asks a top around the bench to deposit a count a
+  // few events below it into every pipe's counter register. The sign-off runs never name it.
+  localparam logic [31:0] SHARED_MAX = 32'hFFFF_FFFF;
+  localparam int SATURATION_BELOW = 3;
+  localparam int SATURATION_TRAFFIC = 4000;
+
+  logic [31:0] shared_deposit_value;
+  event        shared_deposit_request;
+  int          shared_deposits_done = 0;
+
+  task automatic deposit_shared(logic [31:0] value);
+    int done;
+    wait_drained();
+    done = shared_deposits_done;
+    shared_deposit_value = value;
+    ->shared_deposit_request;
+    for (int i = 0; i < 4 && shared_deposits_done == done; i++)
+      wait_clk(1);
+    if (shared_deposits_done == done) begin
+      fail("no deposit of CNT_SHARED was made; this test runs only inside tests/bench/alb_saturation_tb.sv");
+      return;
+    end
+    for (int p = 0; p < pipe_count; p++) begin
+      shared_taken[p] = shared_seen[p] - longint'(value);
+      shared_slack[p] = 0;
+    end
+    progress($sformatf("deposit: CNT_SHARED of every pipe set to %h through its register's hierarchical name", value));
+  endtask
+
+  task automatic expect_shared_value(int p, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_shared(p, value);
+    `CHECK(value == expected, $sformatf("pipe %0d: %s: CNT_SHARED reads %h, expected %h", p, what, value, expected));
+  endtask
+
+  // Alternate flows A and B of a fresh bucket, so every decision after the first is an event
+  task automatic alternate_flows(ref bit used [NPIPE][512], input int events);
+    logic [95:0] a;
+    logic [95:0] b;
+    for (int p = 0; p < pipe_count; p++) begin
+      bit fresh [512];
+      fresh = used[p];
+      shared_pair(p, fresh, a, b);
+      used[p] = fresh;
+      push_offer(p, a, 20);
+      for (int i = 1; i <= events; i++)
+        push_offer(p, again((i % 2) ? b : a), 1);
+    end
+  endtask
+
+  task automatic test_saturation();
+    bit          used [NPIPE][512];
+    logic [31:0] value;
+    int          counts [3];
+    int          reads;
+
+    power_up();
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'(SHARED_BOUND));
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'h7FFF);
+    load_group(-1, SHARED_A_GROUP, {112'h0, 8'h80 | 8'd30, 8'h80 | 8'd31});
+    load_group(-1, SHARED_B_GROUP, {112'h0, 8'h80 | 8'd31, 8'h80 | 8'd32});
+    wait_running();
+    traffic(1'b1);
+    for (int p = 0; p < pipe_count; p++)
+      for (int i = 0; i < 512; i++)
+        used[p][i] = 1'b0;
+
+    // stop one short of saturation, reach it exactly, and pass it
+    counts = '{SATURATION_BELOW - 1, SATURATION_BELOW, SATURATION_BELOW + 7};
+    foreach (counts[k]) begin
+      logic [31:0] expected;
+      expected = (counts[k] >= SATURATION_BELOW) ? SHARED_MAX : SHARED_MAX - 32'(SATURATION_BELOW - counts[k]);
+      deposit_shared(SHARED_MAX - 32'(SATURATION_BELOW));
+      alternate_flows(used, counts[k]);
+      wait_drained();
+      for (int p = 0; p < pipe_count; p++) begin
+        expect_shared_value(p, expected, $sformatf("%0d events after the deposit", counts[k]));
+        expect_shared_value(p, 0, $sformatf("read after the read of %h", expected));
+      end
+      progress($sformatf("%0d events on %h: every pipe read, expecting %h and then 0", counts[k],
+                         SHARED_MAX - 32'(SATURATION_BELOW), expected));
+    end
+
+    // Read a saturated count in traffic that makes an event every cycle, so the read's own cycle
+    // has one. The saturated value does not show that cycle, so a lost event of it looks like a
+    // read one cycle later. The reads that follow, below saturation, must each keep theirs.
+    deposit_shared(SHARED_MAX - 32'(SATURATION_BELOW));
+    alternate_flows(used, SATURATION_TRAFFIC);
+    while (offers[0].size() > SATURATION_TRAFFIC - 20 || offers[NPIPE - 1].size() > SATURATION_TRAFFIC - 20)
+      @(posedge clk);
+    for (int p = 0; p < pipe_count; p++) begin
+      `CHECK(offers[p].size() > 0, $sformatf("pipe %0d: traffic ended before its saturated read", p));
+      expect_shared_value(p, SHARED_MAX, "read in traffic after 20 events");
+    end
+    reads = 0;
+    while (offers[0].size() > 0 || offers[NPIPE - 1].size() > 0) begin
+      for (int p = 0; p < pipe_count; p++) begin
+        read_shared(p, value);
+        reads++;
+      end
+    end
+    wait_drained();
+    for (int p = 0; p < pipe_count; p++)
+      read_shared(p, value);
+    `CHECK(reads >= NPIPE, $sformatf("only %0d CNT_SHARED reads in traffic after the saturated reads", reads));
+    progress($sformatf("saturated counts read in traffic, expecting %h, and %0d reads after them checked against the model",
+                       SHARED_MAX, reads));
+  endtask
+
   // Each test in its own process. A run may name several tests, which then follow one another
   // in the order given, and only the first starts from the resets.
   string test_list [$];
@@ -4240,6 +4370,17 @@ module alb_tb;
     end
   end
 
+  initial begin
+    int position;
+    wait (test_started);
+    position = test_position("saturation");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      test_saturation();
+      test_turn++;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------------
   // Test selection
 
@@ -4275,7 +4416,7 @@ module alb_tb;
     foreach (test_list[i]) begin
       case (test_list[i])
         "virus", "cases", "secded", "saturate", "bucket", "flush", "resets", "reset_offsets",
-        "registers", "counters", "occupancy", "random": ;
+        "registers", "counters", "occupancy", "random", "saturation": ;
         default: fail($sformatf("unknown test %s", test_list[i]));
       endcase
       if (test_position(test_list[i]) != i)

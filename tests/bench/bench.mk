@@ -80,6 +80,53 @@ bench-reset-sync:
 	if [ -n "$$failed" ]; then echo "bench-reset-sync FAIL:$$failed"; exit 1; fi; \
 	echo "bench-reset-sync PASS: $(words $(BENCH_SYNC_TESTS)) tests at seeds $(BENCH_SYNC_SEEDS)"
 
+# shared-bucket counter at saturation, from a deposited count
+BENCH_SATURATION_DIR := $(BENCH_DIR)/saturation
+BENCH_SATURATION_SEED ?= 1
+BENCH_SATURATION_DEPOSITS := 4
+
+.PHONY: bench-saturation
+bench-saturation: private TOOL_THREADS = $(BENCH_THREADS)
+bench-saturation:
+	@echo "shared-bucket counter at saturation on $(BENCH_RTL_ROOT)/rtl, seed $(BENCH_SATURATION_SEED), cores $(BENCH_CPUS)"
+	@test -s $(BENCH_RTL_ROOT)/rtl/slice/alb_pipe_regs.sv || { echo "no pipe registers in $(BENCH_RTL_ROOT)/rtl"; exit 1; }
+	@rm -rf $(BENCH_SATURATION_DIR)
+	@mkdir -p $(BENCH_SATURATION_DIR)
+	@printf '%s\n' $(BENCH_RTL) tb/alb_tb.sv tests/bench/alb_saturation_tb.sv > $(BENCH_SATURATION_DIR)/files.f
+	@code=0; $(BENCH_PIN) $(call bench_command,$(BENCH_SATURATION_DIR)/files.f,alb_saturation_tb,$(BENCH_SATURATION_SEED),\
+	  +test=saturation +seed=$(BENCH_SATURATION_SEED)) > $(BENCH_SATURATION_DIR)/sim.log 2>&1 || code=$$?; \
+	  log=$(BENCH_SATURATION_DIR)/sim.log; \
+	  grep -E '^\[.*\] saturation: |^DEPOSIT ' $$log || true; \
+	  grep -E '^BENCH FAIL' $$log | head -10 || true; \
+	  deposits=$$(grep -c '^DEPOSIT ' $$log || true); \
+	  echo "simulator exit status $$code, $$deposits of $(BENCH_SATURATION_DEPOSITS) deposits"; \
+	  if $(call bench_passed,$$log,$$code) && [ "$$deposits" = $(BENCH_SATURATION_DEPOSITS) ]; then \
+	    echo "bench-saturation PASS"; \
+	  else \
+	    echo "bench-saturation FAIL, see $$log"; exit 1; \
+	  fi
+
+# The same run on a copy of the RTL whose count wraps must fail at a read of the saturated count.
+BENCH_WRAP_DIR := $(BENCH_DIR)/saturation_wrap
+BENCH_WRAP_PATCH ?= tests/cases/shared_count_wraps.patch
+
+.PHONY: bench-saturation-wrap
+bench-saturation-wrap:
+	@echo "saturation run on a copy of $(BENCH_RTL_ROOT)/rtl with $(BENCH_WRAP_PATCH)"
+	@rm -rf $(BENCH_WRAP_DIR)
+	@mkdir -p $(BENCH_WRAP_DIR)
+	@cp -r $(BENCH_RTL_ROOT)/rtl $(BENCH_WRAP_DIR)/
+	@patch -p1 -d $(BENCH_WRAP_DIR) < $(BENCH_WRAP_PATCH)
+	@if $(MAKE) --no-print-directory bench-saturation BENCH_RTL_ROOT=$(BENCH_WRAP_DIR) \
+	  BENCH_SATURATION_DIR=$(BENCH_WRAP_DIR)/run; then \
+	  echo "bench-saturation-wrap FAIL: the saturation run passed on a count that wraps"; exit 1; \
+	fi
+	@grep -q '^BENCH FAIL .* after the deposit: CNT_SHARED reads' $(BENCH_WRAP_DIR)/run/sim.log \
+	  || { echo "bench-saturation-wrap FAIL: the run failed, but not at a read of the saturated count"; exit 1; }
+	@echo "bench-saturation-wrap PASS: the saturation run fails on a count that wraps"
+
 FLOW_HELP += \
   "  bench-probe          probe of the virus run: every macro enabled and every level bit toggled" \
-  "  bench-reset-sync     reset runs with a synchronizer that takes a random extra cycle, over several seeds"
+  "  bench-reset-sync     reset runs with a synchronizer that takes a random extra cycle, over several seeds" \
+  "  bench-saturation     CNT_SHARED at saturation, from a deposited count" \
+  "  bench-saturation-wrap  the same on a copy of the RTL whose count wraps, which must fail"
