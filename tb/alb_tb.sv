@@ -1153,6 +1153,10 @@ module alb_tb;
     shared_taken[p] = (taken_low > issued) ? taken_low : issued;
     shared_slack[p] = ((taken_low + shared_slack[p] < shared_seen[p]) ? taken_low + shared_slack[p] : shared_seen[p])
                       - shared_taken[p];
+
+    // Start again from the read after one outside the bounds, so that one fault is reported once.
+    if (shared_slack[p] < 0)
+      shared_slack[p] = 0;
   endfunction
 
   // Register write seen by the model when its address phase is taken
