@@ -311,3 +311,66 @@ RTL and floorplan work. Its findings are R17 to R24.
      - minor
      - The sentences are corrected in the interface specification.
      - Reading of the corrected text.
+
+Review of the port-disable change
+---------------------------------
+
+The port-disable change of release 1.3 was given, with the requirements and
+the rest of the plan, to one further reviewer, who worked concrete cases by
+reading (R25 to R27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - Enabling a port reorders addresses that are not on it. A busy bucket
+       on its fallback, refreshed by every header and so busy through the
+       whole outage, returns to its stored port within a few cycles of the
+       enable while earlier headers are still on the fallback. Two
+       addresses of different groups share a bucket: B's fallback skips
+       disabled candidate 3 (port r) and takes candidate 4 (port q), and
+       enabling r moves B from q to r although the bucket's port never
+       changed. A flush written after the enable comes about ten cycles
+       too late.
+     - serious
+     - A port is enabled as a path set is changed: ``HOLD`` in every pipe,
+       wait for ``QUIET`` in each, clear the bit, clear ``HOLD``. A disable
+       moves only the addresses on the disabled port. The interface states
+       both outcomes and what an enable without the procedure does.
+     - Message ordering model with disable and enable actions, checking
+       order for every address not on a disabled port; its negative run
+       with enables outside the procedure. Bench ``port_disable`` runs in
+       the patched bench, both failing cases with and without the
+       procedure, against the reference model.
+   * - R26
+     - A core reset clears the mask, so a port whose link is down becomes a
+       candidate again after the reset.
+     - not a fault
+     - The core reset also writes every path set empty, so no port is
+       chosen until software loads path sets again, and core registers work
+       from the end of initialization (at most 300 cycles), long before
+       ``hdr_ready`` rises. The interface tells software to write the mask
+       before the path sets.
+     - Bench ``port_disable`` run in the patched bench: a core reset in
+       mid-traffic with a port disabled, the mask written after
+       initialization, then the path sets; no decision on the disabled
+       port.
+   * - R27
+     - The ECO had no clock or scan step for its new flops (64 at the top,
+       and 64 a pipe if the vector is registered). Hung on a gate's output
+       ahead of its leaf buffers a flop is early by that subtree, hung on a
+       leaf net it slows every flop there, and unstitched flops break full
+       scan.
+     - serious
+     - Each new flop is driven from a new leaf buffer of its existing
+       gate's tree, balanced to its neighbours, and stitched into the
+       nearest chain of its clock. A pipe may decode the vector in P5
+       without flops.
+     - The ECO's clock insertion, skew, clock-cell IR and scan shift runs
+       on both ECO databases.

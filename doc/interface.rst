@@ -146,6 +146,9 @@ it, including the one made in the previous cycle, for the tag as for the port
 and timestamp. A bucket whose timestamp has wrapped looks busy and keeps its
 port, which is safe for ordering.
 
+From release 1.3 a candidate whose port is disabled is not a valid
+candidate in any of these rules, whatever its valid bit (see Port disable).
+
 Same-address order holds while the path set is unchanged: a bucket changes
 its port only after every flow in it has been quiet for the bound. To change a
 path set without reordering, use the procedure under Path-set changes.
@@ -237,6 +240,17 @@ at edge *n* - 1 in slices 0 and 3. The filter state after a sample depends on
 every earlier sample since the reset. An occupancy value therefore reaches
 every selector within 7 cycles, against the 10 allowed.
 
+From release 1.3 the level code 0xFF is reserved for a disabled port (see
+Port disable), and the level of an enabled port saturates at 0xFE:
+
+    level = 0xFF                                          if the port is disabled
+    level = min(QUANT_MAX, 0xFE, (a >> 8) >> QUANT_SHIFT)  otherwise
+
+A ``QUANT_MAX`` of 0xFF, its reset value, therefore acts as 0xFE, and
+``CONG_CTRL`` still reads back the value written. Two enabled candidates at
+0xFE and 0xFF in release 1.2 tie at 0xFE in release 1.3, and the tie-break
+decides between them.
+
 Sampling counters
 -----------------
 
@@ -286,19 +300,25 @@ Offset   Name             Acc   Reset        Bits
 Core registers, global
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=======  =================  ====  ===========  ===============================================
-Offset   Name               Acc   Reset        Bits
-=======  =================  ====  ===========  ===============================================
-0x1000   ``CONG_CTRL``      RW    0x00FF_0002  [2:0] ``FILTER_SHIFT`` k; [10:8]
-                                               ``QUANT_SHIFT``; [23:16] ``QUANT_MAX``
-0x1004   ``SAMPLE_CMD``     WO    --           [8:0] ``GROUP``; [16] ``CLEAR``. Starts a
-                                               counter read
-0x1008   ``SAMPLE_STATUS``  RO    0            [0] ``BUSY``: a counter read is pending
-0x100C   ``SAMPLE_LO``      RO    0            counter bits [31:0] of the last read
-0x1010   ``SAMPLE_HI``      RO    0            counter bits [63:32] of the last read
-0x1014   ``SAMPLE_DROPS``   RW    0            samples dropped for counter reads; a write
-                                               of any value clears it
-=======  =================  ====  ===========  ===============================================
+=======  ===================  ====  ===========  ===============================================
+Offset   Name                 Acc   Reset        Bits
+=======  ===================  ====  ===========  ===============================================
+0x1000   ``CONG_CTRL``        RW    0x00FF_0002  [2:0] ``FILTER_SHIFT`` k; [10:8]
+                                                 ``QUANT_SHIFT``; [23:16] ``QUANT_MAX``
+0x1004   ``SAMPLE_CMD``       WO    --           [8:0] ``GROUP``; [16] ``CLEAR``. Starts a
+                                                 counter read
+0x1008   ``SAMPLE_STATUS``    RO    0            [0] ``BUSY``: a counter read is pending
+0x100C   ``SAMPLE_LO``        RO    0            counter bits [31:0] of the last read
+0x1010   ``SAMPLE_HI``        RO    0            counter bits [63:32] of the last read
+0x1014   ``SAMPLE_DROPS``     RW    0            samples dropped for counter reads; a write
+                                                 of any value clears it
+0x1018   ``PORT_DISABLE_LO``  RW    0            bit *p* set: egress port *p* is disabled
+                                                 (from release 1.3)
+0x101C   ``PORT_DISABLE_HI``  RW    0            bit *p* set: egress port 32 + *p* is
+                                                 disabled (from release 1.3)
+=======  ===================  ====  ===========  ===============================================
+
+In release 1.2 offsets 0x1018 and 0x101C are unmapped and complete with ERROR.
 
 Core registers, per pipe
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,6 +414,70 @@ an address. To change path sets in traffic without reordering:
 A flush alone does not keep order across a path-set change, since traffic can
 start again before the commit.
 
+Port disable (from release 1.3)
+-------------------------------
+
+``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` take egress ports out of every
+pipe's choice at once, for example when a port's link goes down, without a
+path-set change or a flush. Bit *p* of the 64-bit mask
+{``PORT_DISABLE_HI``, ``PORT_DISABLE_LO``} set means that port *p* is
+disabled. The mask is global and acts on every group of every pipe.
+
+A candidate whose port is disabled is not a valid candidate. The decide rule
+is otherwise unchanged:
+
+* The least-loaded choice and the fallback skip a disabled candidate. An
+  unordered header takes the least-loaded enabled candidate.
+* A busy bucket whose stored port is disabled is treated as one whose stored
+  port has left the path set. The header takes the fallback, and the bucket
+  keeps its stored port and is written with the header's tag and *now*. If
+  the port is enabled again while the bucket is still busy, the bucket's
+  headers return to it.
+* A group whose valid candidates are all disabled gives ``dec_err`` with
+  port 0, writes no bucket and counts in ``CNT_DEC_ERR``, as a group without
+  a valid candidate does. Such a decision is not sampled and does not count
+  in ``CNT_SHARED``.
+
+Disabling a port moves only the addresses whose current port, stored or
+fallback, is that port. Their order across the change is not kept, since
+headers sent before it may still be on the disabled link. Every other
+address keeps its port and its order, so you can disable a port at any time.
+
+Enabling a port can move addresses that are not on it, while their earlier
+headers are still in flight:
+
+* A busy bucket whose stored port is the enabled port returns from its
+  fallback to that port.
+* An address that is on its fallback, and whose fallback index lies past the
+  enabled candidate when counted from tag[3:0], moves to the enabled
+  candidate, although its bucket's stored port has not changed.
+
+Either move can reorder the address, and a flush written after the enable
+comes too late to prevent it. Enable ports as you change a path set:
+
+1. Set ``PIPE_CTRL.HOLD`` in every pipe (broadcast).
+2. Wait until ``PIPE_STATUS.QUIET`` reads 1 in every pipe.
+3. Clear the ports' bits in ``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI``.
+4. Clear ``HOLD`` in every pipe.
+
+Once every pipe has been quiet for the bound, every bucket is idle and every
+address takes a fresh least-loaded decision, so no address is reordered.
+
+A mask write takes effect per slice, counted from the core clock edge *w* at
+which the register takes the written value. The first header decided with
+the new mask is the one accepted at edge *w* - 1 or later in slices 1 and 2
+(pipes 2 to 5), and at edge *w* or later in slices 0 and 3 (pipes 0, 1, 6
+and 7). Every header accepted before that uses the old mask, and a header
+uses one mask for its whole decision. The register port completes the write
+after edge *w* + 1, so a header accepted after the write has completed is
+decided with the new mask in every pipe.
+
+The core reset clears the mask, and it also writes every path set empty, so
+no port is chosen after a reset until path sets are loaded again. After a
+core reset, write ``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` before you load
+path sets. Core registers work from the end of initialization, long before
+``hdr_ready`` rises.
+
 Flush
 -----
 
@@ -414,7 +498,8 @@ Each domain has its own reset, and either can be asserted alone.
 reset while ``rst_n`` is low and for 2 to 5 ``clk`` cycles after it rises.
 Then it initializes for at most 300 cycles: it writes every path-set row with all-zero
 codewords (no valid candidate), clears every bucket and every sampling
-counter. Registers return to their reset values. During reset and
+counter. Registers return to their reset values, ``PORT_DISABLE_LO`` and
+``PORT_DISABLE_HI`` included. During reset and
 initialization ``PORT_STATUS`` shows it, and core register accesses complete
 with ERROR. After initialization core registers work normally, so you can load
 path sets, but ``hdr_ready`` stays low until 65,536 cycles after the reset
@@ -466,6 +551,12 @@ two ordered decisions of one bucket in       the second compares its tag with th
 consecutive cycles or up to 7 apart          exactly as with 8 or more cycles between them
 AHB reset during an AHB core transfer        the transfer is abandoned (see Resets)
 two AHB transfers                            complete in issue order
+``PORT_DISABLE`` write and headers in        per slice, headers from edge *w* - 1 (slices 1
+traffic (from release 1.3)                   and 2) or *w* (slices 0 and 3) use the new mask;
+                                             see Port disable
+port enable and busy buckets (from           without the enable procedure, an address on a
+release 1.3)                                 fallback may move and be reordered; see Port
+                                             disable
 ===========================================  ==================================================
 
 Scan

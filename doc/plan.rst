@@ -499,3 +499,64 @@ Level            Width (um)   Height (um)   Area (um2)      Goal (um2)
 The die is 2.537 to 1, inside the 2.4 to 2.6 that the outline must meet. The
 top's regions start at 61.9% of their own area (the spine at 61.88%, the AHB
 corner at 60.75%), and its whole own area, channels included, at 21.0%.
+
+Port disable (from release 1.3)
+-------------------------------
+
+Release 1.3 adds the port-disable mask of the interface document as a
+functional ECO on release 1.2. The mask reaches the pipes through the
+existing congestion broadcast, so no pin, macro or outline changes at either
+level.
+
+``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` are 64 flops in the core
+register file, behind a clock gate enabled by (write OR reset). The
+quantizer's output register forces a disabled port's level to the reserved
+code 0xFF and clamps an enabled port's level at 0xFE:
+
+    level <= disabled[e] ? 0xFF : min(QUANT_MAX, 0xFE, scaled)
+
+The mask register takes a write at the core edge *w* of the write, and the
+quantizer's output register samples the forced value at edge *w* + 1. From
+there the mask travels with the levels, through the slices' congestion
+registers and the per-pipe copies.
+
+Each pipe forms a 64-bit disabled vector (level = 0xFF) beside its level
+copy. It is either registered from the slice's congestion register at the
+same edge as the copy, or decoded from the copy in P5, whichever times
+better. It must not be registered from the copy, which would put the mask a
+cycle behind the levels. P5 folds the vector into each candidate's valid bit
+before the score, the fallback index, the test for any valid candidate
+(``dec_err``) and the 64-bit valid-port mask. A forwarded port's membership
+test in P8 already reads that mask, so the one-cycle loop, the window and the
+flow-table writes are unchanged.
+
+The edge at which each slice first uses a new mask follows from the
+congestion path. A header accepted at edge *n* reads, in P5, the copy loaded
+at edge *n* + 4. In slices 1 and 2 that copy holds the quantizer output of
+edge *n* + 2, and in slices 0 and 3 that of edge *n* + 1:
+
+=========  ================================  =======================================
+Edge       Register that takes the new mask  First header that uses it
+=========  ================================  =======================================
+*w*        mask register                     none yet
+*w* + 1    quantizer output                  none yet
+*w* + 2    congestion register, slices 1, 2  none yet
+*w* + 3    copies in slices 1 and 2;         accepted at *w* - 1, slices 1 and 2
+           congestion register, slices 0, 3
+*w* + 4    copies in slices 0 and 3          accepted at *w*, slices 0 and 3
+=========  ================================  =======================================
+
+A header accepted at *w* - 1 in an inner slice is therefore decided with the
+new mask, although it was accepted before the write. The write's
+acknowledge leaves the core at edge *w* + 1, so every header accepted after
+the register port completes the write uses the new mask.
+
+The change costs 64 flops, 64 forces and the clamp at the top, and in each
+pipe 64 compares of eight bits, the candidate gating and, if the vector is
+registered, 64 flops. The RTL, bench and reference-model changes are one
+patch, which make applies to a copy of the frozen release 1.2 sources. Each
+level's ECO script reads release 1.2's final database, places only the new
+and changed cells, drives every new flop from a new leaf buffer of its
+existing clock gate's tree, balanced to its neighbours, and stitches it into
+the nearest scan chain of its clock (R27). Insertion, skew, the clock-cell IR
+sum and the scan shift simulation are run again on both ECO databases.
