@@ -349,3 +349,146 @@ of a case the same bucket.
        second run, at cycle 9, with P least-loaded from cycle 1 on. Repeat
        with bound 20 and cycles 20 and 21.
      - Second A on F at cycle 8 (20), on P at cycle 9 (21).
+
+Port disable (from release 1.3)
+-------------------------------
+
+Release 1.3 changes both models through its patch. ``make model`` runs the
+release 1.2 models and then the patched ones from the copy that the patch
+makes. The patched models keep every
+configuration above and add the port-disable mask.
+
+The message model gains a mask of disabled ports. A port can be disabled at
+any time, without a procedure, and is enabled under the HOLD and QUIET
+procedure: software sets ``HOLD``, waits for QUIET, clears the bit and clears
+``HOLD``. Enabling outside that procedure is an unexpected request, except in
+the negative configuration, where software may enable a port at any time.
+A disabled port is not a valid candidate, so the idle choice, the kept port
+and the fallback skip it, and a group whose candidates are all disabled gives
+``dec_err``: the header is decided, restarts the count since the last
+decision and sends no message. The order check now compares a delivered
+message with every earlier message of its address still in flight, rather
+than with a count of delivered messages, so that it can leave some out: a
+message on a port at the moment that port is disabled is exempt, since the
+specification does not keep order across a disable for an address on the
+disabled port. Every other message keeps the full check, so order is checked
+for every address that is not on a disabled port.
+
+The pipeline model's decision at P8 takes the group's candidates less a mask
+of disabled ports. Folding the mask into P5 changes what the membership test
+of a forwarded port reads, and it gives ``dec_err`` without a bucket write to
+groups that have valid candidates. The window's contents are unchanged,
+since a fallback still writes the kept port. Each header uses the mask of its
+own P5 cycle, and no stage between P5 and P8 holds anything that depends on
+it, so the model picks the mask freely at every decision, which covers a mask
+that changes in any cycle. The reference flow table decides with the same
+mask. A negative configuration tests a forwarded port against the path set
+without the mask.
+
+======================================  ==============================================
+Item                                    Size in the patched models
+======================================  ==============================================
+disabled ports, message model           at most one of the two at a time
+disabled ports, pipeline model          any subset, chosen afresh at each decision
+======================================  ==============================================
+
+With both ports allowed down at once, the message model's run took 317
+seconds on two threads, over the five-minute limit. With one port down, a group of one candidate still loses all its
+candidates, so ``dec_err`` is reached. The pipeline model's run with the core
+reset and the progress check (``flow_pipeline_reset``) leaves the mask out,
+because with it the run took 347 seconds. The mask holds no state in that
+model, so the reset loses nothing that the other runs with the mask do not
+cover, and its tags-and-reset twin keeps the mask.
+
+The figures below come from one ``make -C model/murphi`` of the patched
+models, on four cores with four threads (``CPUS=0-3 THREADS=4``), at the
+commit that added the mask to the models. ``flow_pipeline_reset`` took 347
+seconds with the mask in that run. It was run again alone without the mask,
+as the table gives it, and that figure comes from the repeat. The release 1.2
+runs of this configuration are the ones in the table of Results, made on two
+threads, so the times of the two tables are not comparable.
+
+======================================  ==================================  =====================================  ==========  =========
+Run (patched models)                    Change from the base model          Result                                 States      Time (s)
+======================================  ==================================  =====================================  ==========  =========
+``flow_order``                          none                                no error                               14,636,496  248
+``flow_pipeline``                       none (tags, mask, no core reset)    no error                               8,128,660   98
+``flow_pipeline_progress``              progress check, no tags             no error                               3,522,412   202
+``flow_pipeline_reset``                 one core reset, progress, no tags,  no error                               6,465,160   247
+                                        no mask
+``flow_pipeline_reset_tags``            one core reset allowed              no error                               16,257,400  246
+``flow_pipeline_read_new``              read returns the new data           no error                               7,185,124   84
+``flow_pipeline_window_5_read_new``     read-new, window of 5               no error                               5,981,254   75
+``flow_order_no_hold``                  commit allowed without HOLD         order                                  14,220      0
+``flow_order_flush_no_wait``            no wait after a flush               ownership                              269         0
+``flow_order_short_reset_wait``         reset wait of 2 cycles              ownership                              1,090       0
+``flow_order_never_quiet``              QUIET never rises                   progress (headers accepted again)      1,024,448   28
+``flow_order_enable_no_hold``           enable allowed without HOLD         order                                  71,884      0
+``flow_pipeline_window_5``              window of 5                         ownership                              842,178     7
+``flow_pipeline_forward_decision``      P9 holds the decision's port        data                                   66,094      0
+``flow_pipeline_idle_test_now``         idle test at its own stage's count  decision                               2,299,246   18
+``flow_pipeline_write_decision_port``   macro 0 takes the decision's port   data                                   56,212      0
+``flow_pipeline_never_quiet``           flush wait never ends, progress,    deadlock                               58,050      1
+                                        no tags
+``flow_pipeline_window_no_tag``         window entries without the tag      shared                                 60,593      0
+``flow_pipeline_tag_on_new_port``       macro 0 written on a new port only  data                                   68,840      0
+``flow_pipeline_membership_no_mask``    membership test without the mask    decision                               55,973      0
+======================================  ==================================  =====================================  ==========  =========
+
+``flow_order`` is the longest run of the patched set, most of it in the
+progress check, and is under the five-minute limit by less than a minute.
+
+The negative run ``flow_order_enable_no_hold`` stops on the first failing
+case of design review finding R25. An address's bucket holds the fast port,
+the port is disabled and the next header takes the slow fallback, the port is
+enabled without HOLD, and the header after it returns to the fast port and
+arrives ahead of the one on the slow path. The second failing case, a
+fallback that moves to an enabled candidate that lies before it, needs a
+third port, since with two ports a group without the bucket's port has only
+one candidate. The models do not reach it. The reference model's unit tests
+and the bench cover it.
+
+Findings of the patched models:
+
+* With enables under the procedure, disables at any time and order checked
+  for every message that was not on a port when it was disabled, no order,
+  ownership or progress error is reachable (run ``flow_order``). A disable
+  therefore needs no procedure.
+* An enable without the procedure reorders an address whose bucket is busy
+  on its fallback (run ``flow_order_enable_no_hold``).
+* With a mask that may change at every decision, every ordered decision of
+  the pipeline still equals the atomic one made with the same mask, and the
+  flow-table writes and tag compares are unchanged (runs ``flow_pipeline``
+  and ``flow_pipeline_reset_tags``). The forwarded port must be tested
+  against the mask of the deciding header: a test against the path set alone
+  keeps a disabled port (run ``flow_pipeline_membership_no_mask``).
+
+The counterexamples become these bench cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case (run)
+     - Header sequence and spacing
+     - Expected decisions
+   * - ``enable_return`` (``flow_order_enable_no_hold``)
+     - Bound 2,000. Group G has candidates on ports P and F. Address A at
+       cycle 0 with P least-loaded. Disable P, then A within the bound.
+       Enable P without HOLD, then A again within the bound of the last.
+     - First A on P, second A on F by fallback, third A on P. Repeat with the
+       enable procedure: the A after ``HOLD`` clears takes the least-loaded
+       port of an idle bucket.
+   * - ``enable_fallback_moves`` (reference model and bench only)
+     - Bound 2,000. Address A in group {P} sets the bucket. Address B of the
+       same bucket in a group whose candidates at tag[3:0] + 3 and
+       tag[3:0] + 4 are ports R and Q. Disable R, B within the bound. Enable
+       R without HOLD, then B again within the bound.
+     - A on P, B on Q by fallback, then B on R by fallback. The bucket's port
+       stays P throughout.
+   * - ``membership_mask`` (``flow_pipeline_membership_no_mask``)
+     - Bound 8. Address A at cycle 0 with P least-loaded, group {P, F}.
+       Disable P so that the mask reaches the second A's P5, then A at
+       cycles 1 to 8 (one run per spacing).
+     - Second A on F by fallback at every spacing, and the bucket's port
+       stays P.
