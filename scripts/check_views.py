@@ -44,6 +44,50 @@ foreach {path library_name} $argv_libs {
 """
 
 
+# Read one hand-off SDC in a session that holds only the hand-off views. The
+# session refuses source, and lists every command that the file defines, since
+# a stand-alone file may call only the timer's own commands.
+SDC_READ_BACK = r"""
+foreach path $argv_libs {
+  read_liberty $path
+}
+read_verilog $argv_netlist
+link_design $argv_top
+
+rename source ::read_back_source
+proc source {args} {
+  error "the constraints source [join $args]"
+}
+set known [info commands]
+puts "SDC BEGIN $argv_sdc"
+set code [catch {read_sdc $argv_sdc} message]
+puts "SDC END $code"
+if {$code} {
+  puts "SDC ERROR [string map {"\n" " "} $message]"
+}
+# Object handles that the timer hands out while reading are commands too
+foreach command [info commands] {
+  if {$command ni $known && ![regexp {^_[0-9a-f]+_p_[A-Za-z]+$} $command]} {
+    puts "SDC NEW COMMAND $command"
+  }
+}
+rename source {}
+rename ::read_back_source source
+puts "SDC CLOCKS [llength [all_clocks]]"
+
+# Read the parasitics after the constraints, so that the port loads count
+read_spef $argv_spef
+puts "SETUP BEGIN"
+check_setup -verbose
+puts "SETUP END"
+"""
+SOURCE_OR_PROC = re.compile(r"(^|[\[;{])\s*(source|proc)\s", re.M)
+SLACK_TOLERANCE = 0.01
+# A moved reference pin differs a little in early and late arrival and in the
+# clock path that it shares with each register, so its port slacks move too
+MOVED_TOLERANCE = 10.0
+
+
 class Mismatch(Exception):
     pass
 
@@ -361,6 +405,89 @@ def case_analysis(sdc_path, ports):
     return held
 
 
+def read_slacks(path):
+    """Worst endpoints that a layout session recorded: {(scope, side, endpoint): slack}."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) != 4:
+            raise Mismatch(f"{path}: unread line {line!r}")
+        found[tuple(words[:3])] = float(words[3])
+    if not found:
+        raise Mismatch(f"{path}: no worst endpoints")
+    return found
+
+
+def compare_slacks(project, read_back, tolerance):
+    """Differences between the worst endpoints with the project's constraints and with the hand-off file."""
+    problems = []
+    for key in sorted(set(project) | set(read_back)):
+        if key not in project or key not in read_back:
+            problems.append(f"worst {key[1]} endpoint of {key[0]} paths {key[2]} only "
+                            f"{'with the project constraints' if key in project else 'with the hand-off file'}")
+        elif abs(project[key] - read_back[key]) > tolerance:
+            problems.append(f"worst {key[1]} slack of {key[0]} paths at {key[2]}: {read_back[key]} ps with the "
+                            f"hand-off file, {project[key]} ps with the project's constraints")
+    return problems
+
+
+def read_back_sdc(sta, level, sdc, libs, netlist, spef):
+    """Problems of one hand-off SDC read alone, its number of clocks and its unconstrained endpoints."""
+    problems = []
+    text = Path(sdc).read_text()
+    for match in SOURCE_OR_PROC.finditer(text):
+        line = text.count("\n", 0, match.start(2)) + 1
+        problems.append(f"line {line} calls {match.group(2)}")
+
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write("".join(f"set argv_{name} {{{value}}}\n" for name, value in (
+            ("libs", " ".join(str(path) for path in libs)), ("netlist", netlist), ("top", level),
+            ("spef", spef), ("sdc", sdc))) + SDC_READ_BACK)
+        script.flush()
+        result = subprocess.run([sta, "-no_splash", "-exit", script.name], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=1800)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0:
+        problems.append(f"the timing session ended with {result.returncode}: {' | '.join(lines[-3:])}")
+    marks = {}
+    for index, line in enumerate(lines):
+        if line.split()[:2] in (["SDC", "BEGIN"], ["SDC", "END"], ["SETUP", "BEGIN"], ["SETUP", "END"]):
+            marks[" ".join(line.split()[:2])] = index
+    if len(marks) != 4:
+        problems.append("the timing session stopped before it had read the file and checked the setup")
+        return problems, 0, 0
+    for line in lines[marks["SDC BEGIN"] + 1:marks["SDC END"]]:
+        if re.search(r"warning|error", line, re.I):
+            problems.append(line.strip())
+    clocks = 0
+    for line in lines[marks["SDC END"]:marks["SETUP BEGIN"]]:
+        words = line.split()
+        if line.startswith(("SDC ERROR", "SDC NEW COMMAND")):
+            problems.append(line[4:].strip())
+        elif words[:2] == ["SDC", "CLOCKS"]:
+            clocks = int(words[2])
+    if not clocks:
+        problems.append("no clock")
+    # OpenSTA passes no clock through a clock gate whose test enable is held at 1,
+    # so shift mode leaves the gated registers' endpoints unconstrained with the
+    # project's constraints too. Those are counted here and judged by the caller;
+    # any other finding fails.
+    unconstrained = 0
+    heading = ""
+    for line in lines[marks["SETUP BEGIN"] + 1:marks["SETUP END"]]:
+        if not line.strip():
+            continue
+        if not line.startswith(" "):
+            heading = line.strip()
+            if re.fullmatch(r"Warning: There are \d+ unconstrained endpoints\.", heading):
+                continue
+        elif "unconstrained endpoints" in heading:
+            unconstrained += 1
+            continue
+        problems.append(f"check_setup: {line.strip()}")
+    return problems, clocks, unconstrained
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -379,6 +506,20 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="NAME=LEF of a hardened block in the GDS")
     parser.add_argument("--block-netlist", action="append", default=[],
                         help="NAME=netlist of a hardened block, for the inputs that it leaves unread")
+    parser.add_argument("--sdc", action="append", default=[], required=True,
+                        help="MODE=hand-off constraints of that mode")
+    parser.add_argument("--sdc-slack", action="append", default=[], required=True,
+                        help="MODE=PROJECT,READ_BACK,REFERENCE: worst endpoints that the layout session found "
+                             "with the project's constraints and with the hand-off file, and the reference pins "
+                             "that the hand-off file moved, with their arrivals")
+    parser.add_argument("--sdc-lib", action="append", default=[], required=True,
+                        help="a Liberty file of the slow corner that the read-back session loads in every mode")
+    parser.add_argument("--sdc-block-lib", action="append", default=[],
+                        help="MODE=a hardened block's hand-off Liberty of the slow corner for that mode")
+    parser.add_argument("--untimed-gates", action="append", default=[],
+                        help="a mode that holds the clock gates' test enable at 1, whose gated endpoints the "
+                             "read-back session may leave unconstrained")
+    parser.add_argument("--sdc-spef", required=True, help="the level's hand-off SPEF of the slow corner")
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
 
@@ -536,8 +677,38 @@ def main():
             if None in order or not order[0] > order[1] > order[2]:
                 raise Mismatch(f"{mode}: median clock to output at slow, typical, fast is {order}, "
                                f"not decreasing, so a model may hold another corner's timing")
-        say(f"CHECK VIEWS PASS {args.level}: LEF, GDS and {len(libraries)} Liberty views agree with the "
-            f"DEF and netlist; {len(unread)} unread inputs have no arcs")
+        # Each mode's constraints, read alone
+        sdcs = dict(entry.split("=", 1) for entry in args.sdc)
+        slacks = dict(entry.split("=", 1) for entry in args.sdc_slack)
+        block_libs = defaultdict(list)
+        for entry in args.sdc_block_lib:
+            mode, path = entry.split("=", 1)
+            block_libs[mode].append(path)
+        for mode in sorted({mode for _, mode in libraries} | set(sdcs)):
+            if mode not in sdcs or mode not in slacks:
+                raise Mismatch(f"no --sdc and --sdc-slack for mode {mode}")
+            say(f"reading {sdcs[mode]} alone")
+            problems, clocks, unconstrained = read_back_sdc(args.sta, args.level, sdcs[mode], args.sdc_lib + block_libs[mode],
+                                             args.netlist, args.sdc_spef)
+            if unconstrained and mode not in args.untimed_gates:
+                problems.append(f"{unconstrained} unconstrained endpoints")
+            project_path, read_back_path, reference_path = slacks[mode].split(",")
+            project, read_back = read_slacks(project_path), read_slacks(read_back_path)
+            moved = [line.split() for line in Path(reference_path).read_text().splitlines()]
+            if any(len(words) != 4 for words in moved):
+                raise Mismatch(f"{reference_path}: unread lines")
+            tolerance = MOVED_TOLERANCE if moved else SLACK_TOLERANCE
+            problems += compare_slacks(project, read_back, tolerance)
+            difference = max((abs(project[key] - read_back[key]) for key in project if key in read_back), default=0.0)
+            if problems:
+                raise Mismatch(f"{sdcs[mode]}: {len(problems)} problems: " + "; ".join(problems[:8]))
+            say(f"{sdcs[mode]}: read alone with no warning, source or command of its own, {clocks} clocks, "
+                f"{unconstrained} unconstrained endpoints; {len(project)} worst endpoints of the layout session as with the "
+                f"project's constraints, within {difference:.2f} ps (allowed {tolerance} ps, {len(moved)} "
+                f"reference pins moved off clock gates)")
+
+        say(f"CHECK VIEWS PASS {args.level}: LEF, GDS, {len(libraries)} Liberty views and {len(sdcs)} SDCs agree "
+            f"with the DEF and netlist; {len(unread)} unread inputs have no arcs")
         return 0
     except (Mismatch, OSError, ValueError, subprocess.TimeoutExpired) as error:
         say(f"CHECK VIEWS FAIL {args.level}: {error}")

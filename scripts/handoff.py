@@ -22,7 +22,7 @@ def level_files(build, level, corners, modes):
         f"{level}.v": views / f"{level}.v",
     }
     for mode in modes:
-        files[f"{level}_{mode}.sdc"] = views / f"{level}_{mode}.sdc"
+        files[f"{level}_{mode}.sdc"] = build / level / "handoff_sdc" / f"{level}_{mode}.sdc"
     for corner in corners:
         files[f"{level}_{corner}.lib"] = views / f"{level}_{corner}.lib"
         for mode in modes[1:]:
