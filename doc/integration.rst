@@ -40,7 +40,7 @@ File                            Contents
 ``LEVEL_shift_CORNER.lib``      timing model of mode ``shift`` at each corner
 ``LEVEL.v``                     final netlist; the top's instantiates ``alb_slice``
 ``LEVEL_CORNER.spef``           extracted parasitics at each corner
-``LEVEL_func.sdc``,             constraints of each mode
+``LEVEL_func.sdc``,             constraints of each mode, stand-alone (below)
 ``LEVEL_shift.sdc``
 ``LEVEL_CORNER.latency``        mean clock arrival at the level's own registers, ps
 ``check_LEVEL.txt``             the read-back check of the views (below)
@@ -70,6 +70,44 @@ with one output made an input, and on a slow view given as the fast one. In
 the sign-off run of e5bf6ea it passed at both levels, with a median
 clock-to-output of 710.3, 500.9 and 382.1 ps at the top's slow, typical and
 fast corners (564.1, 389.4 and 289.8 ps in the slice).
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDCs stand alone. They source no file and call no procedure, so
+you can read them in any SDC timer with the level's netlist and views. Each
+is written by the timer from the project's constraints of its mode, read on
+the final database at the slow corner after the clock tree, so every clock,
+exception, case analysis, derate, driving cell and load is as in the
+project's constraints. Every port delay is resolved to the form
+``-clock clk -reference_pin REG/CLK``, where ``REG`` is the register nearest
+the mean clock arrival of its clock, so the budget counts from that
+register's arrival in your own timing. The file also sets
+``set_propagated_clock`` on both clocks, as the sign-off sessions do.
+
+In ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
+passes no clock through them. A reference pin behind a gate would leave the
+port delays without effect there, so in ``shift`` such a pin is moved to the
+ungated register of the same clock whose early and late arrivals are
+nearest, and a comment at the top of the file names both. The ``func`` files
+keep the registers that the project's constraints pick.
+
+``check_views.py`` reads each SDC alone in OpenSTA with only the hand-off
+netlist, the kit's slow Liberty, the SRAM views, the slice's hand-off view
+at the top and the hand-off SPEF. It fails on a ``source`` or ``proc`` in
+the file, on any command that the file defines or that the timer lacks, on
+a warning or error while reading (a constraint that matches nothing gives
+one), and on any finding of ``check_setup`` in ``func``. In ``shift`` the
+unconstrained endpoints behind the gates are counted and allowed, because
+the project's own constraints leave the same ones in OpenSTA (5,459 in the
+slice, measured on the build of 4b6e281). It also compares the worst setup
+and hold endpoints of all paths, of paths from inputs and of paths to
+outputs between two layout sessions, one with the project's constraints and
+one with the written file. In ``func`` they must agree to 0.01 ps. In
+``shift`` a moved reference pin shifts them by its arrival difference and
+by the clock path that it shares with each register, so 10 ps is allowed.
+The checks and the figures of the last run are in the run record
+*Stand-alone hand-off constraints*.
 
 Outline and placement
 ---------------------
@@ -357,9 +395,10 @@ Port timing
 
 Every port budget counts from the mean clock arrival at the block's own
 registers, so it assumes that the registers outside the block are clocked at
-that time too. The mode constraints get the arrival from the sign-off command's
-SDC helper (``at_mean_arrival``), which you can replace by
-``-clock clk -reference_pin`` on a register clock pin. In the sign-off run of
+that time too. The project's constraints get the arrival from the sign-off
+command's SDC helper (``at_mean_arrival``). The hand-off SDCs carry it as
+``-reference_pin`` on one register clock pin instead (see Constraints above).
+In the sign-off run of
 e5bf6ea that mean was 521.9, 363.8 and 273.4 ps for ``clk`` and 103.2, 72.2
 and 54.5 ps for ``hclk`` at slow, typical and fast, and every port register
 of ``clk`` lay within 12.9 ps of it at slow in ``func``. The ``.latency`` files of run E hold a mean
