@@ -217,8 +217,8 @@ def read_spread(folder, supply, instances, cells, top_cells):
         reader = csv.DictReader(stream, delimiter="\t")
         for number, row in enumerate(reader, start=2):
             try:
-                sites[row["cell"]] = (int(row["column"]),
-                                      {net: [int(value) for value in row[f"{net}_rows"].split(",")] for net in NETS})
+                sites[row["cell"]] = {net: [int(value) for value in row[f"{net}_sites"].split(",")]
+                                      for net in NETS}
             except (AttributeError, KeyError, TypeError, ValueError):
                 raise CheckError(f"{folder / 'sites.tsv'}:{number}: unreadable row {row}")
     expected = defaultdict(int)
@@ -242,10 +242,9 @@ def read_spread(folder, supply, instances, cells, top_cells):
             for name in cells:
                 if name not in sites:
                     raise CheckError(f"{folder / 'sites.tsv'}: no row of clock cell {name}")
-                column, rows = sites[name]
                 try:
-                    drops[instance, name, net] = max(taps[f"ir_tap_{instance}_{net}_{row}_{column}"]
-                                                     for row in rows[net])
+                    drops[instance, name, net] = max(taps[f"ir_tap_{instance}_{net}_{site}"]
+                                                     for site in sites[name][net])
                 except KeyError as error:
                     raise CheckError(f"no voltage of tap {error} under {instance}/{name}")
     return drops, own

@@ -100,7 +100,8 @@ CLOCK_IR_SLICE ?= $(BUILD)/signoff/alb_slice
 CLOCK_IR_LIBERTY ?= $(firstword $(LIBS_TYPICAL))
 
 # Static IR of the routed top with each slice cell's power, from the slice's
-# sign-off run, drawn on the slice's M6 rows at the cell's place, where
+# sign-off run, drawn at the slice's M5 to M6 vias next to the cell, and the
+# slice's own M5 columns, M6 rows and those vias copied into the top, where
 # sign-off's top run draws a slice's whole current at one node. OpenROAD
 # solves it, as in sign-off; the router's own solver read the same grid 16%
 # higher in the lumped control run.
@@ -117,6 +118,7 @@ define ir_spread_session
 IR_THREADS=1 IR_NET=$1 IR_OUT=$(IR_SPREAD_DIR) IR_SLICE_CURRENT=$(IR_SLICE_CURRENT) \
   IR_LEFS='$(TECH_LEF) $(SC_LEFS) $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb)) $(IR_SPREAD_SLICE_LEF)' \
   IR_DEF=$(BUILD)/maracas_alb/final.def IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
+  IR_GRID=$(IR_SPREAD_DIR)/grid.tsv IR_GRID_VIAS=$(IR_SPREAD_DIR)/grid_vias.tsv \
   IR_TOP_POWER=$(CLOCK_IR_TOP)/power/instances.tsv IR_SOURCES=signoff/maracas_alb.power.toml \
   $(CHECKS_PIN) $(OPENROAD) -no_splash -exit flow/maracas_alb/ir_spread.tcl > $(IR_SPREAD_DIR)/$1.log 2>&1
 endef
@@ -129,7 +131,7 @@ $(IR_SPREAD_DIR).inputs: FORCE
 $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 	@rm -rf $(IR_SPREAD_DIR)
 	@mkdir -p $(IR_SPREAD_DIR)
-	@echo "spreading the slice cells' power over the slices' M6 rows"
+	@echo "handing the slice cells' power to the vias of the slices' grid"
 	@$(PYTHON) scripts/slice_currents.py --slice-def $(BUILD)/alb_slice/final.def \
 	  --slice-lef $(IR_SPREAD_SLICE_LEF) --cell-lefs $(SC_LEFS) $(MACRO_LEFS_alb_slice) \
 	  --slice-power $(CLOCK_IR_SLICE)/power/instances.tsv --top-def $(BUILD)/maracas_alb/final.def \

@@ -16,11 +16,11 @@ file mkdir $out
 set taps {}
 set file [open $::env(IR_TAPS)]
 gets $file header
-if {$header ne "tap\tnet\tinstance\trow\tcolumn\tx_um\ty_low_um\ty_high_um\tpower_w"} {
+if {$header ne "tap\tnet\tinstance\tsite\tx_um\ty_low_um\ty_high_um\tpower_w"} {
   error "unexpected header in $::env(IR_TAPS): $header"
 }
 while {[gets $file line] >= 0} {
-  lassign [split $line "\t"] tap tap_net instance row column x low high watts
+  lassign [split $line "\t"] tap tap_net instance site x low high watts
   if {$tap_net eq $net_name} {
     lappend taps [list $tap $instance $x $low $high $watts]
   }
@@ -79,20 +79,96 @@ if {$mode eq "lumped"} {
   dict for {instance watts} $slice_power {
     set_pdnsim_inst_power -inst $instance -power $watts
   }
-} elseif {$mode in {spread tied}} {
-  # Turn each slice's M6 pins of this net into plain rows of the top. The
-  # slice then draws nothing itself, and its one pin node no longer ties
-  # every row together at the slice's middle. Its pin stubs on lower layers
-  # touch nothing of the top, so they are left out. With "tied" the pins
-  # and that node are kept, to measure what the tie alone does.
+} elseif {$mode eq "spread"} {
+  # Put each slice's own grid above M4 (its M5 columns, M6 rows and the vias
+  # between them) into the top on this net, and take the slice's pins off
+  # it. The rows are then tied to each other only through the slice's M5
+  # columns, with their real resistance, instead of at the single pin node.
+  # The slice's drop below its M6 rows is in the slice's own sign-off run.
+  set vias [dict create]
+  set file [open $::env(IR_GRID_VIAS)]
+  gets $file header
+  if {$header ne "via\tbottom\tcut\ttop\tcut_x\tcut_y\tspacing_x\tspacing_y\tbottom_x\tbottom_y\ttop_x\ttop_y\trows\tcolumns"} {
+    error "unexpected header in $::env(IR_GRID_VIAS): $header"
+  }
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name bottom cut top cut_x cut_y spacing_x spacing_y \
+      bottom_x bottom_y top_x top_y rows columns
+    set via [odb::dbVia_create $block slice_$name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer $bottom]
+    $params setCutLayer [$tech findLayer $cut]
+    $params setTopLayer [$tech findLayer $top]
+    $params setXCutSize $cut_x
+    $params setYCutSize $cut_y
+    $params setXCutSpacing $spacing_x
+    $params setYCutSpacing $spacing_y
+    $params setXBottomEnclosure $bottom_x
+    $params setYBottomEnclosure $bottom_y
+    $params setXTopEnclosure $top_x
+    $params setYTopEnclosure $top_y
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
+    dict set vias $name $via
+  }
+  close $file
+
   set rows [dict create]
-  set dbu [$block getDbUnitsPerMicron]
+  set wires [dict create]
+  set counts [dict create]
+  set file [open $::env(IR_GRID)]
+  gets $file header
+  if {$header ne "instance\tnet\tkind\tname\tx1\ty1\tx2\ty2"} {
+    error "unexpected header in $::env(IR_GRID): $header"
+  }
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] instance grid_net kind name x1 y1 x2 y2
+    if {$grid_net ne $net_name} {
+      continue
+    }
+    if {![dict exists $slice_power $instance]} {
+      error "grid shape of $instance, which has no taps"
+    }
+    if {![dict exists $wires $instance]} {
+      dict set wires $instance [odb::dbSWire_create $net ROUTED]
+      dict set counts $instance {wire 0 via 0}
+    }
+    set wire [dict get $wires $instance]
+    if {$kind eq "wire"} {
+      set layer [$tech findLayer $name]
+      odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
+      set box [[$block findInst $instance] getBBox]
+      if {$name eq "M6" && $x2 - $x1 > [$box getDX] / 2} {
+        dict lappend rows $instance [list $x1 $y1 $x2 $y2]
+      }
+    } elseif {$kind eq "via" && [dict exists $vias $name]} {
+      odb::dbSBox_create $wire [dict get $vias $name] $x1 $y1 STRIPE
+    } else {
+      error "grid shape $kind $name of $instance is not read"
+    }
+    dict with counts $instance {
+      incr $kind
+    }
+  }
+  close $file
+  dict for {instance watts} $slice_power {
+    if {![dict exists $counts $instance] || ![dict exists $rows $instance]} {
+      error "no grid shapes or M6 rows of $net_name in $instance"
+    }
+    [[$block findInst $instance] findITerm $net_name] disconnect
+    puts "$instance ([[$block findInst $instance] getOrient]): [dict get $counts $instance wire] wires,\
+      [dict get $counts $instance via] vias and [llength [dict get $rows $instance]] M6 rows of the slice's $net_name grid"
+  }
+} elseif {$mode eq "tied"} {
+  # Keep each slice's M6 pins and its one pin node, which ties every row at
+  # the slice's middle, to measure what that tie alone does
+  set rows [dict create]
   dict for {instance watts} $slice_power {
     set inst [$block findInst $instance]
     set orient [$inst getOrient]
     set box [$inst getBBox]
     set width [[$inst getMaster] getWidth]
-    set wire [odb::dbSWire_create $net ROUTED]
     set iterm [$inst findITerm $net_name]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
@@ -111,20 +187,18 @@ if {$mode eq "lumped"} {
         }
         set y1 [expr {[$box yMin] + [$shape yMin]}]
         set y2 [expr {[$box yMin] + [$shape yMax]}]
-        if {$mode eq "spread"} {
-          odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
-        }
         if {$x2 - $x1 > [$box getDX] / 2} {
           dict lappend rows $instance [list $x1 $y1 $x2 $y2]
         }
       }
     }
-    if {$mode eq "spread"} {
-      $iterm disconnect
-    }
     puts "$instance ($orient): [llength [dict get $rows $instance]] M6 rows of $net_name"
   }
+} else {
+  error "IR_SLICE_CURRENT is $mode, not spread, tied or lumped"
+}
 
+if {$mode in {spread tied}} {
   # Make a tap cell whose one pin is a piece of a row
   set first [lindex $taps 0]
   set tap_width 0.1
@@ -139,7 +213,8 @@ if {$mode eq "lumped"} {
   read_lef $out/ir_tap_$net_name.lef
   set master [[ord::get_db] findMaster ir_tap_$net_name]
 
-  # Place a tap on every row at every column, each inside its row
+  # Place a tap at every M5 to M6 via of the slices, each inside its row
+  set dbu [$block getDbUnitsPerMicron]
   set placed 0
   set tap_watts 0.0
   foreach tap $taps {
@@ -169,8 +244,6 @@ if {$mode eq "lumped"} {
     incr placed
   }
   puts [format "%d taps on the slices' %s rows, %.3f mW" $placed $net_name [expr {$tap_watts * 1e3}]]
-} else {
-  error "IR_SLICE_CURRENT is $mode, not spread, tied or lumped"
 }
 
 # Feed the net at the bump points of the sign-off configuration only, each a
