@@ -228,6 +228,9 @@ def read_spread(folder, supply, instances, cells, top_cells):
     drops = {}
     own = {}
     for net in NETS:
+        log = folder / f"{net}.log"
+        if log.is_file() and "layers at a thousandth of their resistance" in log.read_text(errors="replace"):
+            raise CheckError(f"{log}: a diagnosis run with some layers made ideal")
         worst = worst_by_instance(read_voltages(folder / f"{net}.voltage.csv", supply))
         taps = {name: pct for name, pct in worst.items() if name.startswith("ir_tap_")}
         missing = sorted(name for name in top_cells if name not in worst)

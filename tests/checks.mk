@@ -107,6 +107,9 @@ CLOCK_IR_LIBERTY ?= $(firstword $(LIBS_TYPICAL))
 # higher in the lumped control run.
 IR_SPREAD_DIR ?= $(CHECKS_DIR)/ir_spread
 IR_SLICE_CURRENT ?= spread
+# Layers made almost ideal in a diagnosis run (make ir-spread IR_SPREAD_DIR=...
+# IR_IDEAL_LAYERS='M8 V8 M9'); clock-ir refuses such a run
+IR_IDEAL_LAYERS ?=
 IR_SPREAD_SLICE_LEF ?= $(BUILD)/alb_slice/views/alb_slice.lef
 IR_SPREAD_OUTPUTS := $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
 IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl signoff/maracas_alb.power.toml \
@@ -116,6 +119,7 @@ IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl sig
 # One net in a session of its own: $(call ir_spread_session,NET)
 define ir_spread_session
 IR_THREADS=1 IR_NET=$1 IR_OUT=$(IR_SPREAD_DIR) IR_SLICE_CURRENT=$(IR_SLICE_CURRENT) \
+  IR_IDEAL_LAYERS='$(IR_IDEAL_LAYERS)' \
   IR_LEFS='$(TECH_LEF) $(SC_LEFS) $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb)) $(IR_SPREAD_SLICE_LEF)' \
   IR_DEF=$(BUILD)/maracas_alb/final.def IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
   IR_GRID=$(IR_SPREAD_DIR)/grid.tsv IR_GRID_VIAS=$(IR_SPREAD_DIR)/grid_vias.tsv \
@@ -126,7 +130,7 @@ endef
 # Redo the run when the content of its inputs changes, without asking the
 # flow to rebuild them
 $(IR_SPREAD_DIR).inputs: FORCE
-	$(call update_stamp,$(IR_SPREAD_INPUTS),$(IR_SLICE_CURRENT) $(FLAT_INSTANCES))
+	$(call update_stamp,$(IR_SPREAD_INPUTS),$(IR_SLICE_CURRENT) $(FLAT_INSTANCES) $(IR_IDEAL_LAYERS))
 
 $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 	@rm -rf $(IR_SPREAD_DIR)
@@ -156,6 +160,7 @@ ir-spread: $(IR_SPREAD_OUTPUTS)
 
 .PHONY: clock-ir
 clock-ir: $(IR_SPREAD_OUTPUTS)
+	@test -z "$(IR_IDEAL_LAYERS)" || { echo "CLOCK IR FAIL: IR_IDEAL_LAYERS is set"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/clock_ir.py --top-run $(CLOCK_IR_TOP) --slice-run $(CLOCK_IR_SLICE) \
 	  --top-def $(BUILD)/maracas_alb/final.def --slice-def $(BUILD)/alb_slice/final.def \

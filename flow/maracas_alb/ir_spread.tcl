@@ -48,6 +48,20 @@ foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.48
   [$tech findLayer $layer] setResistance $ohms
 }
 
+# Make some layers almost ideal, to find which part of the grid carries the
+# drop; never for a run that is judged
+set ideal [expr {[info exists ::env(IR_IDEAL_LAYERS)] ? $::env(IR_IDEAL_LAYERS) : ""}]
+foreach layer $ideal {
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "IR_IDEAL_LAYERS names $layer, which the kit has not"
+  }
+  $tech_layer setResistance [expr {[$tech_layer getResistance] * 1e-3}]
+}
+if {[llength $ideal] > 0} {
+  puts "layers at a thousandth of their resistance: $ideal"
+}
+
 # Take the top's own cells at the power of the top's sign-off run
 set top_power [dict create]
 set file [open $::env(IR_TOP_POWER)]
