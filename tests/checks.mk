@@ -110,6 +110,8 @@ IR_SLICE_CURRENT ?= spread
 # Layers made almost ideal in a diagnosis run (make ir-spread IR_SPREAD_DIR=...
 # IR_IDEAL_LAYERS='M8 V8 M9'); clock-ir refuses such a run
 IR_IDEAL_LAYERS ?=
+# Cells above which the run reads the drop on M5 to M9 with pins of no current
+IR_PROBE_CELLS ?=
 IR_SPREAD_SLICE_LEF ?= $(BUILD)/alb_slice/views/alb_slice.lef
 IR_SPREAD_OUTPUTS := $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
 IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl signoff/maracas_alb.power.toml \
@@ -119,7 +121,7 @@ IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl sig
 # One net in a session of its own: $(call ir_spread_session,NET)
 define ir_spread_session
 IR_THREADS=1 IR_NET=$1 IR_OUT=$(IR_SPREAD_DIR) IR_SLICE_CURRENT=$(IR_SLICE_CURRENT) \
-  IR_IDEAL_LAYERS='$(IR_IDEAL_LAYERS)' \
+  IR_IDEAL_LAYERS='$(IR_IDEAL_LAYERS)' IR_PROBE_CELLS='$(IR_PROBE_CELLS)' \
   IR_LEFS='$(TECH_LEF) $(SC_LEFS) $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb)) $(IR_SPREAD_SLICE_LEF)' \
   IR_DEF=$(BUILD)/maracas_alb/final.def IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
   IR_GRID=$(IR_SPREAD_DIR)/grid.tsv IR_GRID_VIAS=$(IR_SPREAD_DIR)/grid_vias.tsv \
@@ -130,7 +132,7 @@ endef
 # Redo the run when the content of its inputs changes, without asking the
 # flow to rebuild them
 $(IR_SPREAD_DIR).inputs: FORCE
-	$(call update_stamp,$(IR_SPREAD_INPUTS),$(IR_SLICE_CURRENT) $(FLAT_INSTANCES) $(IR_IDEAL_LAYERS))
+	$(call update_stamp,$(IR_SPREAD_INPUTS),$(IR_SLICE_CURRENT) $(FLAT_INSTANCES) $(IR_IDEAL_LAYERS) $(IR_PROBE_CELLS))
 
 $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 	@rm -rf $(IR_SPREAD_DIR)
@@ -146,7 +148,7 @@ $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 	{ $(call ir_spread_session,VSS); } & vss=$$!; \
 	failed=; wait $$vdd || failed="$$failed VDD"; wait $$vss || failed="$$failed VSS"; \
 	for net in VDD VSS; do \
-	  grep -E '^(u_slice|top.s own|[0-9]+ taps|Total power|Worstcase IR|Percentage)' $(IR_SPREAD_DIR)/$$net.log; \
+	  grep -E '^(u_slice|top.s own|[0-9]+ taps|Total power|Worstcase IR|Percentage|probe)' $(IR_SPREAD_DIR)/$$net.log; \
 	  grep -qx "IR SPREAD DONE $$net $(IR_SLICE_CURRENT)" $(IR_SPREAD_DIR)/$$net.log || failed="$$failed $$net"; \
 	done; \
 	echo "IR of the top took $$(( $$(date +%s) - start )) s"; \

@@ -296,8 +296,81 @@ if {$count == 0} {
 $pin setPlacementStatus FIRM
 puts "$net_name: $count bump points"
 
+# Probe the grid above chosen cells with pins of no current on M5 to M9,
+# each on the nearest shape of this net, to read the drop at every level
+set probe_cells [expr {[info exists ::env(IR_PROBE_CELLS)] ? $::env(IR_PROBE_CELLS) : ""}]
+set probe_layers {M5 M6 M7 M8 M9}
+set probe_size 20
+if {[llength $probe_cells] > 0} {
+  foreach layer $probe_layers {
+    set lef [open $out/ir_probe_${net_name}_$layer.lef w]
+    puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+    puts $lef "MACRO ir_probe_${net_name}_$layer\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.02 BY 0.02 ;"
+    puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE [expr {$net_name eq {VSS} ? {GROUND} : {POWER}}] ;"
+    puts $lef "    PORT\n      LAYER $layer ;\n        RECT 0 0 0.02 0.02 ;\n    END\n  END $net_name"
+    puts $lef "END ir_probe_${net_name}_$layer\nEND LIBRARY"
+    close $lef
+    read_lef $out/ir_probe_${net_name}_$layer.lef
+  }
+}
+foreach cell $probe_cells {
+  set cell_inst [$block findInst $cell]
+  if {$cell_inst eq "NULL"} {
+    error "IR_PROBE_CELLS names $cell, which the top has not"
+  }
+  set box [$cell_inst getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach layer $probe_layers {
+    set best ""
+    set best_distance 1e12
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set x [expr {min(max($centre_x, [$sbox xMin] + $probe_size), [$sbox xMax] - 2 * $probe_size)}]
+        set y [expr {min(max($centre_y, [$sbox yMin] + $probe_size), [$sbox yMax] - 2 * $probe_size)}]
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $x $y]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no $layer shape of $net_name to probe above $cell"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster ir_probe_${net_name}_$layer] \
+      ir_probe_${cell}_$layer]
+    $inst setLocation {*}$best
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $net_name] connect $net
+  }
+}
+
 # Solve at the typical corner's supply
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+
+# Print the drop at each probe, from the cell up to M9
+if {[llength $probe_cells] > 0} {
+  set voltages [dict create]
+  set file [open $out/$net_name.voltage.csv]
+  while {[gets $file line] >= 0} {
+    set fields [split $line ","]
+    dict set voltages [string map {\\ {}} [lindex $fields 0]] [lindex $fields end]
+  }
+  close $file
+  foreach cell $probe_cells {
+    set row "probe $net_name $cell:"
+    foreach name [concat [list $cell] [lmap layer $probe_layers {string cat ir_probe_${cell}_$layer}]] {
+      set volts [dict get $voltages $name]
+      set drop [expr {$net_name eq "VDD" ? 0.7 - $volts : $volts}]
+      append row [format " %s %.3f%%" [lindex [split $name _] end] [expr {100 * $drop / 0.7}]]
+    }
+    puts $row
+  }
+}
 puts "IR SPREAD DONE $net_name $mode"
