@@ -326,9 +326,9 @@ The spine's logic lies between bump rows. At the first full pass only the top's
 M7 straps fed it, and seven of its clock cells saw up to 1.79% summed over
 both levels. The spine therefore has a lower mesh of its own under the M7
 straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 2.16 um pitch and
-M6 rows on a 5.4 um pitch. The clock root's buffers stand at the spine's
-north-west corner, under the pad of the bump column at x = 225, not at the
-die's exact centre.
+M6 rows on a 2.7 um pitch, as in the slices. The clock root's buffers stand at
+the spine's north-west corner, under the pad of the bump column at x = 225, not
+at the die's exact centre.
 
 The power virus's sustained window draws about 62 mW a slice and 275 mW for
 the block. The first grid sized for it (M9 pairs on the bump columns alone,
