@@ -365,10 +365,11 @@ if {[llength $probe_cells] > 0} {
   close $file
   foreach cell $probe_cells {
     set row "probe $net_name $cell:"
-    foreach name [concat [list $cell] [lmap layer $probe_layers {string cat ir_probe_${cell}_$layer}]] {
+    foreach {label name} [concat [list cell $cell] [concat {*}[lmap layer $probe_layers {
+        list $layer ir_probe_${cell}_$layer}]]] {
       set volts [dict get $voltages $name]
       set drop [expr {$net_name eq "VDD" ? 0.7 - $volts : $volts}]
-      append row [format " %s %.3f%%" [lindex [split $name _] end] [expr {100 * $drop / 0.7}]]
+      append row [format " %s %.3f%%" $label [expr {100 * $drop / 0.7}]]
     }
     puts $row
   }
