@@ -408,6 +408,124 @@ Not run or not settled
 * The DRC markers of the two via rules above are not judged by sign-off and
   were not looked at one by one.
 
+The slices' own grid in the spread run
+--------------------------------------
+
+``make ir-spread`` now copies each slice's grid above M4 into the top: the
+M5 columns, the M6 rows and the M5 to M6 vias of both supply nets, read from
+the slice's final DEF (97 columns, 130 rows and 6,305 vias a slice) and
+mapped through each placement as the cells are. The rows are then tied to
+each other through the slice's M5 columns with their real resistance. Each
+cell's current is drawn at the vias that feed it, the nearest column of its
+net on each side and on each the nearest via above and below, shared by
+distance (12,480 VDD and 12,740 VSS taps for the four slices). The slice's
+sign-off run holds its M6 rows at the supply, so its drop already covers the
+path from those vias down to the cell, and nothing is counted twice. The
+lumped control still reproduced sign-off's voltage files of run E exactly
+(55,018 rows a rail, largest difference 0.0 mV).
+
+The complete model changes little. The top's M7 straps cross every row at
+2.7 um with 0.544 um of metal, so they tie the rows far better than the
+0.12 um M5 columns do, and the spread run was already close to the real
+grid. On run E's build::
+
+    spread run, slices' grid copied:  Worstcase IR drop 8.03e-03 V (VDD), 7.96e-03 V (VSS)
+       1.693%  clkbuf_leaf_55_clk (BUFx12f_ASAP7_75t_R): own level 1.693%, top 0.000% (single node 0.000%, spread 0.000%)
+    1412 clock cells, worst 1.693% against 1.6%, 5 over; table in build/checks/clock_ir.tsv
+    CLOCK IR FAIL: 5 clock cells over 1.6%
+
+The worst slice clock cell reads 1.553% (``u_slice1/clkbuf_leaf_43_clk``,
+0.368% in the slice and 1.185% from the spread run).
+
+Each new input was seen to fail once: a missing slice DEF, a slice DEF
+without its M5 wires, a V5 via rule without its cut count, a slice DEF in
+other units, a grid table without slice 3's shapes, a grid row with an
+unknown via, and an old site table (``clock_ir.py``). A run made with
+``IR_IDEAL_LAYERS`` set is refused by ``make clock-ir``.
+
+Where the spine's clock cells lose their drop
+---------------------------------------------
+
+With ``IR_PROBE_CELLS``, the spread run puts pins of no current on the
+nearest M5 to M9 shape of each net above a cell and prints the drop there.
+On run E's build, for the worst spine cell (% of 0.7 V; this first version
+of the print labelled the cell with the last part of its name)::
+
+    probe VDD clkbuf_leaf_55_clk: clk 0.843% M5 0.706% M6 0.649% M7 0.620% M8 0.637% M9 0.664%
+    probe VSS clkbuf_leaf_55_clk: clk 0.850% M5 0.720% M6 0.680% M7 0.668% M8 0.667% M9 0.669%
+
+The other seven spine cells of the earlier list read alike. Between 0.58%
+and 0.72% of each rail is lost in the M8 and M9 mesh, between the bumps
+25 um away and the mesh above the cell, about three quarters of the total.
+The cell sits half way between a VDD bump (275, 175) and a VSS bump
+(225, 175), near the die's north edge. From M7 down, up to 0.03% a rail is
+lost on M6, up to 0.06% between M6 and M5, and 0.13% to 0.14% on the M5
+column, the via stack and the M1 and M2 rails to the cell. Scratch runs with layers made almost ideal
+(``IR_IDEAL_LAYERS``) agree that the mesh holds most of it. They cannot be
+read as shares, since an ideal layer also spreads current sideways.
+
+The mesh is already filled with the widest straps that the kit allows, and
+the bumps are fixed by the package, so the fix is taken in the spine's lower
+mesh. Its M6 rows were on 5.4 um, twice the slices' pitch. Commit ab68c7e
+puts them on 2.7 um. The change was judged in a scratch rebuild of the top
+from its power grid stage in this clone's build (the slice and its views
+unchanged), with 4 threads on four pinned cores. The stage files of the
+slice and of the top's synthesis were held as they were. The top's floorplan
+stage ran again on the same inputs, since its stamp holds the thread count:
+
+===============================================  ===================  ===================
+Figure                                           run E                scratch rebuild,
+                                                                      spine M6 at 2.7 um
+===============================================  ===================  ===================
+router markers, wiring faults (final stage)      0, 0                 0, 0
+setup, hold at the final stage                                        +15.9, +8.3 ps
+top IR in sign-off, VDD and VSS                  0.989%, 0.954%       0.925%, 0.883%
+block power (sign-off)                           275.75 mW            275.78 mW
+spread run, worst VDD and VSS                    1.15%, 1.14%         1.09%, 1.06%
+worst clock cell, both rails, both levels        1.693%               1.592%
+top clock cells over 1.6%, over 1.5%             5, 17                0, 3
+worst slice clock cell                           1.553%               1.538%
+===============================================  ===================  ===================
+
+The run E column gives the complete model on run E's build. The top's IR is
+from ``signoff run signoff/maracas_alb.toml --only power,ir -j 4`` into a
+folder of its own (PASS, 578 s for IR), which took the slice's power from
+run E's slice sign-off. ``make check-route`` passed at both levels. Sign-off
+of the rebuilt top reads::
+
+    maracas_alb  drop/VDD 0.92529 % (at most 1.9), 6.48 mV at input2369 (249.561, 185.49)
+    maracas_alb  drop/VSS 0.88257 % (at most 1.9), 6.18 mV at input2356 (249.183, 185.22)
+    1414 clock cells, worst 1.592% against 1.6%, 0 over; table in build/checks/clock_ir.tsv
+    CLOCK IR PASS
+
+The rebuild made a new clock tree, so cell names and places differ from
+run E. Its worst cell, ``clkbuf_leaf_67_clk`` at (248.778, 163.08), reads::
+
+    probe VDD clkbuf_leaf_67_clk: cell 0.789% M5 0.657% M6 0.630% M7 0.628% M8 0.621% M9 0.623%
+    probe VSS clkbuf_leaf_67_clk: cell 0.805% M5 0.673% M6 0.649% M7 0.632% M8 0.634% M9 0.651%
+
+From M7 down it loses 0.16% and 0.17% a rail, against 0.22% and 0.18% at
+run E's worst cell, and the mesh above it is about the same. The gain
+therefore comes from the spine's lower mesh, in part, and in part from the
+new tree's places, which this run does not tell apart.
+
+Not run or not settled
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The margin is 0.008% of the supply, at the top's own clock cells, where
+  the mesh between the bumps holds most of the drop. A placement change can
+  take it away. The next step at the cause would be the M5 to cell path
+  (0.13% a rail), for example the spine's M5 columns on 1.08 um.
+* The clock root buffer (``clk_root``, in the north strip, where the core
+  grid's M5 stands on 5.4 um) loses 0.28% of VDD between M5 and the cell,
+  twice as much as the spine's cells. It sums to 1.265%, so it does not
+  bind yet.
+* Only power and IR of sign-off were run on the rebuilt top, and no
+  ``make signoff``. Timing is the flow's own final report, not sign-off's.
+  DRC, LVS and the flat timing were not run, and the GDS was not merged.
+* The clock-cell row in ``signoff/pending`` stays until a ``make signoff``
+  on a clean clone confirms the pass.
+
 The slice's smaller clock tree
 ------------------------------
 
