@@ -325,8 +325,10 @@ more than half a column pitch from a stack).
 The spine's logic lies between bump rows. At the first full pass only the top's
 M7 straps fed it, and seven of its clock cells saw up to 1.79% summed over
 both levels. The spine therefore has a lower mesh of its own under the M7
-straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 2.16 um pitch and
-M6 rows on a 2.7 um pitch, as in the slices. The clock root's buffers stand at
+straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 1.08 um pitch and
+M6 rows on a 2.7 um pitch. The M5 pitch is half the slices', because a
+spine clock buffer lost 0.13% a rail between M5 and the cell with columns on
+2.16 um, with the slices' current drawn next to the spine. The clock root's buffers stand at
 the spine's north-west corner, under the pad of the bump column at x = 225, not
 at the die's exact centre.
 

@@ -509,13 +509,46 @@ run E's worst cell, and the mesh above it is about the same. The gain
 therefore comes from the spine's lower mesh, in part, and in part from the
 new tree's places, which this run does not tell apart.
 
+The spine's M5 columns on 1.08 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A margin of 0.008% would not survive a new placement, so the next part of
+the path, from M5 to the cell (0.13% a rail), was taken as well: the
+spine's M5 columns moved from 2.16 to 1.08 um, which halves the length of
+M1 and M2 rail between a spine cell and its nearest via stack. A second
+scratch rebuild of the top from its grid stage, on the same slice, with
+``PNR_THREADS=4`` and ``ROUTE_THREADS=8`` on four cores:
+
+=========================================  ==================  ==================
+Figure                                     M6 on 2.7 um        and M5 on 1.08 um
+=========================================  ==================  ==================
+final stage, setup / hold                  +15.9 / +8.3 ps     +10.3 / +13.7 ps
+router markers (final stage)               0                   0
+sign-off power                             275.78 mW           276.55 mW
+sign-off IR, worst rail                    0.925%              0.799%
+clock cells, worst sum                     1.592%              1.547%
+top's own clock cells, worst sum           1.592%              1.468%
+=========================================  ==================  ==================
+
+The worst cell is now a slice cell next to the spine,
+``u_slice1/clkbuf_leaf_43_clk`` (0.368% in the slice, 1.179% from the
+spread run, 0.662% from the single node), and the top's own worst is
+``clkbuf_leaf_53_clk`` at 1.468%::
+
+    1433 clock cells, worst 1.547% against 1.6%, 0 over; table in build/checks/clock_ir.tsv
+    CLOCK IR PASS
+
+The global route of this top used 11% of M5 over the whole die, and the
+spine's tightest area stood at 116% of what detailed routing can fill,
+which routed with no marker. The M5 pitch is committed with the M6 pitch,
+and the release's ``make signoff`` builds both.
+
 Not run or not settled
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The margin is 0.008% of the supply, at the top's own clock cells, where
-  the mesh between the bumps holds most of the drop. A placement change can
-  take it away. The next step at the cause would be the M5 to cell path
-  (0.13% a rail), for example the spine's M5 columns on 1.08 um.
+* The margin is 0.053% of the supply, at the slices' clock cells next to
+  the spine, where the mesh between the bumps holds most of the top's part
+  of the drop.
 * The clock root buffer (``clk_root``, in the north strip, where the core
   grid's M5 stands on 5.4 um) loses 0.28% of VDD between M5 and the cell,
   twice as much as the spine's cells. It sums to 1.265%, so it does not

@@ -77,17 +77,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Build the spine's own mesh: M5 columns in pairs on 2.16 um and M6 rows on
-# 2.7 um, as in the slices, under M7 straps at 2.7 um like the rest of the top.
-# The spine's dense logic lies between the bump rows, and with the M7 straps
-# alone a clock buffer there saw 1.79% of drop summed over both levels. With
-# the M6 rows on 5.4 um, the spine's clock buffers lost up to 0.09% a rail
-# between M7 and M5, and the worst summed to 1.69% with the slices' current
-# drawn where their grid takes it.
+# Build the spine's own mesh: M5 columns in pairs on 1.08 um and M6 rows on
+# 2.7 um, under M7 straps at 2.7 um like the rest of the top. The spine's
+# dense logic lies between the bump rows, and with the M7 straps alone a
+# clock buffer there saw 1.79% of drop summed over both levels. With the M6
+# rows on 5.4 um the spine's clock buffers lost up to 0.09% a rail between M7
+# and M5, and with the M5 columns on 2.16 um another 0.13% between M5 and the
+# cell, and the worst summed to 1.69% with the slices' current drawn where
+# their grid takes it.
 define_pdn_grid -name spine -voltage_domains SPINE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid spine -layers {M1 M2}
