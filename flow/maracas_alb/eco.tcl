@@ -59,44 +59,69 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Split a long wire into the given load pin by buffers in a line from the
-# net's driver, about every 80 um. The routed nets that broke the limit are
-# two-pin wires of 180 to 200 um down the spine, from a buffer in the north
-# strip to one in the south strip (378 ps on 203 um of M4), and repair_design
-# does not cut a routed net for length alone.
-proc split_long_wire {pin_name} {
+# Split the long wire into each group of load pins that share a net by
+# buffers in a line from the net's driver to the group's centre, about every
+# 80 um, so that a net gains one buffer load for the whole group. The routed
+# nets that broke the limit are two-pin wires of 180 to 200 um down the
+# spine, from a buffer in the north strip to one in the south strip (378 ps
+# on 203 um of M4), and branches of about 90 um to the scan enables of a
+# filter's registers; repair_design does not cut a routed net for length
+# alone. A buffer for each enable pin of such a branch loaded its net with up
+# to 17 buffer inputs and put those inputs over the limit in turn.
+proc split_long_wires {pin_names} {
   set block [ord::get_db_block]
-  lassign [split $pin_name /] inst_name term_name
-  set load [[$block findInst $inst_name] findITerm $term_name]
-  set net [$load getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  lassign [[$driver getInst] getLocation] dx dy
-  lassign [[$load getInst] getLocation] lx ly
   set dbu [$block getDbUnitsPerMicron]
-  set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
-  set pieces [expr {int(ceil($length / 80.0))}]
-  if {$pieces < 2} {
-    return 0
+  set groups [dict create]
+  foreach pin_name $pin_names {
+    lassign [split $pin_name /] inst_name term_name
+    set load [[$block findInst $inst_name] findITerm $term_name]
+    dict lappend groups [[$load getNet] getName] $pin_name
   }
-  # From the load back to the driver, each new buffer drives the one before
-  set pins [list $pin_name]
-  for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
-    set x [expr {($dx + ($lx - $dx) * $piece / double($pieces)) / $dbu}]
-    set y [expr {($dy + ($ly - $dy) * $piece / double($pieces)) / $dbu}]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
-      -location [list $x $y] -buffer_name scan_en_split -net_name scan_en_split]
-    set pins [list [[$block findInst [get_full_name $buffer]] getName]/A]
+
+  set split 0
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+
+    # Find the centre of the group's load cells
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin_name $pins {
+      lassign [[$block findInst [lindex [split $pin_name /] 0]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set lx [expr {$sum_x / [llength $pins]}]
+    set ly [expr {$sum_y / [llength $pins]}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    set pieces [expr {int(ceil($length / 80.0))}]
+    if {$pieces < 2} {
+      continue
+    }
+
+    # From the loads back to the driver, each new buffer drives the one before
+    set loads $pins
+    for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+      set x [expr {($dx + ($lx - $dx) * $piece / double($pieces)) / $dbu}]
+      set y [expr {($dy + ($ly - $dy) * $piece / double($pieces)) / $dbu}]
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
+        -location [list $x $y] -buffer_name scan_en_split -net_name scan_en_split]
+      set loads [list [[$block findInst [get_full_name $buffer]] getName]/A]
+    }
+    puts [format "scan_en: %d pins of %s on a %.0f um wire split into %d pieces" \
+      [llength $pins] $net_name $length $pieces]
+    incr split [llength $pins]
   }
-  puts [format "scan_en: %s on a %.0f um wire split into %d pieces" $pin_name $length $pieces]
-  return 1
+  return $split
 }
 
 # Pins over the slew limit, from the report of violators
@@ -120,10 +145,7 @@ for {set round 1} {$round <= 3 && $tree_slew > 0} {incr round} {
   set violators [slew_violators]
   remove_fillers
   global_route -start_incremental
-  set split 0
-  foreach pin $violators {
-    incr split [split_long_wire $pin]
-  }
+  set split [split_long_wires $violators]
   puts "scan_en: $split of [llength $violators] pins over the limit had their wires split in round $round"
   if {$split < [llength $violators]} {
     repair_design
