@@ -98,6 +98,7 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 -include ci.mk
 -include tests/checks.mk
 -include tests/bench/bench.mk
+-include eco/eco.mk
 
 # Murphi ordering models, outside CI
 .PHONY: model

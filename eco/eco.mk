@@ -1,0 +1,161 @@
+# Port-disable ECO of release 1.3
+
+ECO := port_disable
+ECO_PATCH := eco/$(ECO).patch
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_TREES := rtl tb model tests
+
+# Files that the patch adds or deletes, from its headers
+ECO_ADDED := $(if $(wildcard $(ECO_PATCH)),$(shell awk '/^--- /{old=$$2} /^\+\+\+ /{if (old == "/dev/null") print substr($$2, 3)}' $(ECO_PATCH)))
+ECO_DELETED := $(if $(wildcard $(ECO_PATCH)),$(shell awk '/^--- /{old=$$2} /^\+\+\+ /{if ($$2 == "/dev/null") print substr(old, 3)}' $(ECO_PATCH)))
+ECO_BASE_FILES = $(shell find $(ECO_TREES) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort)
+
+# Copy the release's sources and apply the patch, again whenever either changes
+$(ECO_DIR)/src.inputs: FORCE
+	@test -s $(ECO_PATCH) || { echo "no patch $(ECO_PATCH)"; exit 1; }
+	$(call update_stamp,$(ECO_PATCH) $(ECO_BASE_FILES),$(ECO_TREES))
+
+$(ECO_DIR)/src.applied: $(ECO_DIR)/src.inputs
+	@echo "applying $(ECO_PATCH) to a copy of $(ECO_TREES) in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_TREES) $(ECO_SRC)/
+	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(ECO_PATCH) \
+	  || { echo "$(ECO_PATCH) does not apply to this release"; exit 1; }
+	@test -z "$$(find $(ECO_SRC) -name '*.rej')" || { echo "rejected hunks in $(ECO_SRC)"; exit 1; }
+	@touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_DIR)/src.applied
+
+# Patched sources of each level, in the release's order: $(call eco_sources,PATTERNS)
+eco_sources = $(foreach pattern,$1,$(addprefix $(ECO_SRC)/,$(sort $(filter-out $(ECO_DELETED),\
+  $(wildcard $(pattern)) $(filter $(subst *,%,$(pattern)),$(ECO_ADDED))))))
+ECO_RTL_alb_slice = $(call eco_sources,rtl/alb_pkg.sv rtl/lib/*.sv rtl/slice/*.sv)
+ECO_RTL_maracas_alb = $(call eco_sources,rtl/alb_pkg.sv rtl/lib/*.sv rtl/top/*.sv rtl/slice/alb_slice.sv)
+
+# Synthesis of the patched RTL, with the release's script, settings and constraints
+define eco_synth_rules
+ECO_SYNTH_DIR_$1 := $(ECO_DIR)/$1/synth
+ECO_SYNTH_NETLIST_$1 := $(ECO_DIR)/$1/synth/$1.v
+
+$(ECO_DIR)/$1/synth/inputs.sha256 $(ECO_DIR)/$1/synth/$1.v: private RTL_$1 = $$(ECO_RTL_$1)
+
+$(ECO_DIR)/$1/synth/inputs.sha256: FORCE $(ECO_DIR)/src.applied
+	$$(call update_stamp,$$(RTL_$1) $(SDC_PARTS_$1) tools/synth.tcl tools/synth_summary.py tools/tools.mk \
+	  flow/platform.mk,$$(GATESYN_VERSION) $$(call synth_command,$1,$(ECO_DIR)/$1/synth))
+
+$(ECO_DIR)/$1/synth/$1.v: $(ECO_DIR)/$1/synth/inputs.sha256
+	@echo "synthesizing $1 from the patched RTL"
+	@rm -rf $(ECO_DIR)/$1/synth/stages
+	@$$(call synth_command,$1,$(ECO_DIR)/$1/synth) > $(ECO_DIR)/$1/synth/synth.log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/$1/synth/synth.log; echo "synthesis of the patched $1 failed"; exit 1; }
+	@test -s $$@ || { echo "synthesis of the patched $1 wrote no netlist"; exit 1; }
+	@$$(synth_summary_command) $1 $(ECO_DIR)/$1/synth | tee $(ECO_DIR)/$1/synth/summary.txt
+
+.PHONY: eco-synth-$1
+eco-synth-$1: $(ECO_DIR)/$1/synth/$1.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
+
+FLOW_HELP += \
+  "  eco-src              copy of rtl, tb, model and tests with $(ECO_PATCH) applied, in $(ECO_SRC)" \
+  "  eco-synth-LEVEL      synthesis of the patched RTL of a level"
+
+# The ECO of each level on release 1.2's final database, under build/eco/port_disable/LEVEL
+ECO_LEVEL_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/route.tcl flow/common/eco_patch.tcl
+$(foreach level,$(LEVELS),\
+  $(eval ECO_LAYOUT_DIR_$(level) := $(ECO_DIR)/$(level)/layout)\
+  $(eval ECO_FINAL_DEF_$(level) := $(ECO_DIR)/$(level)/final.def)\
+  $(eval ECO_FINAL_NETLIST_$(level) := $(ECO_DIR)/$(level)/final.v)\
+  $(eval ECO_FINAL_GDS_$(level) := $(ECO_DIR)/$(level)/final.gds)\
+  $(eval ECO_VIEWS_DIR_$(level) := $(ECO_DIR)/$(level)/views)\
+  $(eval ECO_VIEW_FILES_$(level) := $(subst $(VIEWS_DIR_$(level)),$(ECO_DIR)/$(level)/views,$(VIEW_FILES_$(level)))))
+
+# The top's ECO reads the slice's ECO views, as the release's top reads the slice's
+ECO_ROUTE_ENV_alb_slice :=
+ECO_ROUTE_ENV_maracas_alb := $(subst $(VIEWS_DIR_alb_slice),$(ECO_VIEWS_DIR_alb_slice),$(ROUTE_ENV_maracas_alb))
+ECO_VIEW_SHIFT_ENV_alb_slice :=
+ECO_VIEW_SHIFT_ENV_maracas_alb := $(subst $(VIEWS_DIR_alb_slice),$(ECO_VIEWS_DIR_alb_slice),$(VIEW_SHIFT_ENV_maracas_alb))
+ECO_INPUTS_alb_slice :=
+ECO_INPUTS_maracas_alb := $(ECO_VIEW_FILES_alb_slice)
+ECO_CONE_LIBS_alb_slice := $(LIBS_SLOW) $(MACRO_LIBS_alb_slice)
+ECO_CONE_LIBS_maracas_alb := $(LIBS_SLOW) $(MACRO_LIBS_maracas_alb) $(ECO_VIEWS_DIR_alb_slice)/alb_slice_slow.lib
+ECO_MERGE_BLOCKS_alb_slice :=
+ECO_MERGE_BLOCKS_maracas_alb := --block alb_slice=$(ECO_FINAL_GDS_alb_slice) --block-lef alb_slice=$(ECO_VIEWS_DIR_alb_slice)/alb_slice.lef
+ECO_MERGE_LEFS_alb_slice := $(MERGE_LEFS_alb_slice)
+ECO_MERGE_LEFS_maracas_alb := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_maracas_alb) $(ECO_VIEWS_DIR_alb_slice)/alb_slice.lef
+
+define eco_layout_rules
+# Find the changed cones and write them as edits
+$(ECO_LAYOUT_DIR_$1)/cones.inputs: FORCE $(ECO_DIR)/$1/synth/$1.v $(FINAL_NETLIST_$1) $(ECO_INPUTS_$1)
+	$$(call update_stamp,$(SYNTH_NETLIST_$1) $(ECO_DIR)/$1/synth/$1.v $(FINAL_NETLIST_$1) \
+	  scripts/eco_cones.py $(ECO_INPUTS_$1),$(ECO_CONE_LIBS_$1))
+
+$(ECO_LAYOUT_DIR_$1)/cones.tcl: $(ECO_LAYOUT_DIR_$1)/cones.inputs
+	@echo "eco $1: comparing the release's and the patched netlists"
+	@$(PIN_CPUS) $(PYTHON) scripts/eco_cones.py --top $1 --base $(SYNTH_NETLIST_$1) \
+	  --patched $(ECO_DIR)/$1/synth/$1.v --layout $(FINAL_NETLIST_$1) \
+	  $(addprefix --lib ,$(ECO_CONE_LIBS_$1)) --prefix $(ECO) --work $(ECO_LAYOUT_DIR_$1)/cones \
+	  --tcl $$@.new --report $(ECO_LAYOUT_DIR_$1)/cones.json > $(ECO_LAYOUT_DIR_$1)/cones.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT_DIR_$1)/cones.log; echo "eco $1: cone comparison failed"; exit 1; }
+	@mv $$@.new $$@
+	@grep -v 'not proved:' $(ECO_LAYOUT_DIR_$1)/cones.log | tail -8
+
+# Edit, place, clock, stitch, route and repair on the release's final database
+$(ECO_LAYOUT_DIR_$1)/final.inputs: FORCE $(ECO_LAYOUT_DIR_$1)/cones.tcl $(LAYOUT_DIR_$1)/final.odb
+	$$(call update_stamp,$(ECO_LAYOUT_DIR_$1)/cones.tcl $(LAYOUT_DIR_$1)/final.odb $(ECO_LEVEL_SCRIPTS) \
+	  flow/$1/eco_$(ECO).tcl $(ECO_INPUTS_$1),$(call layout_env,$1) $(ECO_ROUTE_ENV_$1))
+
+$(ECO_LAYOUT_DIR_$1)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_LAYOUT_DIR_$1)/final.odb: private PNR_CPUS = $(ROUTE_CPUS)
+$(ECO_LAYOUT_DIR_$1)/final.odb: $(ECO_LAYOUT_DIR_$1)/final.inputs
+	$$(call run_layout,$1,flow/$1/eco_$(ECO).tcl,$(ECO_LAYOUT_DIR_$1)/final.log,$(ECO_ROUTE_ENV_$1) \
+	  RESULTS=$(ECO_LAYOUT_DIR_$1) ECO_RELEASE_DB=$(LAYOUT_DIR_$1)/final.odb ECO_EDITS=$(ECO_LAYOUT_DIR_$1)/cones.tcl)
+	@cat $(ECO_LAYOUT_DIR_$1)/final.summary.txt
+
+$(ECO_FINAL_DEF_$1) $(ECO_FINAL_NETLIST_$1): $(ECO_LAYOUT_DIR_$1)/final.odb
+	@test -s $$@ || { echo "the ECO of $1 wrote no $$@"; exit 1; }
+
+# Stream the ECO's GDS as the release's is streamed
+$(ECO_FINAL_GDS_$1): $(ECO_FINAL_DEF_$1) $(ECO_INPUTS_$1) scripts/merge_gds.py
+	@echo "eco $1: streaming $$@"
+	@taskset -c $(ROUTE_CPUS) $(PYTHON_KLAYOUT) scripts/merge_gds.py $(ECO_FINAL_DEF_$1) $$@ --design $1 \
+	  --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(ECO_MERGE_LEFS_$1)) $(addprefix --cells ,$(SC_GDS)) \
+	  $(ECO_MERGE_BLOCKS_$1) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(ECO_DIR)/$1/gds.log 2>&1 || { tail -20 $(ECO_DIR)/$1/gds.log; exit 1; }
+	@tail -1 $(ECO_DIR)/$1/gds.log
+
+# Views of the ECO, each corner and mode in a session of its own
+$(ECO_VIEW_FILES_$1): private PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_VIEW_FILES_$1): private PNR_CPUS = $(ROUTE_CPUS)
+$(ECO_VIEW_FILES_$1) &: $(ECO_LAYOUT_DIR_$1)/final.odb $(ECO_FINAL_NETLIST_$1) $(VIEW_SCRIPTS) flow/$1/views.tcl
+	@mkdir -p $(ECO_VIEWS_DIR_$1)
+	$(foreach corner,$(VIEW_CORNERS),$$(call run_layout,$1,flow/$1/views.tcl,$(ECO_VIEWS_DIR_$1)/$(corner).log,\
+	  $(ECO_ROUTE_ENV_$1) RESULTS=$(ECO_LAYOUT_DIR_$1) VIEWS_DIR=$(ECO_VIEWS_DIR_$1) VIEW_CORNER=$(corner))
+	)
+	$(foreach corner,$(VIEW_CORNERS),$$(call run_layout,$1,flow/$1/views.tcl,$(ECO_VIEWS_DIR_$1)/shift_$(corner).log,\
+	  $(ECO_VIEW_SHIFT_ENV_$1) RESULTS=$(ECO_LAYOUT_DIR_$1) VIEWS_DIR=$(ECO_VIEWS_DIR_$1) VIEW_CORNER=$(corner) \
+	  VIEW_MODE=shift SDC_SHIFT=$(SYNTH_SHIFT_SDC_$1))
+	)
+	@$(PYTHON) scripts/abstract_lef.py $(ECO_VIEWS_DIR_$1)/$1_closed.lef --macro $1 --output $(ECO_VIEWS_DIR_$1)/$1.lef
+	@cp $(ECO_FINAL_NETLIST_$1) $(ECO_VIEWS_DIR_$1)/$1.v
+	@cp $(SYNTH_SDC_$1) $(ECO_VIEWS_DIR_$1)/$1_func.sdc
+	@cp $(SYNTH_SHIFT_SDC_$1) $(ECO_VIEWS_DIR_$1)/$1_shift.sdc
+	@echo "views of the ECO of $1 in $(ECO_VIEWS_DIR_$1)"
+
+.PHONY: eco-$1 eco-views-$1
+eco-$1: $(ECO_FINAL_DEF_$1) $(ECO_FINAL_NETLIST_$1) $(ECO_FINAL_GDS_$1)
+eco-views-$1: eco-$1 $(ECO_VIEW_FILES_$1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_layout_rules,$(level))))
+
+.PHONY: eco
+eco: eco-views-alb_slice eco-maracas_alb
+
+FLOW_HELP += \
+  "  eco-LEVEL            the ECO of a level on its release database: final DEF, netlist and GDS" \
+  "  eco-views-LEVEL      the views of a level's ECO (the top's ECO reads the slice's)" \
+  "  eco                  the ECO of both levels"
