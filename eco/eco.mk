@@ -65,7 +65,8 @@ FLOW_HELP += \
   "  eco-synth-LEVEL      synthesis of the patched RTL of a level"
 
 # The ECO of each level on release 1.2's final database, under build/eco/port_disable/LEVEL
-ECO_LEVEL_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/route.tcl flow/common/eco_patch.tcl
+ECO_LEVEL_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/route.tcl flow/common/eco_patch.tcl \
+  flow/common/eco_port_disable.tcl
 $(foreach level,$(LEVELS),\
   $(eval ECO_LAYOUT_DIR_$(level) := $(ECO_DIR)/$(level)/layout)\
   $(eval ECO_FINAL_DEF_$(level) := $(ECO_DIR)/$(level)/final.def)\

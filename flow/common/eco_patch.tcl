@@ -1,0 +1,499 @@
+# Functional ECO helpers
+
+# Open a released final database behind its clock tree
+proc eco_load_release {database} {
+  set ::clock_tree_built 1
+  read_corners {slow fast}
+  read_db $database
+  read_sdc $::env(SDC_FUNC)
+  set_wire_values
+  set_propagated_clock [all_clocks]
+}
+
+# Name, place and master of every cell that the released database holds
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+# Logic cells whose outputs drive nothing
+proc eco_dead_cells {} {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} || ![$term isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+# The net that an edit names: {new NET}, {pin CELL PIN} or {port NAME}
+proc eco_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO: no cell $name in the database"
+      }
+      set term [$inst findITerm $pin]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_$pin"]
+        $term connect $net
+      }
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+    }
+    default {
+      error "ECO: unknown net reference $reference"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "ECO: no net for $reference"
+  }
+  return $net
+}
+
+# Connect a cell's pin to a net and remember the net as touched
+proc eco_connect {inst_name pin net} {
+  global eco_touched
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL"} {
+    error "ECO: no pin $pin on $inst_name"
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    dict set eco_touched [$old getName] 1
+    $term disconnect
+  }
+  $term connect $net
+  dict set eco_touched [$net getName] 1
+}
+
+# Put a scan flop's chain back together without it
+proc eco_unstitch {flop} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set scan_in [[$flop findITerm SI] getNet]
+  set output [[$flop findITerm QN] getNet]
+  if {$scan_in eq "NULL" || $output eq "NULL"} {
+    return
+  }
+  foreach term [$output getITerms] {
+    set inst [$term getInst]
+    set pin [[$term getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    set to_port 0
+    if {[string match BUF* $master] && $pin eq "A"} {
+      set buffered [[$inst findITerm Y] getNet]
+      foreach port [$buffered getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          set to_port 1
+        }
+      }
+    }
+    if {$pin eq "SI" || $to_port} {
+      $term disconnect
+      $term connect $scan_in
+    }
+  }
+  foreach port [$output getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      $port disconnect
+      $port connect $scan_in
+    }
+  }
+  dict set eco_touched [$scan_in getName] 1
+  dict set eco_touched [$output getName] 1
+}
+
+# Centre of a cell in database units
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give each new cell a first place at the mean of the cells it connects to,
+# over a few rounds, so that chains of new cells settle between their ends
+proc eco_seed_places {new_cells} {
+  set block [ord::get_db_block]
+  set fixed [dict create]
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [eco_centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set place [dict create]
+  foreach name $new_cells {
+    dict set place $name $middle
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    foreach name $new_cells {
+      set inst [$block findInst $name]
+      set points {}
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [llength [$net getITerms]] > 40} {
+            continue
+          }
+          set peer_name [$peer getName]
+          if {[dict exists $place $peer_name]} {
+            lappend points [dict get $place $peer_name]
+          } else {
+            lappend points [eco_centre $peer]
+          }
+        }
+      }
+      if {[llength $points] == 0} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+  set core [$block getCoreArea]
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    lassign [dict get $place $name] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize the new and changed cells around the start cells, which stay put
+proc eco_legalize {start_cells} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO: legalized with [llength $locked] start cells locked"
+}
+
+# Follow a clock pin back through buffers and clock gates to its port
+proc eco_clock_port {term} {
+  set net [$term getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Nearest cell of a list to a place
+proc eco_nearest {cells x y} {
+  set best NULL
+  set best_distance 0
+  foreach cell $cells {
+    lassign [eco_centre $cell] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Feed each new clock gate from the same net as the nearest gate of its clock
+# port, so that it stands at the same depth of the tree. Returns gate -> model.
+proc eco_clock_new_gates {gates} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set models [dict create]
+  foreach entry $gates {
+    lassign $entry gate clock
+    if {[lindex $clock 0] ne "port"} {
+      error "ECO: new clock gate [$gate getName] is not clocked from a port"
+    }
+    set port [lindex $clock 1]
+    set peers {}
+    foreach inst [$block getInsts] {
+      if {$inst ne $gate && [string match ICG* [[$inst getMaster] getName]]
+          && ![dict exists $::eco_new_flop_names [$inst getName]]
+          && [eco_clock_port [$inst findITerm CLK]] eq $port} {
+        lappend peers $inst
+      }
+    }
+    lassign [eco_centre $gate] x y
+    set model [eco_nearest $peers $x $y]
+    if {$model eq "NULL"} {
+      error "ECO: no clock gate on $port to model [$gate getName] on"
+    }
+    set feed [[$model findITerm CLK] getNet]
+    [$gate findITerm CLK] connect $feed
+    dict set eco_touched [$feed getName] 1
+    dict set models [$gate getName] $model
+    puts "ECO: new clock gate [$gate getName] fed beside [$model getName]"
+  }
+  return $models
+}
+
+# Hang new flops on new leaf buffers beside them. Each buffer is a twin of the
+# nearest leaf buffer of the flop's own clock gate or port, driven from the
+# same net, so that the new flops are clocked as their neighbours are. Flops
+# of a new gate take buffers like the leaves of the gate that it was modelled
+# on, at most 24 flops each. Returns flop -> leaf nets of the same clock, where
+# its chain neighbour is looked for.
+proc eco_clock_new_flops {flops_by_root models} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set neighbours [dict create]
+  set index 0
+  dict for {root flops} $flops_by_root {
+    set groups [dict create]
+    set new_gate [expr {[lindex $root 0] eq "pin" && [dict exists $models [lindex $root 1]]}]
+    if {$new_gate} {
+      set model [dict get $models [lindex $root 1]]
+      set leaves [register_tree_leaves [[$model findITerm GCLK] getNet]]
+      set gate_net [[[$block findInst [lindex $root 1]] findITerm GCLK] getNet]
+      set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+      foreach leaf $leaves {
+        lassign $leaf net driver
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set master [$driver getMaster]
+        }
+      }
+      set leaf_nets {}
+      foreach leaf $leaves {
+        lappend leaf_nets [lindex $leaf 0]
+      }
+      set sorted {}
+      foreach flop $flops {
+        lappend sorted [concat [list $flop] [eco_centre $flop]]
+      }
+      set sorted [lsort -integer -index 1 $sorted]
+      for {set first 0} {$first < [llength $sorted]} {incr first 24} {
+        set group {}
+        foreach entry [lrange $sorted $first [expr {$first + 23}]] {
+          lappend group [lindex $entry 0]
+        }
+        dict set groups [list $gate_net $master $first] $group
+      }
+    } else {
+      set leaves [register_tree_leaves [eco_net $root]]
+      if {[llength $leaves] == 0} {
+        error "ECO: no register leaf under $root"
+      }
+      foreach flop $flops {
+        lassign [eco_centre $flop] x y
+        set drivers {}
+        foreach leaf $leaves {
+          lappend drivers [lindex $leaf 1]
+        }
+        set driver [eco_nearest $drivers $x $y]
+        set leaf_net [[$driver findITerm Y] getNet]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          set leaf_net [lindex [lindex $leaves [lsearch -exact $drivers $driver]] 0]
+        }
+        dict lappend groups [list $driver $leaf_net] $flop
+      }
+    }
+    dict for {key group} $groups {
+      if {$new_gate} {
+        lassign $key feed master
+        set leaf_nets_of_group $leaf_nets
+      } else {
+        lassign $key driver leaf_net
+        set leaf_nets_of_group [list $leaf_net]
+        # A gate or port that drives flops directly takes the new ones on the same net
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          foreach flop $group {
+            [$flop findITerm CLK] connect $leaf_net
+            dict set neighbours [$flop getName] $leaf_nets_of_group
+          }
+          dict set eco_touched [$leaf_net getName] 1
+          continue
+        }
+        set feed [[$driver findITerm A] getNet]
+        set master [$driver getMaster]
+      }
+      set buffer [odb::dbInst_create $block $master "${::eco_prefix}_clock_buffer_$index"]
+      set net [odb::dbNet_create $block "${::eco_prefix}_clock_net_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      set x 0
+      set y 0
+      foreach flop $group {
+        [$flop findITerm CLK] connect $net
+        lassign [eco_centre $flop] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+        dict set neighbours [$flop getName] $leaf_nets_of_group
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_clock_cells [$buffer getName]
+      dict set eco_touched [$feed getName] 1
+      dict set eco_touched [$net getName] 1
+      puts "ECO: [llength $group] new flops on [$buffer getName] ([$master getName]) from [$feed getName]"
+      incr index
+    }
+  }
+  return $neighbours
+}
+
+# Put each new flop into the chain of its nearest neighbour on a leaf of the
+# same clock, just ahead of it, and take its scan enable from that neighbour
+proc eco_stitch_new_flops {neighbours} {
+  global eco_touched
+  set block [ord::get_db_block]
+  dict for {name leaf_nets} $neighbours {
+    set flop [$block findInst $name]
+    set peers {}
+    foreach net $leaf_nets {
+      foreach term [$net getITerms] {
+        set peer [$term getInst]
+        if {![$term isInputSignal] || ![string match SDFH* [[$peer getMaster] getName]]
+            || [dict exists $::eco_new_flop_names [$peer getName]]} {
+          continue
+        }
+        set scan_in [[$peer findITerm SI] getNet]
+        if {$scan_in eq "NULL"} {
+          continue
+        }
+        # Never part a synchronizer's first stage from its second
+        set behind_first_stage 0
+        foreach source [$scan_in getITerms] {
+          if {[$source isOutputSignal] && [string match *first_stage* [[$source getInst] getName]]} {
+            set behind_first_stage 1
+          }
+        }
+        if {!$behind_first_stage} {
+          lappend peers $peer
+        }
+      }
+    }
+    lassign [eco_centre $flop] x y
+    set best [eco_nearest $peers $x $y]
+    if {$best eq "NULL"} {
+      error "ECO: no scan flop beside $name to stitch it to"
+    }
+    set scan_in [[$best findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    [$flop findITerm SI] connect $scan_in
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $output
+    [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+    foreach net [list $scan_in $output [[$best findITerm SE] getNet]] {
+      dict set eco_touched [$net getName] 1
+    }
+  }
+}
+
+# Take the wires off the touched nets, so that the router lays them again
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Each net's pins, to find the nets that a repair changed
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach term [$net getITerms] {
+      lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}

@@ -1,0 +1,255 @@
+# Port-disable ECO of one level, sourced by the level's script
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/route.tcl
+source $flow_dir/common/eco_patch.tcl
+set started [clock seconds]
+proc step {name} {
+  puts [format "ECO step %s at %d s" $name [expr {[clock seconds] - $::started}]]
+}
+
+# Open release 1.2's final database
+eco_load_release $::env(ECO_RELEASE_DB)
+set_routing_layers -signal $eco_signal_layers -clock $eco_clock_layers
+set block [ord::get_db_block]
+set start_cells [eco_snapshot]
+set dead_before {}
+foreach inst [eco_dead_cells] {
+  lappend dead_before [$inst getName]
+}
+puts "ECO: [dict size $start_cells] cells in the release, [llength $dead_before] of them driving nothing"
+
+# Route what the ECO touched, mend what the router leaves, as the release's flow
+# does, and fill the rows
+proc eco_route {} {
+  global results eco_top_layer
+  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $eco_top_layer -verbose 1
+  if {[router_markers $results/final.drc.rpt] > 0} {
+    finish_route
+  }
+  fill_rows
+}
+
+# Take out the fill and follow every change from here in the global route
+remove_fillers
+global_route -start_incremental
+
+# Read the edits that the cone comparison wrote
+source $::env(ECO_EDITS)
+set eco_touched [dict create]
+step edits
+
+# Create the new nets, cells and registers
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+set new_cells {}
+foreach cell $eco_cells {
+  lassign $cell name master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $master_name"
+  }
+  odb::dbInst_create $block $master $name
+  lappend new_cells $name
+}
+set eco_new_flop_names [dict create]
+set eco_clock_cells {}
+set flops_by_root [dict create]
+set new_gates {}
+foreach register $eco_registers {
+  lassign $register name master_name clock output output_pin
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  if {[lindex $output 0] eq "new"} {
+    eco_connect $name $output_pin [eco_net $output]
+  }
+  dict set eco_new_flop_names $name 1
+  if {[string match ICG* $master_name]} {
+    lappend new_gates [list $inst $clock]
+  } else {
+    dict lappend flops_by_root $clock $inst
+  }
+  lappend new_cells $name
+}
+
+# Wire the new logic to the database's nets
+foreach connection $eco_connections {
+  lassign $connection name pin reference
+  eco_connect $name $pin [eco_net $reference]
+}
+
+# Move the changed registers and outputs onto their new cones
+foreach sink $eco_sinks {
+  lassign $sink target reference
+  set net [eco_net $reference]
+  lassign $target kind name pin
+  if {$kind eq "pin"} {
+    eco_connect $name $pin $net
+  } else {
+    set port [$block findBTerm $name]
+    dict set eco_touched [[$port getNet] getName] 1
+    $port disconnect
+    $port connect $net
+  }
+}
+puts "ECO: [llength $eco_cells] cells and [llength $eco_registers] registers added, [llength $eco_sinks] endpoints moved"
+
+# Take out the registers that the patch removes, closing their chains
+foreach name $eco_removed {
+  set flop [$block findInst $name]
+  eco_unstitch $flop
+  foreach term [$flop getITerms] {
+    if {[$term getNet] ne "NULL"} {
+      dict set eco_touched [[$term getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $flop
+}
+
+# Remove the old cells that fed only the replaced cones
+set removed {}
+while {1} {
+  set dead {}
+  foreach inst [eco_dead_cells] {
+    if {[lsearch -exact $dead_before [$inst getName]] < 0} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        dict set eco_touched [[$term getNet] getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set removed [concat $eco_removed $removed]
+puts "ECO: [llength $removed] cells removed"
+step netlist
+
+# Place the new cells beside their neighbours, clock and stitch the new flops
+eco_seed_places $new_cells
+set models [eco_clock_new_gates $new_gates]
+eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
+eco_legalize $start_cells
+global_connect
+step placement
+
+# Route the touched nets again
+set destroyed [eco_destroy_wires [dict keys $eco_touched]]
+global_route -end_incremental
+puts "ECO: wires of $destroyed touched nets taken off"
+eco_route
+step route
+
+# Repair on the extracted wires with new cells alone, start cells untouched
+eco_extract
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+puts [format "ECO routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
+  $setup_slack $hold_slack [sta::max_slew_violation_count]]
+set setup_target 10.0
+set hold_target 18.0
+for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack < $hold_target \
+    || [sta::max_slew_violation_count] > 0)} {incr round} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set pins_before [eco_net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_target
+  repair_timing -hold -hold_margin $hold_target
+  eco_legalize $start_cells
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  set pins_after [eco_net_pins]
+  set repaired {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend repaired $name
+      dict set eco_touched $name 1
+    }
+  }
+  eco_destroy_wires $repaired
+  global_route -end_incremental
+  eco_route
+  eco_extract
+  set setup_slack [worst_slack -max -corner slow]
+  set hold_slack [worst_slack -min -corner fast]
+  puts [format "ECO repair %d: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
+    $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
+}
+step repair
+
+# Mend what the router left, as the release's flow does
+mend_wiring_loops
+if {[router_markers $results/final.drc.rpt] > 0} {
+  finish_route
+}
+set violations [router_markers $results/final.drc.rpt]
+set wiring_faults [check_wiring]
+set antennas [check_antennas -report_file $results/final.antenna.rpt]
+global_connect
+step finish
+
+# Write the database, DEF and netlist ahead of extraction, which drops the router's patches
+save_stage final
+file copy -force $results/final.def $results/../final.def
+write_verilog $results/../final.v
+set list [open $results/removed_cells.txt w]
+puts $list [join [lsort $removed] "\n"]
+close $list
+
+# Count the change against the release
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    if {![string match FILLER* $name]} {
+      incr added
+    }
+    continue
+  }
+  lassign [dict get $start_cells $name] place master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$place ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set fill_removed 0
+dict for {name entry} $start_cells {
+  if {[$block findInst $name] eq "NULL" && [string match FILLER* $name]} {
+    incr fill_removed
+  }
+}
+
+# Time on extracted wires at both corners
+eco_extract
+report_stage_timing final
+write_stage_summary final [list cells_added $added cells_removed [llength $removed] \
+  cells_resized $resized cells_moved $moved fill_replaced $fill_removed \
+  nets_touched [dict size $eco_touched] router_violations $violations wiring_faults $wiring_faults \
+  antenna_violations $antennas setup_wns_ps [format %.1f [worst_slack -max -corner slow]] \
+  setup_tns_ps [format %.1f [total_negative_slack -max -corner slow]] \
+  hold_wns_ps [format %.1f [worst_slack -min -corner fast]] seconds [expr {[clock seconds] - $started}]]
