@@ -21,15 +21,39 @@ foreach inst [eco_dead_cells] {
 puts "ECO: [dict size $start_cells] cells in the release, [llength $dead_before] of them driving nothing"
 
 # Route what the ECO touched, mend what the router leaves, as the release's flow
-# does, and fill the rows
+# does, and fill the rows. Where markers stay, the wires of the nets that they
+# name are taken off too and routed again, up to three times, since the new
+# cells crowd areas that the release had filled.
 proc eco_route {} {
   global results eco_top_layer
-  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $eco_top_layer -verbose 1
-  if {[router_markers $results/final.drc.rpt] > 0} {
-    finish_route
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 \
+      -top_routing_layer $eco_top_layer -verbose 1
+    if {[router_markers $results/final.drc.rpt] > 0} {
+      finish_route
+    }
+    set markers [router_markers $results/final.drc.rpt]
+    puts "ECO route $attempt: $markers markers"
+    if {$markers == 0 || $attempt == 4} {
+      break
+    }
+    set report [open $results/final.drc.rpt]
+    set names {}
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend names $name
+          }
+        }
+      }
+    }
+    close $report
+    set names [lsort -unique $names]
+    puts "ECO route $attempt: wires of [eco_destroy_wires $names] nets at the markers taken off"
   }
   fill_rows
+  return $markers
 }
 
 # Take out the fill and follow every change from here in the global route
@@ -141,6 +165,7 @@ step netlist
 
 # Place the new cells beside their neighbours, clock and stitch the new flops
 eco_seed_places $new_cells
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
 eco_legalize $start_cells
@@ -151,8 +176,12 @@ step placement
 set destroyed [eco_destroy_wires [dict keys $eco_touched]]
 global_route -end_incremental
 puts "ECO: wires of $destroyed touched nets taken off"
-eco_route
+set markers [eco_route]
 step route
+if {$markers > 0} {
+  save_stage final
+  error "ECO: $markers router markers are left, see $results/final.drc.rpt"
+}
 
 # Repair on the extracted wires with new cells alone, start cells untouched
 eco_extract
