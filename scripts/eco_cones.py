@@ -774,7 +774,7 @@ def main():
 
     # Copy the patched cones, joined to the layout's nets where the logic is the same
     banned = set()
-    for attempt in range(1, int(os.environ.get('ECO_ATTEMPTS', '6'))):
+    for attempt in range(1, 6):
         cells = []
         connections = []
         nets = []
@@ -925,7 +925,7 @@ def main():
         groups[name if end[0] == "port" else f"{name}/{end[2]}"] += 1
     summary = {
         "endpoints_differing_in_structure": len(differing),
-        "endpoints_proved_equal": len(proved) if False else len(candidates) - len(unproved),
+        "endpoints_proved_equal": len(candidates) - len(unproved),
         "endpoints_changed": len(changed),
         "endpoints_changed_in_simulation": len(simulated),
         "endpoints_not_proved": len(unproved),
