@@ -217,16 +217,21 @@ proc eco_seed_places {new_cells} {
   }
 }
 
-# Legalize the new and changed cells around the start cells, which stay put
-proc eco_legalize {start_cells} {
-  set block [ord::get_db_block]
+# Lock the start cells, so that only new and changed cells move
+proc eco_lock {start_cells} {
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  return $locked
+}
+
+# Legalize the new and changed cells around the start cells, which stay put
+proc eco_legalize {start_cells} {
+  set locked [eco_lock $start_cells]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

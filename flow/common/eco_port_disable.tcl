@@ -168,7 +168,23 @@ eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
+
+# Place the new cells by timing among the locked start cells, from their first
+# places. Placing them at the mean of their neighbours alone left the new P6
+# fallback path 420 ps short at the slow corner, and this 17 ps.
+# The timing-driven placement buffers nets too, so compare every net's pins.
+set pins_before [eco_net_pins]
+set locked [eco_lock $start_cells]
+global_placement -skip_initial_place -incremental -timing_driven -density 0.9
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 eco_legalize $start_cells
+dict for {name pins} [eco_net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set eco_touched $name 1
+  }
+}
 global_connect
 step placement
 
@@ -203,7 +219,11 @@ for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack <
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target
-  repair_timing -hold -hold_margin $hold_target
+  # Repair hold only where it misses: at one endpoint that it could not mend,
+  # the repair strung 1,002 buffers
+  if {$hold_slack < $hold_target} {
+    repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1
+  }
   eco_legalize $start_cells
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
