@@ -217,6 +217,52 @@ proc eco_seed_places {new_cells} {
   }
 }
 
+# Put each new cell in the placement region that it stands in, or else in the
+# nearest one, since a level with regions keeps no rows for cells outside them
+proc eco_join_regions {new_cells} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $box [lindex $groups 0]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set joined 0
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    set best_distance 0
+    foreach entry $boxes {
+      set box [lindex $entry 0]
+      set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+      set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+      set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [list $inside_x $inside_y [lindex $entry 1]]
+        set best_distance $distance
+      }
+    }
+    lassign $best inside_x inside_y group
+    $inst setLocation $inside_x $inside_y
+    $group addInst $inst
+    incr joined
+  }
+  puts "ECO: $joined new cells joined a placement region"
+}
+
 # Lock the start cells, so that only new and changed cells move
 proc eco_lock {start_cells} {
   set locked {}

@@ -168,16 +168,34 @@ eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
+eco_join_regions [concat $new_cells $eco_clock_cells]
 
 # Place the new cells by timing among the locked start cells, from their first
-# places. Placing them at the mean of their neighbours alone left the new P6
-# fallback path 420 ps short at the slow corner, and this 17 ps.
-# The timing-driven placement buffers nets too, so compare every net's pins.
+# places, where the level allows it. Placing them at the mean of their
+# neighbours alone left the slice's new P6 fallback path 420 ps short at the
+# slow corner, and this 17 ps. The timing-driven placement buffers nets too,
+# so every net's pins are compared.
 set pins_before [eco_net_pins]
-set locked [eco_lock $start_cells]
-global_placement -skip_initial_place -incremental -timing_driven -density 0.9
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$eco_global_placement} {
+  # The placer counts soft blockages as closed and needs rows outside the fences
+  # for the buffers of its timing estimate, so the channels' blockages are lifted
+  # for this step alone, as at the release's placement.
+  set channel_boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend channel_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }]
+    odb::dbBlockage_destroy $blockage
+  }
+  set locked [eco_lock $start_cells]
+  global_placement -skip_initial_place -incremental -timing_driven -density 0.9
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach box $channel_boxes {
+    create_blockage -region $box -soft
+  }
 }
 eco_legalize $start_cells
 dict for {name pins} [eco_net_pins] {
