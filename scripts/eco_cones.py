@@ -748,7 +748,13 @@ def main():
         if end[0] == "pin" and end[2] in ("CLK", "clk"):
             raise SystemExit(f"the patch changes the clock of {end[1]}; only data cones are replaced")
 
-    # Nets of the base that the layout still holds, by structural key and by signature
+    # Nets of the base that the layout still holds, by structural key and by
+    # signature. A cell of the layout keeps its synthesized name, but repairs of
+    # the release rewired some inverters under their old names (120 of 20,907
+    # named slice nets), so a layout net is taken only where it simulates as
+    # the base's net does.
+    layout_values = simulate(*walk(layout.graph), leaf_word, mask)
+    moved_names = 0
     layout_nets = {}
     layout_signatures = {}
     for net, key in base_memo.items():
@@ -767,10 +773,19 @@ def main():
                 found = ["pin", name, pin]
         if found is None:
             continue
+        if found[0] == "pin":
+            layout_net = layout.netlist.instances[found[1]][1].get(found[2])
+            if layout_net is None or layout_net[0] != "net" \
+                    or layout_values.get(layout_net[1]) != base_values.get(net):
+                moved_names += 1
+                continue
         layout_nets.setdefault(key, found)
         signature = base_values.get(net)
         if signature not in (None, 0, mask):
             layout_signatures.setdefault(signature, (net, found))
+
+    print(f"eco_cones: {len(layout_nets)} base nets held by the layout, {moved_names} named cells "
+          "of the layout left out because they compute something else there")
 
     # Copy the patched cones, joined to the layout's nets where the logic is the same
     banned = set()
