@@ -290,13 +290,17 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set spacer [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
   if {![dict exists $start_cells $name]} {
-    if {![string match FILLER* $name]} {
+    if {!$spacer} {
       incr added
     }
     continue
   }
   lassign [dict get $start_cells $name] place master
+  if {$spacer || [string match DECAP* $master] || [string match FILLER* $master]} {
+    continue
+  }
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
   }
