@@ -358,3 +358,13 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,708 die
+   * - `port-disable-eco <2026-12-25-port-disable-eco.rst>`_ 1
+     - 9e3c5bb, cones of 66c3641
+     - ``alb_slice``
+     - ECO, routed; sign-off logic, timing and layout in part
+     - -78.1 (sign-off), -99.9 (stage)
+     - -1,994 (stage)
+     - +20.2 (stage)
+     - 503 tracks (incremental)
+     - 0 router markers
+     - 18,215 die

@@ -1,0 +1,169 @@
+Port-disable ECO, first runs
+============================
+
+The port-disable change of release 1.3 was laid into release 1.2's routed
+databases by the ECO stage (``make eco-alb_slice``, then ``eco-views-alb_slice``
+and ``eco-maracas_alb``), on 4 threads on cores 8 to 11. The start was run E's
+build, which is layout-identical to release 1.2. The patch was taken from the
+RTL branch of the change at its commit 348b9b2 (``git diff`` of ``rtl``,
+``tb``, ``model`` and ``tests`` against 4b6e281) and is not committed here,
+since the combined patch of the change is written when the branches are merged.
+The release's stages were held with ``make -o`` on their outputs, because the
+copied build's stamps were written with other thread settings.
+
+Changed logic
+-------------
+
+Synthesis of the patched RTL rewrites far more than the change, so the cones
+are found by function. Of the slice's 2,451 registers, macro inputs and
+outputs whose logic differs in structure, 2,281 were proved equal by SAT
+sweeping, 143 differ in random simulation and 27 were not proved and are taken
+as changed. Copying then joins the patched cones to the database's nets
+wherever a patched net is proved equal to a net that the layout still holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changed endpoints
+     - Registers added
+     - Registers removed
+     - Cells copied
+     - Nets joined by structure
+     - Nets joined by proof
+   * - ``alb_slice``
+     - 142: ``p5_mask`` (128), ``p6_fallback_port`` (12), ``p5_error`` (2)
+     - 0
+     - 8 (``p5_fallback_index``)
+     - 1,042
+     - 1,492
+     - 312
+   * - ``maracas_alb``
+     - 546: every ``level`` bit of the 64 filters, ``response_rdata``,
+       ``response_error`` and the read data gate's enable
+     - 64 flops and 2 clock gates (``PORT_DISABLE_LO`` and ``_HI``)
+     - 0
+     - 1,284
+     - 396
+     - 682
+
+A check inside the comparison runs pairs known to differ through every SAT
+sweep and stops if one comes out proved. The first version named the sweep's
+outputs ``o0``, ``o1`` and so on, which ABC orders by name, so that results
+landed on the wrong pairs; the names are now zero-padded.
+
+Slice
+-----
+
+Placing the new cells at the mean of their neighbours and legalizing left the
+new P6 fallback path 422 ps short at the slow corner on placement wires
+(``p5_tag[3]`` through 18 new cells to ``p6_fallback_port[0]``). A
+timing-driven global placement of the new cells alone, with every start cell
+locked, brought that to 17 ps short without moving or resizing a start cell.
+
+The first detailed route of the 1,909 touched nets stopped with 2,199 markers
+(376 M6 shorts), nearly all in the crowded area near (40..60, 160..180) um, and
+``finish_route`` mended 16 of them. Taking off the wires of the nets that the
+markers name and routing again cleared them in one more pass.
+
+The first complete slice ECO (commit 9e3c5bb with the cones of 66c3641) took
+1,580 s on 4 threads. Its own steps, from the log of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended at (s)
+     - Result
+   * - edits, old cells removed
+     - 5
+     - 1,042 cells added, 142 endpoints moved, 584 cells removed
+   * - placement
+     - 12
+     - 36,656 start cells locked, none moved
+   * - route
+     - 574
+     - 763 markers after the first pass, none after the second; setup
+       -195.7 ps, hold +6.2 ps, 351 pins over their slew limit
+   * - repair round 1
+     - about 1,100
+     - setup -178.6 ps, hold +20.2 ps, 35 pins over
+   * - repair round 2 and finish
+     - 1,575
+     - setup -99.9 ps, TNS -1,993.6 ps, hold +20.2 ps; no router marker,
+       wiring fault or antenna
+
+Against release 1.2's database the layout then held 2,037 cells more (the
+1,042 copied cells, the placement's and repairs' buffers and 411 hold buffers
+of the first repair round), 584 cells fewer, no start cell resized, and 3,865
+of 44,389 fill and decap cells changed. Six start cells had moved by one to
+three sites along their rows (``_27743_``, ``cong_level[397]``, three hold
+buffers and one more), which the router does to reach pins, so the ECO's
+goal of no moved start cell is missed.
+
+``signoff run signoff/alb_slice_port_disable.toml --only logic,timing,layout
+-j 4 --out build/signoff/h9_slice_eco`` on that database gave, among the
+checks that had ended when this was written::
+
+    FAIL  equiv        5 of 6 items passed, 457 s
+            fail registers: 6 of 5349 registers' next states differ from the synthesised netlist: g_pipe[0].u_pipe.p6_fallback_port[0], ...
+    FAIL  electrical   7 of 13 items passed, 838 s
+            fail slew/func/SS: 41 pins over; worst port_disable_cell_123/A 0.5679 ns (at most 0.32), rebuffer14074/A 0.5275 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 843 s
+            fail setup/func/SS: -0.078076 ns (at least 0), g_pipe[0].levels[320]$_DFF_P_/QN to g_pipe[0].u_pipe.p5_error$_DFF_P_/D; 35 of 11880 endpoints miss, by 0.8168 ns in all
+            fail output_setup/func/SS: -0.033682 ns (at least 0), cong_level[460]$_DFF_P_/QN to cong_out[460]; 3 of 604 endpoints miss, by 0.05403 ns in all
+    PASS  routing      6 of 6 items passed, 1221 s
+    FAIL  rtl          4 of 6 items passed, 1376 s
+
+The six registers that differ were traced to the cone comparison. It took a
+layout net wherever the release's database held a cell of the same name and
+function as the synthesized netlist's driver, but the release's repairs had
+rewired 120 inverters under their synthesized names, and pipe 0's new
+fallback cone was joined to some of them. A simulation of the ECO's netlist
+against the patched netlist over biased patterns showed exactly these six
+registers differing (45 to 53 of 8,192 patterns each). The comparison now
+takes a layout net only where the release's netlist simulates the same there
+(5711839), and the slice ECO was run again from its cones.
+
+The setup misses come from the new cones' loads on the level copy registers.
+``levels[320]`` now drives the new OR4 of the disabled test as well, its
+output slew is 409 ps, and the same added loads slow paths that the patch did
+not change (``levels[323]`` to ``p5_keys[72]``). A buffer between each such
+register and the new cones, placed by the timing-driven placement, is the
+next fix. It was not tried.
+
+ECO-RERUN
+
+Top
+---
+
+The top's ECO was run on the slice's ECO views of the first slice run as far
+as the route. It added the 1,284 copied cells and the 66 new registers, moved
+546 endpoints and removed 1,334 cells. The two new clock gates are fed from
+the net that feeds ``u_registers.u_capture_gate``, the nearest gate on
+``clk``, and their 64 flops hang on four new ``BUFx4f`` leaf buffers, 24 or 8
+flops each, and were stitched ahead of their nearest neighbours on that gate's
+leaves. The new cells had to join the spine's placement region, since the top
+keeps no rows outside its regions, and the timing-driven placement that the
+slice uses stopped with an internal error of the placer on the top's fenced
+rows, so the top's new cells are only legalized (142 of them moved 12 rows
+or more, at most 10.3 um). The run was stopped in its detailed route once the
+joining fault above was found, since the top's cones were written with it.
+
+Not run
+-------
+
+- The top's ECO to its end, its views and its sign-off run, and the top's
+  cone comparison with the fix.
+- The slice's sign-off groups drc, lvs and function (the bench on the patched
+  copy), as planned for a first run.
+- Clock insertion and skew, the clock-cell IR sum and the scan shift
+  simulation on the ECO databases. The make rules of the ECO do not run them
+  yet.
+- ``make`` through the ECO's rules from a clean checkout: the runs above held
+  the release's stages with ``make -o``, and the views and the top were run
+  from the commands that ``make -n`` printed, because make would otherwise
+  have rebuilt the release's layout from the copied build's stamps.
+- The ``except`` list of the sign-off configurations is empty until the ECO's
+  removed cells are final (``removed_cells.txt`` of the ECO's layout folder),
+  so the frozen placement item will fail on them.
