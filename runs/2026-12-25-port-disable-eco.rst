@@ -102,8 +102,13 @@ buffers and one more), which the router does to reach pins, so the ECO's
 goal of no moved start cell is missed.
 
 ``signoff run signoff/alb_slice_port_disable.toml --only logic,timing,layout
--j 4 --out build/signoff/h9_slice_eco`` on that database gave, among the
-checks that had ended when this was written::
+-j 4 --out build/signoff/h9_slice_eco`` on that database took 36 minutes and
+ended ``SIGNOFF FAIL``: 15 checks passed (macros, parasitics, corners, routing,
+power, exceptions, clocks, constrained, sdc, ir and the rest), and equiv, rtl,
+frozen, slack and electrical failed. Its figures were cells_added 2,037,
+cells_removed 584, cells_resized 0, cells_moved 6, nets_rerouted 11,617,
+utilisation 67.5%, 65.3 mW and a static drop of 0.349% (2.44 mV) against the
+slice's 0.5%. Hold was +19.2 ps at FF. The failures::
 
     FAIL  equiv        5 of 6 items passed, 457 s
             fail registers: 6 of 5349 registers' next states differ from the synthesised netlist: g_pipe[0].u_pipe.p6_fallback_port[0], ...
@@ -114,6 +119,10 @@ checks that had ended when this was written::
             fail output_setup/func/SS: -0.033682 ns (at least 0), cong_level[460]$_DFF_P_/QN to cong_out[460]; 3 of 604 endpoints miss, by 0.05403 ns in all
     PASS  routing      6 of 6 items passed, 1221 s
     FAIL  rtl          4 of 6 items passed, 1376 s
+    frozen placement: 590 changes: _27743_ (was 4.914 168.48 R0, is 4.806 168.48 R0), _31949_ (removed), ...
+
+The frozen placement item counts the 584 removed cells, which belong under
+``except``, and the six moved cells. Fill and decap cells are not counted.
 
 The six registers that differ were traced to the cone comparison. It took a
 layout net wherever the release's database held a cell of the same name and
@@ -153,8 +162,9 @@ joining fault above was found, since the top's cones were written with it.
 Not run
 -------
 
-- The top's ECO to its end, its views and its sign-off run, and the top's
-  cone comparison with the fix.
+- The top's ECO to its end, its views and its sign-off run. The top's cone
+  comparison was run again with the fix: it left out 4 named cells of the
+  top's layout and again copied 1,284 cells for 546 endpoints.
 - The slice's sign-off groups drc, lvs and function (the bench on the patched
   copy), as planned for a first run.
 - Clock insertion and skew, the clock-cell IR sum and the scan shift
