@@ -141,7 +141,53 @@ not change (``levels[323]`` to ``p5_keys[72]``). A buffer between each such
 register and the new cones, placed by the timing-driven placement, is the
 next fix. It was not tried.
 
-ECO-RERUN
+The second slice ECO (cones of 5711839, flow of 7131554) left out the 120
+rewired inverters and copied 1,043 cells for the same 142 endpoints. It took
+1,955 s and ended with no router marker, wiring fault or antenna, setup
+-151.1 ps and TNS -819.8 ps at the slow corner, hold +20.1 ps at the fast one,
+2,072 cells added, the same 584 cells removed, none resized and 14 start
+cells moved by the router. A simulation of its netlist against the patched
+netlist over 8,192 biased patterns found no register whose next state
+differs. Sign-off was not run on it, so its equivalence is not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ECO
+     - Setup (ps, slow)
+     - TNS (ps)
+     - Hold (ps, fast)
+     - Cells added
+     - Removed
+     - Moved
+     - Time (s)
+   * - first (stage)
+     - -99.9
+     - -1,993.6
+     - +20.2
+     - 2,037
+     - 584
+     - 6
+     - 1,580
+   * - first (sign-off)
+     - -78.1
+     - 
+     - +19.2
+     - 2,037
+     - 584
+     - 6
+     - 2,165
+   * - second (stage)
+     - -151.1
+     - -819.8
+     - +20.1
+     - 2,072
+     - 584
+     - 14
+     - 1,955
+
+The ``except`` list of the slice's configuration now holds the 584 removed
+cells, the same in both runs.
 
 Top
 ---
@@ -174,6 +220,7 @@ Not run
   the release's stages with ``make -o``, and the views and the top were run
   from the commands that ``make -n`` printed, because make would otherwise
   have rebuilt the release's layout from the copied build's stamps.
-- The ``except`` list of the sign-off configurations is empty until the ECO's
-  removed cells are final (``removed_cells.txt`` of the ECO's layout folder),
-  so the frozen placement item will fail on them.
+- The top's ``except`` list is empty until its ECO runs to the end.
+- The goal of no moved start cell fails at the slice: the router moved 6 and
+  then 14 start cells by a few sites. Holding the start cells' placement
+  during the route was not tried.

@@ -368,3 +368,13 @@ decided something has a record beside this file.
      - 503 tracks (incremental)
      - 0 router markers
      - 18,215 die
+   * - `port-disable-eco <2026-12-25-port-disable-eco.rst>`_ 2
+     - 7131554, cones of 5711839
+     - ``alb_slice``
+     - ECO, routed; no sign-off run
+     - -151.1 (stage)
+     - -819.8 (stage)
+     - +20.1 (stage)
+     - not recorded
+     - 0 router markers
+     - 18,215 die

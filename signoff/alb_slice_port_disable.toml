@@ -143,7 +143,591 @@ to_ns = "virus_window_end_ns"
 [frozen]
 start = "build/alb_slice/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = []
+except = [
+  "_31949_",
+  "_31950_",
+  "_31951_",
+  "_31952_",
+  "_31953_",
+  "_31954_",
+  "_31955_",
+  "_31956_",
+  "_31957_",
+  "_31958_",
+  "_31959_",
+  "_31960_",
+  "_31961_",
+  "_31962_",
+  "_31963_",
+  "_31964_",
+  "_31965_",
+  "_31966_",
+  "_31967_",
+  "_31968_",
+  "_31969_",
+  "_31970_",
+  "_31971_",
+  "_31972_",
+  "_31973_",
+  "_31974_",
+  "_31975_",
+  "_31976_",
+  "_31977_",
+  "_31978_",
+  "_31979_",
+  "_31980_",
+  "_31981_",
+  "_31982_",
+  "_31983_",
+  "_31984_",
+  "_31985_",
+  "_31986_",
+  "_31987_",
+  "_31988_",
+  "_31989_",
+  "_31990_",
+  "_31991_",
+  "_31992_",
+  "_31993_",
+  "_31994_",
+  "_31995_",
+  "_31996_",
+  "_31997_",
+  "_31998_",
+  "_31999_",
+  "_32000_",
+  "_32001_",
+  "_32002_",
+  "_32003_",
+  "_32004_",
+  "_32005_",
+  "_32006_",
+  "_32007_",
+  "_32008_",
+  "_32009_",
+  "_32010_",
+  "_32011_",
+  "_32012_",
+  "_32013_",
+  "_32014_",
+  "_32015_",
+  "_32016_",
+  "_32017_",
+  "_32018_",
+  "_32019_",
+  "_32020_",
+  "_32021_",
+  "_32022_",
+  "_32023_",
+  "_32747_",
+  "_32748_",
+  "_32749_",
+  "_32750_",
+  "_32751_",
+  "_32752_",
+  "_32753_",
+  "_32754_",
+  "_32755_",
+  "_32756_",
+  "_32757_",
+  "_32758_",
+  "_32759_",
+  "_32760_",
+  "_32761_",
+  "_32762_",
+  "_32763_",
+  "_32764_",
+  "_32765_",
+  "_32766_",
+  "_32767_",
+  "_32768_",
+  "_32769_",
+  "_32770_",
+  "_32771_",
+  "_32772_",
+  "_32773_",
+  "_32774_",
+  "_32775_",
+  "_32776_",
+  "_32777_",
+  "_32778_",
+  "_32779_",
+  "_32780_",
+  "_32781_",
+  "_32782_",
+  "_32783_",
+  "_32784_",
+  "_32785_",
+  "_32786_",
+  "_32787_",
+  "_32788_",
+  "_32789_",
+  "_32790_",
+  "_32791_",
+  "_32792_",
+  "_32793_",
+  "_32794_",
+  "_32795_",
+  "_32796_",
+  "_32797_",
+  "_32798_",
+  "_32799_",
+  "_32800_",
+  "_32801_",
+  "_32802_",
+  "_32803_",
+  "_32804_",
+  "_32805_",
+  "_32806_",
+  "_32807_",
+  "_32808_",
+  "_32809_",
+  "_32810_",
+  "_32811_",
+  "_32812_",
+  "_32813_",
+  "_32814_",
+  "_32815_",
+  "_32816_",
+  "_32817_",
+  "_32818_",
+  "_32819_",
+  "_32820_",
+  "_32821_",
+  "_33631_",
+  "_33635_",
+  "_33636_",
+  "_33640_",
+  "_33641_",
+  "_33642_",
+  "_33643_",
+  "_33644_",
+  "_33647_",
+  "_33648_",
+  "_33649_",
+  "_33651_",
+  "_33652_",
+  "_33653_",
+  "_33654_",
+  "_33655_",
+  "_33656_",
+  "_33657_",
+  "_33658_",
+  "_33659_",
+  "_33660_",
+  "_33661_",
+  "_33662_",
+  "_33663_",
+  "_33665_",
+  "_33666_",
+  "_33667_",
+  "_33668_",
+  "_33669_",
+  "_33670_",
+  "_33671_",
+  "_33672_",
+  "_33673_",
+  "_33674_",
+  "_33675_",
+  "_33676_",
+  "_33677_",
+  "_33678_",
+  "_33679_",
+  "_33680_",
+  "_33681_",
+  "_33682_",
+  "_33683_",
+  "_33684_",
+  "_33685_",
+  "_33686_",
+  "_33687_",
+  "_33688_",
+  "_33691_",
+  "_33692_",
+  "_33693_",
+  "_33694_",
+  "_33695_",
+  "_33698_",
+  "_33700_",
+  "_33701_",
+  "_33702_",
+  "_33703_",
+  "_33704_",
+  "_33705_",
+  "_33706_",
+  "_33708_",
+  "_33710_",
+  "_33711_",
+  "_33715_",
+  "_33716_",
+  "_33717_",
+  "_33719_",
+  "_33721_",
+  "_33722_",
+  "_33725_",
+  "_33726_",
+  "_33727_",
+  "_33728_",
+  "_33729_",
+  "_33730_",
+  "_33731_",
+  "_33732_",
+  "_33733_",
+  "_33734_",
+  "_33735_",
+  "_33736_",
+  "_33737_",
+  "_33738_",
+  "_33739_",
+  "_33740_",
+  "_33741_",
+  "_33742_",
+  "_33743_",
+  "_33744_",
+  "_33745_",
+  "_33746_",
+  "_33747_",
+  "_33748_",
+  "_33749_",
+  "_33750_",
+  "_33751_",
+  "_33752_",
+  "_33753_",
+  "_33754_",
+  "_33755_",
+  "_33756_",
+  "_33757_",
+  "_33758_",
+  "_33759_",
+  "_33760_",
+  "_33761_",
+  "_33762_",
+  "_33763_",
+  "_33764_",
+  "_33765_",
+  "_33766_",
+  "_33767_",
+  "_33768_",
+  "_33769_",
+  "_33770_",
+  "_33771_",
+  "_33772_",
+  "_33773_",
+  "_33774_",
+  "_33775_",
+  "_33776_",
+  "_33777_",
+  "_33778_",
+  "_33781_",
+  "_33782_",
+  "_33783_",
+  "_33784_",
+  "_33785_",
+  "_33786_",
+  "_33787_",
+  "_33788_",
+  "_33789_",
+  "_33790_",
+  "_33791_",
+  "_33792_",
+  "_33793_",
+  "_33794_",
+  "_33795_",
+  "_33796_",
+  "_33797_",
+  "_33798_",
+  "_33799_",
+  "_33800_",
+  "_33801_",
+  "_33802_",
+  "_33803_",
+  "_33804_",
+  "_33805_",
+  "_33910_",
+  "_33911_",
+  "_33912_",
+  "_33913_",
+  "_33914_",
+  "_33915_",
+  "_33916_",
+  "_33917_",
+  "_33918_",
+  "_33919_",
+  "_33920_",
+  "_33921_",
+  "_33922_",
+  "_33923_",
+  "_33924_",
+  "_33925_",
+  "_33926_",
+  "_33927_",
+  "_33928_",
+  "_33929_",
+  "_33930_",
+  "_33931_",
+  "_33932_",
+  "_33933_",
+  "_33934_",
+  "_33935_",
+  "_33936_",
+  "_33937_",
+  "_33938_",
+  "_33939_",
+  "_33940_",
+  "_33941_",
+  "_33942_",
+  "_33943_",
+  "_33944_",
+  "_33945_",
+  "_33946_",
+  "_33947_",
+  "_33948_",
+  "_33949_",
+  "_33950_",
+  "_33951_",
+  "_33952_",
+  "_33953_",
+  "_33954_",
+  "_33955_",
+  "_33956_",
+  "_33957_",
+  "_33958_",
+  "_33959_",
+  "_33961_",
+  "_33962_",
+  "_33963_",
+  "_33964_",
+  "_33965_",
+  "_33966_",
+  "_33967_",
+  "_33968_",
+  "_33969_",
+  "_33970_",
+  "_33971_",
+  "_33972_",
+  "_33973_",
+  "_33974_",
+  "_33975_",
+  "_33976_",
+  "_33977_",
+  "_33978_",
+  "_33979_",
+  "_33980_",
+  "_33981_",
+  "_33982_",
+  "_33983_",
+  "_33984_",
+  "_33985_",
+  "_33986_",
+  "_33987_",
+  "_33988_",
+  "_33989_",
+  "_33990_",
+  "_33991_",
+  "_33992_",
+  "_33993_",
+  "_33994_",
+  "_33997_",
+  "_34000_",
+  "_34001_",
+  "_34004_",
+  "_34007_",
+  "_34008_",
+  "_34009_",
+  "_34012_",
+  "_34015_",
+  "_34016_",
+  "_34019_",
+  "_34021_",
+  "_34022_",
+  "_34023_",
+  "_34024_",
+  "_34025_",
+  "_34026_",
+  "_34027_",
+  "_34028_",
+  "_34029_",
+  "_34030_",
+  "_34031_",
+  "_34032_",
+  "_34033_",
+  "_34034_",
+  "_34035_",
+  "_34036_",
+  "_34037_",
+  "_34038_",
+  "_34039_",
+  "_34040_",
+  "_34041_",
+  "_34042_",
+  "_34043_",
+  "_34044_",
+  "_34045_",
+  "_34046_",
+  "_34047_",
+  "_34048_",
+  "_34049_",
+  "_34050_",
+  "_34051_",
+  "_34052_",
+  "_34053_",
+  "_34054_",
+  "_34055_",
+  "_34056_",
+  "_34057_",
+  "_34058_",
+  "_34059_",
+  "_34060_",
+  "_34061_",
+  "_34062_",
+  "_34063_",
+  "_34064_",
+  "_34065_",
+  "_34066_",
+  "_34067_",
+  "_34068_",
+  "_34069_",
+  "_34070_",
+  "_34071_",
+  "_34072_",
+  "_34073_",
+  "_34074_",
+  "_34075_",
+  "_34076_",
+  "_34077_",
+  "_34078_",
+  "_34079_",
+  "_34080_",
+  "_34081_",
+  "_34082_",
+  "_34083_",
+  "_34084_",
+  "_34085_",
+  "_34086_",
+  "_34087_",
+  "_34088_",
+  "_34089_",
+  "_34090_",
+  "_34091_",
+  "_34092_",
+  "_34093_",
+  "_34094_",
+  "_34095_",
+  "_34096_",
+  "_34097_",
+  "_34098_",
+  "_34099_",
+  "_34100_",
+  "_34101_",
+  "_34102_",
+  "_34103_",
+  "_34104_",
+  "_34105_",
+  "_34106_",
+  "_34107_",
+  "_34108_",
+  "_34109_",
+  "_34110_",
+  "_34111_",
+  "_34112_",
+  "_34113_",
+  "_34114_",
+  "_34115_",
+  "_34116_",
+  "_34117_",
+  "_34118_",
+  "_34119_",
+  "_34120_",
+  "_34121_",
+  "_34122_",
+  "_34123_",
+  "_46362_",
+  "_46363_",
+  "_46366_",
+  "_46367_",
+  "_46368_",
+  "_46506_",
+  "_46507_",
+  "_46510_",
+  "_46511_",
+  "_46512_",
+  "_46622_",
+  "_46623_",
+  "_46624_",
+  "_46626_",
+  "_46627_",
+  "_46628_",
+  "_46651_",
+  "_46653_",
+  "_46654_",
+  "_46657_",
+  "_46658_",
+  "_46659_",
+  "_46660_",
+  "_47038_",
+  "_47040_",
+  "_47063_",
+  "_47064_",
+  "_47065_",
+  "_47066_",
+  "_47067_",
+  "_47068_",
+  "_47134_",
+  "_47135_",
+  "_47136_",
+  "_47139_",
+  "_47140_",
+  "_47278_",
+  "_47279_",
+  "_47282_",
+  "_47283_",
+  "_47284_",
+  "_47400_",
+  "_47401_",
+  "_47413_",
+  "_47415_",
+  "_47416_",
+  "_47424_",
+  "_47426_",
+  "_47427_",
+  "_47430_",
+  "_47431_",
+  "_47432_",
+  "_48126_",
+  "_48127_",
+  "_48128_",
+  "_48129_",
+  "_48130_",
+  "_48133_",
+  "_48134_",
+  "_48135_",
+  "_48136_",
+  "_48137_",
+  "g_pipe[0].u_pipe.p5_fallback_index[0]$_DFF_P_",
+  "g_pipe[0].u_pipe.p5_fallback_index[1]$_DFF_P_",
+  "g_pipe[0].u_pipe.p5_fallback_index[2]$_DFF_P_",
+  "g_pipe[0].u_pipe.p5_fallback_index[3]$_DFF_P_",
+  "g_pipe[1].u_pipe.p5_fallback_index[0]$_DFF_P_",
+  "g_pipe[1].u_pipe.p5_fallback_index[1]$_DFF_P_",
+  "g_pipe[1].u_pipe.p5_fallback_index[2]$_DFF_P_",
+  "g_pipe[1].u_pipe.p5_fallback_index[3]$_DFF_P_",
+  "rebuffer1883",
+  "rebuffer2048",
+  "rebuffer2054",
+  "rebuffer2055",
+  "rebuffer2059",
+  "rebuffer2095",
+  "rebuffer2131",
+  "rebuffer2365",
+  "rebuffer2381",
+  "rebuffer2382",
+  "rebuffer2383",
+  "rebuffer4823",
+  "rebuffer4826",
+  "rebuffer5084",
+  "rebuffer7403",
+  "remap7835",
+  "remap7836"]
 reason = "the port-disable ECO removes the release's cells that fed only the replaced cones, and the fill and decap cells that made room for the new ones"
 
 [[goal]]
