@@ -45,7 +45,7 @@ $(ECO_DIR)/$1/synth/inputs.sha256 $(ECO_DIR)/$1/synth/$1.v: private RTL_$1 = $$(
 
 $(ECO_DIR)/$1/synth/inputs.sha256: FORCE $(ECO_DIR)/src.applied
 	$$(call update_stamp,$$(RTL_$1) $(SDC_PARTS_$1) tools/synth.tcl tools/synth_summary.py tools/tools.mk \
-	  flow/platform.mk,$$(GATESYN_VERSION) $$(call synth_command,$1,$(ECO_DIR)/$1/synth))
+	  flow/platform.mk,$$(SYNTH_VERSION) $$(call synth_command,$1,$(ECO_DIR)/$1/synth))
 
 $(ECO_DIR)/$1/synth/$1.v: $(ECO_DIR)/$1/synth/inputs.sha256
 	@echo "synthesizing $1 from the patched RTL"
@@ -65,7 +65,7 @@ FLOW_HELP += \
   "  eco-synth-LEVEL      synthesis of the patched RTL of a level"
 
 # The ECO of each level on release 1.2's final database, under build/eco/port_disable/LEVEL
-ECO_LEVEL_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/route.tcl flow/common/eco_patch.tcl \
+ECO_LEVEL_SCRIPTS := flow/common/setup.tcl flow/common/clock.tcl flow/common/route.tcl $(ROUTE_HOOKS) flow/common/eco_patch.tcl \
   flow/common/eco_port_disable.tcl
 $(foreach level,$(LEVELS),\
   $(eval ECO_LAYOUT_DIR_$(level) := $(ECO_DIR)/$(level)/layout)\
@@ -114,7 +114,8 @@ $(ECO_LAYOUT_DIR_$1)/final.odb: private PNR_THREADS = $(ROUTE_THREADS)
 $(ECO_LAYOUT_DIR_$1)/final.odb: private PNR_CPUS = $(ROUTE_CPUS)
 $(ECO_LAYOUT_DIR_$1)/final.odb: $(ECO_LAYOUT_DIR_$1)/final.inputs
 	$$(call run_layout,$1,flow/$1/eco_$(ECO).tcl,$(ECO_LAYOUT_DIR_$1)/final.log,$(ECO_ROUTE_ENV_$1) \
-	  RESULTS=$(ECO_LAYOUT_DIR_$1) ECO_RELEASE_DB=$(LAYOUT_DIR_$1)/final.odb ECO_EDITS=$(ECO_LAYOUT_DIR_$1)/cones.tcl)
+	  RESULTS=$(ECO_LAYOUT_DIR_$1) ECO_RELEASE_DB=$(LAYOUT_DIR_$1)/final.odb ECO_EDITS=$(ECO_LAYOUT_DIR_$1)/cones.tcl \
+	  ROUTE_HOOKS=$(ROUTE_HOOKS))
 	@cat $(ECO_LAYOUT_DIR_$1)/final.summary.txt
 
 $(ECO_FINAL_DEF_$1) $(ECO_FINAL_NETLIST_$1): $(ECO_LAYOUT_DIR_$1)/final.odb

@@ -30,7 +30,7 @@ proc eco_route {} {
     detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 \
       -top_routing_layer $eco_top_layer -verbose 1
     if {[router_markers $results/final.drc.rpt] > 0} {
-      finish_route
+      mend_router_markers
     }
     set markers [router_markers $results/final.drc.rpt]
     puts "ECO route $attempt: $markers markers"
@@ -268,10 +268,10 @@ step repair
 # Mend what the router left, as the release's flow does
 mend_wiring_loops
 if {[router_markers $results/final.drc.rpt] > 0} {
-  finish_route
+  mend_router_markers
 }
 set violations [router_markers $results/final.drc.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wiring]
 set antennas [check_antennas -report_file $results/final.antenna.rpt]
 global_connect
 step finish
