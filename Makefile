@@ -100,10 +100,12 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 -include tests/bench/bench.mk
 -include eco/eco.mk
 
-# Murphi ordering models, outside CI
+# Murphi ordering models of the release, then those of the port-disable
+# patch in the patched copy, each with a build folder of its own; outside CI
 .PHONY: model
-model:
+model: eco-src
 	$(MAKE) -C model/murphi
+	$(MAKE) -C $(ECO_SRC)/model/murphi BUILD=$(abspath $(ECO_DIR))/murphi
 
 .PHONY: help
 help:
