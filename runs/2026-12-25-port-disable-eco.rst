@@ -4,10 +4,10 @@ Port-disable ECO, first runs
 The port-disable change of release 1.3 was laid into release 1.2's routed
 databases by the ECO stage (``make eco-alb_slice``, then ``eco-views-alb_slice``
 and ``eco-maracas_alb``), on 4 threads on cores 8 to 11. The start was run E's
-build, which is layout-identical to release 1.2. The patch was taken from the
-RTL branch of the change at its commit 348b9b2 (``git diff`` of ``rtl``,
-``tb``, ``model`` and ``tests`` against 4b6e281) and is not committed here,
-since the combined patch of the change is written when the branches are merged.
+build, which is layout-identical to release 1.2. The patch of these runs held the
+RTL of ``eco/port_disable.patch`` as committed, with the bench and models of
+an earlier draft; the committed patch differs from it only in ``tb``,
+``model`` and ``tests``, which the layout does not read.
 The release's stages were held with ``make -o`` on their outputs, because the
 copied build's stamps were written with other thread settings.
 
@@ -66,7 +66,7 @@ The first detailed route of the 1,909 touched nets stopped with 2,199 markers
 ``finish_route`` mended 16 of them. Taking off the wires of the nets that the
 markers name and routing again cleared them in one more pass.
 
-The first complete slice ECO (commit 9e3c5bb with the cones of 66c3641) took
+The first complete slice ECO (commit 8da8717 with the cones of 7c1d082) took
 1,580 s on 4 threads. Its own steps, from the log of the stage:
 
 .. list-table::
@@ -132,7 +132,7 @@ fallback cone was joined to some of them. A simulation of the ECO's netlist
 against the patched netlist over biased patterns showed exactly these six
 registers differing (45 to 53 of 8,192 patterns each). The comparison now
 takes a layout net only where the release's netlist simulates the same there
-(5711839), and the slice ECO was run again from its cones.
+(ff2ce0b), and the slice ECO was run again from its cones.
 
 The setup misses come from the new cones' loads on the level copy registers.
 ``levels[320]`` now drives the new OR4 of the disabled test as well, its
@@ -141,7 +141,7 @@ not change (``levels[323]`` to ``p5_keys[72]``). A buffer between each such
 register and the new cones, placed by the timing-driven placement, is the
 next fix. It was not tried.
 
-The second slice ECO (cones of 5711839, flow of 7131554) left out the 120
+The second slice ECO (cones of ff2ce0b, flow of f242fc3) left out the 120
 rewired inverters and copied 1,043 cells for the same 142 endpoints. It took
 1,955 s and ended with no router marker, wiring fault or antenna, setup
 -151.1 ps and TNS -819.8 ps at the slow corner, hold +20.1 ps at the fast one,

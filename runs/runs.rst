@@ -359,7 +359,7 @@ decided something has a record beside this file.
      - 0 (DRC PASS)
      - 92,708 die
    * - `port-disable-eco <2026-12-25-port-disable-eco.rst>`_ 1
-     - 9e3c5bb, cones of 66c3641
+     - 8da8717, cones of 7c1d082
      - ``alb_slice``
      - ECO, routed; sign-off logic, timing and layout in part
      - -78.1 (sign-off), -99.9 (stage)
@@ -369,7 +369,7 @@ decided something has a record beside this file.
      - 0 router markers
      - 18,215 die
    * - `port-disable-eco <2026-12-25-port-disable-eco.rst>`_ 2
-     - 7131554, cones of 5711839
+     - f242fc3, cones of ff2ce0b
      - ``alb_slice``
      - ECO, routed; no sign-off run
      - -151.1 (stage)
