@@ -102,7 +102,7 @@ buffers and one more), which the router does to reach pins, so the ECO's
 goal of no moved start cell is missed.
 
 ``signoff run signoff/alb_slice_port_disable.toml --only logic,timing,layout
--j 4 --out build/signoff/h9_slice_eco`` on that database took 36 minutes and
+-j 4 --out build/signoff/slice_eco`` on that database took 36 minutes and
 ended ``SIGNOFF FAIL``: 15 checks passed (macros, parasitics, corners, routing,
 power, exceptions, clocks, constrained, sdc, ir and the rest), and equiv, rtl,
 frozen, slack and electrical failed. Its figures were cells_added 2,037,
