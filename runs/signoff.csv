@@ -19,16 +19,16 @@ maracas_alb,bench_decision_latency_cycles,10
 maracas_alb,bench_pipe_gps,1.11
 maracas_alb,bench_virus_window_end_ns,62694.1
 maracas_alb,bench_virus_window_start_ns,59090.5
-maracas_alb,cell_area_um2,3341.42
+maracas_alb,cell_area_um2,3370.41
 maracas_alb,core_area_um2,92707.6
 maracas_alb,die_area_um2,92707.6
 maracas_alb,excepted_endpoints,354
 maracas_alb,exceptions,9
-maracas_alb,hold_slack_ns,0.007549
+maracas_alb,hold_slack_ns,0.013208
 maracas_alb,max_delays_ns,13.4009
 maracas_alb,period_ns,0.9009
-maracas_alb,power_mw,275.752
-maracas_alb,setup_slack_ns,0.025348
+maracas_alb,power_mw,276.524
+maracas_alb,setup_slack_ns,0.008867
 maracas_alb,synth_cells,18795
 maracas_alb,timed_endpoints,16980
-maracas_alb,wire_length_um,259099
+maracas_alb,wire_length_um,264268
