@@ -378,3 +378,33 @@ decided something has a record beside this file.
      - not recorded
      - 0 router markers
      - 18,215 die
+   * - `release-1-2 <2026-12-25-release-1-2.rst>`_ F
+     - f8cef49
+     - ``maracas_alb``
+     - whole sign-off, stopped on electrical (scan-enable slew, 15 pins)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 92,708 die
+   * - `release-1-2 <2026-12-25-release-1-2.rst>`_ G
+     - 2f418f4
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (release 1.2)
+     - +20.2
+     - 0
+     - +17.7
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-2 <2026-12-25-release-1-2.rst>`_ G
+     - 2f418f4
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (release 1.2)
+     - +8.9
+     - 0
+     - +13.2
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die
