@@ -548,3 +548,78 @@ proc eco_net_pins {} {
   }
   return $pins
 }
+
+# Drive the new cells' inputs on a register's output from a buffer beside the
+# register, one buffer a net, so that the register's own paths see one small
+# extra load in place of the new cones' wires. Returns the new buffers.
+proc eco_isolate_loads {pattern new_cells master_name} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $master_name"
+  }
+  set new [dict create]
+  foreach name $new_cells {
+    dict set new $name 1
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    # The database keeps the netlist's escapes in names
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![string match $pattern $plain] || [dict exists $new [$inst getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [dict exists $new [[$load getInst] getName]]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set index [llength $buffers]
+      set buffer [odb::dbInst_create $block $master "${::eco_prefix}_isolation_buffer_$index"]
+      set output [odb::dbNet_create $block "${::eco_prefix}_isolation_net_$index"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set eco_touched [$net getName] 1
+      dict set eco_touched [$output getName] 1
+      lappend buffers [$buffer getName]
+    }
+  }
+  return $buffers
+}
+
+# Start cells that stand elsewhere than in the release, fill and decap aside
+proc eco_moved_cells {start_cells} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      continue
+    }
+    lassign [dict get $start_cells $name] place master
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* $master]
+        || [string match FILLER* $master]} {
+      continue
+    }
+    if {$place ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}

@@ -7,6 +7,16 @@ source $flow_dir/common/eco_patch.tcl
 set started [clock seconds]
 proc step {name} {
   puts [format "ECO step %s at %d s" $name [expr {[clock seconds] - $::started}]]
+  report_moved $name
+}
+
+# Name the start cells that a step has moved, to find where the router moves them
+proc report_moved {name} {
+  if {![info exists ::start_cells]} {
+    return
+  }
+  set moved [eco_moved_cells $::start_cells]
+  puts "ECO: [llength $moved] start cells moved after $name: [lrange $moved 0 19]"
 }
 
 # Open release 1.2's final database
@@ -161,6 +171,13 @@ foreach net [$block getNets] {
 }
 set removed [concat $eco_removed $removed]
 puts "ECO: [llength $removed] cells removed"
+
+# Buffer the new loads of the registers that the level names
+set isolation_buffers {}
+if {[info exists eco_isolated_registers]} {
+  set isolation_buffers [eco_isolate_loads $eco_isolated_registers $new_cells $eco_isolation_buffer]
+  puts "ECO: [llength $isolation_buffers] isolation buffers beside $eco_isolated_registers"
+}
 step netlist
 
 # Place the new cells beside their neighbours, clock and stitch the new flops
@@ -168,7 +185,7 @@ eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
-eco_join_regions [concat $new_cells $eco_clock_cells]
+eco_join_regions [concat $new_cells $eco_clock_cells $isolation_buffers]
 
 # Place the new cells by timing among the locked start cells, from their first
 # places, where the level allows it. Placing them at the mean of their
@@ -189,6 +206,11 @@ if {$eco_global_placement} {
     odb::dbBlockage_destroy $blockage
   }
   set locked [eco_lock $start_cells]
+  foreach name $isolation_buffers {
+    set buffer [$block findInst $name]
+    $buffer setPlacementStatus LOCKED
+    lappend locked $buffer
+  }
   global_placement -skip_initial_place -incremental -timing_driven -density 0.9
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -242,6 +264,7 @@ for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack <
   if {$hold_slack < $hold_target} {
     repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1
   }
+  report_moved "repair $round"
   eco_legalize $start_cells
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
@@ -257,6 +280,7 @@ for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack <
   eco_destroy_wires $repaired
   global_route -end_incremental
   eco_route
+  report_moved "route of repair $round"
   eco_extract
   set setup_slack [worst_slack -max -corner slow]
   set hold_slack [worst_slack -min -corner fast]
@@ -308,6 +332,13 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
+set isolation_left 0
+foreach name $isolation_buffers {
+  if {[$block findInst $name] ne "NULL"} {
+    incr isolation_left
+  }
+}
+puts "ECO: $isolation_left of [llength $isolation_buffers] isolation buffers left after repair"
 set fill_removed 0
 dict for {name entry} $start_cells {
   if {[$block findInst $name] eq "NULL" && [string match FILLER* $name]} {
