@@ -228,6 +228,12 @@ dict for {name pins} [eco_net_pins] {
 global_connect
 step placement
 
+# Hold the start cells in place from here to the end. The router's repairs
+# moved 14 of them by a few sites in the second slice ECO, and the ECO must
+# leave every start cell where the release placed it.
+set held [eco_lock $start_cells]
+puts "ECO: [llength $held] start cells held in place for the route and repairs"
+
 # Route the touched nets again
 set destroyed [eco_destroy_wires [dict keys $eco_touched]]
 global_route -end_incremental
@@ -301,6 +307,9 @@ global_connect
 step finish
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 save_stage final
 file copy -force $results/final.def $results/../final.def
 write_verilog $results/../final.v
