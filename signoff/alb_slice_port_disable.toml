@@ -641,22 +641,84 @@ except = [
   "_34121_",
   "_34122_",
   "_34123_",
-  "_46362_",
-  "_46363_",
-  "_46366_",
-  "_46367_",
-  "_46368_",
-  "_46506_",
+  "_46170_",
+  "_46175_",
+  "_46218_",
+  "_46219_",
+  "_46224_",
+  "_46247_",
+  "_46290_",
+  "_46291_",
+  "_46296_",
+  "_46407_",
+  "_46408_",
+  "_46409_",
+  "_46410_",
+  "_46411_",
+  "_46412_",
+  "_46421_",
+  "_46422_",
+  "_46423_",
+  "_46424_",
+  "_46425_",
+  "_46426_",
+  "_46428_",
+  "_46429_",
+  "_46430_",
+  "_46431_",
+  "_46432_",
+  "_46433_",
+  "_46435_",
+  "_46436_",
+  "_46437_",
+  "_46438_",
+  "_46439_",
+  "_46440_",
+  "_46479_",
+  "_46480_",
+  "_46481_",
+  "_46482_",
+  "_46483_",
+  "_46484_",
+  "_46493_",
+  "_46494_",
+  "_46495_",
+  "_46496_",
+  "_46497_",
+  "_46498_",
+  "_46500_",
+  "_46501_",
+  "_46502_",
+  "_46503_",
+  "_46504_",
+  "_46505_",
   "_46507_",
+  "_46508_",
+  "_46509_",
   "_46510_",
   "_46511_",
   "_46512_",
+  "_46551_",
+  "_46552_",
+  "_46553_",
+  "_46554_",
+  "_46555_",
+  "_46556_",
+  "_46579_",
+  "_46580_",
+  "_46581_",
+  "_46582_",
+  "_46583_",
+  "_46584_",
   "_46622_",
   "_46623_",
   "_46624_",
   "_46626_",
   "_46627_",
   "_46628_",
+  "_46642_",
+  "_46643_",
+  "_46650_",
   "_46651_",
   "_46653_",
   "_46654_",
@@ -664,33 +726,94 @@ except = [
   "_46658_",
   "_46659_",
   "_46660_",
-  "_47038_",
-  "_47040_",
+  "_46734_",
+  "_46741_",
+  "_46748_",
+  "_46755_",
+  "_46762_",
+  "_46763_",
+  "_46809_",
+  "_46854_",
+  "_46855_",
+  "_46990_",
+  "_46991_",
+  "_46996_",
+  "_47062_",
   "_47063_",
-  "_47064_",
-  "_47065_",
-  "_47066_",
-  "_47067_",
   "_47068_",
-  "_47134_",
-  "_47135_",
-  "_47136_",
-  "_47139_",
-  "_47140_",
-  "_47278_",
+  "_47179_",
+  "_47180_",
+  "_47181_",
+  "_47182_",
+  "_47183_",
+  "_47184_",
+  "_47200_",
+  "_47201_",
+  "_47202_",
+  "_47203_",
+  "_47204_",
+  "_47205_",
+  "_47207_",
+  "_47208_",
+  "_47209_",
+  "_47210_",
+  "_47211_",
+  "_47212_",
+  "_47251_",
+  "_47252_",
+  "_47253_",
+  "_47254_",
+  "_47255_",
+  "_47256_",
+  "_47265_",
+  "_47266_",
+  "_47267_",
+  "_47268_",
+  "_47269_",
+  "_47270_",
+  "_47272_",
+  "_47273_",
+  "_47274_",
+  "_47275_",
+  "_47276_",
+  "_47277_",
   "_47279_",
+  "_47280_",
+  "_47281_",
   "_47282_",
   "_47283_",
   "_47284_",
+  "_47322_",
+  "_47323_",
+  "_47326_",
+  "_47327_",
+  "_47328_",
+  "_47351_",
+  "_47352_",
+  "_47353_",
+  "_47354_",
+  "_47355_",
+  "_47356_",
+  "_47394_",
+  "_47395_",
+  "_47396_",
+  "_47397_",
+  "_47398_",
+  "_47399_",
   "_47400_",
   "_47401_",
+  "_47410_",
+  "_47412_",
   "_47413_",
   "_47415_",
   "_47416_",
+  "_47418_",
+  "_47420_",
+  "_47421_",
+  "_47423_",
   "_47424_",
   "_47426_",
   "_47427_",
-  "_47430_",
   "_47431_",
   "_47432_",
   "_48126_",
