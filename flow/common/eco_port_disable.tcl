@@ -95,6 +95,10 @@ set flops_by_root [dict create]
 set new_gates {}
 foreach register $eco_registers {
   lassign $register name master_name clock output output_pin
+  # Escape the brackets as the database does in the release's names. Unescaped,
+  # the DEF and the netlist name the new flops differently, and 279 nets of the
+  # fourth slice ECO went without parasitics at sign-off.
+  set name [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   if {[lindex $output 0] eq "new"} {
     eco_connect $name $output_pin [eco_net $output]
