@@ -224,3 +224,192 @@ Not run
 - The goal of no moved start cell fails at the slice: the router moved 6 and
   then 14 start cells by a few sites. Holding the start cells' placement
   during the route was not tried.
+
+Closing the slice's setup
+-------------------------
+
+Three more slice ECOs were run through ``make eco-alb_slice`` on 3 threads on
+cores 12 to 14, with the release's stages held by ``make -o`` as above.
+
+The third run buffered the level copies. Each level-copy net that a new cell
+loaded got a ``BUFx2`` on its register, held there through the timing-driven
+placement and then legalized (``b938810``). That placed 1,024 buffers, one for
+every level bit of both pipes, next to the path-set SRAM of pipe 1, where the
+global route already reported 633 tracks of overflow. The route did not
+close, and the run stopped at its marker check after 598 s with no routed
+timing::
+
+    ECO route 1: 2303 markers
+    ECO route 2: 2971 markers
+    ECO route 3: 5624 markers
+    ECO route 4: 8235 markers
+
+The fourth run took the plan's other form of the disabled vector
+(``9bbf041``). Each pipe registers its 64 disabled bits beside its level copy,
+from ``cong_level`` at the same edge, so the mask stays on the levels' edge
+and P5 reads the vector from flops. ``eco/port_disable.patch`` was written
+again as a diff of the release's trees against the patched copy. On it the
+top's ``design`` check passed and ``bench`` passed 12 of 13 items, the
+``port_disable`` run among them
+(``signoff run signoff/maracas_alb_port_disable.toml --only design,bench -j 3
+--out build/signoff/slice_eco_bench``). The one failure is
+``cases,random,seed=7``, where the RTL and the bench's model both give port
+28 and the lookup case expects 56. The previous patch fails in the same way
+on the current trees (a scratch copy of the configuration, run into
+``build/signoff/slice_eco_bench_control``), so the case file and the bench no
+longer agree. That failure is not caused by this change, and it is still open.
+
+Synthesis of the patched RTL gave 27,816 cells and 5,477 registers, 128 more
+than before. The cone comparison found the same 142 changed endpoints, added
+the 128 flops, removed 8 and copied 1,066 cells. The ECO hung the new flops
+on 11 new leaf buffers of ``clk``, each a twin of the nearest leaf buffer and
+fed from its net, and stitched them into the nearest chains. The start cells
+were also held in place from the placement to the end (``2bf27cf``). The
+first route closed with no marker, and the run took 357 s::
+
+    ECO routed: setup WNS -73.1 ps (slow), hold WNS 14.1 ps (fast), 55 slew misses
+    ECO repair 1: 887 nets changed, setup WNS -69.7 ps (slow), hold WNS 19.5 ps (fast), 2 slew misses
+    ECO repair 2: 6 nets changed, setup WNS -71.0 ps (slow), hold WNS 19.5 ps (fast), 0 slew misses
+
+The counts of moved start cells after each step were 0 throughout. The
+second run's moves were not seen again, so this run does not show whether
+holding the cells was needed.
+
+The paths that still miss come from the same kind of load, one step
+earlier. ``cong_level[506]`` to ``cong_out[506]`` misses by 71.0 ps because
+the inverter after that register (``_27779_``) now also drives the new AND5
+of pipe 0's disabled bit, at 215 ps of slew. ``p5_keys[58]`` to
+``p6_port[1][5]`` misses by 43.9 ps because the P6 fallback's OR4 loads the
+register directly, at 217 ps.
+
+``signoff run signoff/alb_slice_port_disable.toml --only logic,timing,layout
+-j 3 --out build/signoff/slice_eco_final`` was run on the fourth run's
+database, with the configuration's ``except`` list taken from that run's 707
+removed cells. Equivalence, rtl, frozen placement, routing, electrical,
+crossings, placement, grid and macros passed, with no start cell moved::
+
+    PASS  equiv        6 of 6 items passed, 640 s
+    PASS  frozen       5 of 5 items passed, 226 s
+            note: placement: frozen.except allows 707 changes
+    PASS  electrical   13 of 13 items passed, 956 s
+    FAIL  parasitics   0 of 3 items passed, 963 s
+            fail SS: 279 of 40049 loaded nets have no or partial parasitics (unrouted or open?): _00001_, _00399_, _02718_, _02797_, _03204_ and 274 more
+    FAIL  slack        34 of 36 items passed, 965 s
+            fail output_setup/func/SS: -0.035872 ns (at least 0), cong_level[506]$_DFF_P_/QN to cong_out[506]; 2 of 604 endpoints miss, by 0.0452 ns in all
+            fail setup/func/SS: -0.01057 ns (at least 0), g_pipe[0].u_pipe.p5_keys[57]$_DFF_P_/QN to g_pipe[0].u_pipe.p6_port[1][5]$_DFF_P_/D; 19 of 12136 endpoints miss, by 0.09502 ns in all
+    ERROR power        0 of 1 items passed, 1978 s
+            error run: the parasitics do not fit the layout (instance g_pipe\[0\].disabled\[32\]$_DFF_P_:SI not found)
+
+Every net without parasitics touches one of the 128 new flops. The ECO had
+created them under the cone comparison's plain names (``g_pipe[0].disabled[32]$_DFF_P_``),
+while the database holds the release's names with escaped brackets, so the
+DEF and the netlist named the new flops differently and the extraction's
+pins on them were lost. The slack above leaves out those wires and is not a
+sign-off figure. The ECO now escapes the names it creates (``24d24ea``). A
+fifth run with that fix alone, into a folder of its own, gave the same
+counts and stage timing as the fourth (731 s, on cores that the sign-off run
+shared).
+
+The rest of that sign-off run passed (clocks, sdc, constrained, exceptions,
+corners, size, structure), and it ended ``SIGNOFF FAIL`` on parasitics,
+slack, power and ir after 2,865 s. Its figures were cells_added 2,018,
+cells_removed 707, cells_resized 0, cells_moved 0, nets_rerouted 8,668,
+utilisation 67.6%, clock skew 41 ps and hold +2.9 ps at FF.
+
+On the fifth run's database, ``--only parasitics,slack,electrical`` (a
+scratch copy of the configuration naming that DEF, ``--out
+build/signoff/slice_eco_run5_timing``) found every net extracted. The slack
+is the same, and slew now fails at the new flops' scan enables, whose wires
+the fourth run's check had not seen::
+
+    FAIL  electrical   11 of 13 items passed, 886 s
+            fail slew/func/SS: 57 pins over; worst g_pipe[0].disabled[40]$_DFF_P_/SE 0.376 ns (at most 0.32), g_pipe[0].disabled[39]$_DFF_P_/SE 0.376 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 886 s
+            fail output_setup/func/SS: -0.036686 ns (at least 0), cong_level[506]$_DFF_P_/QN to cong_out[506]; 2 of 604 endpoints miss, by 0.04683 ns in all
+            fail setup/func/SS: -0.01057 ns (at least 0), g_pipe[0].u_pipe.p5_keys[57]$_DFF_P_/QN to g_pipe[0].u_pipe.p6_port[1][5]$_DFF_P_/D; 19 of 12136 endpoints miss, by 0.09502 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ECO
+     - Setup (ps, slow)
+     - Hold (ps, fast)
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Nets
+     - Time (s)
+   * - second (stage)
+     - -151.1
+     - +20.1
+     - 2,072
+     - 584
+     - 0
+     - 14
+     - 5,064 touched
+     - 1,955
+   * - third, buffered copies (stage)
+     - not routed
+     - 
+     - 
+     - 584
+     - 
+     - 0 at the route
+     - 
+     - 598, stopped
+   * - fourth, registered vector (stage)
+     - -71.0
+     - +19.5
+     - 2,018
+     - 707
+     - 0
+     - 0
+     - 4,845 touched
+     - 357
+   * - fourth (sign-off, 279 nets unextracted)
+     - -35.9
+     - +2.9
+     - 2,018
+     - 707
+     - 0
+     - 0
+     - 8,668 rerouted
+     - 2,865
+   * - fifth, escaped names (stage)
+     - -71.0
+     - +19.5
+     - 2,018
+     - 707
+     - 0
+     - 0
+     - 4,845 touched
+     - 731
+   * - fifth (sign-off, slack and electrical)
+     - -36.7
+     - +18.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 886
+
+Still open
+~~~~~~~~~~
+
+- Setup at the slow corner: 19 register endpoints (worst -10.6 ps, from
+  ``p5_keys`` through the P6 minimum) and 2 outputs (worst -36.7 ps, on
+  ``cong_out``). Both come from new loads on release nets, the fallback's
+  OR4 on ``p5_keys`` and the disabled flops' AND5 behind each
+  ``cong_level`` inverter. A buffer for those loads alone, as the level
+  copies had, is the next fix. It was not tried.
+- Slew on the scan enable net that the new flops share with their chain
+  neighbours (57 pins up to 376 ps against 320 ps).
+- The fifth database has no GDS and no full sign-off run. Power, IR, drc,
+  lvs, the logic group and the goals check were not run on it.
+- The top's bench fails ``cases,random,seed=7`` against the lookup case
+  file, with this patch and with the previous one.
+- Clock insertion and skew came only from sign-off's clocks check on the
+  fourth database. The clock-cell IR sum and the scan shift simulation were
+  not run on either database, and the top's ECO was not run again.
