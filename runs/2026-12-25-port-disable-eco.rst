@@ -257,7 +257,12 @@ top's ``design`` check passed and ``bench`` passed 12 of 13 items, the
 28 and the lookup case expects 56. The previous patch fails in the same way
 on the current trees (a scratch copy of the configuration, run into
 ``build/signoff/slice_eco_bench_control``), so the case file and the bench no
-longer agree. That failure is not caused by this change, and it is still open.
+longer agree. The cause is the configuration, not the change: the bench
+opens its case files as ``tests/cases/NAME`` from the project's root, which
+holds the release's lookup case, while the patch's regenerated case (with the
+0xFE clamp) lies under ``build/eco/port_disable/src/tests/cases``. The same
+bench passes every run from a tree with the patch applied in place. The
+ECO's bench runs need the patched case folder, and this is still open.
 
 Synthesis of the patched RTL gave 27,816 cells and 5,477 registers, 128 more
 than before. The cone comparison found the same 142 changed endpoints, added
