@@ -260,8 +260,9 @@ on the current trees (a scratch copy of the configuration, run into
 longer agree. The cause is the configuration, not the change: the bench
 opens its case files as ``tests/cases/NAME`` from the project's root, which
 holds the release's lookup case, while the patch's regenerated case (with the
-0xFE clamp) lies under ``build/eco/port_disable/src/tests/cases``. The same
-bench passes every run from a tree with the patch applied in place. The
+0xFE clamp) lies under ``build/eco/port_disable/src/tests/cases``. With the
+patch applied in place, before the vector was registered, the top's bench
+passed every run (``runs/2026-12-25-port-disable-bench.rst``). The
 ECO's bench runs need the patched case folder, and this is still open.
 
 Synthesis of the patched RTL gave 27,816 cells and 5,477 registers, 128 more
