@@ -525,8 +525,10 @@ registers and the per-pipe copies.
 Each pipe forms a 64-bit disabled vector (level = 0xFF) beside its level
 copy. It is either registered from the slice's congestion register at the
 same edge as the copy, or decoded from the copy in P5, whichever times
-better. It must not be registered from the copy, which would put the mask a
-cycle behind the levels. P5 folds the vector into each candidate's valid bit
+better. The patch registers it, because the decode in P5 left the slice's
+ECO 151 ps short of setup on the release's placement. It must not be
+registered from the copy, which would put the mask a cycle behind the
+levels. P5 folds the vector into each candidate's valid bit
 before the score, the fallback index, the test for any valid candidate
 (``dec_err``) and the 64-bit valid-port mask. A forwarded port's membership
 test in P8 already reads that mask, so the one-cycle loop, the window and the
