@@ -123,6 +123,34 @@ At a release only the design's own bench counts, so the slice's control
 mutants read 95.0% there (mutant 106 is caught by the slice's bus bench
 alone), against the bar of 70%.
 
+Release runs and hand-off
+-------------------------
+
+``signoff/pending`` was emptied on run G's build, and ``signoff run
+--release`` was run one level at a time, the slice's beside the top's
+whole sign-off::
+
+    SIGNOFF PASS alb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS maracas_alb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same build wrote the hand-off SDCs and read every
+view back. The slice passed, and the top failed on its ``shift`` SDC::
+
+    CHECK VIEWS PASS alb_slice: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 50 unread inputs have no arcs
+    CHECK VIEWS FAIL maracas_alb: build/handoff/maracas_alb/maracas_alb_shift.sdc: 3 problems: worst max slack of outputs paths at ahb_hrdata[30]: 5690.34 ps with the hand-off file, 5676.89 ps with the project's constraints; worst min endpoint of outputs paths ahb_hrdata[27] only with the project constraints; worst min endpoint of outputs paths ahb_hreadyout only with the hand-off file
+
+The project's constraints refer every ``hclk`` port to
+``u_ahb.request_wdata[30]``, which lies behind a clock gate, and in ``shift``
+the hand-off moves them to the ungated ``u_ahb.state[0]``. The writing
+session read both pins' arrivals within 0.4 ps of each other::
+
+    reference pin u_ahb.request_wdata[30]$_DFF_P_/CLK (138.104:165.308 ps) moved to u_ahb.state[0]$_SDFF_PP0_/CLK (137.702:165.083 ps)
+
+Yet the outputs read back with 13.45 ps more slack, against an allowance of
+10 ps, where run E's top read 8.87 ps. The gap therefore does not come from
+the move itself, and its cause was not found in this pass. The ``func``
+SDC of the top agrees exactly, and the item stands in ``signoff/pending``.
+
 Not run or not settled
 ----------------------
 
