@@ -148,7 +148,10 @@ session read both pins' arrivals within 0.4 ps of each other::
 
 Yet the outputs read back with 13.45 ps more slack, against an allowance of
 10 ps, where run E's top read 8.87 ps. The gap therefore does not come from
-the move itself, and its cause was not found in this pass. The ``func``
+the pins' arrivals, and its cause was not found in this pass. One likely
+cause, not checked, is the clock path that the launching registers share
+with the reference pin: it changes with the move, and with it the
+pessimism that the timer removes for the shared part under the 5% OCV. The ``func``
 SDC of the top agrees exactly, and the item stands in ``signoff/pending``.
 
 Not run or not settled
