@@ -43,7 +43,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=cases,random +seed=7",
+      "+test=cases,random +seed=7 +case_dir=build/eco/port_disable/src/tests/cases",
       "+test=resets,secded",
       "+test=occupancy,bucket",
       "+test=flush,saturate",

@@ -30,6 +30,31 @@ $(ECO_DIR)/src.applied: $(ECO_DIR)/src.inputs
 .PHONY: eco-src
 eco-src: $(ECO_DIR)/src.applied
 
+# Write the patch again as a diff of the release's trees against an edited
+# copy of the patched trees, keep its opening paragraph, and check that it
+# gives that copy back: make eco-patch ECO_EDITED=FOLDER
+ECO_EDITED ?=
+ECO_DIFF_DIR := $(ECO_DIR)/diff
+.PHONY: eco-patch
+eco-patch:
+	@test -n "$(ECO_EDITED)" && test -d "$(ECO_EDITED)" || { echo "ECO_EDITED must name an edited copy of $(ECO_SRC)"; exit 1; }
+	@echo "writing $(ECO_PATCH) from the release's $(ECO_TREES) and $(ECO_EDITED)"
+	@rm -rf $(ECO_DIFF_DIR)
+	@mkdir -p $(ECO_DIFF_DIR)/a $(ECO_DIFF_DIR)/b
+	@cp -r $(ECO_TREES) $(ECO_DIFF_DIR)/a/
+	@cp -r $(addprefix $(ECO_EDITED)/,$(ECO_TREES)) $(ECO_DIFF_DIR)/b/
+	@find $(ECO_DIFF_DIR) -name __pycache__ -prune -exec rm -rf {} +
+	@find $(ECO_DIFF_DIR) -name '*.pyc' -delete
+	@sed '/^diff --git /,$$d' $(ECO_PATCH) > $(ECO_DIFF_DIR)/patch
+	@cd $(ECO_DIFF_DIR) && { git -c core.quotePath=false diff --no-index --no-prefix --no-color --no-ext-diff a b \
+	  || test $$? = 1; } | sed 's|^diff --git b/|diff --git a/|' >> patch
+	@cp -r $(ECO_DIFF_DIR)/a $(ECO_DIFF_DIR)/check
+	@patch -d $(ECO_DIFF_DIR)/check -p1 --batch --forward --no-backup-if-mismatch --quiet < $(ECO_DIFF_DIR)/patch
+	@diff -r $(ECO_DIFF_DIR)/check $(ECO_DIFF_DIR)/b > /dev/null \
+	  || { echo "the new patch does not give $(ECO_EDITED) back"; exit 1; }
+	@cp $(ECO_DIFF_DIR)/patch $(ECO_PATCH)
+	@grep -c '^diff --git ' $(ECO_PATCH) | sed 's/$$/ files in the patch/'
+
 # Patched sources of each level, in the release's order: $(call eco_sources,PATTERNS)
 eco_sources = $(foreach pattern,$1,$(addprefix $(ECO_SRC)/,$(sort $(filter-out $(ECO_DELETED),\
   $(wildcard $(pattern)) $(filter $(subst *,%,$(pattern)),$(ECO_ADDED))))))
@@ -62,6 +87,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_synth_rules,$(level))))
 
 FLOW_HELP += \
   "  eco-src              copy of rtl, tb, model and tests with $(ECO_PATCH) applied, in $(ECO_SRC)" \
+  "  eco-patch            write the patch again from an edited copy (ECO_EDITED=FOLDER)" \
   "  eco-synth-LEVEL      synthesis of the patched RTL of a level"
 
 # The ECO of each level on release 1.2's final database, under build/eco/port_disable/LEVEL

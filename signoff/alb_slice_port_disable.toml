@@ -124,6 +124,14 @@ names = ["hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[74]", "hdr_dat
   "hdr_data[187]", "hdr_data[188]", "hdr_data[189]", "hdr_data[190]", "hdr_data[191]"]
 reason = "the header format leaves destination bits [11:9] and bits [95:74] unused"
 
+# The top sends every broadcast with the pipe bit of cfg_addr at 0, so a fault in
+# pipe 0's broadcast term shows only at the slice's own bus. This bench drives
+# the bus directly, with broadcasts of either pipe bit.
+[[extra_bench]]
+top = "alb_slice_tb"
+files = ["build/eco/port_disable/src/tb/alb_slice_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
