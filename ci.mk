@@ -163,24 +163,26 @@ ci-floorplan:
 check-route ci-route-check:
 	$(PYTHON) scripts/check_route.py $(LEVELS) --build $(BUILD) --stage final --pending signoff/pending
 
-# Netlist of a layout stage, written from its database
+# Netlist of a layout stage, written from its database, and its proof against
+# the RTL. The ECO's final netlists use the same rules with folders of their own:
+# $(call layout_netlist_rules,LEVEL,STAGE,LAYOUT FOLDER,SYNTHESIS FOLDER,WORK FOLDER,TARGET)
 LAYOUT_NETLIST_STAGES := place cts groute route eco final
 SCAN_OUTPUTS := scan_out
 
 define layout_netlist_rules
-$(BUILD)/$1/layout/$2.v: $(BUILD)/$1/layout/$2.odb scripts/write_netlist.tcl
+$3/$2.v: $3/$2.odb scripts/write_netlist.tcl
 	@echo "writing the netlist of $1 from $$<"
 	@LAYOUT_DATABASE=$$< LAYOUT_NETLIST=$$@ $$(PIN_CPUS) $$(PNR) scripts/write_netlist.tcl > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; echo "no netlist of $1 from $$<"; exit 1; }
 	@test -s $$@ || { echo "the netlist $$@ is empty"; exit 1; }
 
-.PHONY: equivalence-$2-$1
-equivalence-$2-$1: $(BUILD)/$1/layout/$2.v $(SYNTH_NETLIST_$1)
+.PHONY: $6
+$6: $3/$2.v $4/$1.v
 	@echo "equivalence of the $2 netlist of $1 with the RTL"
-	@$$(call equivalence_layout_command,$1,$(SYNTH_DIR_$1),$$<,$(BUILD)/$1/equivalence_$2,$(SCAN_OUTPUTS))
+	@$$(call equivalence_layout_command,$1,$4,$$<,$5,$(SCAN_OUTPUTS))
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_NETLIST_STAGES),\
-  $(eval $(call layout_netlist_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_NETLIST_STAGES),$(eval $(call layout_netlist_rules,$(level),$(stage),\
+$(LAYOUT_DIR_$(level)),$(SYNTH_DIR_$(level)),$(BUILD)/$(level)/equivalence_$(stage),equivalence-$(stage)-$(level)))))
 
 # Equivalence of the last stage's netlist of every level. Each level runs even
 # when one before it fails, and a level whose database is missing fails.
@@ -200,9 +202,10 @@ FOURSTATE_RTL_ROOT ?= .
 FOURSTATE_SEED ?= 1
 FOURSTATE_DIR := $(CI_OUT)/fourstate
 FOURSTATE_RTL_DIRS := lib models slice top
+FOURSTATE_TB ?= tests/fourstate/alb_fourstate_tb.sv
 FOURSTATE_FILES = $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*_pkg.sv $(FOURSTATE_RTL_ROOT)/rtl/*/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL_DIRS:%=$(FOURSTATE_RTL_ROOT)/rtl/%/*.sv)))) \
-  tests/fourstate/alb_fourstate_tb.sv
+  $(FOURSTATE_TB)
 
 # shared-bucket counter at saturation, and the same run failing on a count that wraps
 .PHONY: ci-bench-saturation
@@ -226,7 +229,7 @@ fourstate ci-fourstate:
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 FOURSTATE_NETLIST_DIR := $(CI_OUT)/fourstate_netlist
 FOURSTATE_NETLISTS ?= $(SYNTH_NETLIST_alb_slice) $(SYNTH_NETLIST_maracas_alb)
-FOURSTATE_MACRO_MODELS := $(sort $(wildcard rtl/models/fake*.sv))
+FOURSTATE_MACRO_MODELS = $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/models/fake*.sv))
 
 .PHONY: fourstate-netlist ci-fourstate-netlist
 fourstate-netlist ci-fourstate-netlist:
@@ -253,9 +256,9 @@ fourstate-netlist ci-fourstate-netlist:
 	done
 
 	@# List the RVT copies first, since they alone define the primitives.
-	@{ echo rtl/alb_pkg.sv; ls $(FOURSTATE_NETLIST_DIR)/cells/*_R.v; \
+	@{ echo $(FOURSTATE_RTL_ROOT)/rtl/alb_pkg.sv; ls $(FOURSTATE_NETLIST_DIR)/cells/*_R.v; \
 	  ls $(FOURSTATE_NETLIST_DIR)/cells/*_L.v $(FOURSTATE_NETLIST_DIR)/cells/*_SL.v; \
-	  printf '%s\n' $(FOURSTATE_MACRO_MODELS) $(FOURSTATE_NETLISTS) tests/fourstate/alb_fourstate_tb.sv; \
+	  printf '%s\n' $(FOURSTATE_MACRO_MODELS) $(FOURSTATE_NETLISTS) $(FOURSTATE_TB); \
 	} > $(FOURSTATE_NETLIST_DIR)/files.f
 	@code=0; $(call fourstate_netlist_command,$(FOURSTATE_NETLIST_DIR)/files.f,alb_fourstate_tb,$(FOURSTATE_SEED)) \
 	  > $(FOURSTATE_NETLIST_DIR)/sim.log 2>&1 || code=$$?; \

@@ -187,3 +187,68 @@ FLOW_HELP += \
   "  eco-LEVEL            the ECO of a level on its release database: final DEF, netlist and GDS" \
   "  eco-views-LEVEL      the views of a level's ECO (the top's ECO reads the slice's)" \
   "  eco                  the ECO of both levels"
+
+# Netlists of the ECO's databases and their proofs against the patched RTL, by
+# the rules of the release's layout netlists
+$(foreach level,$(LEVELS),$(eval $(call layout_netlist_rules,$(level),final,\
+$(ECO_LAYOUT_DIR_$(level)),$(ECO_SYNTH_DIR_$(level)),$(ECO_DIR)/$(level)/equivalence,equivalence-$(ECO)-$(level)))\
+  $(eval equivalence-$(ECO)-$(level): private RTL_$(level) = $$(ECO_RTL_$(level))))
+ECO_LAYOUT_NETLISTS := $(foreach level,$(LEVELS),$(ECO_LAYOUT_DIR_$(level))/final.v)
+
+# Project checks on the ECO's databases. Each runs the release's target with the
+# ECO's files as its parameters and its reports under the ECO's folder, and
+# first fails, naming them, where the files that it reads are missing.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+$(foreach level,$(LEVELS),$(eval ECO_SIGNOFF_RUN_$(level) := $(BUILD)/signoff/$(level)_$(ECO)))
+ECO_SPEFS_alb_slice := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef)
+ECO_SPEFS_maracas_alb := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR_maracas_alb)/maracas_alb_$(corner).spef)
+ECO_NETLISTS := $(ECO_FINAL_NETLIST_alb_slice) $(ECO_FINAL_NETLIST_maracas_alb)
+ECO_DEFS := $(ECO_FINAL_DEF_alb_slice) $(ECO_FINAL_DEF_maracas_alb)
+
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) \
+  SCAN_NETLIST_alb_slice=$(ECO_FINAL_NETLIST_alb_slice) SCAN_NETLIST_maracas_alb=$(ECO_FINAL_NETLIST_maracas_alb) \
+  CLOCK_NETLIST_alb_slice=$(ECO_FINAL_NETLIST_alb_slice) CLOCK_NETLIST_maracas_alb=$(ECO_FINAL_NETLIST_maracas_alb) \
+  CLOCK_VIEWS_DIR_alb_slice=$(ECO_VIEWS_DIR_alb_slice) CLOCK_VIEWS_DIR_maracas_alb=$(ECO_VIEWS_DIR_maracas_alb) \
+  CLOCK_REPORT_DIR_alb_slice=$(ECO_DIR)/alb_slice/clock CLOCK_REPORT_DIR_maracas_alb=$(ECO_DIR)/maracas_alb/clock \
+  CLOCK_INPUTS_alb_slice= CLOCK_INPUTS_maracas_alb= \
+  FLAT_TOP_NETLIST=$(ECO_FINAL_NETLIST_maracas_alb) FLAT_BLOCK_NETLIST=$(ECO_FINAL_NETLIST_alb_slice) \
+  FLAT_TOP_SPEF=$(ECO_LAYOUT_DIR_maracas_alb)/extracted.spef FLAT_BLOCK_SPEF=$(ECO_LAYOUT_DIR_alb_slice)/extracted.spef \
+  CHECK_DEF_alb_slice=$(ECO_FINAL_DEF_alb_slice) CHECK_DEF_maracas_alb=$(ECO_FINAL_DEF_maracas_alb) \
+  CHECK_RUN_alb_slice=$(ECO_SIGNOFF_RUN_alb_slice) CHECK_RUN_maracas_alb=$(ECO_SIGNOFF_RUN_maracas_alb) \
+  IR_SPREAD_SLICE_LEF=$(ECO_VIEWS_DIR_alb_slice)/alb_slice.lef \
+  FOURSTATE_RTL_ROOT=$(ECO_SRC) FOURSTATE_TB=$(ECO_SRC)/tests/fourstate/alb_fourstate_tb.sv \
+  FOURSTATE_DIR=$(ECO_CHECKS_DIR)/fourstate FOURSTATE_NETLIST_DIR=$(ECO_CHECKS_DIR)/fourstate_netlist \
+  FOURSTATE_NETLISTS='$(ECO_LAYOUT_NETLISTS)' \
+  FLOORPLAN_INPUTS= FLOORPLAN_ARGS='--placed alb_slice=$(ECO_FINAL_DEF_alb_slice) \
+    --placed maracas_alb=$(ECO_FINAL_DEF_maracas_alb) --key-suffix _$(ECO)'
+
+# Files that each check reads
+ECO_CHECK_NEEDS_scan-shift = $(ECO_NETLISTS)
+ECO_CHECK_NEEDS_check-clock-alb_slice = $(ECO_FINAL_NETLIST_alb_slice) $(ECO_SPEFS_alb_slice)
+ECO_CHECK_NEEDS_check-clock-maracas_alb = $(ECO_NETLISTS) $(ECO_SPEFS_alb_slice) $(ECO_SPEFS_maracas_alb)
+ECO_CHECK_NEEDS_flat-timing = $(ECO_NETLISTS) $(foreach level,$(LEVELS),$(ECO_LAYOUT_DIR_$(level))/extracted.spef)
+ECO_CHECK_NEEDS_clock-ir = $(ECO_DEFS) $(ECO_VIEWS_DIR_alb_slice)/alb_slice.lef \
+  $(foreach level,$(LEVELS),$(ECO_SIGNOFF_RUN_$(level))/power/instances.tsv)
+ECO_CHECK_NEEDS_ir-maps = $(ECO_DEFS) \
+  $(foreach level,$(LEVELS),$(ECO_SIGNOFF_RUN_$(level))/ir/VDD.voltage.csv $(ECO_SIGNOFF_RUN_$(level))/ir/VSS.voltage.csv)
+ECO_CHECK_NEEDS_fourstate = $(ECO_SRC)/rtl/top/maracas_alb.sv $(ECO_SRC)/tests/fourstate/alb_fourstate_tb.sv
+ECO_CHECK_NEEDS_fourstate-netlist = $(foreach level,$(LEVELS),$(ECO_LAYOUT_DIR_$(level))/final.odb)
+ECO_CHECK_NEEDS_check-floorplan = $(ECO_DEFS)
+ECO_CHECK_NEEDS_check-slvt-final = $(ECO_DEFS)
+
+# The four-state run reads netlists written from the ECO's databases, without
+# the cells that have no signal pins, for which the kit has no model
+ECO_CHECK_FIRST_fourstate-netlist = $(ECO_LAYOUT_NETLISTS)
+
+.PHONY: $(addprefix eco-check-,$(SIGNOFF_CHECKS))
+$(addprefix eco-check-,$(SIGNOFF_CHECKS)): eco-check-%:
+	@test -n "$(ECO_CHECK_NEEDS_$*)" || { echo "ECO CHECK FAIL $*: no ECO files are named for this check"; exit 1; }
+	@missing=; for file in $(ECO_CHECK_NEEDS_$*); do test -s $$file || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "ECO CHECK FAIL $*: missing$$missing"; exit 1; fi
+	@echo "$* on the ECO's files, reports in $(ECO_CHECKS_DIR)"
+	$(if $(ECO_CHECK_FIRST_$*),$(MAKE) --no-print-directory $(ECO_CHECK_FIRST_$*))
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+FLOW_HELP += \
+  "  equivalence-$(ECO)-LEVEL prove the netlist of a level's ECO database equal to the patched RTL" \
+  "  eco-check-CHECK      a check of make signoff on the ECO's files (scan-shift, flat-timing, ...)"

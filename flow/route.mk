@@ -180,16 +180,22 @@ CLOCK_SKEW_LIMIT := 120
 CLOCK_MODES := func shift
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 CLOCK_MACRO_LEFS := $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb))
-CLOCK_NETLISTS_alb_slice := $(FINAL_NETLIST_alb_slice)
-CLOCK_NETLISTS_maracas_alb := $(FINAL_NETLIST_maracas_alb) $(FINAL_NETLIST_alb_slice)
-CLOCK_INPUTS_alb_slice := $(VIEW_SPEFS_alb_slice)
-CLOCK_INPUTS_maracas_alb := $(VIEW_SPEFS_maracas_alb) $(VIEW_SPEFS_alb_slice)
+# Netlists, views and report folder of each level; the ECO's checks set them to its own
+$(foreach level,$(LEVELS),\
+  $(eval CLOCK_NETLIST_$(level) ?= $(FINAL_NETLIST_$(level)))\
+  $(eval CLOCK_VIEWS_DIR_$(level) ?= $(VIEWS_DIR_$(level)))\
+  $(eval CLOCK_REPORT_DIR_$(level) ?= $(BUILD)/$(level)/clock)\
+  $(eval CLOCK_SPEF_FILES_$(level) ?= $(foreach corner,$(VIEW_CORNERS),$(CLOCK_VIEWS_DIR_$(level))/$(level)_$(corner).spef)))
+CLOCK_NETLISTS_alb_slice := $(CLOCK_NETLIST_alb_slice)
+CLOCK_NETLISTS_maracas_alb := $(CLOCK_NETLIST_maracas_alb) $(CLOCK_NETLIST_alb_slice)
+CLOCK_INPUTS_alb_slice ?= $(CLOCK_NETLISTS_alb_slice) $(CLOCK_SPEF_FILES_alb_slice)
+CLOCK_INPUTS_maracas_alb ?= $(CLOCK_NETLISTS_maracas_alb) $(CLOCK_SPEF_FILES_maracas_alb) $(CLOCK_SPEF_FILES_alb_slice)
 uc = $(if $(filter slow,$1),SLOW,$(if $(filter fast,$1),FAST,TYPICAL))
 $(foreach corner,$(VIEW_CORNERS),\
   $(eval CLOCK_LIBS_$(corner) := $(LIBS_$(call uc,$(corner))) $(sort $(MACRO_LIBS_alb_slice) $(MACRO_LIBS_maracas_alb)))\
-  $(eval CLOCK_SPEFS_alb_slice_$(corner) := =$(VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef)\
-  $(eval CLOCK_SPEFS_maracas_alb_$(corner) := =$(VIEWS_DIR_maracas_alb)/maracas_alb_$(corner).spef \
-    $(addsuffix =$(VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef,$(SLICE_INSTANCES))))
+  $(eval CLOCK_SPEFS_alb_slice_$(corner) := =$(CLOCK_VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef)\
+  $(eval CLOCK_SPEFS_maracas_alb_$(corner) := =$(CLOCK_VIEWS_DIR_maracas_alb)/maracas_alb_$(corner).spef \
+    $(addsuffix =$(CLOCK_VIEWS_DIR_alb_slice)/alb_slice_$(corner).spef,$(SLICE_INSTANCES))))
 CLOCK_SDC_func = $(SYNTH_SDC_$1)
 CLOCK_SDC_shift = $(SYNTH_SHIFT_SDC_$1)
 
@@ -202,13 +208,14 @@ clock_session = TECH_LEF='$(TECH_LEF)' SC_LEFS='$(SC_LEFS)' CLOCK_MACRO_LEFS='$(
 
 define clock_rules
 .PHONY: check-clock-$1
-check-clock-$1: $(CLOCK_NETLISTS_$1) $(CLOCK_INPUTS_$1)
-	@mkdir -p $(BUILD)/$1/clock
+check-clock-$1: $(CLOCK_INPUTS_$1)
+	@mkdir -p $(CLOCK_REPORT_DIR_$1)
+	@echo "clock insertion and skew of $1 on $(CLOCK_NETLISTS_$1)"
 	@failed=0; \
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_MODES),\
-	  $(call clock_session,$1,$(corner),$(mode),$(call CLOCK_SDC_$(mode),$1),$(BUILD)/$1/clock/$(mode)_$(corner).txt) \
-	    > $(BUILD)/$1/clock/$(mode)_$(corner).log 2>&1 || failed=1; \
-	  grep '^clock_report' $(BUILD)/$1/clock/$(mode)_$(corner).log || { echo "clock_report $1 $(mode) $(corner): FAIL, no report"; failed=1; };)) \
+	  $(call clock_session,$1,$(corner),$(mode),$(call CLOCK_SDC_$(mode),$1),$(CLOCK_REPORT_DIR_$1)/$(mode)_$(corner).txt) \
+	    > $(CLOCK_REPORT_DIR_$1)/$(mode)_$(corner).log 2>&1 || failed=1; \
+	  grep '^clock_report' $(CLOCK_REPORT_DIR_$1)/$(mode)_$(corner).log || { echo "clock_report $1 $(mode) $(corner): FAIL, no report"; failed=1; };)) \
 	test $$$$failed = 0
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))

@@ -116,10 +116,14 @@ $(ABSTRACT_LEF) $(ABSTRACT_LIBS) &: $(ABSTRACT_DIR)/inputs
 abstract-alb_slice: $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 layout: place-alb_slice place-maracas_alb
 
-# Hold both placed levels and the flow's settings to the floorplan plan.
-check-floorplan: $(LAYOUT_DIR_alb_slice)/place.odb $(LAYOUT_DIR_maracas_alb)/place.odb
+# Hold both placed levels and the flow's settings to the floorplan plan. The
+# ECO's checks give its final DEFs and keys of its own in FLOORPLAN_ARGS.
+FLOORPLAN_INPUTS ?= $(LAYOUT_DIR_alb_slice)/place.odb $(LAYOUT_DIR_maracas_alb)/place.odb
+FLOORPLAN_ARGS ?=
+check-floorplan: $(FLOORPLAN_INPUTS)
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --flow flow --signoff signoff \
-	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb) $(ABSTRACT_LEF))
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb) $(ABSTRACT_LEF)) \
+	  $(FLOORPLAN_ARGS)
 
 FLOW_HELP += \
   "  floorplan-LEVEL      floorplan, scan swap, regions report and picture (LEVEL: alb_slice, maracas_alb)" \

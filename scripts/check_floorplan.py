@@ -23,14 +23,18 @@ REGION_GRID = {"spine": 0.432, "ahb_corner": 0.216}
 TOP_REGIONS = ("spine", "ahb_corner")
 TOP_CHANNELS = ("west", "slices_0_1", "slices_2_3", "south_strip", "north_strip")
 CHANNEL_CELLS = re.compile(r"^(BUF|INV|HB\d|TAPCELL|FILLER|DECAP)")
+FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 
 
 class Checker:
-    def __init__(self, pending):
+    def __init__(self, pending, key_suffix=""):
         self.pending = pending
+        self.key_suffix = key_suffix
         self.failed = []
 
     def check(self, key, passed, detail):
+        level, _, item = key.partition(".")
+        key = f"{level}{self.key_suffix}.{item}"
         if passed:
             print(f"PASS {key}: {detail}")
         elif key in self.pending:
@@ -86,6 +90,10 @@ def utilization(layout, macros, box, include_unplaced):
     used = 0.0
     for component in layout.components.values():
         macro = macros[component.master]
+        # Leave out the fill and decap cells that routing adds, so that a
+        # routed DEF gives the placement's figure
+        if FILL_CELLS.match(component.master):
+            continue
         if component.status == "UNPLACED":
             if include_unplaced and not macro.kind.startswith("BLOCK"):
                 used += macro.width * macro.height
@@ -272,12 +280,12 @@ def check_signal_layers(checker, level, layout, flow_dir, limits):
     checker.check(f"{level}.pin_layers", not high, f"{len(high)} signal pins above {top_layer}")
 
 
-def slice_checks(checker, build, flow_dir, signoff_dir, macros):
+def slice_checks(checker, build, flow_dir, signoff_dir, macros, placed_def):
     level = "alb_slice"
     folder = build / level / "layout"
     limits = tomllib.loads((signoff_dir / f"{level}.limits.toml").read_text())
     start = read_def(folder / "floorplan.def")
-    placed = read_def(folder / "place.def")
+    placed = read_def(placed_def or folder / "place.def")
     die = placed.die
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"{level}: outline {width:.3f} x {height:.3f} um")
@@ -375,13 +383,13 @@ def slice_checks(checker, build, flow_dir, signoff_dir, macros):
     check_chains(checker, level, placed, macros, ports, ["clk"] * 4)
 
 
-def top_checks(checker, build, flow_dir, signoff_dir, macros):
+def top_checks(checker, build, flow_dir, signoff_dir, macros, placed_def):
     level = "maracas_alb"
     folder = build / level / "layout"
     limits = tomllib.loads((signoff_dir / f"{level}.limits.toml").read_text())
     plan = json.loads((folder / "floorplan.regions.json").read_text())
     start = read_def(folder / "floorplan.def")
-    placed = read_def(folder / "place.def")
+    placed = read_def(placed_def or folder / "place.def")
     die = placed.die
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"{level}: die {width:.3f} x {height:.3f} um ({width / height:.2f} to 1)")
@@ -545,16 +553,25 @@ def main():
     parser.add_argument("--signoff", type=Path, default=Path("signoff"))
     parser.add_argument("--lef", action="append", required=True, help="every LEF that the layouts use")
     parser.add_argument("--level", action="append", choices=["alb_slice", "maracas_alb"])
+    parser.add_argument("--placed", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a level's DEF to check in place of its placed DEF, such as an ECO's final DEF")
+    parser.add_argument("--key-suffix", default="", help="added to each level's name in the keys, such as _port_disable")
     args = parser.parse_args()
 
+    placed_defs = {}
+    for item in args.placed:
+        level, _, path = item.partition("=")
+        if level not in ("alb_slice", "maracas_alb") or not path:
+            parser.error(f"--placed {item}: expected alb_slice=DEF or maracas_alb=DEF")
+        placed_defs[level] = Path(path)
     macros = read_lefs(args.lef)
-    checker = Checker(read_pending(args.signoff / "pending"))
+    checker = Checker(read_pending(args.signoff / "pending"), args.key_suffix)
     levels = args.level or ["alb_slice", "maracas_alb"]
     for level in levels:
-        print(f"check_floorplan: {level}")
+        print(f"check_floorplan: {level}" + (f" on {placed_defs[level]}" if level in placed_defs else ""))
         try:
             (slice_checks if level == "alb_slice" else top_checks)(checker, args.build, args.flow, args.signoff,
-                                                                   macros)
+                                                                   macros, placed_defs.get(level))
         except (OSError, KeyError, ValueError, AttributeError) as error:
             checker.check(f"{level}.readable", False, f"could not check: {error!r}")
     if checker.failed:

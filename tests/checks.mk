@@ -6,6 +6,11 @@ CHECKS_CPUS ?= 12-14
 CHECKS_PIN ?= taskset -c $(CHECKS_CPUS)
 SIGNOFF ?= signoff
 
+# Final layouts and sign-off runs that the checks read; the ECO's checks name its own
+$(foreach level,$(LEVELS),\
+  $(eval CHECK_DEF_$(level) ?= $(BUILD)/$(level)/final.def)\
+  $(eval CHECK_RUN_$(level) ?= $(BUILD)/signoff/$(level)))
+
 # Netlist of a level written from its stitched, placed database, for a level
 # that is not routed yet. It is written again when the database is newer.
 $(CHECKS_DIR)/%/place.v: FORCE
@@ -95,8 +100,8 @@ flat-timing:
 
 # summed IR drop at the clock cells of both levels
 CLOCK_IR_LIMIT_PCT ?= 1.6
-CLOCK_IR_TOP ?= $(BUILD)/signoff/maracas_alb
-CLOCK_IR_SLICE ?= $(BUILD)/signoff/alb_slice
+CLOCK_IR_TOP ?= $(CHECK_RUN_maracas_alb)
+CLOCK_IR_SLICE ?= $(CHECK_RUN_alb_slice)
 CLOCK_IR_LIBERTY ?= $(firstword $(LIBS_TYPICAL))
 
 # Static IR of the routed top with each slice cell's power, from the slice's
@@ -115,7 +120,7 @@ IR_PROBE_CELLS ?=
 IR_SPREAD_SLICE_LEF ?= $(BUILD)/alb_slice/views/alb_slice.lef
 IR_SPREAD_OUTPUTS := $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv
 IR_SPREAD_INPUTS := scripts/slice_currents.py flow/maracas_alb/ir_spread.tcl signoff/maracas_alb.power.toml \
-  $(BUILD)/alb_slice/final.def $(BUILD)/maracas_alb/final.def $(IR_SPREAD_SLICE_LEF) \
+  $(CHECK_DEF_alb_slice) $(CHECK_DEF_maracas_alb) $(IR_SPREAD_SLICE_LEF) \
   $(CLOCK_IR_SLICE)/power/instances.tsv $(CLOCK_IR_TOP)/power/instances.tsv
 
 # One net in a session of its own: $(call ir_spread_session,NET)
@@ -123,7 +128,7 @@ define ir_spread_session
 IR_THREADS=1 IR_NET=$1 IR_OUT=$(IR_SPREAD_DIR) IR_SLICE_CURRENT=$(IR_SLICE_CURRENT) \
   IR_IDEAL_LAYERS='$(IR_IDEAL_LAYERS)' IR_PROBE_CELLS='$(IR_PROBE_CELLS)' \
   IR_LEFS='$(TECH_LEF) $(SC_LEFS) $(sort $(MACRO_LEFS_alb_slice) $(MACRO_LEFS_maracas_alb)) $(IR_SPREAD_SLICE_LEF)' \
-  IR_DEF=$(BUILD)/maracas_alb/final.def IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
+  IR_DEF=$(CHECK_DEF_maracas_alb) IR_TAPS=$(IR_SPREAD_DIR)/taps.tsv \
   IR_GRID=$(IR_SPREAD_DIR)/grid.tsv IR_GRID_VIAS=$(IR_SPREAD_DIR)/grid_vias.tsv \
   IR_TOP_POWER=$(CLOCK_IR_TOP)/power/instances.tsv IR_SOURCES=signoff/maracas_alb.power.toml \
   $(CHECKS_PIN) $(OPENROAD) -no_splash -exit flow/maracas_alb/ir_spread.tcl > $(IR_SPREAD_DIR)/$1.log 2>&1
@@ -138,9 +143,9 @@ $(IR_SPREAD_OUTPUTS) &: $(IR_SPREAD_DIR).inputs
 	@rm -rf $(IR_SPREAD_DIR)
 	@mkdir -p $(IR_SPREAD_DIR)
 	@echo "handing the slice cells' power to the vias of the slices' grid"
-	@$(PYTHON) scripts/slice_currents.py --slice-def $(BUILD)/alb_slice/final.def \
+	@$(PYTHON) scripts/slice_currents.py --slice-def $(CHECK_DEF_alb_slice) \
 	  --slice-lef $(IR_SPREAD_SLICE_LEF) --cell-lefs $(SC_LEFS) $(MACRO_LEFS_alb_slice) \
-	  --slice-power $(CLOCK_IR_SLICE)/power/instances.tsv --top-def $(BUILD)/maracas_alb/final.def \
+	  --slice-power $(CLOCK_IR_SLICE)/power/instances.tsv --top-def $(CHECK_DEF_maracas_alb) \
 	  --instances $(FLAT_INSTANCES) --out $(IR_SPREAD_DIR)
 	@echo "static IR of the top, $(IR_SLICE_CURRENT) slice current, VDD and VSS side by side"
 	@start=$$(date +%s); \
@@ -165,7 +170,7 @@ clock-ir: $(IR_SPREAD_OUTPUTS)
 	@test -z "$(IR_IDEAL_LAYERS)" || { echo "CLOCK IR FAIL: IR_IDEAL_LAYERS is set"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/clock_ir.py --top-run $(CLOCK_IR_TOP) --slice-run $(CLOCK_IR_SLICE) \
-	  --top-def $(BUILD)/maracas_alb/final.def --slice-def $(BUILD)/alb_slice/final.def \
+	  --top-def $(CHECK_DEF_maracas_alb) --slice-def $(CHECK_DEF_alb_slice) \
 	  --instances $(FLAT_INSTANCES) --liberty $(CLOCK_IR_LIBERTY) --limit-pct $(CLOCK_IR_LIMIT_PCT) \
 	  --spread-run $(IR_SPREAD_DIR) --report $(CHECKS_DIR)/clock_ir.tsv
 
@@ -181,55 +186,80 @@ IR_MAP_PIXEL_maracas_alb := --pixel 1.0
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
 	@$(foreach level,$(LEVELS),\
-	  test -n "$(call def_outline,$(BUILD)/$(level)/final.def)" \
-	    || { echo "no outline of $(level) in $(BUILD)/$(level)/final.def"; exit 1; } && \
-	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VDD.voltage.csv $(IR_MAP_DIR)/$(level)_VDD.png \
-	    --rail power $(call def_outline,$(BUILD)/$(level)/final.def) $(IR_MAP_PIXEL_$(level)) && \
-	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VSS.voltage.csv $(IR_MAP_DIR)/$(level)_VSS.png \
-	    --rail ground $(call def_outline,$(BUILD)/$(level)/final.def) $(IR_MAP_PIXEL_$(level)) && \
-	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VDD.voltage.csv $(IR_MAP_DIR)/$(level)_VDD_1.25x.png \
-	    --rail power --load-factor 1.25 $(call def_outline,$(BUILD)/$(level)/final.def) $(IR_MAP_PIXEL_$(level)) && \
-	  $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/$(level)/ir/VSS.voltage.csv $(IR_MAP_DIR)/$(level)_VSS_1.25x.png \
-	    --rail ground --load-factor 1.25 $(call def_outline,$(BUILD)/$(level)/final.def) $(IR_MAP_PIXEL_$(level)) &&) true
+	  test -n "$(call def_outline,$(CHECK_DEF_$(level)))" \
+	    || { echo "no outline of $(level) in $(CHECK_DEF_$(level))"; exit 1; } && \
+	  $(PYTHON) scripts/ir_map.py $(CHECK_RUN_$(level))/ir/VDD.voltage.csv $(IR_MAP_DIR)/$(level)_VDD.png \
+	    --rail power $(call def_outline,$(CHECK_DEF_$(level))) $(IR_MAP_PIXEL_$(level)) && \
+	  $(PYTHON) scripts/ir_map.py $(CHECK_RUN_$(level))/ir/VSS.voltage.csv $(IR_MAP_DIR)/$(level)_VSS.png \
+	    --rail ground $(call def_outline,$(CHECK_DEF_$(level))) $(IR_MAP_PIXEL_$(level)) && \
+	  $(PYTHON) scripts/ir_map.py $(CHECK_RUN_$(level))/ir/VDD.voltage.csv $(IR_MAP_DIR)/$(level)_VDD_1.25x.png \
+	    --rail power --load-factor 1.25 $(call def_outline,$(CHECK_DEF_$(level))) $(IR_MAP_PIXEL_$(level)) && \
+	  $(PYTHON) scripts/ir_map.py $(CHECK_RUN_$(level))/ir/VSS.voltage.csv $(IR_MAP_DIR)/$(level)_VSS_1.25x.png \
+	    --rail ground --load-factor 1.25 $(call def_outline,$(CHECK_DEF_$(level))) $(IR_MAP_PIXEL_$(level)) &&) true
 
 # SLVT share of the final layouts
 .PHONY: check-slvt-final
 check-slvt-final:
 	@echo "SLVT share of the final layouts"
-	$(PYTHON) scripts/check_slvt.py $(BUILD)/alb_slice/final.def $(BUILD)/maracas_alb/final.def
+	$(PYTHON) scripts/check_slvt.py $(CHECK_DEF_alb_slice) $(CHECK_DEF_maracas_alb)
 
 .PHONY: checks
 checks: scan-shift flat-timing clock-ir ir-maps
 
-# Rebuild every level to GDS, sign off the slice and then the top, and run
-# the project's checks. Every step runs, so that one run shows every failure.
-# A level's step passes only on the verdict SIGNOFF PASS.
+# Rebuild release 1.2 and its port-disable ECO to GDS, sign off the four
+# configurations, and run the project's checks on the release's files and then
+# on the ECO's. Every step runs, so that one run shows every failure. Steps
+# joined by + run side by side: the two slices, then the two tops, whose runs
+# took 15 to 20 GB each. On a machine with less memory, give SIGNOFF_TOPS the
+# two steps apart to run them in turn. A sign-off step passes only on the
+# verdict SIGNOFF PASS.
 SIGNOFF_CHECKS ?= scan-shift check-clock-alb_slice check-clock-maracas_alb flat-timing clock-ir ir-maps \
   fourstate fourstate-netlist check-floorplan check-slvt-final
-SIGNOFF_STEPS := build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS)
+SIGNOFF_SLICES ?= signoff-alb_slice+signoff-alb_slice_$(ECO)
+SIGNOFF_TOPS ?= signoff-maracas_alb+signoff-maracas_alb_$(ECO)
+SIGNOFF_STEPS = build build-eco $(SIGNOFF_SLICES) $(SIGNOFF_TOPS) $(SIGNOFF_CHECKS) $(addprefix eco-check-,$(SIGNOFF_CHECKS))
 # Each whole run writes its figures to runs/signoff.csv, against which the
 # next run is compared; commit that file with the run's record.
 SIGNOFF_RUN_ARGS ?= --record
 
-.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+# Two runs side by side can each rewrite runs/signoff.csv, so after such a
+# pair every recorded configuration must still have its rows there.
+.PHONY: signoff
 signoff:
 	@mkdir -p $(CHECKS_DIR)
 	@: > $(CHECKS_DIR)/signoff_steps.tsv
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "==== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory signoff-step-$$step; then result=passed; else result=failed; status=1; fi; \
-	  printf '%s\t%s\t%s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS_DIR)/signoff_steps.tsv; \
+	@rm -f $(CHECKS_DIR)/signoff_step_*.tsv
+	@for group in $(SIGNOFF_STEPS); do \
+	  steps=$$(echo $$group | tr + ' '); \
+	  echo "==== $$steps"; \
+	  for step in $$steps; do \
+	    { start=$$(date +%s); result=failed; \
+	      $(MAKE) --no-print-directory signoff-step-$$step && result=passed; \
+	      printf '%s\t%s\t%s\n' $$step $$result $$(( $$(date +%s) - start )) > $(CHECKS_DIR)/signoff_step_$$step.tsv; \
+	    } 2>&1 | if [ "$$step" = "$$steps" ]; then cat; else sed -u "s/^/[$$step] /"; fi & \
+	  done; \
+	  wait; \
+	  for step in $$steps; do \
+	    cat $(CHECKS_DIR)/signoff_step_$$step.tsv 2>/dev/null || printf '%s\tfailed\t0\n' $$step; \
+	    name=$${step#signoff-}; \
+	    if [ "$$group" != "$$step" ] && [ "$$name" != "$$step" ] && [[ "$(SIGNOFF_RUN_ARGS)" == *--record* ]] \
+	      && ! grep -q "^$$name," runs/signoff.csv; then \
+	      echo "runs/signoff.csv holds no figures of $$name after the run" >&2; \
+	      printf '%s\tfailed\t0\n' record-$$name; \
+	    fi; \
+	  done >> $(CHECKS_DIR)/signoff_steps.tsv; \
 	done; \
 	echo "==== summary"; \
 	cat $(CHECKS_DIR)/signoff_steps.tsv; \
-	exit $$status
+	! grep -qv '	passed	' $(CHECKS_DIR)/signoff_steps.tsv
 
 signoff-step-build:
-	$(MAKE) --no-print-directory routed views
+	$(MAKE) --no-print-directory routed views sram-libs
 
-$(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%: sram-libs
+signoff-step-build-eco:
+	$(MAKE) --no-print-directory $(addprefix eco-views-,$(LEVELS))
+
+signoff-step-signoff-%: sram-libs
 	@mkdir -p $(CHECKS_DIR)
 	@code=0; $(SIGNOFF) run signoff/$*.toml -j $(CHECKS_THREADS) $(SIGNOFF_RUN_ARGS) --out $(BUILD)/signoff/$* \
 	  2>&1 | tee $(CHECKS_DIR)/signoff_$*.log || code=$$?; \
@@ -237,7 +267,7 @@ $(addprefix signoff-step-signoff-,$(LEVELS)): signoff-step-signoff-%: sram-libs
 	  echo "sign-off of $* exit status $$code, verdict: $$verdict"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) test "$$code" = 0 ;; *) false ;; esac
 
-$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-%:
+signoff-step-%:
 	$(MAKE) --no-print-directory $*
 
 FLOW_HELP += \
@@ -249,4 +279,5 @@ FLOW_HELP += \
   "  ir-maps              IR drop maps of each rail of both levels, from their sign-off runs" \
   "  check-slvt-final     SLVT share of both final layouts" \
   "  checks               the four checks above" \
-  "  signoff              rebuild to GDS, sign off both levels and run the checks (outside CI)"
+  "  signoff              rebuild release 1.2 and the ECO to GDS, sign off all four configurations" \
+  "                       and run the checks on both (outside CI)"
