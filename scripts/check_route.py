@@ -47,6 +47,7 @@ def main():
     parser.add_argument('--build', type=Path, default=Path('build'))
     parser.add_argument('--stage', default='final')
     parser.add_argument('--pending', type=Path, default=Path('signoff/pending'))
+    parser.add_argument('--key-suffix', default='', help="added to each level's name in the keys, such as _port_disable")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -68,7 +69,7 @@ def main():
                 continue
             value = figures[name]
             met = value <= bound if kind == 'max' else value >= bound
-            key = f'{level}.{name}'
+            key = f'{level}{args.key_suffix}.{name}'
             if met:
                 print(f'check_route: pass {key} = {value:g}')
                 if key in pending:
