@@ -251,7 +251,7 @@ signoff:
 	done; \
 	echo "==== summary"; \
 	cat $(CHECKS_DIR)/signoff_steps.tsv; \
-	! grep -qv '	passed	' $(CHECKS_DIR)/signoff_steps.tsv
+	test -z "$$(awk -F'\t' '$$2 != "passed"' $(CHECKS_DIR)/signoff_steps.tsv)"
 
 signoff-step-build:
 	$(MAKE) --no-print-directory routed views sram-libs
