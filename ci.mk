@@ -94,7 +94,7 @@ ci:
 	@echo "==== CI summary"
 	@awk -F'\t' '{ printf "%-22s %-7s %6d s\n", $$1, $$2, $$3; total += $$3 } END { printf "%-22s %-7s %6d s\n", "sum of steps", "", total }' $(CI_RESULTS)
 	@echo "wall time $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
-	@! awk -F'\t' '$$2 != "passed"' $(CI_RESULTS) | grep -q .
+	@test -z "$$(awk -F'\t' '$$2 != "passed"' $(CI_RESULTS))"
 
 ci-steps:
 	@echo $(CI_STEPS)
