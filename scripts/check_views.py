@@ -83,8 +83,11 @@ puts "SETUP END"
 """
 SOURCE_OR_PROC = re.compile(r"(^|[\[;{])\s*(source|proc)\s", re.M)
 SLACK_TOLERANCE = 0.01
-# A moved reference pin differs a little in early and late arrival and in the
-# clock path that it shares with each register, so its port slacks move too
+# A moved reference pin's delays carry its arrival difference and, on outputs,
+# the difference in the clock path shared with the launching registers, each to
+# 0.001 ps. Its slacks may then differ by a last digit, and by what the writer
+# records that one delay could not carry, but never by more than 10 ps.
+MOVED_ROUNDING = 0.02
 MOVED_TOLERANCE = 10.0
 
 
@@ -511,7 +514,7 @@ def main():
     parser.add_argument("--sdc-slack", action="append", default=[], required=True,
                         help="MODE=PROJECT,READ_BACK,REFERENCE: worst endpoints that the layout session found "
                              "with the project's constraints and with the hand-off file, and the reference pins "
-                             "that the hand-off file moved, with their arrivals")
+                             "that the hand-off file moved, with the slack in ps that their delays could not carry")
     parser.add_argument("--sdc-lib", action="append", default=[], required=True,
                         help="a Liberty file of the slow corner that the read-back session loads in every mode")
     parser.add_argument("--sdc-block-lib", action="append", default=[],
@@ -695,9 +698,11 @@ def main():
             project_path, read_back_path, reference_path = slacks[mode].split(",")
             project, read_back = read_slacks(project_path), read_slacks(read_back_path)
             moved = [line.split() for line in Path(reference_path).read_text().splitlines()]
-            if any(len(words) != 4 for words in moved):
+            if any(len(words) != 4 or not re.fullmatch(r"[0-9]+\.[0-9]+", words[3]) for words in moved):
                 raise Mismatch(f"{reference_path}: unread lines")
-            tolerance = MOVED_TOLERANCE if moved else SLACK_TOLERANCE
+            tolerance = SLACK_TOLERANCE
+            if moved:
+                tolerance = round(min(MOVED_TOLERANCE, MOVED_ROUNDING + max(float(words[3]) for words in moved)), 3)
             problems += compare_slacks(project, read_back, tolerance)
             difference = max((abs(project[key] - read_back[key]) for key in project if key in read_back), default=0.0)
             if problems:
