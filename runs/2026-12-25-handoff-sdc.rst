@@ -27,7 +27,8 @@ The helper had picked a register behind a clock gate, and OpenSTA passes no
 clock through a gate whose test enable is held at 1, so every port delay
 referred to a clock that never arrived. In ``shift`` such a reference pin is
 now moved to the ungated register whose early and late arrivals are
-nearest:
+nearest (the choice and the delays changed on release 1.2's build, in the
+section on the top's ``shift`` file below):
 
 =========================  =========================================  ==================================  ==================
 Level, clock               Pin picked by the helper                   Pin in the hand-off                 Arrival (ps, slow)
@@ -93,6 +94,142 @@ layout ran again, and no stage's input hash changed. From ``check_alb_slice.txt`
    CHECK VIEWS PASS maracas_alb: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 201 unread inputs have no arcs
    handoff: MANIFEST lists 36 files, 581.7 MB
 
+The top's ``shift`` file on release 1.2
+---------------------------------------
+
+On run G's build (commit 2f418f4) ``make handoff`` failed the top's
+``shift`` SDC, while the slice and the top's ``func`` file passed::
+
+    CHECK VIEWS FAIL maracas_alb: build/handoff/maracas_alb/maracas_alb_shift.sdc: 3 problems: worst max slack of outputs paths at ahb_hrdata[30]: 5690.34 ps with the hand-off file, 5676.89 ps with the project's constraints; worst min endpoint of outputs paths ahb_hrdata[27] only with the project constraints; worst min endpoint of outputs paths ahb_hreadyout only with the hand-off file
+
+The writer had moved every ``hclk`` delay from the gated
+``u_ahb.request_wdata[30]`` to the ungated ``u_ahb.state[0]``, which arrive
+within 0.4 ps of each other. Both layout sessions were repeated with
+``report_checks -format full_clock_expanded`` on ``ahb_hrdata[30]`` (setup)
+and ``ahb_hrdata[27]`` (hold). The launch path runs through
+``clkbuf_1_1_0_hclk``, ``clkbuf_2_1__f_hclk``, ``clkbuf_leaf_2_hclk`` and
+the read data gate ``u_ahb.u_read_gate``. The capture paths end as follows::
+
+    project's constraints                                   hand-off file of run G
+    0.259 10035.523 ^ clkbuf_1_0_0_hclk/A                   0.216 10035.480 ^ clkbuf_1_1_0_hclk/A
+    ...                                                     ...
+    0.209 10093.524 ^ u_ahb.u_request_gate.u_cell/CLK      0.178 10088.962 ^ clkbuf_leaf_2_hclk/A
+    0.188 10138.104 ^ u_ahb.request_wdata[30]$_DFF_P_/CLK  0.457 10137.701 ^ u_ahb.state[0]$_SDFF_PP0_/CLK
+    7.847 10118.950   clock reconvergence pessimism        21.698 10132.399   clock reconvergence pessimism
+          5676.894   slack (MET)                                 5690.343   slack (MET)
+
+The project's pin parts from the read data registers right after the
+root buffer, ``clkbuf_0_hclk``, and the timer gives back 7.85 ps of
+reconvergence pessimism. ``state[0]`` shares three more buffers with them,
+down to ``clkbuf_leaf_2_hclk``, and gets 21.70 ps. The difference, 13.85 ps,
+less the 0.40 ps earlier arrival of ``state[0]``, is the 13.45 ps. Hold at
+``ahb_hrdata[27]`` moved by the same 13.85 ps plus 0.23 ps (110.955 against
+125.030 ps), which made ``ahb_hreadyout`` the worst hold endpoint with the
+hand-off file. Input paths show no reconvergence pessimism in either
+session and moved only by the arrival difference (0.22 and 0.40 ps).
+
+No register could have served alone. All 16 ungated ``hclk`` registers lie
+under ``clkbuf_1_1_0_hclk``, none of the 34 registers that launch to the
+``hclk`` outputs lies under ``clkbuf_1_0_0_hclk``, and the project's pin
+does. Used alone, the best of them, ``u_ahb.u_reset_sync.q``, would still
+have changed an output's slack by 13.70 ps.
+
+Fix
+~~~
+
+The writer (commit 2a01e0b) now carries both differences on the delays
+that refer to a moved pin. Every delay carries the two pins' early and late
+arrival difference, and every output delay also the difference in
+reconvergence pessimism of the launching registers' shared clock path,
+grouped by their leaf buffers. It picks the ungated register whose largest
+offset is least. For an output launched from leaves with differing shares
+it takes the largest, which times that output no looser than the project's
+constraints, and it records the spread in the reference file.
+``check_views.py`` (commit 4d17c7b) then allows 0.02 ps plus that spread,
+never more than 10 ps, in place of 10 ps, since the last digit of an
+offset can move a slack by 0.01 ps. The files still source nothing and call
+no procedure. The writer's sessions printed::
+
+    reference pin g_pipe[1].u_pipe.u_regs.g_stage[0].staged_value[10]$_SDFF_PP0_/CLK (289.647:342.700 ps) moved to g_pipe[0].u_pipe.u_regs.error_count[18]$_SDFFE_PP0P_/CLK (286.905:344.239 ps), delays offset by 2.742:-1.539 ps, outputs by up to 0.000 ps more for the shared clock path, 604 outputs in 54 groups, within 0.000 ps in each group
+    reference pin u_ahb.request_wdata[30]$_DFF_P_/CLK (138.104:165.308 ps) moved to u_ahb.u_reset_sync.q$_DFF_P_/CLK (139.481:163.667 ps), delays offset by -1.377:1.641 ps, outputs by up to 12.056 ps more for the shared clock path, 35 outputs in 2 groups, within 0.000 ps in each group
+
+A first version referred the top's delays to the clock input of the gate
+in front of the project's pin, ``u_ahb.u_request_gate.u_cell/CLK``, which
+parts from the read data registers where that pin does, with the gate and
+its leaf buffer (44.58 and 54.22 ps) as the offset. It agreed exactly at
+the slow corner, but the gate and the buffer are faster at the fast
+corner, where that form left the ``hclk`` outputs up to 18.8 ps looser for
+setup and 35.7 ps tighter for hold, and the inputs 20.9 ps looser for hold.
+It was dropped for the register form above.
+
+The hand-off's own commands (those that ``make -n handoff`` prints) were
+run on a copy of run G's build with three threads, which took 3 min 00 s.
+No stage of the layout ran again. From ``check_alb_slice.txt`` and
+``check_maracas_alb.txt``::
+
+    build/handoff/alb_slice/alb_slice_func.sdc: read alone with no warning, source or command of its own, 1 clocks, 0 unconstrained endpoints; 6 worst endpoints of the layout session as with the project's constraints, within 0.00 ps (allowed 0.01 ps, 0 reference pins moved off clock gates)
+    build/handoff/alb_slice/alb_slice_shift.sdc: read alone with no warning, source or command of its own, 1 clocks, 5459 unconstrained endpoints; 6 worst endpoints of the layout session as with the project's constraints, within 0.00 ps (allowed 0.02 ps, 1 reference pins moved off clock gates)
+    CHECK VIEWS PASS alb_slice: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 50 unread inputs have no arcs
+    build/handoff/maracas_alb/maracas_alb_func.sdc: read alone with no warning, source or command of its own, 2 clocks, 0 unconstrained endpoints; 15 worst endpoints of the layout session as with the project's constraints, within 0.00 ps (allowed 0.01 ps, 0 reference pins moved off clock gates)
+    build/handoff/maracas_alb/maracas_alb_shift.sdc: read alone with no warning, source or command of its own, 2 clocks, 794 unconstrained endpoints; 14 worst endpoints of the layout session as with the project's constraints, within 0.01 ps (allowed 0.02 ps, 1 reference pins moved off clock gates)
+    CHECK VIEWS PASS maracas_alb: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 201 unread inputs have no arcs
+    handoff: MANIFEST lists 36 files, 593.4 MB
+
+==========================================  ========================  ========================
+Top, ``shift``, slow corner                 Run G's hand-off          After the fix
+==========================================  ========================  ========================
+reference pin                               ``u_ahb.state[0]``        ``u_ahb.u_reset_sync.q``
+worst output setup, project / file (ps)     5676.89 / 5690.34         5676.89 / 5676.89
+worst output hold endpoint, project / file  ``ahb_hrdata[27]`` /      ``ahb_hrdata[27]`` /
+                                            ``ahb_hreadyout``         ``ahb_hrdata[27]``
+largest difference of 14 worst endpoints    13.45 ps                  0.01 ps
+allowed                                     10 ps                     0.02 ps
+slice ``shift``, largest difference         0.13 ps (run E)           0.00 ps
+==========================================  ========================  ========================
+
+The check was seen to fail three times with the new code. The kept copy of
+run G's file, with its slack and reference records, ended with exit status
+1 and the same three problems as above. A copy of the new file with the
+``-max`` delay of ``ahb_hrdata[30]`` raised by 0.5 ps, read back in a layout
+session of its own, gave::
+
+    CHECK VIEWS FAIL maracas_alb: build/probe/maracas_alb_shift_raised.sdc: 1 problems: worst max slack of outputs paths at ahb_hrdata[30]: 5676.39 ps with the hand-off file, 5676.89 ps with the project's constraints
+
+which the former 10 ps allowance would have passed. A reference record
+whose last field read ``none`` gave ``unread lines``.
+
+Other corners and analyses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offsets are fixed at the slow corner. Layout sessions of the top's
+``shift`` constraints, loaded as the writer loads them, timed six outputs
+(``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[0]``, ``[27]``, ``[30]``,
+``scan_out[19]``) and the worst endpoints from four inputs at the slow and
+fast corners, with the session's default on-chip-variation analysis and
+with ``set_operating_conditions -analysis_type single``. Each file's slack
+less the project's constraints' slack, in ps (negative is tighter):
+
+=======================  =====================  =====================  =====================
+Corner and analysis      Run G's file, outputs  Fixed file, outputs    Fixed file, inputs
+=======================  =====================  =====================  =====================
+slow, default            +3.60 to +14.08        -0.002 to -0.001       -0.001
+slow, single             -0.23 to +0.40         -15.07 to -7.02        -0.001 to 0.000
+fast, default            -5.13 to +2.34         -14.06 to -7.08        -1.77 to +1.05
+fast, single             -2.34 to +1.51         -16.13 to -5.26        -1.77 to +1.05
+=======================  =====================  =====================  =====================
+
+At the fast corner the project's constraints pick their reference pin
+again, and the project's slow pin alone, timed at the fast corner with the
+default analysis, already differs from them by -11.50 to +1.52 ps. With the
+single analysis no reconvergence pessimism is given back, so the
+shared-path offsets make the outputs tighter. Run G's file was within
+0.4 ps there, and looser at the slow corner with the default analysis,
+which the read-back compares. The fixed file is
+tighter than the project's constraints on every output measured, and
+within 1.8 ps on the inputs. The slice's ``shift`` file was not timed at
+the fast corner or with the single analysis. These sessions are not part of
+``make handoff``.
+
 Open points
 -----------
 
@@ -101,11 +238,17 @@ Open points
   compared with the project's constraints.
 * The layout session and OpenSTA time a port path with a reference pin
   differently: the slice's worst hold slack to an output was 76.67 ps in the
-  first and 114.08 ps in the second. The files were not read in the
-  sign-off command's own timer.
-* The reference pins are picked at the slow corner. At the fast corner the
-  project's constraints may pick another register, so the hand-off's port
-  timing there can differ from sign-off's by that register's distance from
-  the mean. This was not measured.
-* The 10 ps allowance in ``shift`` would let a changed delay of under 10 ps
-  pass the comparison. The hand review above covers the values.
+  first and 114.08 ps in the second. The OpenSTA session runs without
+  on-chip-variation analysis, and its reports of the top's
+  ``ahb_hreadyout`` showed no reconvergence pessimism and the late arrival
+  on both sides of a setup check. The files were not read in the sign-off
+  command's own timer.
+* The reference pins and the ``shift`` offsets are fixed at the slow
+  corner. At the fast corner and with the single analysis the top's
+  ``hclk`` outputs come out 5.3 to 16.1 ps tighter than with the project's
+  constraints (table above), and the ``func`` files and the slice's
+  ``shift`` file were not timed there.
+* ``u_ahb.ahb_hrdata`` and every other output register behind a gate are
+  untimed in OpenSTA in ``shift``, with the project's constraints as with
+  the hand-off file, so a receiving team's OpenSTA session sees no path to
+  ``ahb_hrdata``.

@@ -147,12 +147,18 @@ session read both pins' arrivals within 0.4 ps of each other::
     reference pin u_ahb.request_wdata[30]$_DFF_P_/CLK (138.104:165.308 ps) moved to u_ahb.state[0]$_SDFF_PP0_/CLK (137.702:165.083 ps)
 
 Yet the outputs read back with 13.45 ps more slack, against an allowance of
-10 ps, where run E's top read 8.87 ps. The gap therefore does not come from
-the pins' arrivals, and its cause was not found in this pass. One likely
-cause, not checked, is the clock path that the launching registers share
-with the reference pin: it changes with the move, and with it the
-pessimism that the timer removes for the shared part under the 5% OCV. The ``func``
-SDC of the top agrees exactly, and the item stands in ``signoff/pending``.
+10 ps, where run E's top read 8.87 ps. The cause is the clock path that
+each output's launching register shares with the reference pin: the timer
+gives back its reconvergence pessimism, 7.85 ps with the project's pin and
+21.70 ps with ``state[0]``, which shares three more buffers with the read
+data registers. Commits 2a01e0b and 4d17c7b carry the arrival and
+shared-path differences on the moved pin's delays and hold the read-back
+to 0.02 ps. The hand-off's own commands on the same build then gave CHECK
+VIEWS PASS at both levels, with the top's ``shift`` file within 0.01 ps of
+the project's constraints, and the item was taken out of
+``signoff/pending``. Cause, fix and figures are in the run record
+*Stand-alone hand-off constraints*. The ``func`` SDC of the top agrees
+exactly, as before.
 
 Not run or not settled
 ----------------------
