@@ -87,10 +87,49 @@ register's arrival in your own timing. The file also sets
 
 In ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
 passes no clock through them. A reference pin behind a gate would leave the
-port delays without effect there, so in ``shift`` such a pin is moved to the
-ungated register of the same clock whose early and late arrivals are
-nearest, and a comment at the top of the file names both. The ``func`` files
-keep the registers that the project's constraints pick.
+port delays without effect there, so in ``shift`` such a pin is moved to an
+ungated register of the same clock, and the comment at the top of the file
+names both. The two pins differ in arrival, and in the clock path that each
+shares with the registers that launch to the outputs. On an output, your
+timer gives back the early and late difference of that shared path
+(reconvergence pessimism), so the new pin alone would change every output's
+slack. The delays that refer to the new pin therefore carry offsets that
+restore the project's figures at the slow corner. Every delay carries the
+arrival difference of the two pins, and every output delay also the
+difference in shared-path pessimism of its own launching registers. The
+register is the one whose largest offset is least. The ``func`` files keep
+the registers that the project's constraints pick.
+
+The pins and offsets of release 1.2's hand-off (run G's build) are:
+
+=========================  ==================================  ===================================
+Item                       ``alb_slice``                       ``maracas_alb``
+=========================  ==================================  ===================================
+project's pin              ``g_pipe[1].u_pipe.u_regs``         ``u_ahb.request_wdata[30]``
+                           ``.g_stage[0].staged_value[10]``
+pin in the hand-off        ``g_pipe[0].u_pipe.u_regs``         ``u_ahb.u_reset_sync.q``
+                           ``.error_count[18]``
+arrival offset, early and  2.742 and -1.539 ps                 -1.377 and 1.641 ps
+late
+shared-path offset on      0 ps                                4.007 ps (``ahb_hrdata``,
+outputs                                                        ``scan_out[19]``), 12.056 ps
+                                                               (``ahb_hreadyout``, ``ahb_hresp``)
+=========================  ==================================  ===================================
+
+An input delay takes the late offset on ``-max`` and the early one on
+``-min``. An output delay takes the early offset less the shared-path
+offset on ``-max``, and the late offset plus the shared-path offset on
+``-min``, each with the opposite sign. The top's ``ahb_hrdata`` outputs
+therefore read ``-max 4005.384`` and ``-min -5.648`` in place of 4000 and 0.
+The offsets are fixed at the slow corner, so two cases give other figures
+than the project's constraints. At the fast corner the top's ``hclk``
+outputs are 7.1 to 14.1 ps tighter and its ``hclk`` inputs within 1.8 ps.
+In a session without on-chip-variation analysis, which removes no
+shared-path pessimism (the OpenSTA session of ``check_views.py`` runs so),
+the outputs are 7.0 to 15.1 ps tighter at the slow corner. These figures
+come from six outputs of both offset groups and four inputs of the top, and
+their runs are in the run record *Stand-alone hand-off constraints*. The
+slice's ``shift`` file was not timed at the fast corner.
 
 ``check_views.py`` reads each SDC alone in OpenSTA with only the hand-off
 netlist, the kit's slow Liberty, the SRAM views, the slice's hand-off view
@@ -104,8 +143,10 @@ slice, measured on the build of 4b6e281). It also compares the worst setup
 and hold endpoints of all paths, of paths from inputs and of paths to
 outputs between two layout sessions, one with the project's constraints and
 one with the written file. In ``func`` they must agree to 0.01 ps. In
-``shift`` a moved reference pin shifts them by its arrival difference and
-by the clock path that it shares with each register, so 10 ps is allowed.
+``shift`` a moved pin's offsets are written to 0.001 ps, so 0.02 ps is
+allowed, plus any difference that the writer records it could not carry
+(outputs whose launching registers share the clock path differently), and
+never more than 10 ps.
 The checks and the figures of the last run are in the run record
 *Stand-alone hand-off constraints*.
 
