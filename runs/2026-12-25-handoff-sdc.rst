@@ -163,9 +163,10 @@ setup and 35.7 ps tighter for hold, and the inputs 20.9 ps looser for hold.
 It was dropped for the register form above.
 
 The hand-off's own commands (those that ``make -n handoff`` prints) were
-run on a copy of run G's build with three threads, which took 3 min 00 s.
-No stage of the layout ran again. From ``check_alb_slice.txt`` and
-``check_maracas_alb.txt``::
+run on a copy of run G's build with three threads. The last run, with the
+scripts of commit 4d17c7b, took 4 min 09 s, and an earlier one, whose writer
+differed in comments only, 3 min 00 s. No stage of the layout ran again.
+From the last run's ``check_alb_slice.txt`` and ``check_maracas_alb.txt``::
 
     build/handoff/alb_slice/alb_slice_func.sdc: read alone with no warning, source or command of its own, 1 clocks, 0 unconstrained endpoints; 6 worst endpoints of the layout session as with the project's constraints, within 0.00 ps (allowed 0.01 ps, 0 reference pins moved off clock gates)
     build/handoff/alb_slice/alb_slice_shift.sdc: read alone with no warning, source or command of its own, 1 clocks, 5459 unconstrained endpoints; 6 worst endpoints of the layout session as with the project's constraints, within 0.00 ps (allowed 0.02 ps, 1 reference pins moved off clock gates)
