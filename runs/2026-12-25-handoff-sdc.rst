@@ -137,7 +137,7 @@ have changed an output's slack by 13.70 ps.
 Fix
 ~~~
 
-The writer (commit 2a01e0b) now carries both differences on the delays
+The writer (commit 54ea028) now carries both differences on the delays
 that refer to a moved pin. Every delay carries the two pins' early and late
 arrival difference, and every output delay also the difference in
 reconvergence pessimism of the launching registers' shared clock path,
@@ -145,7 +145,7 @@ grouped by their leaf buffers. It picks the ungated register whose largest
 offset is least. For an output launched from leaves with differing shares
 it takes the largest, which times that output no looser than the project's
 constraints, and it records the spread in the reference file.
-``check_views.py`` (commit 4d17c7b) then allows 0.02 ps plus that spread,
+``check_views.py`` (commit ab20b36) then allows 0.02 ps plus that spread,
 never more than 10 ps, in place of 10 ps, since the last digit of an
 offset can move a slack by 0.01 ps. The files still source nothing and call
 no procedure. The writer's sessions printed::
@@ -164,7 +164,7 @@ It was dropped for the register form above.
 
 The hand-off's own commands (those that ``make -n handoff`` prints) were
 run on a copy of run G's build with three threads. The last run, with the
-scripts of commit 4d17c7b, took 4 min 09 s, and an earlier one, whose writer
+scripts of commit ab20b36, took 4 min 09 s, and an earlier one, whose writer
 differed in comments only, 3 min 00 s. No stage of the layout ran again.
 From the last run's ``check_alb_slice.txt`` and ``check_maracas_alb.txt``::
 

@@ -151,7 +151,7 @@ Yet the outputs read back with 13.45 ps more slack, against an allowance of
 each output's launching register shares with the reference pin: the timer
 gives back its reconvergence pessimism, 7.85 ps with the project's pin and
 21.70 ps with ``state[0]``, which shares three more buffers with the read
-data registers. Commits 2a01e0b and 4d17c7b carry the arrival and
+data registers. Commits 54ea028 and ab20b36 carry the arrival and
 shared-path differences on the moved pin's delays and hold the read-back
 to 0.02 ps. The hand-off's own commands on the same build then gave CHECK
 VIEWS PASS at both levels, with the top's ``shift`` file within 0.01 ps of
