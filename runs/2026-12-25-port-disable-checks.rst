@@ -30,8 +30,8 @@ With a folder that does not exist, it fails on ``cannot open
 build/eco/port_disable/nothing/lookup.cfg.hex``.
 
 ``signoff run signoff/maracas_alb_port_disable.toml --only design,bench -j 4
---out build/signoff/h13_top_bench``, and the same for the slice into
-``h13_slice_bench``, gave:
+--out build/signoff/eco_top_bench``, and the same for the slice into
+``eco_slice_bench``, gave:
 
 =========================  ======================  ======================
 Figure                     Top                     Slice
