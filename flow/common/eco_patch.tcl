@@ -623,3 +623,133 @@ proc eco_moved_cells {start_cells} {
   }
   return $moved
 }
+
+# Drive the new cells' inputs on a start cell's output from a buffer beside
+# that cell, wherever the start cell's output now misses the setup target.
+# Only the start cell's own paths are slowed by the new loads, and a start
+# cell may be neither resized nor moved, so the repairs cannot mend them.
+proc eco_isolate_slow_loads {start_cells master_name target_ps} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $master_name"
+  }
+  set buffers {}
+  set checked 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal] && ![dict exists $start_cells [$inst getName]]} {
+        lappend loads $term
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} {
+      continue
+    }
+    # A net whose new loads are one buffer of an earlier round is done: a second
+    # buffer in line only adds its delay
+    if {[llength $loads] == 1 && [string match "${::eco_prefix}_load_buffer_*" [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![dict exists $start_cells [$driver_inst getName]] || [[$driver_inst getMaster] isBlock]} {
+      continue
+    }
+    incr checked
+    set pin [get_pins -quiet "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "ECO: the timer finds no pin [$driver_inst getName]/[[$driver getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $target_ps} {
+      continue
+    }
+    set index [llength $buffers]
+    set name "${::eco_prefix}_load_buffer_$index"
+    while {[$block findInst $name] ne "NULL"} {
+      incr index
+      set name "${::eco_prefix}_load_buffer_$index"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${::eco_prefix}_load_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    lassign [$driver_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set eco_touched [$net getName] 1
+    dict set eco_touched [$output getName] 1
+    lappend buffers $name
+    puts [format "ECO: %s takes the new loads of %s (%.1f ps)" $name [$net getName] $slack]
+  }
+  puts "ECO: [llength $buffers] of $checked start-cell nets with new loads buffered"
+  return $buffers
+}
+
+# Give the new flops' scan enables buffers of their own, at most group_size
+# flops each, fed from the enable net of the neighbour that each was stitched
+# beside. Hung straight on those nets, the fifth slice ECO left 57 enable pins
+# over the slew limit, which the repairs do not see with the enable held.
+proc eco_buffer_new_enables {master_name group_size} {
+  global eco_touched
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no cell $master_name"
+  }
+  set by_net [dict create]
+  dict for {name unused} $::eco_new_flop_names {
+    set flop [$block findInst $name]
+    set enable [$flop findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend by_net [[$enable getNet] getName] $flop
+  }
+  set buffers {}
+  dict for {net_name flops} $by_net {
+    set net [$block findNet $net_name]
+    set sorted {}
+    foreach flop $flops {
+      lappend sorted [concat [list $flop] [eco_centre $flop]]
+    }
+    set sorted [lsort -integer -index 1 $sorted]
+    for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
+      set index [llength $buffers]
+      set buffer [odb::dbInst_create $block $master "${::eco_prefix}_enable_buffer_$index"]
+      set output [odb::dbNet_create $block "${::eco_prefix}_enable_net_$index"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set x 0
+      set y 0
+      set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
+      foreach entry $group {
+        lassign $entry flop flop_x flop_y
+        set pin [$flop findITerm SE]
+        $pin disconnect
+        $pin connect $output
+        incr x $flop_x
+        incr y $flop_y
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      dict set eco_touched $net_name 1
+      dict set eco_touched [$output getName] 1
+      lappend buffers [$buffer getName]
+    }
+    puts "ECO: [llength $flops] new scan enables on $net_name behind [expr {([llength $flops] + $group_size - 1) / $group_size}] buffers"
+  }
+  return $buffers
+}

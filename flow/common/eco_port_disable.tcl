@@ -189,7 +189,8 @@ eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
-eco_join_regions [concat $new_cells $eco_clock_cells $isolation_buffers]
+set enable_buffers [eco_buffer_new_enables BUFx4f_ASAP7_75t_R 16]
+eco_join_regions [concat $new_cells $eco_clock_cells $isolation_buffers $enable_buffers]
 
 # Place the new cells by timing among the locked start cells, from their first
 # places, where the level allows it. Placing them at the mean of their
@@ -257,7 +258,7 @@ puts [format "ECO routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d 
   $setup_slack $hold_slack [sta::max_slew_violation_count]]
 set setup_target 10.0
 set hold_target 18.0
-for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack < $hold_target \
+for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target \
     || [sta::max_slew_violation_count] > 0)} {incr round} {
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
@@ -267,6 +268,10 @@ for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack <
   set pins_before [eco_net_pins]
   remove_fillers
   global_route -start_incremental
+  set load_buffers [eco_isolate_slow_loads $start_cells BUFx2_ASAP7_75t_R $setup_target]
+  if {[llength $load_buffers] > 0} {
+    eco_join_regions $load_buffers
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_target
   # Repair hold only where it misses: at one endpoint that it could not mend,
@@ -275,6 +280,15 @@ for {set round 1} {$round <= 2 && ($setup_slack < $setup_target || $hold_slack <
     repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1
   }
   report_moved "repair $round"
+  # The repairs' buffers join the nearest placement region, since the top keeps
+  # no rows outside its regions
+  set repair_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      lappend repair_cells [$inst getName]
+    }
+  }
+  eco_join_regions $repair_cells
   eco_legalize $start_cells
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
