@@ -624,13 +624,19 @@ proc eco_moved_cells {start_cells} {
   return $moved
 }
 
-# Drive the new cells' inputs on a start cell's output from a buffer beside
-# that cell, wherever the start cell's output now misses the setup target.
-# Only the start cell's own paths are slowed by the new loads, and a start
-# cell may be neither resized nor moved, so the repairs cannot mend them.
-proc eco_isolate_slow_loads {start_cells master_name target_ps} {
+# Drive the patch's cells' inputs on a start cell's output from a buffer
+# beside that cell, wherever the start cell's output now misses the setup
+# target. Only the start cell's own paths are slowed by the new loads, and a
+# start cell may be neither resized nor moved, so the repairs cannot mend them.
+# The repairs' own buffers are never counted as new loads: buffering those put
+# a line of buffers on old paths in the seventh slice ECO.
+proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps} {
   global eco_touched
   set block [ord::get_db_block]
+  set patch [dict create]
+  foreach name $patch_cells {
+    dict set patch $name 1
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "ECO: no cell $master_name"
@@ -647,7 +653,7 @@ proc eco_isolate_slow_loads {start_cells master_name target_ps} {
       set inst [$term getInst]
       if {[$term isOutputSignal]} {
         set driver $term
-      } elseif {[$term isInputSignal] && ![dict exists $start_cells [$inst getName]]} {
+      } elseif {[$term isInputSignal] && [dict exists $patch [$inst getName]]} {
         lappend loads $term
       }
     }

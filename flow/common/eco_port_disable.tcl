@@ -268,7 +268,7 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   set pins_before [eco_net_pins]
   remove_fillers
   global_route -start_incremental
-  set load_buffers [eco_isolate_slow_loads $start_cells BUFx2_ASAP7_75t_R $setup_target]
+  set load_buffers [eco_isolate_slow_loads $start_cells $new_cells BUFx2_ASAP7_75t_R $setup_target]
   if {[llength $load_buffers] > 0} {
     eco_join_regions $load_buffers
   }
