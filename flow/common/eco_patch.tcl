@@ -396,9 +396,9 @@ proc eco_clock_new_flops {flops_by_root models} {
         lappend sorted [concat [list $flop] [eco_centre $flop]]
       }
       set sorted [lsort -integer -index 1 $sorted]
-      for {set first 0} {$first < [llength $sorted]} {incr first 24} {
+      for {set first 0} {$first < [llength $sorted]} {incr first $::eco_flops_per_clock_buffer} {
         set group {}
-        foreach entry [lrange $sorted $first [expr {$first + 23}]] {
+        foreach entry [lrange $sorted $first [expr {$first + $::eco_flops_per_clock_buffer - 1}]] {
           lappend group [lindex $entry 0]
         }
         dict set groups [list $gate_net $master $first] $group
@@ -421,13 +421,31 @@ proc eco_clock_new_flops {flops_by_root models} {
         }
         dict lappend groups [list $driver $leaf_net] $flop
       }
+      # Split a leaf's new flops into groups by place. One buffer for 38 flops
+      # of the fourth slice ECO gave 109 ps of clock slew against 60.
+      set split [dict create]
+      dict for {key group} $groups {
+        set sorted {}
+        foreach flop $group {
+          lappend sorted [concat [list $flop] [eco_centre $flop]]
+        }
+        set sorted [lsort -integer -index 1 $sorted]
+        for {set first 0} {$first < [llength $sorted]} {incr first $::eco_flops_per_clock_buffer} {
+          set part {}
+          foreach entry [lrange $sorted $first [expr {$first + $::eco_flops_per_clock_buffer - 1}]] {
+            lappend part [lindex $entry 0]
+          }
+          dict set split [concat $key $first] $part
+        }
+      }
+      set groups $split
     }
     dict for {key group} $groups {
       if {$new_gate} {
         lassign $key feed master
         set leaf_nets_of_group $leaf_nets
       } else {
-        lassign $key driver leaf_net
+        lassign $key driver leaf_net part
         set leaf_nets_of_group [list $leaf_net]
         # A gate or port that drives flops directly takes the new ones on the same net
         if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -625,12 +643,12 @@ proc eco_moved_cells {start_cells} {
 }
 
 # Drive the patch's cells' inputs on a start cell's output from a buffer
-# beside that cell, wherever the start cell's output now misses the setup
-# target. Only the start cell's own paths are slowed by the new loads, and a
+# beside that cell, wherever the start cell's old loads now miss the setup
+# target, or its new loads miss it behind a slow edge. Only the start cell's own paths are slowed by the new loads, and a
 # start cell may be neither resized nor moved, so the repairs cannot mend them.
 # The repairs' own buffers are never counted as new loads: buffering those put
 # a line of buffers on old paths in the seventh slice ECO.
-proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps} {
+proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps slow_slew_ps} {
   global eco_touched
   set block [ord::get_db_block]
   set patch [dict create]
@@ -649,12 +667,15 @@ proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps} {
     }
     set driver NULL
     set loads {}
+    set old_loads {}
     foreach term [$net getITerms] {
       set inst [$term getInst]
       if {[$term isOutputSignal]} {
         set driver $term
       } elseif {[$term isInputSignal] && [dict exists $patch [$inst getName]]} {
         lappend loads $term
+      } elseif {[$term isInputSignal]} {
+        lappend old_loads $term
       }
     }
     if {$driver eq "NULL" || [llength $loads] == 0} {
@@ -670,13 +691,45 @@ proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps} {
       continue
     }
     incr checked
-    set pin [get_pins -quiet "[$driver_inst getName]/[[$driver getMTerm] getName]"]
-    if {[llength $pin] != 1} {
-      error "ECO: the timer finds no pin [$driver_inst getName]/[[$driver getMTerm] getName]"
+
+    # Judge the net by the slack of its old loads and ports alone, since the
+    # new logic behind the patch's loads is repaired on its own
+    set slack INF
+    foreach term $old_loads {
+      set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "ECO: the timer finds no pin [[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
+        set slack $pin_slack
+      }
     }
-    set slack [get_property $pin slack_max]
+    foreach bterm [$net getBTerms] {
+      set port [get_ports -quiet [$bterm getName]]
+      if {[llength $port] != 1} {
+        error "ECO: the timer finds no port [$bterm getName]"
+      }
+      set port_slack [get_property $port slack_max]
+      if {$port_slack ne "INF" && ($slack eq "INF" || $port_slack < $slack)} {
+        set slack $port_slack
+      }
+    }
+    # Or by the patch's loads, where the start cell drives them slowly
     if {$slack eq "INF" || $slack >= $target_ps} {
-      continue
+      set driver_pin [get_pins "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+      set patch_slack INF
+      foreach term $loads {
+        set pin_slack [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slack_max]
+        if {$pin_slack ne "INF" && ($patch_slack eq "INF" || $pin_slack < $patch_slack)} {
+          set patch_slack $pin_slack
+        }
+      }
+      if {$patch_slack eq "INF" || $patch_slack >= $target_ps
+          || [get_property $driver_pin slew_max] < $slow_slew_ps} {
+        continue
+      }
+      set slack $patch_slack
     }
     set index [llength $buffers]
     set name "${::eco_prefix}_load_buffer_$index"
@@ -695,6 +748,9 @@ proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps} {
     lassign [$driver_inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {[$driver_inst getGroup] ne "NULL"} {
+      [$driver_inst getGroup] addInst $buffer
+    }
     dict set eco_touched [$net getName] 1
     dict set eco_touched [$output getName] 1
     lappend buffers $name

@@ -185,6 +185,7 @@ if {[info exists eco_isolated_registers]} {
 step netlist
 
 # Place the new cells beside their neighbours, clock and stitch the new flops
+set eco_flops_per_clock_buffer 12
 eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
@@ -268,11 +269,11 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   set pins_before [eco_net_pins]
   remove_fillers
   global_route -start_incremental
-  set load_buffers [eco_isolate_slow_loads $start_cells $new_cells BUFx2_ASAP7_75t_R $setup_target]
-  if {[llength $load_buffers] > 0} {
-    eco_join_regions $load_buffers
-  }
+  # Buffer the start cells' new loads once the slews are repaired: on the top's
+  # unrepaired first route, every path through the patch missed, and 497 nets
+  # took a buffer that most did not need
   repair_design -slew_margin 10 -cap_margin 10
+  eco_isolate_slow_loads $start_cells $new_cells BUFx2_ASAP7_75t_R $setup_target 100.0
   repair_timing -setup -setup_margin $setup_target
   # Repair hold only where it misses: at one endpoint that it could not mend,
   # the repair strung 1,002 buffers
@@ -280,11 +281,14 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
     repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1
   }
   report_moved "repair $round"
-  # The repairs' buffers join the nearest placement region, since the top keeps
-  # no rows outside its regions
+  # Logic that the repairs rebuilt joins the nearest placement region, as at
+  # the release's top. Buffers and inverters stay where the repairs put them,
+  # since the channels' rows hold the ports' buffers: joined to the spine, an
+  # input's repair buffer made a 240 um detour in the first top ECO.
   set repair_cells {}
   foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    if {![dict exists $start_cells [$inst getName]] && [$inst getGroup] eq "NULL"
+        && ![regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]]} {
       lappend repair_cells [$inst getName]
     }
   }
