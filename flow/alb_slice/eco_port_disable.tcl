@@ -4,6 +4,7 @@ set eco_signal_layers M2-M6
 set eco_clock_layers M4-M6
 set eco_top_layer M6
 set eco_global_placement 1
+set eco_placement_options -timing_driven
 
 # The new disabled tests hung on the level copies slowed the copies' own paths
 # by up to 78 ps, so they take the levels through buffers of their own

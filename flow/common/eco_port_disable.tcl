@@ -217,7 +217,7 @@ if {$eco_global_placement} {
     $buffer setPlacementStatus LOCKED
     lappend locked $buffer
   }
-  global_placement -skip_initial_place -incremental -timing_driven -density 0.9
+  global_placement -skip_initial_place -incremental {*}$eco_placement_options -density 0.9
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -4,8 +4,10 @@ set eco_signal_layers M2-M7
 set eco_clock_layers M4-M7
 set eco_top_layer M7
 # The timing-driven placer stops with an internal error on the top's fenced
-# rows, so the new cells keep their first places and are only legalized.
-set eco_global_placement 0
+# rows, so the new cells are placed by wire length alone. Only legalized, they
+# left the filters' new level paths about 80 ps short in the third top ECO.
+set eco_global_placement 1
+set eco_placement_options {}
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 proc eco_extract {} {
