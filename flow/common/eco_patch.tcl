@@ -764,6 +764,9 @@ proc eco_isolate_slow_loads {start_cells patch_cells master_name target_ps slow_
 # flops each, fed from the enable net of the neighbour that each was stitched
 # beside. Hung straight on those nets, the fifth slice ECO left 57 enable pins
 # over the slew limit, which the repairs do not see with the enable held.
+# Each buffer stands beside that net's driver, so that the release's net only
+# gains a short stub: placed among its flops, the fifth top ECO's buffers put
+# three enable pins of the release over the limit.
 proc eco_buffer_new_enables {master_name group_size} {
   global eco_touched
   set block [ord::get_db_block]
@@ -805,13 +808,156 @@ proc eco_buffer_new_enables {master_name group_size} {
         incr x $flop_x
         incr y $flop_y
       }
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      set driver NULL
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver ne "NULL"} {
+        $buffer setLocation {*}[$driver getLocation]
+        if {[$driver getGroup] ne "NULL"} {
+          [$driver getGroup] addInst $buffer
+        }
+      } else {
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      }
       $buffer setPlacementStatus PLACED
       dict set eco_touched $net_name 1
       dict set eco_touched [$output getName] 1
       lappend buffers [$buffer getName]
     }
     puts "ECO: [llength $flops] new scan enables on $net_name behind [expr {([llength $flops] + $group_size - 1) / $group_size}] buffers"
+  }
+  return $buffers
+}
+
+# Nets of the release's scan-enable trees: every net that reaches a scan
+# enable pin, alone or through buffers and inverters. The functional
+# constraints hold the enable, so the repairs see no slew on these nets and
+# only their lengths: in the fourth top ECO they put weak buffers behind the
+# release's strong ones, and sign-off found 19 enable pins over the slew limit.
+proc eco_scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match "${::eco_prefix}_enable_net_*" [$net getName]]} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SE"} {
+        dict set found [$net getName] 1
+        lappend queue $net
+        break
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL" && ![dict exists $found [$input getName]]} {
+        dict set found [$input getName] 1
+        lappend queue $input
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Scan-enable nets whose loads see more than limit_ps of slew once the
+# enable's case analysis is lifted. The route can lengthen a held net: the
+# sixth top ECO's router took one release enable net from 205.5 to 211.8 um,
+# and its far buffer went 3.2 ps over the limit at sign-off.
+proc eco_slow_enable_nets {enable_nets limit_ps} {
+  set block [ord::get_db_block]
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  set slow {}
+  foreach name $enable_nets {
+    set net [$block findNet $name]
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+      if {$slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit_ps} {
+      lappend slow $name
+      puts [format "ECO: scan-enable net %s at %.1f ps of slew" $name $worst]
+    }
+  }
+  set_case_analysis 0 $enable
+  return $slow
+}
+
+# Cut each slow scan-enable net by strong buffers in a line from its driver to
+# the centre of its loads, about every 80 um, as the release's top did for its
+# own enable wires. repair_design does not cut a routed net for length alone:
+# on the seventh top ECO it took one such net from 336 to 393 ps. A buffer
+# that lands in a placement region joins that region's group.
+proc eco_split_enable_wires {net_names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    set driver NULL
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {$driver eq "NULL" || [llength $pins] == 0} {
+      continue
+    }
+    set lx [expr {$sum_x / [llength $pins]}]
+    set ly [expr {$sum_y / [llength $pins]}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    set pieces [expr {max(2, int(ceil($length / 80.0)))}]
+    set loads $pins
+    for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+      set x [expr {($dx + ($lx - $dx) * $piece / double($pieces)) / $dbu}]
+      set y [expr {($dy + ($ly - $dy) * $piece / double($pieces)) / $dbu}]
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
+        -location [list $x $y] -buffer_name ${::eco_prefix}_enable_split -net_name ${::eco_prefix}_enable_split]
+      set inst [$block findInst [get_full_name $buffer]]
+      lassign [$inst getLocation] bx by
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$bx >= [$box xMin] && $bx < [$box xMax] && $by >= [$box yMin] && $by < [$box yMax]
+              && [llength [$region getGroups]] > 0 && [$inst getGroup] eq "NULL"} {
+            [lindex [$region getGroups] 0] addInst $inst
+          }
+        }
+      }
+      lappend buffers [$inst getName]
+      set loads [list [$inst getName]/A]
+    }
+    puts [format "ECO: %d loads of %s on a %.0f um wire split into %d pieces" \
+      [llength $pins] $net_name $length $pieces]
   }
   return $buffers
 }

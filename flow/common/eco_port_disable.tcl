@@ -190,8 +190,8 @@ eco_seed_places $new_cells
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 set models [eco_clock_new_gates $new_gates]
 eco_stitch_new_flops [eco_clock_new_flops $flops_by_root $models]
-set enable_buffers [eco_buffer_new_enables BUFx4f_ASAP7_75t_R 16]
-eco_join_regions [concat $new_cells $eco_clock_cells $isolation_buffers $enable_buffers]
+set enable_buffers [eco_buffer_new_enables BUFx6f_ASAP7_75t_R 16]
+eco_join_regions [concat $new_cells $eco_clock_cells $isolation_buffers]
 
 # Place the new cells by timing among the locked start cells, from their first
 # places, where the level allows it. Placing them at the mean of their
@@ -212,7 +212,7 @@ if {$eco_global_placement} {
     odb::dbBlockage_destroy $blockage
   }
   set locked [eco_lock $start_cells]
-  foreach name $isolation_buffers {
+  foreach name [concat $isolation_buffers $enable_buffers] {
     set buffer [$block findInst $name]
     $buffer setPlacementStatus LOCKED
     lappend locked $buffer
@@ -266,6 +266,11 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
       $inst setDoNotTouch 1
     }
   }
+  set enable_nets [eco_scan_enable_nets]
+  foreach name $enable_nets {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  puts "ECO: [llength $enable_nets] scan-enable nets held from the repairs"
   set pins_before [eco_net_pins]
   remove_fillers
   global_route -start_incremental
@@ -297,6 +302,9 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
+  foreach name $enable_nets {
+    [$block findNet $name] setDoNotTouch 0
+  }
   set pins_after [eco_net_pins]
   set repaired {}
   dict for {name pins} $pins_after {
@@ -316,6 +324,33 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
     $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
 step repair
+
+# Cut the scan-enable nets that the route left slow, judged with the enable's
+# case analysis lifted
+set enable_nets [eco_scan_enable_nets]
+set slow_enables [eco_slow_enable_nets $enable_nets 300.0]
+if {[llength $slow_enables] > 0} {
+  set pins_before [eco_net_pins]
+  remove_fillers
+  global_route -start_incremental
+  eco_split_enable_wires $slow_enables
+  eco_legalize $start_cells
+  set repaired {}
+  dict for {name pins} [eco_net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend repaired $name
+      dict set eco_touched $name 1
+    }
+  }
+  eco_destroy_wires $repaired
+  global_route -end_incremental
+  eco_route
+  eco_extract
+  puts [format "ECO enable split: %d nets changed, %d enable nets still slow, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [llength $repaired] [llength [eco_slow_enable_nets [eco_scan_enable_nets] 300.0]] \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+step enables
 
 # Mend what the router left, as the release's flow does
 mend_wiring_loops
