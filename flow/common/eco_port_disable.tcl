@@ -323,6 +323,45 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   puts [format "ECO repair %d: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
     $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
+
+# Mend the slew that the last round's timing repair left, with a slew repair
+# alone: the fourteenth slice ECO's third round ended with 4 pins over the
+# limit on the repair's own buffers, up to 0.453 ns at sign-off
+if {[sta::max_slew_violation_count] > 0} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set enable_nets [eco_scan_enable_nets]
+  foreach name $enable_nets {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  set pins_before [eco_net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_legalize $start_cells
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach name $enable_nets {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  set repaired {}
+  dict for {name pins} [eco_net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend repaired $name
+      dict set eco_touched $name 1
+    }
+  }
+  eco_destroy_wires $repaired
+  global_route -end_incremental
+  eco_route
+  eco_extract
+  puts [format "ECO slew repair: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
+    [llength $repaired] [worst_slack -max -corner slow] [worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+}
 step repair
 
 # Cut the scan-enable nets that the route left slow, judged with the enable's
