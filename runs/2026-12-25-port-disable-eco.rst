@@ -620,3 +620,62 @@ scan-enable net of the release from the repairs.
      -
      -
 
+The fifth to eighth top ECOs closed the enable slew. The fifth held the
+release's scan-enable nets (539 at the top, 276 in the slice: every net that
+reaches a scan enable, alone or through buffers and inverters) from the
+repairs. Its sign-off found 3 pins over the limit, up to 0.373 ns, all on
+the release's enable nets that the new enable buffers now loaded, since those
+stood among their flops at the end of long stubs. The sixth put each new
+enable buffer beside its net's driver and left 1 pin 3.2 ps over the limit:
+the router had taken the held net ``net6546`` from 205.5 to 211.8 um. The
+seventh measured the enable nets once the repairs ended, with the enable's
+case analysis lifted, and gave the two nets over 300 ps back to
+``repair_design``, which took ``net6546`` from 336 to 393 ps. The eighth cuts
+such nets with BUFx12f buffers every 80 um from the driver towards the loads'
+centre, as the release's top does in its own ECO stage::
+
+    ECO: scan-enable net net6546 at 336.4 ps of slew
+    ECO: scan-enable net net6675 at 300.8 ps of slew
+    ECO: 1 loads of net6546 on a 178 um wire split into 3 pieces
+    ECO: 1 loads of net6675 on a 179 um wire split into 3 pieces
+    ECO enable split: 6 nets changed, 0 enable nets still slow, setup WNS 16.2 ps (slow), hold WNS 19.5 ps (fast)
+
+Its sign-off (``--only parasitics,slack,electrical,frozen,clocks``, cores 0
+to 7) passed frozen (1,334 removed cells under ``except``, no start cell
+moved), parasitics, electrical and slack.
+
+The slice was run again with the same code. The eleventh to thirteenth runs
+were stopped before their ends, each when the code changed under it. The
+fourteenth holds every fix: no enable net was over 300 ps, and its third
+repair round ended at +0.7 ps of setup on the stage's timing, +20.1 ps of
+hold and 4 slew misses on the stage's own count, with 2,220 cells added and
+707 removed, in 878 s on 7 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup (ps, slow)
+     - Hold (ps, fast)
+     - Sign-off
+   * - top, fifth (stage)
+     - +11.9
+     - +19.4
+     - electrical: 3 pins over
+   * - top, sixth (stage)
+     - +15.7
+     - +19.6
+     - electrical: 1 pin over, by 3.2 ps
+   * - top, seventh (stage)
+     - +16.3
+     - +19.5
+     - electrical: 1 pin over, at 0.376 ns
+   * - top, eighth (stage)
+     - +16.2
+     - +19.5
+     - frozen, parasitics, electrical, slack passed
+   * - slice, fourteenth (stage)
+     - +0.7
+     - +20.1
+     -
+
