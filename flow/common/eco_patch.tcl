@@ -904,12 +904,12 @@ proc eco_slow_enable_nets {enable_nets limit_ps} {
   return $slow
 }
 
-# Cut each slow scan-enable net by strong buffers in a line from its driver to
-# the centre of its loads, about every 80 um, as the release's top did for its
-# own enable wires. repair_design does not cut a routed net for length alone:
-# on the seventh top ECO it took one such net from 336 to 393 ps. A buffer
-# that lands in a placement region joins that region's group.
-proc eco_split_enable_wires {net_names} {
+# Cut each slow net by strong buffers in a line from its driver to the centre
+# of its loads, about every 80 um and at least once, as the release's top did
+# for its own enable wires. repair_design does not cut a routed net for length
+# alone: on the seventh top ECO it took one enable net from 336 to 393 ps. A
+# buffer that lands in a placement region joins that region's group.
+proc eco_split_slow_wires {net_names name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffers {}
@@ -942,7 +942,7 @@ proc eco_split_enable_wires {net_names} {
       set x [expr {($dx + ($lx - $dx) * $piece / double($pieces)) / $dbu}]
       set y [expr {($dy + ($ly - $dy) * $piece / double($pieces)) / $dbu}]
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
-        -location [list $x $y] -buffer_name ${::eco_prefix}_enable_split -net_name ${::eco_prefix}_enable_split]
+        -location [list $x $y] -buffer_name ${::eco_prefix}_$name -net_name ${::eco_prefix}_$name]
       set inst [$block findInst [get_full_name $buffer]]
       lassign [$inst getLocation] bx by
       foreach region [$block getRegions] {
@@ -960,4 +960,25 @@ proc eco_split_enable_wires {net_names} {
       [llength $pins] $net_name $length $pieces]
   }
   return $buffers
+}
+
+# Nets of the pins over their slew limit on the extracted wires
+proc eco_slew_violator_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell $inst_name of a slew violation"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return [dict keys $nets]
 }

@@ -324,30 +324,17 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
     $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
 
-# Mend the slew that the last round's timing repair left, with a slew repair
-# alone: the fourteenth slice ECO's third round ended with 4 pins over the
-# limit on the repair's own buffers, up to 0.453 ns at sign-off
+# Cut the wires that the last round's timing repair left over the slew limit.
+# The fourteenth slice ECO's third round ended with 4 pins over the limit on
+# the repair's own buffers, up to 0.453 ns at sign-off, and a slew repair
+# alone, on its estimate of the routed wires, left 5.
 if {[sta::max_slew_violation_count] > 0} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  set enable_nets [eco_scan_enable_nets]
-  foreach name $enable_nets {
-    [$block findNet $name] setDoNotTouch 1
-  }
   set pins_before [eco_net_pins]
+  set slow_nets [eco_slew_violator_nets]
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  eco_split_slow_wires $slow_nets slew_split
   eco_legalize $start_cells
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach name $enable_nets {
-    [$block findNet $name] setDoNotTouch 0
-  }
   set repaired {}
   dict for {name pins} [eco_net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -359,7 +346,7 @@ if {[sta::max_slew_violation_count] > 0} {
   global_route -end_incremental
   eco_route
   eco_extract
-  puts [format "ECO slew repair: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
+  puts [format "ECO slew split: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
     [llength $repaired] [worst_slack -max -corner slow] [worst_slack -min -corner fast] [sta::max_slew_violation_count]]
 }
 step repair
@@ -372,7 +359,7 @@ if {[llength $slow_enables] > 0} {
   set pins_before [eco_net_pins]
   remove_fillers
   global_route -start_incremental
-  eco_split_enable_wires $slow_enables
+  eco_split_slow_wires $slow_enables enable_split
   eco_legalize $start_cells
   set repaired {}
   dict for {name pins} [eco_net_pins] {
