@@ -641,8 +641,9 @@ centre, as the release's top does in its own ECO stage::
     ECO enable split: 6 nets changed, 0 enable nets still slow, setup WNS 16.2 ps (slow), hold WNS 19.5 ps (fast)
 
 Its sign-off (``--only parasitics,slack,electrical,frozen,clocks``, cores 0
-to 7) passed frozen (1,334 removed cells under ``except``, no start cell
-moved), parasitics, electrical and slack.
+to 7) passed all five: frozen (1,334 removed cells under ``except``, no
+start cell moved), parasitics, electrical, slack and clocks (16 of 16
+items).
 
 The slice was run again with the same code. The eleventh to thirteenth runs
 were stopped before their ends, each when the code changed under it. The
@@ -678,4 +679,13 @@ hold and 4 slew misses on the stage's own count, with 2,220 cells added and
      - +0.7
      - +20.1
      -
+
+The fourteenth slice ECO's sign-off (``--only
+parasitics,slack,electrical,clocks,frozen,equiv``) passed equivalence,
+frozen, parasitics and slack, and failed electrical on 4 pins of the third
+round's own repair buffers, up to 0.453 ns (``rebuffer14108/A``). The stage
+had counted the same 4 misses and had no round left. The fifteenth run added
+a last round of ``repair_design`` alone, which changed 12 nets and left 5
+misses and -18.0 ps, since it judges routed nets on its own estimate. That
+run's code is the code of the ``make signoff`` run below.
 
