@@ -689,3 +689,28 @@ a last round of ``repair_design`` alone, which changed 12 nets and left 5
 misses and -18.0 ps, since it judges routed nets on its own estimate. That
 run's code is the code of the ``make signoff`` run below.
 
+The sixteenth slice ECO cuts the nets over the slew limit after the last
+round, as the enable nets are cut, in place of that slew repair::
+
+    ECO repair 3: 227 nets changed, setup WNS 0.7 ps (slow), hold WNS 20.1 ps (fast), 4 slew misses
+    ECO: 1 loads of net13726 on a 57 um wire split into 2 pieces
+    ECO: 3 loads of net3235 on a 45 um wire split into 2 pieces
+    ECO slew split: 4 nets changed, setup WNS 9.0 ps (slow), hold WNS 20.1 ps (fast), 0 slew misses
+
+It added 2,222 cells, removed 707, resized and moved none, and took 739 s on
+6 threads on cores 8 to 13. Its sign-off (``--only
+parasitics,slack,electrical,frozen,clocks``; the clocks check was stopped
+before its end) passed frozen, parasitics, electrical and slack.
+
+The top's ECO was then run on that slice's views, with the same code, on 7
+threads on cores 8 to 14 (ninth top ECO). It ended at +10.0 ps of setup and
++19.5 ps of hold with no slew miss, after one enable net was cut::
+
+    ECO repair 2: 6 nets changed, setup WNS 11.5 ps (slow), hold WNS 19.5 ps (fast), 0 slew misses
+    ECO: 1 loads of net6546 on a 178 um wire split into 3 pieces
+    ECO enable split: 3 nets changed, 0 enable nets still slow, setup WNS 10.0 ps (slow), hold WNS 19.5 ps (fast)
+
+Its sign-off (``--only parasitics,slack,electrical,frozen``) passed all four.
+These two runs hold the code of the final commits, but no whole sign-off
+of either level and no ``make signoff`` was run on it.
+
