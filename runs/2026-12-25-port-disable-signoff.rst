@@ -61,3 +61,47 @@ coverage (lines 99.3%, branches 97.9%), mutants (100%, control 100%;
 (64.81 mW) and ir (0.286%). Its change against release 1.2: cells_added
 2,226, cells_removed 707, cells_resized 0, cells_moved 0, nets_rerouted
 9,167, utilisation 67.7%, clock skew 39.1 ps, hold +18.6 ps.
+
+Tops
+----
+
+The two tops ran side by side once both slices had ended. The release's top
+had passed placement, grid, design, electrical, parasitics, slack, corners,
+equivalence and crossings when this record was written. The ECO's top
+failed four checks early::
+
+    FAIL  placement    3 of 4 items passed, 42 s
+            fail taps: 61 cells lie on a well with no tap cell (LEF class CORE WELLTAP): FILLER_12_4248 at (229.392, 3.24), ...
+    FAIL  frozen       3 of 5 items passed, 283 s
+            fail placement: 271 changes: _24594_ (removed), _24854_ (removed), ...
+            fail listed: 247 frozen.except names that match no change: _23891_, _23942_, ...
+    FAIL  slack        34 of 36 items passed, 284 s
+            fail setup/func/SS: -0.016812 ns (at least 0), u_registers.wdata_q[16]$_DFF_P_/QN to u_sampler.write_clear$_DFF_P_/D; 1 of 8420 endpoints miss
+            fail min_period/func/SS: -0.01798 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+    FAIL  grid         5 of 7 items passed, 299 s
+            fail connected/VDD: 72 pins and shapes are cut off: FILLER_15_4248/VDD, ...
+
+Equivalence, electrical, parasitics, crossings, rtl, design and bench (13
+of 13 items) passed. The causes:
+
+- placement and grid: the release's top gives the four row positions of the
+  south halo under the spine back as empty rows (``halo_row_*``), with no
+  rail or tap, after its own fill. The ECO takes out every filler and fills
+  again, so those rows got 61 fill cells with no tap and cut-off rails. The
+  scratch top ECOs never ran these two checks.
+- frozen: the configuration's ``except`` list came from the scratch top
+  ECOs, whose build was a copy of run E's, that is release 1.1's top (before
+  the spine's denser grid and the split scan-enable wires of release 1.2).
+  On release 1.2's top the same cones remove 1,358 cells, not 1,334; CI's
+  ECO on a fresh build removes the same 1,358 as run H.
+- min_period: the ECO slice's views carry the slice's own worst
+  register-to-register path on the view's timing, -18.0 ps in run H.
+- setup: the last ``repair_design`` of e074514 took the top's ECO from
+  +13.3 ps to -36.4 ps on the stage's timing, as it did at the slice.
+
+The top ECO of run H ended at -36.4 ps on the stage's own timing, with one
+enable net still over 300 ps after six were cut. CI's top ECO, on f2447e4's
+code and a fresh build of release 1.2, ended at +11.9 ps of setup and +18.0
+ps of hold with no router marker, and its netlist was proved equal to the
+patched RTL.
+
