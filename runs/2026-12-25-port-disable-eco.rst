@@ -1,10 +1,12 @@
 Port-disable ECO, first runs
 ============================
 
-The port-disable change of release 1.3 was laid into release 1.2's routed
+The port-disable change of release 1.3 was laid into the release's routed
 databases by the ECO stage (``make eco-alb_slice``, then ``eco-views-alb_slice``
 and ``eco-maracas_alb``), on 4 threads on cores 8 to 11. The start was run E's
-build, which is layout-identical to release 1.2. The patch of these runs held the
+build. Its slice is layout-identical to release 1.2's, but its top is
+release 1.1's, from before the spine's denser grid and the split scan-enable
+wires of release 1.2, as run H later showed. The patch of these runs held the
 RTL of ``eco/port_disable.patch`` as committed, with the bench and models of
 an earlier draft; the committed patch differs from it only in ``tb``,
 ``model`` and ``tests``, which the layout does not read.
@@ -529,6 +531,8 @@ passed frozen, equivalence, electrical, parasitics and slack.
 Top ECOs
 --------
 
+Every top ECO below started from release 1.1's top, which the copied build
+held (see the start of this record), so their figures are not release 1.2's.
 The top's ECO was run to its end five times, on the slice views of the eighth
 slice ECO, the first on 8 threads on cores 0 to 7, the next two on 4 threads
 on cores 4 to 7 and the last two on 7 threads on cores 8 to 14. Every run

@@ -105,3 +105,43 @@ code and a fresh build of release 1.2, ended at +11.9 ps of setup and +18.0
 ps of hold with no router marker, and its netlist was proved equal to the
 patched RTL.
 
+Models
+------
+
+``make model`` ran end to end on one core (core 14) from a build of the
+same code, in 2,050 s: the release's Murphi runs, then the patched copy's.
+Every run that expects no error found none, and each negative run stopped
+on its expected error. The patched runs without error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (s)
+   * - ``flow_order``
+     - 14,636,496
+     - 204
+   * - ``flow_pipeline``
+     - 8,128,660
+     - 143
+   * - ``flow_pipeline_progress``
+     - 3,522,412
+     - 223
+   * - ``flow_pipeline_reset``
+     - 6,465,160
+     - 206
+   * - ``flow_pipeline_reset_tags``
+     - 16,257,400
+     - 298
+   * - ``flow_pipeline_read_new``
+     - 7,185,124
+     - 124
+   * - ``flow_pipeline_window_5_read_new``
+     - 5,981,254
+     - 107
+
+The patched negative runs include ``flow_order_enable_no_hold`` (an enable
+without the procedure, stopped on ``order:``) and
+``flow_pipeline_membership_no_mask`` (stopped on ``decision:``).
+
