@@ -123,7 +123,6 @@ except = [
   "_23888_",
   "_23889_",
   "_23890_",
-  "_23891_",
   "_23892_",
   "_23893_",
   "_23894_",
@@ -137,7 +136,6 @@ except = [
   "_23939_",
   "_23940_",
   "_23941_",
-  "_23942_",
   "_23943_",
   "_23944_",
   "_23945_",
@@ -177,7 +175,6 @@ except = [
   "_24075_",
   "_24076_",
   "_24077_",
-  "_24078_",
   "_24079_",
   "_24080_",
   "_24081_",
@@ -204,7 +201,6 @@ except = [
   "_24164_",
   "_24165_",
   "_24166_",
-  "_24167_",
   "_24168_",
   "_24169_",
   "_24170_",
@@ -230,7 +226,6 @@ except = [
   "_24249_",
   "_24250_",
   "_24251_",
-  "_24252_",
   "_24253_",
   "_24254_",
   "_24255_",
@@ -256,7 +251,6 @@ except = [
   "_24333_",
   "_24334_",
   "_24335_",
-  "_24336_",
   "_24337_",
   "_24338_",
   "_24339_",
@@ -281,7 +275,6 @@ except = [
   "_24419_",
   "_24420_",
   "_24421_",
-  "_24422_",
   "_24423_",
   "_24424_",
   "_24425_",
@@ -291,7 +284,6 @@ except = [
   "_24429_",
   "_24430_",
   "_24431_",
-  "_24433_",
   "_24462_",
   "_24463_",
   "_24464_",
@@ -308,7 +300,6 @@ except = [
   "_24505_",
   "_24506_",
   "_24507_",
-  "_24508_",
   "_24509_",
   "_24510_",
   "_24511_",
@@ -334,6 +325,7 @@ except = [
   "_24591_",
   "_24592_",
   "_24593_",
+  "_24594_",
   "_24595_",
   "_24596_",
   "_24597_",
@@ -411,6 +403,12 @@ except = [
   "_24850_",
   "_24851_",
   "_24853_",
+  "_24854_",
+  "_24855_",
+  "_24856_",
+  "_24857_",
+  "_24858_",
+  "_24859_",
   "_24860_",
   "_24861_",
   "_24892_",
@@ -428,7 +426,6 @@ except = [
   "_24935_",
   "_24936_",
   "_24937_",
-  "_24938_",
   "_24939_",
   "_24940_",
   "_24941_",
@@ -441,7 +438,6 @@ except = [
   "_24978_",
   "_24979_",
   "_24980_",
-  "_24981_",
   "_24982_",
   "_24983_",
   "_24984_",
@@ -454,7 +450,6 @@ except = [
   "_25022_",
   "_25023_",
   "_25024_",
-  "_25025_",
   "_25026_",
   "_25027_",
   "_25028_",
@@ -467,7 +462,6 @@ except = [
   "_25065_",
   "_25066_",
   "_25067_",
-  "_25068_",
   "_25069_",
   "_25070_",
   "_25071_",
@@ -480,7 +474,6 @@ except = [
   "_25108_",
   "_25109_",
   "_25110_",
-  "_25111_",
   "_25112_",
   "_25113_",
   "_25114_",
@@ -493,7 +486,6 @@ except = [
   "_25150_",
   "_25151_",
   "_25152_",
-  "_25153_",
   "_25154_",
   "_25155_",
   "_25156_",
@@ -506,7 +498,6 @@ except = [
   "_25193_",
   "_25194_",
   "_25195_",
-  "_25196_",
   "_25197_",
   "_25198_",
   "_25199_",
@@ -520,7 +511,6 @@ except = [
   "_25236_",
   "_25237_",
   "_25238_",
-  "_25239_",
   "_25240_",
   "_25241_",
   "_25242_",
@@ -533,7 +523,6 @@ except = [
   "_25279_",
   "_25280_",
   "_25281_",
-  "_25282_",
   "_25283_",
   "_25284_",
   "_25285_",
@@ -558,7 +547,6 @@ except = [
   "_25365_",
   "_25366_",
   "_25367_",
-  "_25368_",
   "_25369_",
   "_25370_",
   "_25371_",
@@ -584,7 +572,6 @@ except = [
   "_25451_",
   "_25452_",
   "_25453_",
-  "_25454_",
   "_25455_",
   "_25456_",
   "_25457_",
@@ -597,7 +584,6 @@ except = [
   "_25494_",
   "_25495_",
   "_25496_",
-  "_25497_",
   "_25498_",
   "_25499_",
   "_25500_",
@@ -636,6 +622,7 @@ except = [
   "_25622_",
   "_25623_",
   "_25624_",
+  "_25625_",
   "_25626_",
   "_25627_",
   "_25628_",
@@ -661,7 +648,6 @@ except = [
   "_25707_",
   "_25708_",
   "_25709_",
-  "_25710_",
   "_25711_",
   "_25712_",
   "_25713_",
@@ -674,7 +660,6 @@ except = [
   "_25749_",
   "_25750_",
   "_25751_",
-  "_25752_",
   "_25753_",
   "_25754_",
   "_25755_",
@@ -701,7 +686,6 @@ except = [
   "_25835_",
   "_25836_",
   "_25837_",
-  "_25838_",
   "_25839_",
   "_25840_",
   "_25841_",
@@ -714,7 +698,6 @@ except = [
   "_25878_",
   "_25879_",
   "_25880_",
-  "_25881_",
   "_25882_",
   "_25883_",
   "_25884_",
@@ -727,7 +710,6 @@ except = [
   "_25920_",
   "_25921_",
   "_25922_",
-  "_25923_",
   "_25924_",
   "_25925_",
   "_25926_",
@@ -741,13 +723,18 @@ except = [
   "_25964_",
   "_25965_",
   "_25966_",
+  "_25967_",
+  "_25968_",
+  "_25969_",
+  "_25970_",
   "_25971_",
+  "_25972_",
+  "_25973_",
   "_25974_",
   "_25975_",
   "_26006_",
   "_26007_",
   "_26008_",
-  "_26009_",
   "_26010_",
   "_26011_",
   "_26012_",
@@ -757,15 +744,18 @@ except = [
   "_26016_",
   "_26017_",
   "_26018_",
+  "_26043_",
   "_26048_",
   "_26049_",
   "_26050_",
-  "_26051_",
   "_26052_",
   "_26053_",
   "_26054_",
   "_26055_",
   "_26056_",
+  "_26057_",
+  "_26058_",
+  "_26059_",
   "_26060_",
   "_26091_",
   "_26092_",
@@ -782,7 +772,6 @@ except = [
   "_26134_",
   "_26135_",
   "_26136_",
-  "_26137_",
   "_26138_",
   "_26139_",
   "_26140_",
@@ -795,7 +784,6 @@ except = [
   "_26177_",
   "_26178_",
   "_26179_",
-  "_26180_",
   "_26181_",
   "_26182_",
   "_26183_",
@@ -821,12 +809,12 @@ except = [
   "_26262_",
   "_26263_",
   "_26264_",
-  "_26265_",
   "_26266_",
   "_26267_",
   "_26268_",
   "_26269_",
   "_26270_",
+  "_26271_",
   "_26272_",
   "_26273_",
   "_26274_",
@@ -845,7 +833,6 @@ except = [
   "_26348_",
   "_26349_",
   "_26350_",
-  "_26351_",
   "_26352_",
   "_26353_",
   "_26354_",
@@ -858,7 +845,6 @@ except = [
   "_26391_",
   "_26392_",
   "_26393_",
-  "_26394_",
   "_26395_",
   "_26396_",
   "_26397_",
@@ -871,7 +857,6 @@ except = [
   "_26434_",
   "_26435_",
   "_26436_",
-  "_26437_",
   "_26438_",
   "_26439_",
   "_26440_",
@@ -897,7 +882,6 @@ except = [
   "_26520_",
   "_26521_",
   "_26522_",
-  "_26523_",
   "_26524_",
   "_26525_",
   "_26526_",
@@ -910,8 +894,6 @@ except = [
   "_26563_",
   "_26564_",
   "_26565_",
-  "_26566_",
-  "_26567_",
   "_26568_",
   "_26569_",
   "_26570_",
@@ -923,7 +905,6 @@ except = [
   "_26603_",
   "_26604_",
   "_26605_",
-  "_26606_",
   "_26607_",
   "_26608_",
   "_26609_",
@@ -946,20 +927,18 @@ except = [
   "_38219_",
   "_38220_",
   "_38221_",
-  "_38222_",
   "_38223_",
   "_38224_",
   "_38225_",
-  "_38226_",
   "_38227_",
   "_38231_",
   "_38235_",
-  "_38238_",
   "_38240_",
   "_38242_",
   "_38243_",
   "_38244_",
   "_38246_",
+  "_38247_",
   "_38248_",
   "_38249_",
   "_38250_",
@@ -967,11 +946,9 @@ except = [
   "_38252_",
   "_38253_",
   "_38254_",
-  "_38255_",
   "_38256_",
   "_38257_",
   "_38258_",
-  "_38259_",
   "_38260_",
   "_38261_",
   "_38262_",
@@ -979,13 +956,11 @@ except = [
   "_38264_",
   "_38265_",
   "_38266_",
-  "_38268_",
-  "_38269_",
   "_38270_",
   "_38274_",
-  "_38276_",
-  "_38277_",
   "_38278_",
+  "_38280_",
+  "_38281_",
   "_38282_",
   "_38286_",
   "_38287_",
@@ -994,11 +969,9 @@ except = [
   "_38290_",
   "_38291_",
   "_38292_",
-  "_38293_",
   "_38294_",
   "_38295_",
   "_38296_",
-  "_38297_",
   "_38298_",
   "_38299_",
   "_38300_",
@@ -1024,11 +997,9 @@ except = [
   "_38321_",
   "_38322_",
   "_38323_",
-  "_38324_",
   "_38325_",
   "_38326_",
   "_38327_",
-  "_38328_",
   "_38329_",
   "_38330_",
   "_38331_",
@@ -1040,7 +1011,11 @@ except = [
   "_38338_",
   "_38339_",
   "_38343_",
+  "_38345_",
+  "_38346_",
   "_38347_",
+  "_38349_",
+  "_38350_",
   "_38351_",
   "_38355_",
   "_38357_",
@@ -1048,8 +1023,19 @@ except = [
   "_38359_",
   "_38363_",
   "_38365_",
-  "_38366_",
   "_38643_",
+  "load_slew2346",
+  "load_slew2347",
+  "load_slew2348",
+  "load_slew2349",
+  "load_slew2350",
+  "load_slew2351",
+  "load_slew2352",
+  "load_slew2353",
+  "load_slew2354",
+  "load_slew2355",
+  "load_slew2356",
+  "load_slew2357",
   "load_slew2358",
   "load_slew2359",
   "load_slew2360",
@@ -1064,7 +1050,6 @@ except = [
   "load_slew2369",
   "load_slew2370",
   "load_slew2371",
-  "load_slew2372",
   "load_slew2373",
   "load_slew2374",
   "load_slew2375",
@@ -1075,6 +1060,7 @@ except = [
   "load_slew2380",
   "load_slew2381",
   "load_slew2382",
+  "load_slew2383",
   "load_slew2384",
   "load_slew2385",
   "load_slew2386",
@@ -1084,23 +1070,17 @@ except = [
   "load_slew2390",
   "load_slew2391",
   "load_slew2392",
-  "load_slew2393",
-  "load_slew2394",
-  "load_slew2395",
-  "load_slew2396",
-  "load_slew2397",
-  "load_slew2398",
-  "load_slew2399",
-  "load_slew2400",
-  "load_slew2401",
-  "load_slew2402",
-  "load_slew2403",
-  "load_slew2404",
   "load_slew2405",
   "load_slew2406",
   "load_slew2407",
   "load_slew2408",
   "load_slew2409",
+  "load_slew2410",
+  "load_slew2411",
+  "load_slew2412",
+  "load_slew2413",
+  "load_slew2414",
+  "load_slew2415",
   "load_slew2416",
   "load_slew2417",
   "load_slew2418",
@@ -1108,8 +1088,31 @@ except = [
   "load_slew2420",
   "load_slew2421",
   "load_slew2430",
-  "load_slew2468",
-  "load_slew2469",
+  "load_slew2431",
+  "load_slew2432",
+  "load_slew2434",
+  "load_slew2435",
+  "load_slew2436",
+  "load_slew2437",
+  "load_slew2438",
+  "load_slew2439",
+  "load_slew2440",
+  "load_slew2441",
+  "load_slew2442",
+  "load_slew2443",
+  "load_slew2444",
+  "load_slew2445",
+  "load_slew2446",
+  "load_slew2447",
+  "load_slew2458",
+  "load_slew2459",
+  "load_slew2460",
+  "load_slew2461",
+  "load_slew2462",
+  "load_slew2463",
+  "load_slew2464",
+  "load_slew2465",
+  "load_slew2466",
   "load_slew2470",
   "load_slew2471",
   "load_slew2472",
@@ -1118,63 +1121,43 @@ except = [
   "load_slew2476",
   "load_slew2477",
   "load_slew2478",
-  "load_slew2479",
-  "load_slew2486",
-  "load_slew2510",
-  "load_slew2512",
-  "load_slew2513",
-  "load_slew2514",
-  "load_slew2515",
-  "load_slew2516",
-  "load_slew2517",
-  "load_slew2518",
-  "load_slew2519",
-  "load_slew2558",
-  "load_slew2599",
-  "load_slew2607",
-  "load_slew2630",
-  "load_slew2631",
-  "load_slew2632",
-  "load_slew2633",
-  "load_slew2634",
-  "load_slew2635",
-  "load_slew2643",
-  "load_slew2644",
-  "load_slew2683",
-  "load_slew2704",
-  "load_slew2705",
-  "load_slew2706",
-  "load_slew2751",
-  "load_slew2890",
-  "load_slew2893",
-  "load_slew2902",
-  "load_slew2903",
-  "load_slew2904",
-  "load_slew2905",
-  "load_slew2906",
-  "load_slew2907",
-  "load_slew2908",
-  "load_slew2916",
-  "load_slew2917",
+  "load_slew2609",
+  "load_slew2663",
+  "load_slew2664",
+  "load_slew2665",
+  "load_slew2670",
+  "load_slew2671",
+  "load_slew2685",
+  "load_slew2686",
+  "load_slew2687",
+  "load_slew2696",
+  "load_slew2707",
+  "load_slew2727",
+  "load_slew2731",
+  "load_slew2738",
+  "load_slew2782",
+  "load_slew2910",
+  "load_slew2912",
+  "load_slew2913",
   "load_slew2918",
-  "load_slew2919",
-  "load_slew2920",
   "load_slew2921",
   "load_slew2922",
-  "load_slew2932",
-  "load_slew2934",
-  "load_slew2935",
+  "load_slew2923",
+  "load_slew2924",
+  "load_slew2925",
+  "load_slew2926",
+  "load_slew2930",
+  "load_slew2972",
+  "load_slew2973",
+  "load_slew2980",
+  "load_slew2996",
   "load_slew2997",
-  "load_slew3032",
-  "load_slew3033",
-  "load_slew3034",
-  "load_slew3072",
-  "load_slew3073",
+  "load_slew2998",
+  "load_slew2999",
   "rebuffer1027",
   "rebuffer1028",
   "rebuffer1029",
   "rebuffer1030",
-  "rebuffer1171",
   "rebuffer1172",
   "rebuffer1173",
   "rebuffer1176",
@@ -1191,17 +1174,14 @@ except = [
   "rebuffer1315",
   "rebuffer1316",
   "rebuffer1317",
-  "rebuffer157",
-  "rebuffer159",
-  "rebuffer160",
   "rebuffer167",
   "rebuffer170",
   "rebuffer171",
   "rebuffer172",
   "rebuffer173",
+  "rebuffer174",
   "rebuffer175",
   "rebuffer176",
-  "rebuffer177",
   "rebuffer178",
   "rebuffer179",
   "rebuffer180",
@@ -1210,7 +1190,7 @@ except = [
   "rebuffer183",
   "rebuffer184",
   "rebuffer185",
-  "rebuffer186",
+  "rebuffer187",
   "rebuffer188",
   "rebuffer189",
   "rebuffer190",
@@ -1223,39 +1203,41 @@ except = [
   "rebuffer197",
   "rebuffer198",
   "rebuffer199",
+  "rebuffer200",
   "rebuffer201",
-  "rebuffer204",
+  "rebuffer202",
+  "rebuffer203",
+  "rebuffer206",
   "rebuffer207",
   "rebuffer208",
   "rebuffer209",
   "rebuffer210",
+  "rebuffer211",
   "rebuffer213",
-  "rebuffer215",
-  "rebuffer217",
-  "rebuffer238",
+  "rebuffer216",
   "rebuffer241",
+  "rebuffer242",
   "rebuffer243",
-  "rebuffer244",
+  "rebuffer245",
   "rebuffer247",
   "rebuffer249",
   "rebuffer250",
+  "rebuffer251",
   "rebuffer252",
   "rebuffer253",
   "rebuffer254",
   "rebuffer255",
-  "rebuffer256",
+  "rebuffer257",
   "rebuffer258",
   "rebuffer259",
   "rebuffer260",
+  "rebuffer261",
   "rebuffer262",
-  "rebuffer263",
   "rebuffer264",
   "rebuffer265",
-  "rebuffer266",
-  "rebuffer267",
+  "rebuffer268",
   "rebuffer269",
   "rebuffer270",
-  "rebuffer271",
   "rebuffer272",
   "rebuffer273",
   "rebuffer274",
@@ -1266,63 +1248,65 @@ except = [
   "rebuffer279",
   "rebuffer280",
   "rebuffer281",
-  "rebuffer282",
   "rebuffer283",
   "rebuffer284",
-  "rebuffer285",
   "rebuffer286",
-  "rebuffer287",
-  "rebuffer289",
+  "rebuffer288",
+  "rebuffer290",
   "rebuffer291",
-  "rebuffer292",
-  "rebuffer294",
+  "rebuffer293",
+  "rebuffer295",
   "rebuffer296",
   "rebuffer298",
   "rebuffer299",
-  "rebuffer3146",
-  "rebuffer341",
+  "rebuffer339",
   "rebuffer342",
   "rebuffer343",
   "rebuffer344",
   "rebuffer345",
-  "rebuffer351",
-  "rebuffer4150",
+  "rebuffer4135",
+  "rebuffer4136",
+  "rebuffer4141",
+  "rebuffer4142",
+  "rebuffer4144",
+  "rebuffer4145",
+  "rebuffer4146",
+  "rebuffer4147",
+  "rebuffer4149",
   "rebuffer4151",
-  "rebuffer4153",
+  "rebuffer4155",
   "rebuffer4157",
   "rebuffer4158",
+  "rebuffer4159",
+  "rebuffer4160",
   "rebuffer4161",
-  "rebuffer4167",
-  "rebuffer4169",
-  "rebuffer4171",
-  "rebuffer4173",
-  "rebuffer4174",
+  "rebuffer4162",
+  "rebuffer4164",
+  "rebuffer4168",
+  "rebuffer4170",
+  "rebuffer4172",
   "rebuffer4175",
-  "rebuffer4176",
-  "rebuffer4178",
   "rebuffer4179",
   "rebuffer4180",
-  "rebuffer4181",
-  "rebuffer4183",
+  "rebuffer4182",
   "rebuffer4185",
   "rebuffer4188",
-  "rebuffer4190",
-  "rebuffer4193",
-  "rebuffer4196",
-  "rebuffer4199",
-  "rebuffer4200",
-  "rebuffer4203",
+  "rebuffer4191",
+  "rebuffer4194",
+  "rebuffer4198",
   "rebuffer4204",
-  "rebuffer4205",
-  "rebuffer4209",
+  "rebuffer4208",
+  "rebuffer4211",
+  "rebuffer4212",
   "rebuffer429",
-  "rebuffer525",
-  "rebuffer532",
-  "rebuffer540",
+  "rebuffer4570",
+  "rebuffer4800",
+  "rebuffer4801",
+  "rebuffer4802",
+  "rebuffer4803",
   "rebuffer802",
   "rebuffer804",
   "rebuffer805",
-  "rebuffer808",
   "rebuffer809",
   "rebuffer810",
   "rebuffer813",
@@ -1330,6 +1314,7 @@ except = [
   "rebuffer816",
   "rebuffer817",
   "rebuffer818",
+  "rebuffer819",
   "rebuffer821",
   "rebuffer822",
   "rebuffer823",
@@ -1345,113 +1330,152 @@ except = [
   "rebuffer835",
   "rebuffer836",
   "rebuffer984",
-  "remap3217",
-  "remap3218",
-  "remap3219",
-  "remap3223",
-  "remap3224",
-  "remap3225",
-  "remap3226",
-  "remap357",
-  "remap358",
-  "remap363",
-  "remap365",
-  "remap368",
+  "remap364",
   "remap369",
-  "remap370",
   "remap371",
   "remap372",
   "remap373",
-  "remap374",
-  "remap375",
-  "remap377",
-  "remap378",
-  "remap379",
   "remap380",
+  "remap381",
+  "remap382",
   "remap383",
-  "remap384",
-  "remap385",
-  "remap387",
-  "remap388",
-  "remap390",
-  "remap391",
-  "remap392",
-  "remap393",
-  "remap394",
-  "remap395",
-  "remap396",
-  "remap397",
-  "remap398",
-  "remap399",
-  "remap4606",
-  "remap4607",
-  "remap4608",
+  "remap4598",
+  "remap4599",
+  "remap4600",
+  "remap4601",
+  "remap4602",
+  "remap4603",
+  "remap4604",
+  "remap4605",
+  "remap4609",
   "remap4610",
   "remap4611",
   "remap4612",
   "remap4613",
   "remap4614",
+  "remap4615",
+  "remap4616",
+  "remap4617",
   "remap4618",
-  "remap4620",
-  "remap4621",
-  "remap4622",
-  "remap4623",
-  "remap4626",
-  "remap4632",
+  "remap4627",
+  "remap4629",
+  "remap4634",
+  "remap4637",
+  "remap4638",
+  "remap4639",
   "remap4641",
+  "remap4642",
   "remap4643",
   "remap4644",
-  "remap4645",
-  "remap4646",
   "remap4647",
   "remap4648",
+  "remap4649",
+  "remap4650",
   "remap4651",
   "remap4652",
   "remap4653",
   "remap4654",
   "remap4655",
   "remap4656",
-  "remap4816",
-  "remap4821",
-  "remap4822",
-  "remap4823",
-  "remap4824",
-  "remap4825",
-  "remap4826",
-  "remap4827",
-  "remap4828",
-  "remap4829",
-  "remap4830",
-  "remap5033",
-  "remap5035",
-  "remap5070",
-  "remap5074",
-  "remap5075",
-  "remap5076",
-  "remap5077",
-  "remap5078",
-  "remap5079",
-  "remap625",
-  "remap626",
-  "remap629",
-  "remap630",
-  "remap631",
-  "remap632",
-  "remap633",
-  "remap634",
-  "remap635",
-  "remap640",
-  "remap641",
-  "remap642",
-  "remap643",
-  "remap644",
-  "remap645",
-  "remap646",
-  "remap647",
-  "remap648",
-  "remap649",
-  "remap650",
-  "remap651",
+  "remap4657",
+  "remap4658",
+  "remap4659",
+  "remap4660",
+  "remap4661",
+  "remap4662",
+  "remap4663",
+  "remap4664",
+  "remap4665",
+  "remap4666",
+  "remap4669",
+  "remap4670",
+  "remap4671",
+  "remap4672",
+  "remap4673",
+  "remap4674",
+  "remap4675",
+  "remap4676",
+  "remap4677",
+  "remap4678",
+  "remap4679",
+  "remap4680",
+  "remap4681",
+  "remap4682",
+  "remap4683",
+  "remap4684",
+  "remap4685",
+  "remap4686",
+  "remap4687",
+  "remap4688",
+  "remap4689",
+  "remap4690",
+  "remap4691",
+  "remap4692",
+  "remap4693",
+  "remap4694",
+  "remap4695",
+  "remap4696",
+  "remap4697",
+  "remap4698",
+  "remap4699",
+  "remap4700",
+  "remap4701",
+  "remap4702",
+  "remap4703",
+  "remap4704",
+  "remap4705",
+  "remap4706",
+  "remap4707",
+  "remap4708",
+  "remap4709",
+  "remap4710",
+  "remap4711",
+  "remap4712",
+  "remap4713",
+  "remap4714",
+  "remap4880",
+  "remap4881",
+  "remap4882",
+  "remap4883",
+  "remap4884",
+  "remap4885",
+  "remap4886",
+  "remap4887",
+  "remap4888",
+  "remap4889",
+  "remap4890",
+  "remap4891",
+  "remap4892",
+  "remap4893",
+  "remap4894",
+  "remap5092",
+  "remap5093",
+  "remap5125",
+  "remap5126",
+  "remap5140",
+  "remap5141",
+  "remap556",
+  "remap566",
+  "remap567",
+  "remap568",
+  "remap569",
+  "remap570",
+  "remap571",
+  "remap572",
+  "remap573",
+  "remap574",
+  "remap575",
+  "remap576",
+  "remap577",
+  "remap578",
+  "remap579",
+  "remap580",
+  "remap581",
+  "remap583",
+  "remap584",
+  "remap585",
+  "remap586",
+  "remap587",
 ]
 reason = "the port-disable ECO removes the release's cells that fed only the replaced cones, and the fill and decap cells that made room for the new ones"
 
