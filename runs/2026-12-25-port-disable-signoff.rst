@@ -145,3 +145,30 @@ The patched negative runs include ``flow_order_enable_no_hold`` (an enable
 without the procedure, stopped on ``order:``) and
 ``flow_pipeline_membership_no_mask`` (stopped on ``decision:``).
 
+Fixes tried after run H
+-----------------------
+
+Two fixes were tried on a copy of CI's build of c5d1ed6, which holds release
+1.2's top and the ECO slice of f2447e4's code, with the top's ECO run again on
+8 threads on cores 8 to 14:
+
+- the rows ``halo_row_*`` taken out for the ECO and put back before the
+  final database (commit 328d62a, kept on the branch ``eco-halo-rows``);
+- ``except`` set to the 1,358 cells that the ECO removes from release 1.2's
+  top (dff365c, on main).
+
+``signoff run signoff/maracas_alb_port_disable.toml --only
+placement,grid,frozen,parasitics,slack,electrical`` then passed placement,
+grid, frozen, parasitics and electrical, and failed slack::
+
+    FAIL  slack        35 of 36 items passed, 142 s
+            fail setup/func/SS: -0.053645 ns (at least 0), occ_data[133] to g_egress[16].u_filter.occupancy_q[5]$_DFF_P_/D; 2 of 8420 endpoints miss, by 0.06083 ns in all
+
+That path is the release's: the ECO's global route rerouted the wire from
+the last occupancy buffer to the hold buffer ``hold1033`` (24.3 fF), and the
+third repair round took the stage from -6.6 to -53.1 ps. The same ECO without
+the row change ended at +11.9 ps in CI, so the top's ECO timing moves by tens
+of picoseconds with small changes of its start. The next step is to keep
+the ECO's global route off the nets that it does not touch, or to keep the
+repair round with the best slack, before the branch joins main.
+
