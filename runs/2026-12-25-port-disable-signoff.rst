@@ -65,10 +65,17 @@ coverage (lines 99.3%, branches 97.9%), mutants (100%, control 100%;
 Tops
 ----
 
-The two tops ran side by side once both slices had ended. The release's top
-had passed placement, grid, design, electrical, parasitics, slack, corners,
-equivalence and crossings when this record was written. The ECO's top
-failed four checks early::
+The two tops ran side by side once both slices had ended. Run H was
+stopped about 50 minutes into the tops, before their verdicts, with the end of
+the working session, so neither top has a verdict and the project's checks
+on the release and on the ECO were not run. By then the release's top had
+passed 25 checks: lock, placement, size, structure, design, electrical,
+parasitics, slack, corners, grid, equivalence, crossings, rtl, lvs, macros,
+routing, coverage, bench, exceptions, clocks, constrained, sdc, gatesim,
+power and ir. Mutants, drc and the goals had not ended. The ECO's top had
+passed 19 checks, among them equivalence, electrical, parasitics, clocks,
+bench (13 of 13 items), coverage, gatesim, power and crossings, and had
+failed six::
 
     FAIL  placement    3 of 4 items passed, 42 s
             fail taps: 61 cells lie on a well with no tap cell (LEF class CORE WELLTAP): FILLER_12_4248 at (229.392, 3.24), ...
@@ -80,11 +87,15 @@ failed four checks early::
             fail min_period/func/SS: -0.01798 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
     FAIL  grid         5 of 7 items passed, 299 s
             fail connected/VDD: 72 pins and shapes are cut off: FILLER_15_4248/VDD, ...
+    FAIL  lvs          5 of 7 items passed, 1400 s
+            fail wells: 1 n-wells reach no tap (fill every row): 236.736,4.05 um
+            fail opens: 2 of 32430 nets open: VDD (FILLER_14_4248/VDD on M1 at 229.986 4.050 um does not reach port VDD), ...
+    ERROR ir           0 of 2 items passed, 1100 s
+            error drop/VDD: VDD is not in one piece; see the check grid
 
-Equivalence, electrical, parasitics, crossings, rtl, design and bench (13
-of 13 items) passed. The causes:
+The causes:
 
-- placement and grid: the release's top gives the four row positions of the
+- placement, grid, lvs and ir: the release's top gives the four row positions of the
   south halo under the spine back as empty rows (``halo_row_*``), with no
   rail or tap, after its own fill. The ECO takes out every filler and fills
   again, so those rows got 61 fill cells with no tap and cut-off rails. The
