@@ -982,3 +982,31 @@ proc eco_slew_violator_nets {} {
   }
   return [dict keys $nets]
 }
+
+# Take out the rows whose names match, keeping what recreates them. The
+# release's top gives the south halo's row positions back as empty rows, with
+# no rail or tap, after its fill; filled again by the ECO, they held 61 fill
+# cells on no tap and with cut-off rails in run H.
+proc eco_take_rows {pattern} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    if {![string match $pattern [$row getName]]} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    lappend rows [list [$row getName] [$row getSite] $x $y [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+  puts "ECO: [llength $rows] rows named $pattern taken out"
+  return $rows
+}
+
+# Put back the rows that eco_take_rows took out
+proc eco_restore_rows {rows} {
+  set block [ord::get_db_block]
+  foreach row $rows {
+    lassign $row name site x y orient count spacing
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+  }
+}

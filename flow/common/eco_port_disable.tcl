@@ -21,6 +21,7 @@ proc report_moved {name} {
 
 # Open release 1.2's final database
 eco_load_release $::env(ECO_RELEASE_DB)
+set halo_rows [eco_take_rows halo_row_*]
 set_routing_layers -signal $eco_signal_layers -clock $eco_clock_layers
 set block [ord::get_db_block]
 set start_cells [eco_snapshot]
@@ -393,6 +394,7 @@ step finish
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+eco_restore_rows $halo_rows
 save_stage final
 file copy -force $results/final.def $results/../final.def
 write_verilog $results/../final.v
