@@ -260,8 +260,14 @@ puts [format "ECO routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d 
   $setup_slack $hold_slack [sta::max_slew_violation_count]]
 set setup_target 10.0
 set hold_target 18.0
-for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack < $hold_target \
-    || [sta::max_slew_violation_count] > 0)} {incr round} {
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# Repair to the targets, but route another round only while the routed slack
+# is under half of them. Every round reroutes nets near the patch, and the
+# slice's routed setup has swung by up to 46 ps from one round to the next
+# against the repair's estimate.
+for {set round 1} {$round <= 6 && ($setup_slack < $setup_target / 2 || $hold_slack < $hold_target / 2 \
+    || $electrical_misses > 0)} {incr round} {
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -278,7 +284,17 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   # Buffer the start cells' new loads once the slews are repaired: on the top's
   # unrepaired first route, every path through the patch missed, and 497 nets
   # took a buffer that most did not need
-  repair_design -slew_margin 10 -cap_margin 10
+  puts [format "ECO repair %d: setup WNS %.1f ps (slow) before the repairs" $round [worst_slack -max -corner slow]]
+  # Repair slews and loads only where the extracted wires miss their limits.
+  # With none missed, the slew repair still buffered nets within its margin on
+  # its own estimate: on release 1.2's top, the third round's six buffers took
+  # setup from -6.6 to -53.1 ps on an occupancy path through the patch.
+  if {$electrical_misses > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts [format "ECO repair %d: setup WNS %.1f ps (slow) after the slew repair" $round [worst_slack -max -corner slow]]
+  } else {
+    puts "ECO repair $round: no slew or load miss on the extracted wires, no slew repair"
+  }
   eco_isolate_slow_loads $start_cells $new_cells BUFx2_ASAP7_75t_R $setup_target 100.0
   repair_timing -setup -setup_margin $setup_target
   # Repair hold only where it misses: at one endpoint that it could not mend,
@@ -321,6 +337,7 @@ for {set round 1} {$round <= 3 && ($setup_slack < $setup_target || $hold_slack <
   eco_extract
   set setup_slack [worst_slack -max -corner slow]
   set hold_slack [worst_slack -min -corner fast]
+  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "ECO repair %d: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
     $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
