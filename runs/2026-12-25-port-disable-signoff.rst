@@ -183,3 +183,73 @@ of picoseconds with small changes of its start. The next step is to keep
 the ECO's global route off the nets that it does not touch, or to keep the
 repair round with the best slack, before the branch joins main.
 
+
+Repair rounds
+-------------
+
+The log of that top ECO shows where the 46 ps went. Its third round started
+at -6.6 ps on the routed wires with no slew miss, yet ``repair_design``
+buffered six nets that stood within its 10% margin on its own estimate, and
+the timing repair then started from -98.3 ps on the same occupancy path::
+
+    ECO repair 2: 374 nets changed, setup WNS -6.6 ps (slow), hold WNS 18.0 ps (fast), 0 slew misses
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+            0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -98.339 |     -152.2 |      4 | g_egress\[16\].u_filter.occupancy_q\[5\]$_DFF_P_/D
+    ECO repair 3: 8 nets changed, setup WNS -53.1 ps (slow), hold WNS 18.0 ps (fast), 0 slew misses
+
+The slew repair now runs only in rounds that start with slew or load misses
+on the extracted wires. On the same start, the tenth top ECO ran it in the
+first round alone and ended at +10.5 ps of setup and +18.0 ps of hold at the
+stage, with 2,306 cells added, 1,358 removed and none resized or moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tenth top ECO
+     - Setup (ps, slow)
+     - Hold (ps, fast)
+     - Slew misses
+   * - routed
+     - -1,847.0
+     - -24.2
+     - 1,539
+   * - repair 1
+     - -49.5
+     - +17.9
+     - 0
+   * - repair 2 (no slew repair)
+     - +10.6
+     - +18.0
+     - 0
+   * - repair 3 (no slew repair)
+     - +10.6
+     - +18.0
+     - 0
+   * - enable split (final)
+     - +10.5
+     - +18.0
+     - 0
+
+``signoff run --only placement,frozen,grid,parasitics,electrical,slack,clocks``
+on it passed placement, frozen, grid, parasitics, electrical and slack
+(setup +5.9 ps at SS, hold +16.9 ps at FF, 9,447 nets rerouted); the clocks
+check was stopped before its end to free the cores for run I. Its slice views
+were those of f2447e4's code.
+
+The slice's ECO was run with the same change on a copy of that build (cores
+0 to 7). Its routed setup swung by 46 ps between rounds on the congestion
+near the patch, where the third round's 129 timing buffers were routed
+around a hot spot of 231% near (66.1, 171.0) um::
+
+    ECO repair 2: 6 nets changed, setup WNS -15.9 ps (slow), hold WNS 19.7 ps (fast), 0 slew misses
+    ECO repair 3: 225 nets changed, setup WNS -61.8 ps (slow), hold WNS 20.1 ps (fast), 7 slew misses
+    ECO repair 4: 61 nets changed, setup WNS -10.0 ps (slow), hold WNS 20.1 ps (fast), 1 slew misses
+    ECO slew split: 2 nets changed, setup WNS -3.8 ps (slow), hold WNS 20.1 ps (fast), 0 slew misses
+
+It ended 3.8 ps short after the four rounds that the code then allowed. The
+loop now routes up to six rounds, each while the routed slack is under half
+of the repair's targets (5 ps of setup, 9 ps of hold) or a slew or load limit
+is missed, so that a round is not spent on a few tenths of a picosecond of
+hold and a round that loses slack is followed by another (commit 12a2984).
+That code is the code of run I.
