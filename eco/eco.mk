@@ -183,10 +183,28 @@ $(foreach level,$(LEVELS),$(eval $(call eco_layout_rules,$(level))))
 .PHONY: eco
 eco: eco-views-alb_slice eco-maracas_alb
 
+# Hand-off of release 1.3 by the release's hand-off rules (flow/handoff.mk) on
+# the ECO's databases and views, under build/eco/port_disable/handoff. The
+# patch leaves constraints/ alone, so the ECO's synthesis reads the release's
+# constraints, and its layout and views read their flattened copies. The
+# stand-alone SDCs are written from those copies too.
+ECO_HANDOFF_BUILD := $(ECO_DIR)
+ECO_HANDOFF_DIR := $(ECO_HANDOFF_BUILD)/handoff
+ECO_HANDOFF_TITLE := MARACAS-ALB release 1.3 ($(ECO) ECO) hand-off views
+$(foreach level,$(LEVELS),\
+  $(eval ECO_SYNTH_SDC_$(level) := $(SYNTH_SDC_$(level)))\
+  $(eval ECO_SYNTH_SHIFT_SDC_$(level) := $(SYNTH_SHIFT_SDC_$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode),ECO_))))
+
+.PHONY: eco-handoff
+eco-handoff: private HANDOFF_PREFIX := ECO_
+eco-handoff: $(addprefix eco-views-,$(LEVELS)) $(ECO_HANDOFF_SDCS)
+
 FLOW_HELP += \
   "  eco-LEVEL            the ECO of a level on its release database: final DEF, netlist and GDS" \
   "  eco-views-LEVEL      the views of a level's ECO (the top's ECO reads the slice's)" \
-  "  eco                  the ECO of both levels"
+  "  eco                  the ECO of both levels" \
+  "  eco-handoff          release 1.3's hand-off, as make handoff, from the ECO's files in $(ECO_HANDOFF_DIR)"
 
 # Netlists of the ECO's databases and their proofs against the patched RTL, by
 # the rules of the release's layout netlists

@@ -65,7 +65,7 @@ def manifest(args):
                                 text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         commit = "unknown"
-    lines = [f"# MARACAS-ALB hand-off views, collected at commit {commit}",
+    lines = [f"# {args.title}, collected at commit {commit}",
              "# sha256, size in bytes, file"]
     for path in files:
         digest = hashlib.sha256()
@@ -89,6 +89,7 @@ def main():
     gather.add_argument("--levels", nargs="+", required=True)
     listing = commands.add_parser("manifest", help="list every file with its size and SHA-256")
     listing.add_argument("--output", type=Path, required=True)
+    listing.add_argument("--title", default="MARACAS-ALB hand-off views", help="the manifest's first line")
     args = parser.parse_args()
     return collect(args) if args.command == "collect" else manifest(args)
 
