@@ -150,6 +150,50 @@ never more than 10 ps.
 The checks and the figures of the last run are in the run record
 *Stand-alone hand-off constraints*.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.2's hand-off is still built by ``make handoff``. Release 1.3 adds
+the port-disable mask as an ECO on release 1.2's routed databases, and you
+get its hand-off with ``make eco-handoff``. That target runs the ECO of both
+levels where its inputs changed, writes the ECO's views and collects the
+same files as ``make handoff`` in ``build/eco/port_disable/handoff``, with
+the same read-back check and a manifest whose first line names release 1.3.
+The top's files are written and checked with the ECO slice's views, and its
+GDS holds the ECO slice. The ECO changes no pin, outline or constraint, so
+its stand-alone SDCs are written from the same project constraints as
+release 1.2's, on the ECO's final databases.
+
+``make eco-handoff`` at commit d91f116, on the release layouts of commit
+e074514, read every view back with CHECK VIEWS PASS at both levels, and the
+manifest lists 36 files. The LEF abstracts of both levels came out
+byte-identical to release 1.2's views of the same build. The pins and
+offsets of the ``shift`` files differ from release 1.2's, because the ECO
+added registers and clock buffers at both levels, so read each file's own
+header comment:
+
+=============================  =====================================  =============================
+Item                           ``alb_slice``                          ``maracas_alb``
+=============================  =====================================  =============================
+project's pin in ``shift``     ``g_pipe[1].u_pipe.p5_keys[127]``      ``u_ahb.request_address[1]``
+pin in the hand-off            ``g_pipe[0].u_pipe.u_regs``            ``u_ahb.u_reset_sync.q``
+                               ``.error_count[2]``
+arrival offset, early and      1.895 and -2.891 ps                    -1.329 and 1.627 ps
+late
+shared-path offset on outputs  0 ps                                   up to 12.055 ps
+worst endpoints compared,      6 and 6, within 0.00 ps                15 and 14, within 0.00 ps
+``func`` and ``shift``
+worst setup and hold slack,    +2.55 ps (``cong_out[395]``) and       +4.88 ps (``occ_data`` input)
+slow corner, ``func``          +49.52 ps                              and +39.74 ps
+=============================  =====================================  =============================
+
+The slack figures are those of the hand-off session at the slow corner, not
+of sign-off. Release 1.3 is not signed off, and the ECO's open items stand
+in ``signoff/pending``. Note that the read-back check compares the netlist's
+ports with the DEF, not its cells. Given release 1.2's slice netlist in
+place of the ECO's, the check still passed, so tell the two releases apart
+by the SHA-256 in each manifest.
+
 Outline and placement
 ---------------------
 
