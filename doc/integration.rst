@@ -164,7 +164,7 @@ GDS holds the ECO slice. The ECO changes no pin, outline or constraint, so
 its stand-alone SDCs are written from the same project constraints as
 release 1.2's, on the ECO's final databases.
 
-``make eco-handoff`` at commit d91f116, on the release layouts of commit
+``make eco-handoff`` at commit eb86ff8, on the release layouts of commit
 e074514, read every view back with CHECK VIEWS PASS at both levels, and the
 manifest lists 36 files. The LEF abstracts of both levels came out
 byte-identical to release 1.2's views of the same build. The pins and
