@@ -983,6 +983,23 @@ proc eco_slew_violator_nets {} {
   return [dict keys $nets]
 }
 
+# Count the slew and load misses that the repairs may mend. Misses on the
+# release's scan-enable nets, which the repairs hold, are left to the cuts
+# after the repair rounds.
+proc eco_repairable_misses {} {
+  set held [dict create]
+  foreach name [eco_scan_enable_nets] {
+    dict set held $name 1
+  }
+  set count [sta::max_capacitance_violation_count]
+  foreach name [eco_slew_violator_nets] {
+    if {![dict exists $held $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Take out the rows whose names match, keeping what recreates them. The
 # release's top gives the south halo's row positions back as empty rows, with
 # no rail or tap, after its fill; filled again by the ECO, they held 61 fill

@@ -260,7 +260,7 @@ puts [format "ECO routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d 
   $setup_slack $hold_slack [sta::max_slew_violation_count]]
 set setup_target 10.0
 set hold_target 18.0
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical_misses [eco_repairable_misses]
 
 # Repair to the targets, but route another round only while the routed slack
 # is under half of them. Every round reroutes nets near the patch, and the
@@ -285,10 +285,12 @@ for {set round 1} {$round <= 6 && ($setup_slack < $setup_target / 2 || $hold_sla
   # unrepaired first route, every path through the patch missed, and 497 nets
   # took a buffer that most did not need
   puts [format "ECO repair %d: setup WNS %.1f ps (slow) before the repairs" $round [worst_slack -max -corner slow]]
-  # Repair slews and loads only where the extracted wires miss their limits.
-  # With none missed, the slew repair still buffered nets within its margin on
-  # its own estimate: on release 1.2's top, the third round's six buffers took
-  # setup from -6.6 to -53.1 ps on an occupancy path through the patch.
+  # Repair slews and loads only where the extracted wires miss their limits on
+  # nets that the repair may change. With none missed, the slew repair still
+  # buffered nets within its margin on its own estimate: on release 1.2's top,
+  # the third round's six buffers took setup from -6.6 to -53.1 ps on an
+  # occupancy path through the patch, and in run I, rounds run for one held
+  # enable net cost up to 77 ps each.
   if {$electrical_misses > 0} {
     repair_design -slew_margin 10 -cap_margin 10
     puts [format "ECO repair %d: setup WNS %.1f ps (slow) after the slew repair" $round [worst_slack -max -corner slow]]
@@ -337,7 +339,7 @@ for {set round 1} {$round <= 6 && ($setup_slack < $setup_target / 2 || $hold_sla
   eco_extract
   set setup_slack [worst_slack -max -corner slow]
   set hold_slack [worst_slack -min -corner fast]
-  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical_misses [eco_repairable_misses]
   puts [format "ECO repair %d: %d nets changed, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew misses" \
     $round [llength $repaired] $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
