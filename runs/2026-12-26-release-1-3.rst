@@ -1,0 +1,74 @@
+Port-disable ECO: runs I and J
+==============================
+
+Runs I and J are ``make signoff`` on clean clones of main, on 8 threads
+pinned to cores 0 to 7, with the ECO's rows taken out of ``signoff/pending``
+(sign-off fails a pending row under which nothing fails). Both start from
+the code of ``runs/2026-12-25-port-disable-signoff.rst`` with its fixes on
+main: the release's empty halo rows taken out for the ECO and put back
+(578f590), and the slew repair run only in rounds that start with slew or
+load misses (12a2984).
+
+Run I
+-----
+
+Run I, on commit c988699, rebuilt release 1.2 in 665 s with the release's
+figures of run G at both levels (the top's final DEF is byte-identical to
+that of CI's build of c5d1ed6). It was stopped during the slices' sign-off,
+once the top's ECO had ended 82.8 ps short at its own stage.
+
+The slice's ECO needed all six rounds and ended at +3.4 ps of setup and
++20.1 ps of hold, with 2,263 cells added and 707 removed::
+
+    ECO repair 3: 225 nets changed, setup WNS -61.8 ps (slow), hold WNS 20.1 ps (fast), 7 slew misses
+    ECO repair 4: 61 nets changed, setup WNS -10.0 ps (slow), hold WNS 20.1 ps (fast), 1 slew misses
+    ECO repair 5: 10 nets changed, setup WNS 2.0 ps (slow), hold WNS 20.1 ps (fast), 0 slew misses
+    ECO repair 6: 2 nets changed, setup WNS 3.4 ps (slow), hold WNS 20.1 ps (fast), 0 slew misses
+
+The top's first round left one pin over the slew limit, on
+``scan_en_split7233``, a release scan-enable net that the repairs hold. The
+miss kept the loop going, and every later round ran ``repair_design``,
+which could not touch that net but buffered others within its margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ECO, run I
+     - Setup before the slew repair (ps)
+     - After it, on the estimate (ps)
+     - Routed at the round's end (ps)
+   * - repair 3
+     - +1.6
+     - +1.6
+     - +10.5
+   * - repair 4
+     - +10.5
+     - -50.8
+     - +8.5
+   * - repair 5
+     - +8.5
+     - -70.9
+     - -45.6
+   * - repair 6
+     - -45.6
+     - -123.0
+     - -86.0
+
+The slew split after the rounds cut that net into three pieces and cleared
+the miss, and the stage ended at -82.8 ps. The ECO now counts only the
+misses on nets that the repairs may change, for both the slew repair and
+another round, and leaves the held enable nets to the cuts after the rounds
+(commit ac8a3ef).
+
+The same top ECO was run again with that code on a copy of CI's build of
+c5d1ed6, whose release 1.2 top is identical to run I's, with run I's ECO
+slice views, on cores 8 to 14::
+
+    ECO repair 1: 1238 nets changed, setup WNS 1.6 ps (slow), hold WNS 18.1 ps (fast), 1 slew misses
+    ECO repair 2: no slew or load miss on the extracted wires, no slew repair
+    ECO repair 2: 0 nets changed, setup WNS 7.0 ps (slow), hold WNS 18.1 ps (fast), 1 slew misses
+    ECO slew split: 3 nets changed, setup WNS 7.0 ps (slow), hold WNS 18.1 ps (fast), 0 slew misses
+    ECO enable split: 9 nets changed, 1 enable nets still slow, setup WNS 6.4 ps (slow), hold WNS 18.1 ps (fast)
+
+``signoff run --only parasitics,slack,electrical`` on it passed all three,
+with setup +2.4 ps at SS and hold +17.1 ps at FF.
