@@ -72,3 +72,76 @@ slice views, on cores 8 to 14::
 
 ``signoff run --only parasitics,slack,electrical`` on it passed all three,
 with setup +2.4 ps at SS and hold +17.1 ps at FF.
+
+Run J
+-----
+
+Run J is ``make signoff`` on a clean clone of commit ac8a3ef, on 8 threads
+pinned to cores 0 to 7. CI ran on a fresh clone of the same commit on cores
+8 to 14 beside it, and the release's ``signoff run --release`` runs and
+``make handoff`` ran on run J's build on the same cores once its build step
+had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - build (release 1.2 to GDS and views)
+     - passed
+     - 724
+   * - build-eco (ECO of both levels and their views)
+     - passed
+     - 1,730
+
+The release's final DEFs of both levels are byte-identical to run I's and to
+CI's build of c5d1ed6. The ECO stages repeated the runs above exactly: the
+slice at +3.4 ps of setup and +20.1 ps of hold after six rounds, the top at
++6.4 ps and +18.1 ps after two.
+
+The slices
+~~~~~~~~~~
+
+``SIGNOFF PASS alb_slice: 28 passed``, with run G's figures (setup +20.2 ps,
+hold +17.7 ps, 62.45 mW, 0.286%).
+
+``SIGNOFF PASS alb_slice_port_disable: 29 passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO slice (run J)
+     - Release slice (run G)
+   * - setup at SS, hold at FF
+     - +17.6 ps, +18.6 ps
+     - +20.2 ps, +17.7 ps
+   * - cells added, removed, resized, moved
+     - 2,263, 707, 0, 0
+     -
+   * - nets rerouted
+     - 9,265
+     -
+   * - cell area, utilisation
+     - 5,512.4 um2, 67.7%
+     - 5,362.2 um2
+   * - power at the virus's window (TT)
+     - 64.85 mW
+     - 62.45 mW
+   * - static IR
+     - 0.286% (2.00 mV)
+     - 0.286%
+   * - clock skew, clock slew
+     - 39.7 ps, 42.5 ps
+     -
+   * - coverage, lines and branches
+     - 99.3%, 97.9%
+     - 99.3%, 98.0%
+   * - mutants, all and control
+     - 100%, 95.0% (by the design's own bench)
+     -
+
+Frozen passed with the 707 removed cells under ``except`` and no start cell
+moved. The bench ran its 12 runs, the port-disable run and the patched case
+folder among them.
