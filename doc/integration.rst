@@ -164,35 +164,39 @@ GDS holds the ECO slice. The ECO changes no pin, outline or constraint, so
 its stand-alone SDCs are written from the same project constraints as
 release 1.2's, on the ECO's final databases.
 
-``make eco-handoff`` at commit eb86ff8, on the release layouts of commit
-e074514, read every view back with CHECK VIEWS PASS at both levels, and the
-manifest lists 36 files. The LEF abstracts of both levels came out
-byte-identical to release 1.2's views of the same build. The pins and
-offsets of the ``shift`` files differ from release 1.2's, because the ECO
-added registers and clock buffers at both levels, so read each file's own
-header comment:
+``make eco-handoff`` on run J's build (commit ac8a3ef, record *Port-disable
+ECO: runs I and J*) read every view back with CHECK VIEWS PASS at both
+levels, and the manifest lists 36 files (652.8 MB). The pins and offsets of
+the ``shift`` files differ from release 1.2's, because the ECO added
+registers and clock buffers at both levels, so read each file's own header
+comment:
 
 =============================  =====================================  =============================
 Item                           ``alb_slice``                          ``maracas_alb``
 =============================  =====================================  =============================
-project's pin in ``shift``     ``g_pipe[1].u_pipe.p5_keys[127]``      ``u_ahb.request_address[1]``
-pin in the hand-off            ``g_pipe[0].u_pipe.u_regs``            ``u_ahb.u_reset_sync.q``
-                               ``.error_count[2]``
-arrival offset, early and      1.895 and -2.891 ps                    -1.329 and 1.627 ps
+project's pin in ``shift``     ``g_pipe[1].u_pipe.u_regs``            ``u_ahb.request_address[1]``
+                               ``.skew_bound[6]``
+pin in the hand-off            ``g_pipe[1].u_pipe.u_regs``            ``u_ahb.u_reset_sync.q``
+                               ``.corrected_count[5]``
+arrival offset, early and      -3.129 and -4.721 ps                   -1.329 and 1.628 ps
 late
 shared-path offset on outputs  0 ps                                   up to 12.055 ps
 worst endpoints compared,      6 and 6, within 0.00 ps                15 and 14, within 0.00 ps
 ``func`` and ``shift``
-worst setup and hold slack,    +2.55 ps (``cong_out[395]``) and       +4.88 ps (``occ_data`` input)
-slow corner, ``func``          +49.52 ps                              and +39.74 ps
+worst setup and hold slack,    -3.36 ps (``cong_out[402]``) and       -1.17 ps (``occupancy_q[3]`` of
+slow corner, ``func``          +49.38 ps                              ``g_egress[10]``) and +36.44 ps
 =============================  =====================================  =============================
 
-The slack figures are those of the hand-off session at the slow corner, not
-of sign-off. Release 1.3 is not signed off, and the ECO's open items stand
-in ``signoff/pending``. Note that the read-back check compares the netlist's
-ports with the DEF, not its cells. Given release 1.2's slice netlist in
-place of the ECO's, the check still passed, so tell the two releases apart
-by the SHA-256 in each manifest.
+The slack figures are those of the hand-off session at the slow corner, on
+the flow's own extraction, not of sign-off. That session reads both ECO
+levels a few picoseconds short of setup, where sign-off, on its own
+extraction, reads +17.6 ps at the slice and a positive slack at the top. On
+release 1.2 the same session reads +14.79 ps and +6.34 ps against sign-off's
++20.2 ps and +8.9 ps. Allow for that difference when you time the ECO's
+views in your own flow. Note that the read-back check compares the
+netlist's ports with the DEF, not its cells. Given release 1.2's slice
+netlist in place of the ECO's, the check still passed, so tell the two
+releases apart by the SHA-256 in each manifest.
 
 Outline and placement
 ---------------------

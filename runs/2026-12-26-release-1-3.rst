@@ -145,3 +145,54 @@ hold +17.7 ps, 62.45 mW, 0.286%).
 Frozen passed with the 707 removed cells under ``except`` and no start cell
 moved. The bench ran its 12 runs, the port-disable run and the patched case
 folder among them.
+
+The tops
+~~~~~~~~
+
+``SIGNOFF PASS maracas_alb: 29 passed``, with run G's figures: setup +8.9 ps,
+hold +13.2 ps, 276.52 mW and 0.799% of IR drop.
+
+Release 1.2 on run J's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once run J's build step had ended, ``signoff run --release`` ran on its build
+one level at a time on cores 8 to 14, beside run J:
+
+- ``SIGNOFF PASS alb_slice: 29 passed``, the record check's 18 figures
+  within 2% of ``runs/signoff.csv``;
+- ``SIGNOFF PASS maracas_alb: 30 passed``, the record check's 19 figures
+  within 2%.
+
+``make handoff`` on the same build, with run J's thread settings, rebuilt
+nothing of the layout, wrote and read back the stand-alone SDCs and ended
+CHECK VIEWS PASS at both levels, with 36 files (593.4 MB) in the manifest::
+
+    build/handoff/maracas_alb/maracas_alb_shift.sdc: read alone with no warning, source or command of its own, 2 clocks, 794 unconstrained endpoints; 14 worst endpoints of the layout session as with the project's constraints, within 0.01 ps (allowed 0.02 ps, 1 reference pins moved off clock gates)
+    CHECK VIEWS PASS alb_slice: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 50 unread inputs have no arcs
+    CHECK VIEWS PASS maracas_alb: LEF, GDS, 6 Liberty views and 2 SDCs agree with the DEF and netlist; 201 unread inputs have no arcs
+
+The port-disable ECO on run J's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/alb_slice_port_disable.toml --release``, after run J
+had recorded the ECO slice's figures, ended ``SIGNOFF PASS
+alb_slice_port_disable: 30 passed``. A first attempt was stopped when four
+sign-off runs left 9 GB of memory free, and was started again once the
+release's top had ended.
+
+``make eco-handoff`` on the same build ended CHECK VIEWS PASS at both
+levels, with 36 files (652.8 MB). Its manifest names the commit as
+``ac8a3efe1b7d-dirty``, because the clone's ``runs/signoff.csv`` held run
+J's new figures. The hand-off session, at the slow corner on the flow's own
+extraction, reads -3.36 ps at the slice's ``cong_out[402]`` and -1.17 ps at
+the top's ``g_egress[10].u_filter.occupancy_q[3]``, where sign-off reads
++17.6 ps at the slice. On release 1.2 the same session reads +14.79 ps and
++6.34 ps against sign-off's +20.2 ps and +8.9 ps.
+
+CI
+~~
+
+``.ci/run`` on a fresh clone of ac8a3ef with an empty HOME, on cores 8 to
+14 beside run J and the release's sign-off runs: 23 passed, 0 failed, 3,932
+s wall (8,159 s summed over the steps; the slice's ECO step took 2,796 s
+on the shared cores).
