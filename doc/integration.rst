@@ -190,7 +190,7 @@ slow corner, ``func``          +49.38 ps                              ``g_egress
 The slack figures are those of the hand-off session at the slow corner, on
 the flow's own extraction, not of sign-off. That session reads both ECO
 levels a few picoseconds short of setup, where sign-off, on its own
-extraction, reads +17.6 ps at the slice and a positive slack at the top. On
+extraction, reads +17.6 ps at the slice and +2.4 ps at the top. On
 release 1.2 the same session reads +14.79 ps and +6.34 ps against sign-off's
 +20.2 ps and +8.9 ps. Allow for that difference when you time the ECO's
 views in your own flow. Note that the read-back check compares the

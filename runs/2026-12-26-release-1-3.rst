@@ -196,3 +196,108 @@ CI
 14 beside run J and the release's sign-off runs: 23 passed, 0 failed, 3,932
 s wall (8,159 s summed over the steps; the slice's ECO step took 2,796 s
 on the shared cores).
+
+The ECO's top
+~~~~~~~~~~~~~
+
+``SIGNOFF PASS maracas_alb_port_disable: 30 passed``, with frozen pins,
+outline and placement (1,358 removed cells under ``except``, no start cell
+resized or moved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO top (run J)
+     - Release top (run J, as run G)
+   * - setup at SS, hold at FF
+     - +2.4 ps, +17.1 ps
+     - +8.9 ps, +13.2 ps
+   * - cells added, removed, resized, moved
+     - 2,077, 1,358, 0, 0
+     -
+   * - nets rerouted
+     - 8,826
+     -
+   * - power of the block at the virus's window (TT)
+     - 286.68 mW
+     - 276.52 mW
+   * - static IR
+     - 0.818%
+     - 0.799%
+   * - sign-off's clock skew figure
+     - 127.5 ps
+     - 21.1 ps
+   * - cells over both levels
+     - 130,336
+     - 125,038
+
+The mutant check passed its bars with one survivor that needs a better
+test::
+
+    note: survivor 11 (all): ../rel12build/eco/port_disable/src/rtl/slice/alb_slice.sv:110: '&cong_level[8*e +: 8]' stuck at 0, in the logic of u_slice1.g_pipe[1].disabled
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project check passed on the release's files. On the ECO's files three
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release (run J)
+     - ECO (run J)
+   * - scan shift, every chain
+     - passed
+     - passed
+   * - flat clock report, slice
+     - passed
+     - passed
+   * - flat clock report, top, clk at SS
+     - 486.3 to 558.8 ps, 72.5 ps skew
+     - 490.0 to 663.9 ps, 173.8 ps skew: failed
+   * - flat timing, setup (SS func), least hold
+     - passed
+     - +10.1 ps, +16.3 ps (FF shift): passed
+   * - clock-cell IR sum
+     - passed
+     - 4 cells over 1.6%, worst 1.621%: failed
+   * - IR maps, four-state runs, SLVT share
+     - passed
+     - passed
+   * - floorplan check
+     - passed
+     - AHB corner placed to 78.2% against 75%: failed
+
+The clock report names the new registers::
+
+    clock_report maracas_alb func slow clk: 24583 sinks, insertion 490.0 to 663.9 ps (limit 650), skew 173.8 ps (limit 120): FAIL
+      earliest u_slice0/g_pipe[0].u_pipe.dec_err$_SDFF_PP0_/CLK
+      latest   u_registers.disable_hi[25]$_SDFF_PP0_/CLK
+
+The ECO clocks the 64 ``PORT_DISABLE`` registers through two new clock
+gates, fed from the leaf net of ``u_registers.u_capture_gate``, and
+BUFx12f leaf buffers of 12 registers each, so those registers sit a gate
+and a buffer deeper than the tree that the release balanced. The clock-cell
+IR sum reads the ECO slice's 64.85 mW, 2.4 mW more than the release's, in
+the top run with each slice cell's current at its place::
+
+    1.621%  u_slice1/clkbuf_6_7__f_clk (BUFx12f_ASAP7_75t_R): own level 0.416%, top 1.206% (single node 0.686%, spread 1.206%)
+    CLOCK IR FAIL: 4 clock cells over 1.6%
+
+``make signoff`` ended with ``rc=2``: 26 steps, 23 passed and these 3
+failed, 24,017 s summed over the steps. ``signoff run --release`` on the
+ECO's top ran on run J's build after run J had recorded its figures, and
+had passed 26 checks when this work stopped; it has no verdict.
+
+Not done
+~~~~~~~~
+
+- The three ECO misses were not worked on: each needs a change to the ECO's
+  script (the new clock gates driven from the tree's root side or the new
+  registers balanced against the release's leaves, the AHB corner's
+  repairs kept out of the region, and the slice's power or the top's grid
+  near the spine), and another ``make signoff``.
+- No test for top mutant 11 was written.

@@ -408,3 +408,53 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,708 die
+   * - `port-disable-signoff <2026-12-25-port-disable-signoff.rst>`_ H
+     - e074514
+     - ``alb_slice`` ECO
+     - whole sign-off, SIGNOFF FAIL (slack, electrical)
+     - -0.3
+     - -0.3
+     - +20.1 (stage)
+     - not recorded
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-3 <2026-12-26-release-1-3.rst>`_ J
+     - ac8a3ef
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (release 1.2 again)
+     - +20.2
+     - 0
+     - +17.7
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-3 <2026-12-26-release-1-3.rst>`_ J
+     - ac8a3ef
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (release 1.2 again)
+     - +8.9
+     - 0
+     - +13.2
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die
+   * - `release-1-3 <2026-12-26-release-1-3.rst>`_ J
+     - ac8a3ef
+     - ``alb_slice`` ECO
+     - whole sign-off, SIGNOFF PASS (release 1.3)
+     - +17.6
+     - 0
+     - +18.6
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-3 <2026-12-26-release-1-3.rst>`_ J
+     - ac8a3ef
+     - ``maracas_alb`` ECO
+     - whole sign-off, SIGNOFF PASS (release 1.3)
+     - +2.4
+     - 0
+     - +17.1
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die
