@@ -232,6 +232,22 @@ resized or moved):
      - 130,336
      - 125,038
 
+The routed ECO top up to M6, drawn by ``make floorplan-picture`` with the
+ECO's final DEF and slice LEF given on the command line, and the IR maps of
+its sign-off run from ``make eco-check-ir-maps`` (generated files):
+
+.. image:: pictures/port_disable_maracas_alb.png
+   :width: 800
+   :alt: routed ECO top level up to M6
+
+.. image:: pictures/port_disable_maracas_alb_VDD.png
+   :width: 600
+   :alt: static VDD drop of the ECO top at the virus's power
+
+.. image:: pictures/port_disable_maracas_alb_VSS.png
+   :width: 600
+   :alt: static VSS rise of the ECO top at the virus's power
+
 The mutant check passed its bars with one survivor that needs a better
 test::
 
