@@ -15,6 +15,22 @@ alb_slice,setup_slack_ns,0.020216
 alb_slice,synth_cells,26567
 alb_slice,timed_endpoints,25004
 alb_slice,wire_length_um,427389
+alb_slice_port_disable,bench_decision_latency_cycles,10
+alb_slice_port_disable,bench_pipe_gps,1.11
+alb_slice_port_disable,bench_virus_window_end_ns,62694.1
+alb_slice_port_disable,bench_virus_window_start_ns,59090.5
+alb_slice_port_disable,cell_area_um2,5512.39
+alb_slice_port_disable,core_area_um2,18215.4
+alb_slice_port_disable,die_area_um2,18215.4
+alb_slice_port_disable,excepted_endpoints,0
+alb_slice_port_disable,exceptions,3
+alb_slice_port_disable,hold_slack_ns,0.018579
+alb_slice_port_disable,period_ns,0.9009
+alb_slice_port_disable,power_mw,64.8526
+alb_slice_port_disable,setup_slack_ns,0.017569
+alb_slice_port_disable,synth_cells,27808
+alb_slice_port_disable,timed_endpoints,25484
+alb_slice_port_disable,wire_length_um,468997
 maracas_alb,bench_decision_latency_cycles,10
 maracas_alb,bench_pipe_gps,1.11
 maracas_alb,bench_virus_window_end_ns,62694.1
@@ -32,3 +48,20 @@ maracas_alb,setup_slack_ns,0.008867
 maracas_alb,synth_cells,18795
 maracas_alb,timed_endpoints,16980
 maracas_alb,wire_length_um,264268
+maracas_alb_port_disable,bench_decision_latency_cycles,10
+maracas_alb_port_disable,bench_pipe_gps,1.11
+maracas_alb_port_disable,bench_virus_window_end_ns,62694.1
+maracas_alb_port_disable,bench_virus_window_start_ns,59090.5
+maracas_alb_port_disable,cell_area_um2,3480.2
+maracas_alb_port_disable,core_area_um2,92707.6
+maracas_alb_port_disable,die_area_um2,92707.6
+maracas_alb_port_disable,excepted_endpoints,354
+maracas_alb_port_disable,exceptions,9
+maracas_alb_port_disable,hold_slack_ns,0.017062
+maracas_alb_port_disable,max_delays_ns,13.4009
+maracas_alb_port_disable,period_ns,0.9009
+maracas_alb_port_disable,power_mw,286.684
+maracas_alb_port_disable,setup_slack_ns,0.002416
+maracas_alb_port_disable,synth_cells,19129
+maracas_alb_port_disable,timed_endpoints,17240
+maracas_alb_port_disable,wire_length_um,281117
