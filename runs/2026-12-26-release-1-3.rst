@@ -249,9 +249,9 @@ its sign-off run from ``make eco-check-ir-maps`` (generated files):
    :alt: static VSS rise of the ECO top at the virus's power
 
 The mutant check passed its bars with one survivor that needs a better
-test::
+test (the build folder's name shortened to ``build``)::
 
-    note: survivor 11 (all): ../rel12build/eco/port_disable/src/rtl/slice/alb_slice.sv:110: '&cong_level[8*e +: 8]' stuck at 0, in the logic of u_slice1.g_pipe[1].disabled
+    note: survivor 11 (all): build/eco/port_disable/src/rtl/slice/alb_slice.sv:110: '&cong_level[8*e +: 8]' stuck at 0, in the logic of u_slice1.g_pipe[1].disabled
 
 Project checks
 ~~~~~~~~~~~~~~
