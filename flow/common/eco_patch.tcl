@@ -355,6 +355,13 @@ proc eco_clock_new_gates {gates} {
     }
     set feed [[$model findITerm CLK] getNet]
     [$gate findITerm CLK] connect $feed
+    # Take the model's cell, which the release's tree sized. Synthesis gives
+    # ICGx1: at run J's top it drove three leaf buffers with 150 ps of slew,
+    # and its registers came 105 ps later than the release's latest.
+    if {[$gate getMaster] ne [$model getMaster]} {
+      puts "ECO: new clock gate [$gate getName] sized from [[$gate getMaster] getName] to [[$model getMaster] getName]"
+      $gate swapMaster [$model getMaster]
+    }
     dict set eco_touched [$feed getName] 1
     dict set models [$gate getName] $model
     puts "ECO: new clock gate [$gate getName] fed beside [$model getName]"
