@@ -275,8 +275,35 @@ proc eco_lock {start_cells} {
   return $locked
 }
 
+# Take the repairs' buffers out of the regions that the level names, as the
+# release's placement does, so that they stand in the rows beside them
+proc eco_release_repair_buffers {start_cells} {
+  if {![info exists ::eco_repair_free_groups]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach name $::eco_repair_free_groups {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      error "ECO: no placement group $name"
+    }
+    set released 0
+    foreach inst [$group getInsts] {
+      if {![dict exists $start_cells [$inst getName]]
+          && [regexp {^(load_slew|hold|rebuffer|split|max_length|wire)[0-9]} [$inst getName]]} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+    if {$released > 0} {
+      puts "ECO: $released repair buffers taken out of $name"
+    }
+  }
+}
+
 # Legalize the new and changed cells around the start cells, which stay put
 proc eco_legalize {start_cells} {
+  eco_release_repair_buffers $start_cells
   set locked [eco_lock $start_cells]
   detailed_placement
   foreach inst $locked {

@@ -8,6 +8,10 @@ set eco_top_layer M7
 # left the filters' new level paths about 80 ps short in the third top ECO.
 set eco_global_placement 1
 set eco_placement_options {}
+# The repairs' buffers join their driver's region, and in run J 31 hold
+# buffers took the AHB corner from 75.7 to 78.2%. The release's placement
+# leaves them to the band beside it.
+set eco_repair_free_groups ahb_corner
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 proc eco_extract {} {
