@@ -562,5 +562,9 @@ patch, which make applies to a copy of the frozen release 1.2 sources. Each
 level's ECO script reads release 1.2's final database, places only the new
 and changed cells, drives every new flop from a new leaf buffer of its
 existing clock gate's tree, balanced to its neighbours, and stitches it into
-the nearest scan chain of its clock (R27). Insertion, skew, the clock-cell IR
-sum and the scan shift simulation are run again on both ECO databases.
+the nearest scan chain of its clock (R27). A new clock gate (the top's two
+for the mask registers) is fed beside the nearest gate of its clock and
+takes that gate's cell, since synthesis gives the smallest. The repairs'
+buffers are kept out of the top's AHB corner region, as at the release's
+placement. Insertion, skew, the clock-cell IR sum and the scan shift
+simulation are run again on both ECO databases.
