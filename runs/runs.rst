@@ -458,3 +458,43 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,708 die
+   * - `port-disable-misses <2026-12-26-port-disable-misses.rst>`_ K
+     - 4d6a797
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (release 1.2)
+     - +20.2
+     - 0
+     - +17.7
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `port-disable-misses <2026-12-26-port-disable-misses.rst>`_ K
+     - 4d6a797
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (release 1.2)
+     - +8.9
+     - 0
+     - +13.2
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die
+   * - `port-disable-misses <2026-12-26-port-disable-misses.rst>`_ K
+     - 4d6a797
+     - ``alb_slice`` ECO
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +17.6
+     - 0
+     - +18.6
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `port-disable-misses <2026-12-26-port-disable-misses.rst>`_ K
+     - 4d6a797
+     - ``maracas_alb`` ECO
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +12.0
+     - 0
+     - +16.6
+     - 0
+     - 0 (DRC PASS)
+     - 92,708 die

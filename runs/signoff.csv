@@ -52,16 +52,16 @@ maracas_alb_port_disable,bench_decision_latency_cycles,10
 maracas_alb_port_disable,bench_pipe_gps,1.11
 maracas_alb_port_disable,bench_virus_window_end_ns,62694.1
 maracas_alb_port_disable,bench_virus_window_start_ns,59090.5
-maracas_alb_port_disable,cell_area_um2,3480.2
+maracas_alb_port_disable,cell_area_um2,3504.17
 maracas_alb_port_disable,core_area_um2,92707.6
 maracas_alb_port_disable,die_area_um2,92707.6
 maracas_alb_port_disable,excepted_endpoints,354
 maracas_alb_port_disable,exceptions,9
-maracas_alb_port_disable,hold_slack_ns,0.017062
+maracas_alb_port_disable,hold_slack_ns,0.01657
 maracas_alb_port_disable,max_delays_ns,13.4009
 maracas_alb_port_disable,period_ns,0.9009
-maracas_alb_port_disable,power_mw,286.684
-maracas_alb_port_disable,setup_slack_ns,0.002416
+maracas_alb_port_disable,power_mw,286.86
+maracas_alb_port_disable,setup_slack_ns,0.012006
 maracas_alb_port_disable,synth_cells,19129
 maracas_alb_port_disable,timed_endpoints,17240
-maracas_alb_port_disable,wire_length_um,281117
+maracas_alb_port_disable,wire_length_um,282321
