@@ -98,14 +98,11 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 -include ci.mk
 -include tests/checks.mk
 -include tests/bench/bench.mk
--include eco/eco.mk
 
-# Murphi ordering models of the release, then those of the port-disable
-# patch in the patched copy, each with a build folder of its own; outside CI
+# Murphi ordering models, outside CI
 .PHONY: model
-model: eco-src
+model:
 	$(MAKE) -C model/murphi
-	$(MAKE) -C $(ECO_SRC)/model/murphi BUILD=$(abspath $(ECO_DIR))/murphi
 
 .PHONY: help
 help:

@@ -11,8 +11,7 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb bench-saturation synth equivalence slvt fourstate \
   fourstate-netlist \
   layout slvt-placed early-alb_slice early-maracas_alb floorplan route-check \
-  routed-alb_slice routed-maracas_alb equivalence-layout \
-  eco-synth eco-alb_slice eco-maracas_alb eco-route-check eco-equivalence
+  routed-alb_slice routed-maracas_alb equivalence-layout
 
 # Every step's make gets the same threads and cores. The layout stamps hold
 # the thread count, so a step with other settings would redo the layout.
@@ -32,30 +31,22 @@ EARLY_ARGS_maracas_alb = -D slice_views=$(BUILD)/alb_slice/layout/abstract
 $(foreach level,$(LEVELS),$(eval CI_PLACED_DEF_$(level) ?= $(BUILD)/$(level)/layout/place.def))
 
 # Steps side by side. Where the machine has 15 cores or more, the sources'
-# checks run in lane a while synthesis and layout run in lane b, and lane e
-# synthesizes the patched RTL on cores of its own. Once the layout is done,
-# lane b's checks of the placed and routed levels run as lanes c and d on its
-# cores, while lane f runs the slice's ECO on lane e's cores. The top's ECO,
-# its route check and both ECO proofs then run in lane g on all those cores.
-# Each layout step keeps lane b's thread count, so that no step redoes
-# another's layout. With fewer cores every step runs in turn.
+# checks run in lane a while synthesis and layout run in lane b. Once the
+# layout is done, lane b's checks of the placed and routed levels run as lanes
+# c and d on its cores. Each layout step keeps lane b's thread count, so that
+# no step redoes another's layout. With fewer cores every step runs in turn.
 CI_CORES := $(shell nproc 2>/dev/null || echo 1)
 CI_LANES ?= $(if $(shell test $(CI_CORES) -ge 15 && echo yes),2,1)
 CI_A_CPUS ?= 0-3
 CI_A_THREADS ?= 4
 CI_B_CPUS ?= 4-11
 CI_B_THREADS ?= 8
-CI_E_CPUS ?= 12-14
-CI_G_CPUS ?= 4-14
 CI_LANE_A := model signoff-alb_slice signoff-maracas_alb bench-saturation fourstate
 CI_LANE_B := synth equivalence slvt fourstate-netlist layout
 CI_LANE_C := early-alb_slice
 CI_LANE_D := early-maracas_alb slvt-placed floorplan route-check routed-alb_slice routed-maracas_alb \
   equivalence-layout
-CI_LANE_E := eco-synth
-CI_LANE_F := eco-alb_slice
-CI_LANE_G := eco-maracas_alb eco-route-check eco-equivalence
-CI_LANE_STEPS := $(CI_LANE_A) $(CI_LANE_B) $(CI_LANE_C) $(CI_LANE_D) $(CI_LANE_E) $(CI_LANE_F) $(CI_LANE_G)
+CI_LANE_STEPS := $(CI_LANE_A) $(CI_LANE_B) $(CI_LANE_C) $(CI_LANE_D)
 ifeq ($(CI_LANES),2)
   ifneq ($(sort $(CI_LANE_STEPS)),$(sort $(CI_STEPS)))
     $(error the CI lanes hold $(sort $(CI_LANE_STEPS)), not the steps $(sort $(CI_STEPS)))
@@ -74,15 +65,10 @@ ci:
 	@$(MAKE) --no-print-directory sram-libs
 	@if [ "$(CI_LANES)" = 2 ]; then \
 	  { .ci/steps $(CI_OUT)/lane-a.tsv $(CI_A_CPUS) $(CI_A_THREADS) $(CI_LANE_A) 2>&1 | sed -u 's/^/[a] /'; } & \
-	  { { .ci/steps $(CI_OUT)/lane-e.tsv $(CI_E_CPUS) $(CI_B_THREADS) $(CI_LANE_E) 2>&1 | sed -u 's/^/[e] /'; } & \
-	    eco_synthesis=$$!; \
-	    .ci/steps $(CI_OUT)/lane-b.tsv $(CI_B_CPUS) $(CI_B_THREADS) $(CI_LANE_B) 2>&1 | sed -u 's/^/[b] /'; \
+	  { .ci/steps $(CI_OUT)/lane-b.tsv $(CI_B_CPUS) $(CI_B_THREADS) $(CI_LANE_B) 2>&1 | sed -u 's/^/[b] /'; \
 	    { .ci/steps $(CI_OUT)/lane-c.tsv $(CI_B_CPUS) $(CI_B_THREADS) $(CI_LANE_C) 2>&1 | sed -u 's/^/[c] /'; } & \
 	    { .ci/steps $(CI_OUT)/lane-d.tsv $(CI_B_CPUS) $(CI_B_THREADS) $(CI_LANE_D) 2>&1 | sed -u 's/^/[d] /'; } & \
-	    wait $$eco_synthesis; \
-	    .ci/steps $(CI_OUT)/lane-f.tsv $(CI_E_CPUS) $(CI_B_THREADS) $(CI_LANE_F) 2>&1 | sed -u 's/^/[f] /'; \
-	    wait; \
-	    .ci/steps $(CI_OUT)/lane-g.tsv $(CI_G_CPUS) $(CI_B_THREADS) $(CI_LANE_G) 2>&1 | sed -u 's/^/[g] /'; } & \
+	    wait; } & \
 	  wait; \
 	else \
 	  .ci/steps $(CI_OUT)/lane-a.tsv $(CI_CPUS) $(CI_THREADS) $(CI_STEPS); \
@@ -177,52 +163,8 @@ ci-floorplan:
 check-route ci-route-check:
 	$(PYTHON) scripts/check_route.py $(LEVELS) --build $(BUILD) --stage final --pending signoff/pending
 
-# The ECO of both levels on the release's final databases, to the routed
-# database and, for the slice, the views that the top's ECO reads. The
-# release's databases are held as they stand, so that the ECO's steps never
-# redo or restamp a stage of the release while the lanes beside them read it.
-CI_ECO_HOLD = $(foreach level,$(LEVELS),-o $(LAYOUT_DIR_$(level))/final.odb)
-CI_ECO_TARGETS_alb_slice = $(ECO_FINAL_DEF_alb_slice) $(ECO_FINAL_NETLIST_alb_slice) $(ECO_VIEW_FILES_alb_slice)
-CI_ECO_TARGETS_maracas_alb = $(ECO_FINAL_DEF_maracas_alb) $(ECO_FINAL_NETLIST_maracas_alb)
-
-.PHONY: ci-eco-synth
-ci-eco-synth:
-	@echo "synthesis of the patched RTL of $(LEVELS)"
-	@$(CI_MAKE) $(addprefix eco-synth-,$(LEVELS))
-
-define ci_eco_rules
-.PHONY: ci-eco-$1
-ci-eco-$1:
-	@for database in $(foreach level,$(LEVELS),$(LAYOUT_DIR_$(level))/final.odb); do \
-	  test -s $$$$database || { echo "no release database at $$$$database"; exit 1; }; \
-	done
-	@echo "ECO of $1 on $(LAYOUT_DIR_$1)/final.odb"
-	@$$(CI_MAKE) $$(CI_ECO_HOLD) $$(CI_ECO_TARGETS_$1)
-endef
-$(foreach level,$(LEVELS),$(eval $(call ci_eco_rules,$(level))))
-
-# Router markers, wiring faults, antennas and slack of the ECO's routed levels,
-# under keys LEVEL_port_disable.FIGURE
-.PHONY: check-route-eco ci-eco-route-check
-check-route-eco ci-eco-route-check:
-	$(PYTHON) scripts/check_route.py $(LEVELS) --build $(ECO_DIR) --stage final --pending signoff/pending \
-	  --key-suffix _$(ECO)
-
-# Equivalence of each level's ECO netlist with the patched RTL's synthesis
-.PHONY: ci-eco-equivalence
-ci-eco-equivalence:
-	@echo "equivalence of the ECO's final netlists with the patched RTL"
-	@failed=; \
-	for level in $(LEVELS); do \
-	  database=$(ECO_DIR)/$$level/layout/final.odb; \
-	  if [ ! -s $$database ]; then echo "no ECO database of $$level at $$database"; failed="$$failed $$level"; continue; fi; \
-	  $(CI_MAKE) $(CI_ECO_HOLD) equivalence-$(ECO)-$$level || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "equivalence of the ECO's netlist failed:$$failed"; exit 1; fi
-
 # Netlist of a layout stage, written from its database, and its proof against
-# the RTL. The ECO's final netlists use the same rules with folders of their own:
-# $(call layout_netlist_rules,LEVEL,STAGE,LAYOUT FOLDER,SYNTHESIS FOLDER,WORK FOLDER,TARGET)
+# the RTL: $(call layout_netlist_rules,LEVEL,STAGE,LAYOUT FOLDER,SYNTHESIS FOLDER,WORK FOLDER,TARGET)
 LAYOUT_NETLIST_STAGES := place cts groute route eco final
 SCAN_OUTPUTS := scan_out
 
@@ -329,7 +271,6 @@ FLOW_HELP += \
   "  ci-STEP              one CI step" \
   "  equivalence-STAGE-LEVEL prove the netlist of a layout stage (place, ..., final) equal to the RTL" \
   "  equivalence-layout   the same at $(LAST_LAYOUT_STAGE), the last stage that CI runs, for both levels" \
-  "  check-route-eco      router markers and slack of the ECO's routed levels, against signoff/pending" \
   "  fourstate            four-state reset simulation of the block" \
   "  fourstate-netlist    the same on the synthesized netlists" \
   "  check-slvt           SLVT share of the synthesized levels"

@@ -49,7 +49,8 @@
       "+test=flush,saturate",
       "+test=reset_offsets",
       "+test=registers",
-      "+test=counters"
+      "+test=counters",
+      "+test=port_disable"
     ]
   },
   "spec": "doc/interface.rst",

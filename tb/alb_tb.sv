@@ -192,10 +192,22 @@ package alb_ref_pkg;
     return 16'(int'(average) + (difference >>> shift));
   endfunction
 
+  // An enabled port saturates at 0xFE, since 0xFF is the code of a disabled port.
   function automatic logic [7:0] quantize(input logic [15:0] average, input int shift, input logic [7:0] maximum);
     logic [7:0] level;
+    logic [7:0] limit;
     level = average[15:8] >> shift;
-    return (level > maximum) ? maximum : level;
+    limit = (maximum > 8'hFE) ? 8'hFE : maximum;
+    return (level > limit) ? limit : level;
+  endfunction
+
+  // Path set with every candidate on a disabled port taken as not valid
+  function automatic path_set_t without_disabled(input path_set_t set, input logic [63:0] disabled);
+    for (int c = 0; c < candidate_count; c++)
+      if (disabled[set.candidates[c].port])
+        set.candidates[c].valid = 1'b0;
+    set.port_mask = set.port_mask & ~disabled;
+    return set;
   endfunction
 
   // Least-loaded candidate: lowest {not valid, level}, ties to lowest index XOR tag
@@ -260,6 +272,8 @@ module alb_tb;
   localparam logic [15:0] REG_SAMPLE_LO = 16'h100C;
   localparam logic [15:0] REG_SAMPLE_HI = 16'h1010;
   localparam logic [15:0] REG_SAMPLE_DROPS = 16'h1014;
+  localparam logic [15:0] REG_PORT_DISABLE_LO = 16'h1018;
+  localparam logic [15:0] REG_PORT_DISABLE_HI = 16'h101C;
   localparam logic [15:0] PIPE_BASE = 16'h1100;
   localparam logic [15:0] BCAST_BASE = 16'h1300;
   localparam logic [7:0] OFF_PIPE_CTRL = 8'h00;
@@ -446,6 +460,17 @@ module alb_tb;
   logic [CONG_WIDTH-1:0] levels_previous;
   int           model_epoch = 0;
 
+  // Port-disable mask. While a write of it is in flight the model decides each header with the
+  // old and the new mask, and the decision shows which one the pipe used.
+  logic [63:0]  disable_mask;
+  logic [63:0]  disable_next;
+  bit           disable_moving;
+  longint       disable_issue_edge = -1;
+  longint       disable_complete_edge = -1;
+  longint       switch_last_old [NPIPE];
+  longint       switch_first_new [NPIPE];
+  bit           switch_went_back [NPIPE];
+
   function automatic void clear_path_sets();
     path_set_t empty;
     empty = decode_path_set(64'h0, 64'h0);
@@ -499,6 +524,9 @@ module alb_tb;
       average[i] = '0;
     levels_now = '0;
     levels_previous = '0;
+    disable_mask = '0;
+    disable_next = '0;
+    disable_moving = 1'b0;
   endfunction
 
   function automatic bit inner_pipe(int p);
@@ -545,10 +573,15 @@ module alb_tb;
     logic [15:0] stored_age;
     logic [15:0] candidates_valid;
     logic        shared;
+    logic [63:0] disabled_sure;
+    logic        two_way;
+    decision_t   alternative;
+    logic        alternative_shared;
+    logic        error_deferred;
   } pending_t;
 
-  // Decide one accepted header and update the model's flow table and counters
-  function automatic pending_t model_decide(int p, logic [95:0] header, longint edge_index);
+  // Decide one accepted header with a given mask and update the model's flow table and counters
+  function automatic pending_t decide_with_mask(int p, logic [95:0] header, longint edge_index, logic [63:0] disabled);
     pending_t     entry;
     path_set_t    set;
     logic [31:0]  crc;
@@ -573,11 +606,16 @@ module alb_tb;
     entry.shared = 1'b0;
     entry.stored_port = '0;
     entry.stored_age = '0;
+    entry.disabled_sure = disabled;
+    entry.two_way = 1'b0;
+    entry.alternative = '0;
+    entry.alternative_shared = 1'b0;
+    entry.error_deferred = 1'b0;
 
     crc = flow_crc(header_source(header), header_address(header));
     bucket = crc[8:0];
     tag = crc[17:9];
-    set = ps_set[p][header_group(header)];
+    set = without_disabled(ps_set[p][header_group(header)], disabled);
     for (int c = 0; c < candidate_count; c++)
       entry.candidates_valid[c] = set.candidates[c].valid;
     levels = inner_pipe(p) ? levels_now : levels_previous;
@@ -619,6 +657,62 @@ module alb_tb;
     flow[p][bucket].tag = tag;
     flow[p][bucket].stamp = now;
     return entry;
+  endfunction
+
+  // Decide with the mask in force, or with both masks while a write of it is in flight
+  function automatic pending_t model_decide(int p, logic [95:0] header, longint edge_index);
+    pending_t    entry;
+    pending_t    other;
+    logic [8:0]  bucket;
+    bucket_t     stored;
+    bucket_t     after_new;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] errors;
+    if (!disable_moving)
+      return decide_with_mask(p, header, edge_index, disable_mask);
+
+    bucket = header_bucket(header);
+    stored = flow[p][bucket];
+    corrected = count_corrected[p];
+    uncorrectable = count_uncorrectable[p];
+    errors = count_dec_err[p];
+    other = decide_with_mask(p, header, edge_index, disable_next);
+    after_new = flow[p][bucket];
+    flow[p][bucket] = stored;
+    count_corrected[p] = corrected;
+    count_uncorrectable[p] = uncorrectable;
+    count_dec_err[p] = errors;
+    entry = decide_with_mask(p, header, edge_index, disable_mask);
+
+    // The two masks must leave the bucket alike, or the model could not follow the pipe.
+    if (flow[p][bucket] != after_new)
+      fail($sformatf("pipe %0d: header %h accepted at edge %0d during a PORT_DISABLE write leaves bucket %0d in one of two states",
+                     p, header, edge_index, bucket));
+    entry.disabled_sure = disable_mask & disable_next;
+    entry.alternative = other.expected;
+    entry.alternative_shared = other.shared;
+    entry.two_way = other.expected != entry.expected;
+    if (!entry.two_way && other.shared != entry.shared)
+      fail($sformatf("pipe %0d: header %h: the two masks give one decision but different shared-bucket events", p, header));
+    if (entry.two_way && other.expected.error != entry.expected.error) begin
+      entry.error_deferred = 1'b1;
+      count_dec_err[p] = errors;
+    end
+    return entry;
+  endfunction
+
+  // Note which mask a header decided during a write used
+  function automatic void note_mask_used(int p, longint edge_index, bit used_new);
+    if (used_new) begin
+      if (switch_first_new[p] < 0 || edge_index < switch_first_new[p])
+        switch_first_new[p] = edge_index;
+    end else begin
+      if (switch_first_new[p] >= 0 && edge_index > switch_first_new[p])
+        switch_went_back[p] = 1'b1;
+      if (edge_index > switch_last_old[p])
+        switch_last_old[p] = edge_index;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -693,6 +787,7 @@ module alb_tb;
 
   log_entry_t decision_log [NPIPE][$];
   logic [95:0] last_decided_header [NPIPE];
+  logic [63:0] last_disabled_sure [NPIPE];
 
   occ_mode_t  occ_mode = OCC_STATIC;
   logic [CONG_WIDTH-1:0] occ_static = '0;
@@ -933,6 +1028,7 @@ module alb_tb;
           port = dec_port[6*p +: 6];
           group = dec_group[9*p +: 9];
           last_decision_edge[p] = clk_edge;
+          last_disabled_sure[p] = '0;
           if (!reset_sample && !fall_window) begin
             fail($sformatf("pipe %0d: dec_valid while rst_n is low", p));
           end else if (pending[p].size() == 0) begin
@@ -943,11 +1039,28 @@ module alb_tb;
             int       latency;
             entry = pending[p].pop_front();
             latency = int'(clk_edge - entry.edge_index);
+            last_disabled_sure[p] = entry.disabled_sure;
             if (fall_window)
               tolerated_after_fall++;
             if (latency > latency_max)
               latency_max = latency;
             decision_count[p]++;
+            if (entry.two_way) begin
+              bit used_new;
+              used_new = group == entry.alternative.group && decision_error[p] == entry.alternative.error &&
+                         port == entry.alternative.port;
+              if (!used_new && !(group == entry.expected.group && decision_error[p] == entry.expected.error &&
+                                 port == entry.expected.port))
+                $display("  model: during a PORT_DISABLE write, the new mask gives port %0d err %0d",
+                         entry.alternative.port, entry.alternative.error);
+              note_mask_used(p, entry.edge_index, used_new);
+              if (used_new) begin
+                entry.expected = entry.alternative;
+                entry.shared = entry.alternative_shared;
+              end
+              if (entry.error_deferred && entry.expected.error)
+                count_dec_err[p]++;
+            end
             if (entry.shared)
               shared_seen[p]++;
             if (clk_edge >= window_start && clk_edge < window_end)
@@ -989,11 +1102,13 @@ module alb_tb;
                                           error: decision_error[p]});
             last_decided_header[p] = entry.header;
           end
-          // every port given without dec_err belongs to the group's path set
-          if (!decision_error[p])
+          // every port given without dec_err belongs to the group's path set and is enabled
+          if (!decision_error[p]) begin
             `CHECK(ps_mask_allowed[p][group][port] || ps_set[p][group].port_mask[port],
                         $sformatf("pipe %0d: dec_port %0d is not a valid candidate of group %0d", p, port, group));
-          else
+            `CHECK(!last_disabled_sure[p][port],
+                   $sformatf("pipe %0d: dec_port %0d was disabled when the header was accepted", p, port));
+          end else
             `CHECK(port == 6'd0, $sformatf("pipe %0d: dec_port %0d given with dec_err", p, port));
         end else begin
           `CHECK(dec_port[6*p +: 6] == '0 && dec_group[9*p +: 9] == '0 && !decision_error[p],
@@ -1168,6 +1283,19 @@ module alb_tb;
       shared_issue_seen[request.id] = shared_seen[shared_read_pipe(request)];
     if (!request.write || request.trans != 2'b10 || request.size != 3'd2 || request.addr[1:0] != 2'b00)
       return;
+    if (request.addr == REG_PORT_DISABLE_LO || request.addr == REG_PORT_DISABLE_HI) begin
+      disable_next = (request.addr == REG_PORT_DISABLE_LO) ? {disable_mask[63:32], request.wdata} :
+                                                            {request.wdata, disable_mask[31:0]};
+      disable_moving = 1'b1;
+      disable_issue_edge = clk_edge;
+      disable_complete_edge = -1;
+      for (int p = 0; p < pipe_count; p++) begin
+        switch_last_old[p] = -1;
+        switch_first_new[p] = -1;
+        switch_went_back[p] = 1'b0;
+      end
+      return;
+    end
     if (!pipe_register(request.addr, first, last, offset))
       return;
     for (int p = first; p <= last; p++) begin
@@ -1210,6 +1338,15 @@ module alb_tb;
       return;
     if (request.addr == REG_CONG_CTRL && response == RESP_OKAY)
       cong_ctrl = request.wdata & 32'h00FF_0707;
+    if (request.addr == REG_PORT_DISABLE_LO || request.addr == REG_PORT_DISABLE_HI) begin
+      if (response == RESP_ABANDONED)
+        fail("a PORT_DISABLE write was abandoned, which the bench model cannot follow");
+      else if (response == RESP_OKAY)
+        disable_mask = disable_next;
+      disable_moving = 1'b0;
+      disable_complete_edge = clk_edge;
+      return;
+    end
     if (!pipe_register(request.addr, first, last, offset))
       return;
     for (int p = first; p <= last; p++) begin
@@ -2053,6 +2190,7 @@ module alb_tb;
   // table as the core reset does, and it writes its own bounds before that flush so that the
   // flush's wait is the new bound and not the last case's.
   task automatic run_case(string name, bit first);
+    string        folder;
     string        base;
     logic [511:0] words [$];
     bit           ok;
@@ -2062,7 +2200,11 @@ module alb_tb;
     int           index;
     bit           ended;
 
-    base = {"tests/cases/", name};
+    // Take the case files from the folder that +case_dir= names, so that a run on a patched copy
+    // of the sources reads that copy's expected decisions and not the release's.
+    if (!$value$plusargs("case_dir=%s", folder))
+      folder = "tests/cases";
+    base = {folder, "/", name};
     progress($sformatf("case %s", name));
     if (first) begin
       junk_offers = 1'b1;
@@ -3515,6 +3657,8 @@ module alb_tb;
   task automatic write_all_registers();
     registers.delete();
     registers.push_back('{addr: REG_CONG_CTRL, written: 32'h00A5_0305 ^ 32'($urandom_range(0, 7)), reset_value: 32'h00FF_0002});
+    registers.push_back('{addr: REG_PORT_DISABLE_LO, written: $urandom | 32'h1, reset_value: 32'h0});
+    registers.push_back('{addr: REG_PORT_DISABLE_HI, written: $urandom | 32'h8000_0000, reset_value: 32'h0});
     for (int p = 0; p < pipe_count; p++) begin
       registers.push_back('{addr: pipe_reg(p, OFF_PIPE_CTRL), written: 32'h1, reset_value: 32'h0});
       registers.push_back('{addr: pipe_reg(p, OFF_SKEW_BOUND), written: 32'h1230 + 32'(p), reset_value: 32'h800});
@@ -3563,7 +3707,7 @@ module alb_tb;
     reg_expect_error(1'b0, pipe_reg(-1, OFF_SKEW_BOUND), 32'h0, "read of the broadcast block");
     reg_expect_error(1'b1, pipe_reg(-1, OFF_PIPE_STATUS), 32'h0, "broadcast write to PIPE_STATUS");
     reg_expect_error(1'b0, 16'h0008, 32'h0, "read of an unmapped AHB register");
-    reg_expect_error(1'b0, 16'h1018, 32'h0, "read of an unmapped core register");
+    reg_expect_error(1'b0, 16'h1020, 32'h0, "read of an unmapped core register");
     reg_expect_error(1'b1, 16'h2000, 32'h5, "write to an unmapped address");
     reg_expect_error(1'b1, BCAST_BASE + 16'h40, 32'h5, "write beyond the broadcast block");
     reg_expect_error(1'b0, pipe_reg(1, OFF_SKEW_BOUND) + 16'h2, 32'h0, "unaligned read");
@@ -4229,6 +4373,704 @@ module alb_tb;
                        SHARED_MAX, reads));
   endtask
 
+  // 14. Port-disable mask
+
+  localparam int DISABLE_BOUND = 64;
+  localparam int DISABLE_SLOW = DISABLE_BOUND - 4;
+
+  // busy bucket on a disabled port: stored, fallback and least-loaded candidates
+  localparam int STORED_PORT = 37;
+  localparam int FALLBACK_PORT = 38;
+  localparam int LEAST_PORT = 39;
+  localparam int STORED_GROUP = 440;
+
+  // bystander flows on a port that is never disabled
+  localparam int BYSTANDER_PORT = 20;
+  localparam int BYSTANDER_GROUP = 441;
+
+  // address on a fallback past a disabled candidate
+  localparam int KEEPER_PORT = 25;
+  localparam int KEEPER_GROUP = 442;
+  localparam int SKIPPED_PORT = 5;
+  localparam int NEXT_PORT = 6;
+  localparam int SPARE_PORT = 7;
+  localparam int SKIPPING_GROUP = 443;
+
+  // flows beside them on odd pipes: an unordered one on the stored port, an ordered one
+  // kept on the skipped port
+  localparam int MIDDLE_PORT = 42;
+  localparam int UNORDERED_STORED_GROUP = 451;
+  localparam int KEPT_SKIPPED_GROUP = 452;
+
+  // unordered choice
+  localparam int UNORDERED_FIRST = 12;
+  localparam int UNORDERED_SECOND = 50;
+  localparam int UNORDERED_THIRD = 51;
+  localparam int UNORDERED_GROUP = 444;
+
+  // Write one word of the mask so that a port is disabled or enabled, from the model's mask
+  task automatic set_port_disabled(int port, bit disabled);
+    logic [63:0] mask;
+    mask = disable_mask;
+    mask[port] = disabled;
+    if (port < 32)
+      reg_write(REG_PORT_DISABLE_LO, mask[31:0]);
+    else
+      reg_write(REG_PORT_DISABLE_HI, mask[63:32]);
+  endtask
+
+  // The last mask write took effect at core edge w. A header accepted at edge n uses the new
+  // mask from n = w - 1 in slices 1 and 2 and from n = w in slices 0 and 3, and the write
+  // completes after edge w + 1. With exact set, every even pipe must have offered a header at
+  // each edge, so that its last header with the old mask and its first with the new pin w.
+  task automatic check_mask_edge(string what, bit exact);
+    longint lower;
+    longint upper;
+    int     waited;
+    waited = 0;
+    while (disable_moving) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("%s: PORT_DISABLE write still in flight", what));
+        return;
+      end
+    end
+    wait_clk(LATENCY + 4);
+    lower = disable_issue_edge + 1;
+    upper = disable_complete_edge - 1;
+    for (int p = 0; p < pipe_count; p++) begin
+      int shift;
+      shift = inner_pipe(p) ? 1 : 0;
+      `CHECK(!switch_went_back[p], $sformatf("pipe %0d: %s: a header used the old mask after one that used the new", p, what));
+      if (switch_first_new[p] >= 0 && switch_first_new[p] + shift < upper)
+        upper = switch_first_new[p] + shift;
+      if (switch_last_old[p] >= 0 && switch_last_old[p] + shift + 1 > lower)
+        lower = switch_last_old[p] + shift + 1;
+      if (exact && p % 2 == 0)
+        `CHECK(switch_first_new[p] >= 0 && switch_last_old[p] >= 0 && switch_first_new[p] == switch_last_old[p] + 1,
+               $sformatf("pipe %0d: %s: last header with the old mask at edge %0d, first with the new at %0d, not consecutive",
+                         p, what, switch_last_old[p], switch_first_new[p]));
+    end
+    `CHECK(lower <= upper, $sformatf("%s: the pipes used the new mask at edges that fit no write edge (from %0d to %0d, write from edge %0d to %0d)",
+                                     what, lower, upper, disable_issue_edge, disable_complete_edge));
+    if (exact)
+      `CHECK(lower == upper, $sformatf("%s: the write edge lies between %0d and %0d", what, lower, upper));
+    if (lower == upper)
+      progress($sformatf("%s: mask taken at edge %0d, first used by headers accepted at edge %0d in slices 1 and 2 and %0d in slices 0 and 3, write completed at edge %0d",
+                         what, lower, lower - 1, lower, disable_complete_edge));
+  endtask
+
+  // Flows that each pipe offers in turn, one header a cycle, while the flag is set. Each
+  // header keeps its flow's kind, ordered (classes 0 to 7) or unordered (8 to 15).
+  logic [95:0] round_flows [NPIPE][$];
+  int          round_next [NPIPE];
+  bit          round_feed = 1'b0;
+
+  task automatic round_feeder();
+    while (round_feed) begin
+      for (int p = 0; p < pipe_count; p++) begin
+        while (offers[p].size() < 4) begin
+          logic [95:0] flow;
+          flow = round_flows[p][round_next[p] % round_flows[p].size()];
+          round_next[p]++;
+          push_offer(p, again(flow, (header_class(flow) & 4'h8) + random_range(0, 7)), 1);
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Pipes 5 and 7 start with their second flow, so that the two odd pipes of each kind of
+  // slice offer the first flow at edges of both parities.
+  task automatic start_round();
+    for (int p = 0; p < pipe_count; p++)
+      round_next[p] = (p == 5 || p == 7) ? 1 : 0;
+    log_decisions = 1'b1;
+    round_feed = 1'b1;
+    fork
+      round_feeder();
+    join_none
+    traffic(1'b1);
+  endtask
+
+  task automatic stop_round();
+    round_feed = 1'b0;
+    wait_clk(2);
+    wait_drained();
+    log_decisions = 1'b0;
+  endtask
+
+  // Ports that one flow's decisions took, one entry a run of equal ports
+  function automatic void check_port_runs(int p, logic [95:0] flow, int wanted [$], string what);
+    int    runs [$];
+    string seen;
+    bit    same;
+    foreach (decision_log[p][i]) begin
+      if (header_source(decision_log[p][i].header) != header_source(flow) ||
+          header_address(decision_log[p][i].header) != header_address(flow))
+        continue;
+      if (decision_log[p][i].error)
+        runs.push_back(-1);
+      else if (runs.size() == 0 || runs[runs.size() - 1] != int'(decision_log[p][i].port))
+        runs.push_back(int'(decision_log[p][i].port));
+    end
+    seen = "";
+    foreach (runs[i])
+      seen = {seen, $sformatf(" %0d", runs[i])};
+    same = runs.size() == wanted.size();
+    foreach (wanted[i])
+      if (same && runs[i] != wanted[i])
+        same = 1'b0;
+    `CHECK(same, $sformatf("pipe %0d: %s: the flow took ports%s", p, what, seen));
+  endfunction
+
+  function automatic logic [95:0] header_apart(int group, logic [95:0] other);
+    logic [95:0] header;
+    do
+      header = random_header(group, 0);
+    while (header_bucket(header) == header_bucket(other));
+    return header;
+  endfunction
+
+  function automatic void exempt_from_order(int p, logic [95:0] header);
+    order_exempt[{4'(p), header_source(header), header_address(header)}] = 1'b1;
+  endfunction
+
+  // A busy bucket whose stored port is disabled takes the fallback and keeps its port. Even
+  // pipes offer that flow every cycle. Odd pipes alternate an unordered flow whose least-loaded
+  // candidate is the same port with a bystander flow, so one write is seen through the
+  // membership test, the fallback and the least-loaded choice.
+  task automatic stored_port_round(bit procedure);
+    string       what;
+    int          tag_low;
+    logic [95:0] flow [NPIPE];
+    logic [95:0] bystander [NPIPE];
+    logic [CONG_WIDTH-1:0] occupancy;
+
+    what = procedure ? "stored port enabled under HOLD" : "stored port enabled in traffic";
+    occupancy = '1;
+    occupancy[8*STORED_PORT +: 8] = 8'd10;
+    occupancy[8*FALLBACK_PORT +: 8] = 8'd100;
+    occupancy[8*LEAST_PORT +: 8] = 8'd50;
+    occupancy[8*BYSTANDER_PORT +: 8] = 8'd5;
+    occupancy[8*MIDDLE_PORT +: 8] = 8'd200;
+    occ_static = occupancy;
+    tag_low = random_range(0, 15);
+    load_group(-1, STORED_GROUP, (128'(8'h80 | 8'(STORED_PORT)) << (8 * tag_low)) |
+                                 (128'(8'h80 | 8'(FALLBACK_PORT)) << (8 * ((tag_low + 1) % 16))) |
+                                 (128'(8'h80 | 8'(LEAST_PORT)) << (8 * ((tag_low + 2) % 16))));
+    wait_commits_applied();
+    wait_clk(DISABLE_BOUND + 10);
+
+    for (int p = 0; p < pipe_count; p++) begin
+      flow[p] = (p % 2) ? random_header(UNORDERED_STORED_GROUP, 8) : header_with_tag(STORED_GROUP, 0, tag_low);
+      bystander[p] = header_apart(BYSTANDER_GROUP, flow[p]);
+      round_flows[p].delete();
+      round_flows[p].push_back(flow[p]);
+      if (p % 2)
+        round_flows[p].push_back(bystander[p]);
+      if (!procedure)
+        exempt_from_order(p, flow[p]);
+    end
+    start_round();
+
+    // the flows settle on their ports, then another port becomes least loaded
+    wait_clk(40);
+    occupancy[8*STORED_PORT +: 8] = 8'd120;
+    occupancy[8*LEAST_PORT +: 8] = 8'd3;
+    occ_static = occupancy;
+    wait_clk(40);
+
+    set_port_disabled(STORED_PORT, 1'b1);
+    check_mask_edge({what, ", disable"}, 1'b1);
+    wait_clk(40);
+    if (procedure) begin
+      reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h1);
+      for (int p = 0; p < pipe_count; p++)
+        poll_status(p, 2, 1'b1, 400, "QUIET before the enable");
+      set_port_disabled(STORED_PORT, 1'b0);
+      check_mask_edge({what, ", enable"}, 1'b0);
+      reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h0);
+    end else begin
+      set_port_disabled(STORED_PORT, 1'b0);
+      check_mask_edge({what, ", enable"}, 1'b1);
+    end
+    wait_clk(40);
+    stop_round();
+
+    // Without the procedure the bucket returns to its stored port; with it every bucket is idle
+    // and the flow takes the least-loaded candidate.
+    for (int p = 0; p < pipe_count; p++) begin
+      if (p % 2) begin
+        check_port_runs(p, flow[p], '{STORED_PORT, MIDDLE_PORT, STORED_PORT}, {what, ", unordered"});
+        check_port_runs(p, bystander[p], '{BYSTANDER_PORT}, {what, ", bystander"});
+      end else begin
+        check_port_runs(p, flow[p], '{STORED_PORT, FALLBACK_PORT, procedure ? LEAST_PORT : STORED_PORT}, what);
+      end
+      decision_log[p].delete();
+    end
+    progress($sformatf("%s: done, %0d arrivals checked in order so far", what, order_checked));
+  endtask
+
+  // Two addresses of different groups in one bucket. The keeper sets the bucket's port, which
+  // the other group lacks, so the other address takes its fallback from tag[3:0]: the skipped
+  // port, then the next candidate while that port is disabled. Odd pipes alternate a flow kept
+  // on the skipped port, whose fallback starts at that port, with a bystander flow.
+  task automatic skipped_candidate_round(bit procedure);
+    string       what;
+    int          tag_low;
+    int          kept_tag_low;
+    logic [95:0] keeper [NPIPE];
+    logic [95:0] skipper [NPIPE];
+    logic [95:0] bystander [NPIPE];
+    logic [CONG_WIDTH-1:0] occupancy;
+
+    what = procedure ? "skipped candidate enabled under HOLD" : "skipped candidate enabled in traffic";
+    occupancy = '1;
+    occupancy[8*SKIPPED_PORT +: 8] = 8'd100;
+    occupancy[8*NEXT_PORT +: 8] = 8'd90;
+    occupancy[8*SPARE_PORT +: 8] = 8'd3;
+    occupancy[8*KEEPER_PORT +: 8] = 8'd40;
+    occupancy[8*BYSTANDER_PORT +: 8] = 8'd5;
+    occupancy[8*MIDDLE_PORT +: 8] = 8'd200;
+    occ_static = occupancy;
+    tag_low = random_range(0, 15);
+    load_group(-1, SKIPPING_GROUP, (128'(8'h80 | 8'(SKIPPED_PORT)) << (8 * tag_low)) |
+                                   (128'(8'h80 | 8'(NEXT_PORT)) << (8 * ((tag_low + 1) % 16))) |
+                                   (128'(8'h80 | 8'(SPARE_PORT)) << (8 * ((tag_low + 2) % 16))));
+    kept_tag_low = random_range(0, 15);
+    load_group(-1, KEPT_SKIPPED_GROUP, (128'(8'h80 | 8'(SKIPPED_PORT)) << (8 * kept_tag_low)) |
+                                       (128'(8'h80 | 8'(MIDDLE_PORT)) << (8 * ((kept_tag_low + 1) % 16))));
+    wait_commits_applied();
+    wait_clk(DISABLE_BOUND + 10);
+
+    for (int p = 0; p < pipe_count; p++) begin
+      if (p % 2) begin
+        keeper[p] = header_with_tag(KEPT_SKIPPED_GROUP, 0, kept_tag_low);
+        skipper[p] = keeper[p];
+      end else begin
+        keeper[p] = random_header(KEEPER_GROUP, 0);
+        do
+          skipper[p] = move_to_bucket(random_header(SKIPPING_GROUP, 0), int'(header_bucket(keeper[p])));
+        while (header_tag(skipper[p])[3:0] != 4'(tag_low));
+        push_offer(p, keeper[p], 1);
+      end
+      bystander[p] = header_apart(BYSTANDER_GROUP, keeper[p]);
+      round_flows[p].delete();
+      round_flows[p].push_back(skipper[p]);
+      if (p % 2)
+        round_flows[p].push_back(bystander[p]);
+      if (!procedure)
+        exempt_from_order(p, skipper[p]);
+    end
+    start_round();
+    wait_clk(40);
+
+    set_port_disabled(SKIPPED_PORT, 1'b1);
+    check_mask_edge({what, ", disable"}, 1'b1);
+    wait_clk(40);
+    if (procedure) begin
+      reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h1);
+      for (int p = 0; p < pipe_count; p++)
+        poll_status(p, 2, 1'b1, 400, "QUIET before the enable");
+      set_port_disabled(SKIPPED_PORT, 1'b0);
+      check_mask_edge({what, ", enable"}, 1'b0);
+      reg_write(pipe_reg(-1, OFF_PIPE_CTRL), 32'h0);
+    end else begin
+      set_port_disabled(SKIPPED_PORT, 1'b0);
+      check_mask_edge({what, ", enable"}, 1'b1);
+    end
+    wait_clk(40);
+    stop_round();
+
+    // Without the procedure the address moves back to the enabled candidate although the
+    // bucket still holds the keeper's port; with it the bucket is idle and takes the least loaded.
+    for (int p = 0; p < pipe_count; p++) begin
+      if (p % 2) begin
+        check_port_runs(p, skipper[p], '{SKIPPED_PORT, MIDDLE_PORT, SKIPPED_PORT}, {what, ", kept flow"});
+        check_port_runs(p, bystander[p], '{BYSTANDER_PORT}, {what, ", bystander"});
+      end else begin
+        check_port_runs(p, keeper[p], '{KEEPER_PORT}, {what, ", keeper"});
+        check_port_runs(p, skipper[p], '{SKIPPED_PORT, NEXT_PORT, procedure ? SPARE_PORT : SKIPPED_PORT}, what);
+      end
+      decision_log[p].delete();
+    end
+    progress($sformatf("%s: done, %0d arrivals checked in order so far", what, order_checked));
+  endtask
+
+  // Unordered headers take the least-loaded enabled candidate as ports go down and come back
+  task automatic unordered_round();
+    logic [95:0] flow [NPIPE];
+    logic [CONG_WIDTH-1:0] occupancy;
+    occupancy = '1;
+    occupancy[8*UNORDERED_FIRST +: 8] = 8'd2;
+    occupancy[8*UNORDERED_SECOND +: 8] = 8'd30;
+    occupancy[8*UNORDERED_THIRD +: 8] = 8'd60;
+    occupancy[8*BYSTANDER_PORT +: 8] = 8'd5;
+    occ_static = occupancy;
+    load_group(-1, UNORDERED_GROUP, {8'h80 | 8'(UNORDERED_SECOND), 8'h80 | 8'(BYSTANDER_PORT + 1), 40'h0,
+                                     8'h80 | 8'(UNORDERED_FIRST), 16'h0, 8'h80 | 8'(UNORDERED_THIRD), 40'h0});
+    wait_commits_applied();
+    wait_clk(20);
+    for (int p = 0; p < pipe_count; p++) begin
+      flow[p] = random_header(UNORDERED_GROUP, 8);
+      round_flows[p].delete();
+      round_flows[p].push_back(flow[p]);
+    end
+    start_round();
+    wait_clk(40);
+    set_port_disabled(UNORDERED_FIRST, 1'b1);
+    check_mask_edge("unordered, first port disabled", 1'b1);
+    wait_clk(20);
+    set_port_disabled(UNORDERED_SECOND, 1'b1);
+    check_mask_edge("unordered, second port disabled", 1'b1);
+    wait_clk(20);
+    set_port_disabled(UNORDERED_SECOND, 1'b0);
+    check_mask_edge("unordered, second port enabled", 1'b1);
+    wait_clk(20);
+    set_port_disabled(UNORDERED_FIRST, 1'b0);
+    check_mask_edge("unordered, first port enabled", 1'b1);
+    wait_clk(20);
+    stop_round();
+    for (int p = 0; p < pipe_count; p++) begin
+      check_port_runs(p, flow[p], '{UNORDERED_FIRST, UNORDERED_SECOND, UNORDERED_THIRD, UNORDERED_SECOND,
+                                    UNORDERED_FIRST}, "unordered");
+      decision_log[p].delete();
+    end
+    progress("unordered headers took the least-loaded enabled candidate");
+  endtask
+
+  // A group whose valid candidates are all disabled gives dec_err and leaves the bucket alone
+  task automatic all_candidates_disabled();
+    localparam int PORT_P = 44;
+    localparam int PORT_F = 45;
+    localparam int GROUP = 445;
+    localparam int DISABLED_GROUP = 446;
+    longint      start;
+    logic [95:0] a;
+    logic [95:0] e;
+    load_group(-1, GROUP, {112'h0, 8'h80 | 8'(PORT_F), 8'h80 | 8'(PORT_P)});
+    // valid candidates on ports 46 and 47, and one not valid on an enabled port
+    load_group(-1, DISABLED_GROUP, {8'h80 | 8'd46, 72'h0, 8'h00 | 8'(PORT_P), 8'h80 | 8'd47, 32'h0});
+    set_port_disabled(46, 1'b1);
+    set_port_disabled(47, 1'b1);
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'h8);
+    wait_commits_applied();
+    for (int p = 0; p < pipe_count; p++) begin
+      occ_static = occupancy_favouring(PORT_P, PORT_F);
+      wait_clk(40);
+      a = random_header(GROUP, 0);
+      e = header_in_bucket(DISABLED_GROUP, 1, int'(header_bucket(a)));
+      push_offer(p, a, 1);
+      push_offer(p, e, 5);
+      push_offer(p, same_flow(a, GROUP, 0), 7);
+      push_offer(p, random_header(DISABLED_GROUP, 12), 2);
+      start = clk_edge + 8;
+      directed_run(p, start, start + 1, occupancy_favouring(PORT_F, PORT_P));
+      expect_logged(p, 0, start, PORT_P, "all candidates disabled, first header");
+      `CHECK(decision_log[p].size() > 3 && decision_log[p][1].error && decision_log[p][3].error,
+             $sformatf("pipe %0d: a group with every valid candidate disabled gave no dec_err", p));
+      expect_logged(p, 2, start + 12, PORT_F, "all candidates disabled, header 12 cycles after the first");
+      decision_log[p].delete();
+    end
+    occ_switch_edge = -1;
+    set_port_disabled(46, 1'b0);
+    set_port_disabled(47, 1'b0);
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'(DISABLE_BOUND));
+    check_pipe_counters("all candidates disabled");
+    progress("a group with every valid candidate disabled gave dec_err and wrote no bucket");
+  endtask
+
+  // Saturated levels: an enabled port stops at 0xFE under a QUANT_MAX of 0xFF, below a
+  // disabled port's 0xFF, and ports at 0xFE and 0xFF tie
+  task automatic saturated_levels();
+    localparam int DISABLED_PORT = 30;
+    localparam int SATURATED_PORT = 31;
+    localparam int NEAR_PORT = 32;
+    localparam int FULL_PORT = 33;
+    localparam int GROUP_DISABLED = 447;
+    localparam int GROUP_TIE = 448;
+    logic [CONG_WIDTH-1:0] occupancy;
+    int          seen_near;
+    int          seen_full;
+    int          index_a;
+    int          index_b;
+
+    reg_check(REG_CONG_CTRL, 32'h00FF_0000, "CONG_CTRL with QUANT_MAX 0xFF");
+    occupancy = '1;
+    occupancy[8*DISABLED_PORT +: 8] = 8'h00;
+    occupancy[8*NEAR_PORT +: 8] = 8'hFE;
+    occ_static = occupancy;
+    index_a = random_range(0, 15);
+    index_b = (index_a + random_range(1, 15)) % 16;
+    load_group(-1, GROUP_DISABLED, (128'(8'h80 | 8'(DISABLED_PORT)) << (8 * index_a)) |
+                                   (128'(8'h80 | 8'(SATURATED_PORT)) << (8 * index_b)));
+    load_group(-1, GROUP_TIE, (128'(8'h80 | 8'(NEAR_PORT)) << (8 * index_a)) |
+                              (128'(8'h80 | 8'(FULL_PORT)) << (8 * index_b)));
+    set_port_disabled(DISABLED_PORT, 1'b1);
+    wait_commits_applied();
+    wait_clk(20);
+    log_decisions = 1'b1;
+    for (int tag = 0; tag < candidate_count; tag++)
+      for (int group = 0; group < 2 + unroll_guard; group++)
+        for (int ordered = 0; ordered < 2 + unroll_guard; ordered++) begin
+          int p;
+          p = (tag + 2 * group + ordered) % NPIPE;
+          push_offer(p, header_with_tag(group ? GROUP_TIE : GROUP_DISABLED, ordered ? 0 : 8, tag), 1);
+        end
+    traffic(1'b1);
+    wait_drained();
+    log_decisions = 1'b0;
+    seen_near = 0;
+    seen_full = 0;
+    for (int p = 0; p < pipe_count; p++) begin
+      foreach (decision_log[p][i]) begin
+        if (header_group(decision_log[p][i].header) == 9'(GROUP_DISABLED))
+          `CHECK(!decision_log[p][i].error && decision_log[p][i].port == 6'(SATURATED_PORT),
+                 $sformatf("pipe %0d: saturated enabled port against a disabled one: port %0d err %0d", p,
+                           decision_log[p][i].port, decision_log[p][i].error));
+        if (header_group(decision_log[p][i].header) == 9'(GROUP_TIE)) begin
+          seen_near += decision_log[p][i].port == 6'(NEAR_PORT);
+          seen_full += decision_log[p][i].port == 6'(FULL_PORT);
+        end
+      end
+      decision_log[p].delete();
+    end
+    `CHECK(seen_near > 0 && seen_full > 0 && seen_near + seen_full == 2 * candidate_count,
+           $sformatf("ports at 0xFE and 0xFF: %0d and %0d decisions, a tie gives both", seen_near, seen_full));
+    set_port_disabled(DISABLED_PORT, 1'b0);
+    progress($sformatf("saturated levels: enabled port chosen over the disabled one, %0d and %0d decisions in the tie",
+                       seen_near, seen_full));
+  endtask
+
+  // Write only the words of the port-disable mask that change
+  task automatic write_disable_mask(logic [63:0] mask);
+    if (mask[31:0] != disable_mask[31:0])
+      reg_write(REG_PORT_DISABLE_LO, mask[31:0]);
+    if (mask[63:32] != disable_mask[63:32])
+      reg_write(REG_PORT_DISABLE_HI, mask[63:32]);
+  endtask
+
+  // Every port disabled alone, in every pipe. Group WALK_GROUP_BASE + port holds that port as its
+  // only valid candidate, at candidate port % 16, so the level of a disabled port (0xFF) cannot
+  // keep it out of the choice and only the pipe's own disabled vector gives dec_err. Each step
+  // disables one port, then every pipe decides a header of that port's group and one of the
+  // group of the port enabled again in the same step.
+  localparam int WALK_GROUP_BASE = 256;
+
+  task automatic single_port_walk();
+    logic [31:0] staged [4];
+    logic [31:0] wanted;
+    int          slot;
+    int          port;
+    int          seen [NUM_EGRESS];
+    int          errors;
+    int          chosen;
+
+    // load one group per port, staging only the words that change
+    for (int i = 0; i < word_count; i++) begin
+      staged[i] = '0;
+      reg_write(pipe_reg(-1, OFF_PS_DATA0 + 8'(4 * i)), 32'h0);
+    end
+    for (int e = 0; e < egress_count; e++) begin
+      slot = e % 16;
+      for (int i = 0; i < word_count; i++) begin
+        wanted = (i == slot / 4) ? 32'(8'h80 | 8'(e)) << (8 * (slot % 4)) : 32'h0;
+        if (staged[i] != wanted) begin
+          reg_write(pipe_reg(-1, OFF_PS_DATA0 + 8'(4 * i)), wanted);
+          staged[i] = wanted;
+        end
+      end
+      reg_write(pipe_reg(-1, OFF_PS_COMMIT), 32'(WALK_GROUP_BASE + e));
+    end
+    wait_commits_applied();
+
+    // walk the disabled port from 0 to 63, then enable all
+    log_decisions = 1'b1;
+    for (int e = 0; e <= egress_count; e++) begin
+      write_disable_mask((e < egress_count) ? 64'(1) << e : 64'h0);
+      for (int p = 0; p < pipe_count; p++) begin
+        if (e < egress_count)
+          push_offer(p, random_header(WALK_GROUP_BASE + e, random_range(0, 15)), 1);
+        if (e > 0)
+          push_offer(p, random_header(WALK_GROUP_BASE + e - 1, random_range(0, 15)), 1);
+      end
+      traffic(1'b1);
+      wait_drained();
+    end
+    log_decisions = 1'b0;
+
+    // first header of each group while its port was disabled, second once enabled again
+    errors = 0;
+    chosen = 0;
+    for (int p = 0; p < pipe_count; p++) begin
+      for (int e = 0; e < egress_count; e++)
+        seen[e] = 0;
+      foreach (decision_log[p][i]) begin
+        port = int'(header_group(decision_log[p][i].header)) - WALK_GROUP_BASE;
+        if (port < 0 || port >= egress_count) begin
+          fail($sformatf("pipe %0d: port walk: decision for group %0d, outside the walk's groups", p,
+                         header_group(decision_log[p][i].header)));
+          continue;
+        end
+        if (seen[port] == 0)
+          `CHECK(decision_log[p][i].error && decision_log[p][i].port == 6'd0,
+                 $sformatf("pipe %0d: port %0d disabled alone, its group's header decided port %0d err %0d, not dec_err",
+                           p, port, decision_log[p][i].port, decision_log[p][i].error));
+        else
+          `CHECK(!decision_log[p][i].error && decision_log[p][i].port == 6'(port),
+                 $sformatf("pipe %0d: port %0d enabled again, its group's header decided port %0d err %0d",
+                           p, port, decision_log[p][i].port, decision_log[p][i].error));
+        errors += decision_log[p][i].error;
+        chosen += !decision_log[p][i].error && decision_log[p][i].port == 6'(port);
+        seen[port]++;
+      end
+      for (int e = 0; e < egress_count; e++)
+        `CHECK(seen[e] == 2, $sformatf("pipe %0d: port walk: %0d decisions for port %0d's group, not 2", p, seen[e], e));
+      decision_log[p].delete();
+    end
+    check_pipe_counters("port walk");
+    progress($sformatf("every port disabled alone in every pipe: %0d headers gave dec_err, %0d took the port once enabled again",
+                       errors, chosen));
+  endtask
+
+  // Core reset in traffic with ports disabled: the mask reads 0 after it, core registers give
+  // ERROR while the core initializes, and the mask written before the path sets keeps the
+  // port out of every decision once hdr_ready rises again
+  task automatic disable_across_core_reset();
+    localparam int DOWN_PORT = 9;
+    localparam int UP_PORT = 10;
+    localparam int HIGH_PORT = 60;
+    localparam int GROUP = 450;
+    logic [CONG_WIDTH-1:0] occupancy;
+    logic [127:0] set;
+    logic [31:0]  status;
+    int           polls;
+    int           on_up;
+
+    occupancy = '1;
+    occupancy[8*DOWN_PORT +: 8] = 8'd1;
+    occupancy[8*UP_PORT +: 8] = 8'd100;
+    occupancy[8*HIGH_PORT +: 8] = 8'd2;
+    occ_static = occupancy;
+    set = {8'h80 | 8'(HIGH_PORT), 104'h0, 8'h80 | 8'(UP_PORT), 8'h80 | 8'(DOWN_PORT)};
+    load_group(-1, GROUP, set);
+    set_port_disabled(DOWN_PORT, 1'b1);
+    set_port_disabled(HIGH_PORT, 1'b1);
+    reg_check(REG_PORT_DISABLE_LO, 32'h1 << DOWN_PORT, "PORT_DISABLE_LO before the core reset");
+    reg_check(REG_PORT_DISABLE_HI, 32'h1 << (HIGH_PORT - 32), "PORT_DISABLE_HI before the core reset");
+    wait_commits_applied();
+    loaded_groups.delete();
+    loaded_groups.push_back(GROUP);
+    feeder_unloaded_percent = 0;
+    feeder_gap_max = 1;
+    feeder_on = 1'b1;
+    fork
+      feeder();
+    join_none
+    traffic(1'b1);
+    wait_clk(100);
+
+    core_reset(16);
+
+    // Core registers answer ERROR while the core initializes, and such a write has no effect.
+    polls = 0;
+    do begin
+      reg_read(REG_PORT_STATUS, status);
+      polls++;
+    end while (status[1:0] != 2'b10 && polls < 200);
+    `CHECK(status[1:0] == 2'b10, $sformatf("PORT_STATUS %h: initialization after the core reset not seen", status));
+    reg_expect_error(1'b0, REG_PORT_DISABLE_LO, 32'h0, "PORT_DISABLE_LO read during initialization");
+    reg_expect_error(1'b1, REG_PORT_DISABLE_HI, 32'hFFFF_FFFF, "PORT_DISABLE_HI write during initialization");
+    wait_core_up();
+    occ_force_zero = 1'b0;
+    reg_check(REG_PORT_DISABLE_LO, 32'h0, "PORT_DISABLE_LO after the core reset");
+    reg_check(REG_PORT_DISABLE_HI, 32'h0, "PORT_DISABLE_HI after the core reset");
+
+    // mask first, then the path sets
+    set_port_disabled(DOWN_PORT, 1'b1);
+    set_port_disabled(HIGH_PORT, 1'b1);
+    reg_check(REG_PORT_DISABLE_LO, 32'h1 << DOWN_PORT, "PORT_DISABLE_LO written after the core reset");
+    reg_check(REG_PORT_DISABLE_HI, 32'h1 << (HIGH_PORT - 32), "PORT_DISABLE_HI written after the core reset");
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'(DISABLE_BOUND));
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'h00FF);
+    load_group(-1, GROUP, set);
+    wait_commits_applied();
+    log_decisions = 1'b1;
+    wait_running();
+    wait_clk(300);
+    feeder_on = 1'b0;
+    wait_clk(2);
+    wait_drained();
+    log_decisions = 1'b0;
+    on_up = 0;
+    for (int p = 0; p < pipe_count; p++) begin
+      foreach (decision_log[p][i]) begin
+        `CHECK(!decision_log[p][i].error && decision_log[p][i].port == 6'(UP_PORT),
+               $sformatf("pipe %0d: after the core reset a header left on port %0d err %0d, not %0d", p,
+                         decision_log[p][i].port, decision_log[p][i].error, UP_PORT));
+        on_up++;
+      end
+      decision_log[p].delete();
+    end
+    `CHECK(on_up >= NPIPE * 250, $sformatf("only %0d decisions after the core reset", on_up));
+    progress($sformatf("after the core reset: mask cleared, written again before the path sets, %0d decisions on port %0d",
+                       on_up, UP_PORT));
+  endtask
+
+  task automatic test_port_disable();
+    logic [31:0] patterns [4];
+
+    power_up();
+
+    // read-back of both words
+    reg_check(REG_PORT_DISABLE_LO, 32'h0, "PORT_DISABLE_LO after power-up");
+    reg_check(REG_PORT_DISABLE_HI, 32'h0, "PORT_DISABLE_HI after power-up");
+    patterns = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h1 << random_range(0, 31), $urandom};
+    foreach (patterns[i]) begin
+      reg_write(REG_PORT_DISABLE_LO, patterns[i]);
+      reg_write(REG_PORT_DISABLE_HI, ~patterns[i]);
+      reg_check(REG_PORT_DISABLE_LO, patterns[i], "PORT_DISABLE_LO read-back");
+      reg_check(REG_PORT_DISABLE_HI, ~patterns[i], "PORT_DISABLE_HI read-back");
+    end
+    reg_write(REG_PORT_DISABLE_LO, 32'h0);
+    reg_check(REG_PORT_DISABLE_HI, ~patterns[3], "PORT_DISABLE_HI after a write of the low word");
+    reg_write(REG_PORT_DISABLE_HI, 32'h0);
+    reg_check(REG_PORT_DISABLE_LO, 32'h0, "PORT_DISABLE_LO after a write of the high word");
+    progress("PORT_DISABLE_LO and PORT_DISABLE_HI read back");
+
+    // configuration for the rounds
+    set_congestion(32'h00FF_0000);
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'(DISABLE_BOUND));
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'h00FF);
+    load_group(-1, BYSTANDER_GROUP, {104'h0, 8'h80 | 8'(STORED_PORT), 8'h00 | 8'(FALLBACK_PORT), 8'h80 | 8'(BYSTANDER_PORT)});
+    load_group(-1, KEEPER_GROUP, {120'h0, 8'h80 | 8'(KEEPER_PORT)});
+    load_group(-1, UNORDERED_STORED_GROUP, {56'h0, 8'h80 | 8'(MIDDLE_PORT), 40'h0, 8'h80 | 8'(STORED_PORT), 16'h0});
+    for (int port = 0; port < egress_count; port++)
+      path_delay[port] = random_range(0, 10);
+    path_delay[FALLBACK_PORT] = DISABLE_SLOW;
+    path_delay[NEXT_PORT] = DISABLE_SLOW;
+    path_delay[STORED_PORT] = 0;
+    path_delay[LEAST_PORT] = 0;
+    path_delay[SKIPPED_PORT] = 0;
+    path_delay[SPARE_PORT] = 0;
+    wait_running();
+    order_check = 1'b1;
+
+    stored_port_round(1'b0);
+    stored_port_round(1'b1);
+    skipped_candidate_round(1'b0);
+    skipped_candidate_round(1'b1);
+    `CHECK(order_checked > NPIPE * 200, $sformatf("only %0d arrivals checked in order", order_checked));
+    order_check = 1'b0;
+    unordered_round();
+    all_candidates_disabled();
+    saturated_levels();
+    single_port_walk();
+    disable_across_core_reset();
+  endtask
+
   // Each test in its own process. A run may name several tests, which then follow one another
   // in the order given, and only the first starts from the resets.
   string test_list [$];
@@ -4366,6 +5208,17 @@ module alb_tb;
   initial begin
     int position;
     wait (test_started);
+    position = test_position("port_disable");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      test_port_disable();
+      test_turn++;
+    end
+  end
+
+  initial begin
+    int position;
+    wait (test_started);
     position = test_position("random");
     if (position >= 0) begin
       wait (test_turn == position);
@@ -4420,7 +5273,7 @@ module alb_tb;
     foreach (test_list[i]) begin
       case (test_list[i])
         "virus", "cases", "secded", "saturate", "bucket", "flush", "resets", "reset_offsets",
-        "registers", "counters", "occupancy", "random", "saturation": ;
+        "registers", "counters", "occupancy", "random", "saturation", "port_disable": ;
         default: fail($sformatf("unknown test %s", test_list[i]));
       endcase
       if (test_position(test_list[i]) != i)

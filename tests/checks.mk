@@ -206,18 +206,16 @@ check-slvt-final:
 .PHONY: checks
 checks: scan-shift flat-timing clock-ir ir-maps
 
-# Rebuild release 1.2 and its port-disable ECO to GDS, sign off the four
-# configurations, and run the project's checks on the release's files and then
-# on the ECO's. Every step runs, so that one run shows every failure. Steps
-# joined by + run side by side: the two slices, then the two tops, whose runs
-# took 15 to 20 GB each. On a machine with less memory, give SIGNOFF_TOPS the
-# two steps apart to run them in turn. A sign-off step passes only on the
-# verdict SIGNOFF PASS.
+# Rebuild both levels to GDS, sign them off, and run the project's checks on
+# the final files. Every step runs, so that one run shows every failure.
+# Steps joined by + run side by side: the slice's and the top's sign-off,
+# which took about 10 and 20 GB. On a machine with less memory, give
+# SIGNOFF_LEVELS the two steps apart to run them in turn. A sign-off step
+# passes only on the verdict SIGNOFF PASS.
 SIGNOFF_CHECKS ?= scan-shift check-clock-alb_slice check-clock-maracas_alb flat-timing clock-ir ir-maps \
   fourstate fourstate-netlist check-floorplan check-slvt-final
-SIGNOFF_SLICES ?= signoff-alb_slice+signoff-alb_slice_$(ECO)
-SIGNOFF_TOPS ?= signoff-maracas_alb+signoff-maracas_alb_$(ECO)
-SIGNOFF_STEPS = build build-eco $(SIGNOFF_SLICES) $(SIGNOFF_TOPS) $(SIGNOFF_CHECKS) $(addprefix eco-check-,$(SIGNOFF_CHECKS))
+SIGNOFF_LEVELS ?= signoff-alb_slice+signoff-maracas_alb
+SIGNOFF_STEPS = build $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
 # Each whole run writes its figures to runs/signoff.csv, against which the
 # next run is compared; commit that file with the run's record.
 SIGNOFF_RUN_ARGS ?= --record
@@ -256,9 +254,6 @@ signoff:
 signoff-step-build:
 	$(MAKE) --no-print-directory routed views sram-libs
 
-signoff-step-build-eco:
-	$(MAKE) --no-print-directory $(addprefix eco-views-,$(LEVELS))
-
 signoff-step-signoff-%: sram-libs
 	@mkdir -p $(CHECKS_DIR)
 	@code=0; $(SIGNOFF) run signoff/$*.toml -j $(CHECKS_THREADS) $(SIGNOFF_RUN_ARGS) --out $(BUILD)/signoff/$* \
@@ -279,5 +274,4 @@ FLOW_HELP += \
   "  ir-maps              IR drop maps of each rail of both levels, from their sign-off runs" \
   "  check-slvt-final     SLVT share of both final layouts" \
   "  checks               the four checks above" \
-  "  signoff              rebuild release 1.2 and the ECO to GDS, sign off all four configurations" \
-  "                       and run the checks on both (outside CI)"
+  "  signoff              rebuild both levels to GDS, sign them off and run the checks (outside CI)"

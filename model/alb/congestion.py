@@ -3,6 +3,10 @@
 PORTS = 64
 CONG_CTRL_RESET = 0x00FF0002
 
+# 0xFF is reserved for a disabled port, so an enabled port saturates one below it.
+DISABLED_LEVEL = 0xFF
+ENABLED_MAXIMUM = 0xFE
+
 
 def filter_step(average, occupancy, shift):
     # Python's >> on a negative value floors, which is the arithmetic shift.
@@ -10,7 +14,15 @@ def filter_step(average, occupancy, shift):
 
 
 def quantize(average, quant_shift, quant_max):
-    return min(quant_max, (average >> 8) >> quant_shift)
+    return min(quant_max, ENABLED_MAXIMUM, (average >> 8) >> quant_shift)
+
+
+def disabled_ports(levels):
+    mask = 0
+    for port, level in enumerate(levels):
+        if level == DISABLED_LEVEL:
+            mask |= 1 << port
+    return mask
 
 
 def control_fields(cong_ctrl):
@@ -30,9 +42,12 @@ class CongestionFilter:
         self.averages = [filter_step(average, value, shift)
                          for average, value in zip(self.averages, occupancy)]
 
-    def levels(self):
+    def levels(self, disabled=0, averages=None):
+        """Quantizer output from the given filter state, the current one by default."""
         _, quant_shift, quant_max = control_fields(self.cong_ctrl)
-        return [quantize(average, quant_shift, quant_max) for average in self.averages]
+        averages = self.averages if averages is None else averages
+        return [DISABLED_LEVEL if (disabled >> port) & 1 else quantize(average, quant_shift, quant_max)
+                for port, average in enumerate(averages)]
 
 
 def occupancy_vector(word):

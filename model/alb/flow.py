@@ -44,8 +44,8 @@ def is_idle(bucket, now, bound):
 
 def decide(lookup, levels, tag, ordered, bucket, now, bound):
     """Return the outcome and the bucket as written, or None for no write."""
-    candidates = lookup.candidates
-    if lookup.uncorrectable or not lookup.has_valid:
+    candidates = scoring.enabled(lookup.candidates, levels)
+    if lookup.uncorrectable or not any(candidate.valid for candidate in candidates):
         return Outcome(True, 0, ERROR, None)
 
     best = candidates[scoring.least_loaded(candidates, levels, tag)].port

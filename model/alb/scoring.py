@@ -1,5 +1,14 @@
 """Candidate scoring and selection"""
 
+from .congestion import DISABLED_LEVEL
+from .pathset import Candidate
+
+
+def enabled(candidates, levels):
+    """Candidates with the valid bit cleared where the port's level is the disabled code."""
+    return [Candidate(candidate.valid and levels[candidate.port] != DISABLED_LEVEL, candidate.port)
+            for candidate in candidates]
+
 
 def scores(candidates, levels):
     return [((0 if candidate.valid else 1) << 8) | (levels[candidate.port] & 0xFF)

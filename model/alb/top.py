@@ -15,6 +15,8 @@ SAMPLE_STATUS = 0x1008
 SAMPLE_LO = 0x100C
 SAMPLE_HI = 0x1010
 SAMPLE_DROPS = 0x1014
+PORT_DISABLE_LO = 0x1018
+PORT_DISABLE_HI = 0x101C
 PIPE_BASE = 0x1100
 PIPE_STRIDE = 0x40
 BROADCAST_BASE = 0x1300
@@ -47,6 +49,7 @@ class Top:
         self.sampling.clear()
         self.sampling.drops = 0
         self.sample_value = 0
+        self.port_disable = 0
 
     def level_delay(self, pipe):
         """Cycles by which a pipe's levels lag those of the inner slices."""
@@ -75,6 +78,12 @@ class Top:
         if address == SAMPLE_DROPS:
             self.sampling.drops = 0
             return True
+        if address == PORT_DISABLE_LO:
+            self.port_disable = (self.port_disable & ~0xFFFFFFFF) | data
+            return True
+        if address == PORT_DISABLE_HI:
+            self.port_disable = (self.port_disable & 0xFFFFFFFF) | (data << 32)
+            return True
         target = self.decode(address)
         if target is None:
             return False
@@ -94,6 +103,8 @@ class Top:
             SAMPLE_LO: self.sample_value & 0xFFFFFFFF,
             SAMPLE_HI: self.sample_value >> 32,
             SAMPLE_DROPS: self.sampling.drops,
+            PORT_DISABLE_LO: self.port_disable & 0xFFFFFFFF,
+            PORT_DISABLE_HI: self.port_disable >> 32,
         }
         if address in fixed:
             return True, fixed[address]
@@ -105,20 +116,34 @@ class Top:
         pipes, offset = target
         return self.pipes[pipes[0]].read(offset)
 
-    def run(self, headers, occupancy):
+    def run(self, headers, occupancy, mask_writes=()):
         """Decide (pipe, cycle, header) entries, cycle being the acceptance
         edge counted from the first occupancy sample after reset. The
         occupancy list gives one vector an edge and its last one holds.
-        Call it once after reset, since the filter starts from reset."""
+        mask_writes lists (edge, mask) pairs, the 64-bit port-disable mask
+        that the register takes at that edge. Call it once after reset,
+        since the filter starts from reset."""
         last_cycle = {}
         for pipe, cycle, _ in headers:
             if cycle < 0 or cycle <= last_cycle.get(pipe, -1):
                 raise ValueError(f"pipe {pipe}: acceptance cycles must rise from 0")
             last_cycle[pipe] = cycle
 
+        # The mask register after edge e feeds the quantizer at e + 1, with the
+        # filter state of the sample at edge e - 1.
+        writes = sorted(mask_writes, key=lambda write: write[0])
+        initial = self.port_disable
+
+        def mask_after(edge):
+            mask = initial
+            for write_edge, value in writes:
+                if write_edge <= edge:
+                    mask = value
+            return mask
+
         order = sorted(range(len(headers)), key=lambda index: (headers[index][1], index))
         decisions = [None] * len(headers)
-        current = self.congestion.levels()
+        current = list(self.congestion.averages)
         previous = current
         edge = -1
         for index in order:
@@ -126,7 +151,12 @@ class Top:
             while edge < cycle:
                 edge += 1
                 self.congestion.sample(occupancy[min(edge, len(occupancy) - 1)])
-                previous, current = current, self.congestion.levels()
-            levels = current if self.level_delay(pipe) == 0 else previous
+                previous, current = current, list(self.congestion.averages)
+            if self.level_delay(pipe) == 0:
+                levels = self.congestion.levels(mask_after(cycle + 1), current)
+            else:
+                levels = self.congestion.levels(mask_after(cycle), previous)
             decisions[index] = self.pipes[pipe].decide(header, cycle, levels)
+        if writes:
+            self.port_disable = writes[-1][1]
         return decisions

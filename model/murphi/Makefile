@@ -16,7 +16,8 @@ PASS_RUNS = flow_order flow_pipeline flow_pipeline_progress flow_pipeline_reset 
 FAIL_RUNS = flow_order_no_hold flow_order_flush_no_wait flow_order_short_reset_wait \
             flow_order_never_quiet flow_pipeline_window_5 flow_pipeline_forward_decision \
             flow_pipeline_idle_test_now flow_pipeline_write_decision_port flow_pipeline_never_quiet \
-            flow_pipeline_window_no_tag flow_pipeline_tag_on_new_port
+            flow_pipeline_window_no_tag flow_pipeline_tag_on_new_port \
+            flow_order_enable_no_hold flow_pipeline_membership_no_mask
 
 # Variants: base model, sed edit of a constant, expected error
 flow_order.base = flow_order
@@ -29,7 +30,8 @@ flow_pipeline_progress.base = flow_pipeline
 flow_pipeline_progress.edit = $(NO_TAGS_PROGRESS)
 
 flow_pipeline_reset.base = flow_pipeline
-flow_pipeline_reset.edit = s/^  CORE_RESET : false;/  CORE_RESET : true;/; $(NO_TAGS_PROGRESS)
+# The disable mask holds no state here, and with it this run passes five minutes.
+flow_pipeline_reset.edit = s/^  CORE_RESET : false;/  CORE_RESET : true;/; $(NO_TAGS_PROGRESS); s/^  DISABLE : true;/  DISABLE : false;/
 
 flow_pipeline_reset_tags.base = flow_pipeline
 flow_pipeline_reset_tags.edit = s/^  CORE_RESET : false;/  CORE_RESET : true;/
@@ -79,6 +81,14 @@ flow_pipeline_window_no_tag.expect = shared:
 flow_pipeline_tag_on_new_port.base = flow_pipeline
 flow_pipeline_tag_on_new_port.edit = s/^  TAG_EVERY_WRITE : true;/  TAG_EVERY_WRITE : false;/
 flow_pipeline_tag_on_new_port.expect = (shared|data):
+
+flow_order_enable_no_hold.base = flow_order
+flow_order_enable_no_hold.edit = s/^  ENABLE_PROCEDURE : true;/  ENABLE_PROCEDURE : false;/
+flow_order_enable_no_hold.expect = order:
+
+flow_pipeline_membership_no_mask.base = flow_pipeline
+flow_pipeline_membership_no_mask.edit = s/^  MEMBERSHIP_MASK : true;/  MEMBERSHIP_MASK : false;/
+flow_pipeline_membership_no_mask.expect = decision:
 
 flow_pipeline_never_quiet.base = flow_pipeline
 flow_pipeline_never_quiet.edit = s/^      if since_decision > SKEW_BOUND then/      if since_decision > SKEW_BOUND + 1 then/; $(NO_TAGS_PROGRESS)

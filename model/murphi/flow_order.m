@@ -22,6 +22,7 @@ const
   -- configurations kept as negative runs
   HOLD_PROCEDURE : true;
   FLUSH_WAIT : true;
+  ENABLE_PROCEDURE : true;
 
 type
   address_t : 0..1;
@@ -30,14 +31,17 @@ type
   age_t : 0..SKEW_BOUND+1;
   seq_t : 0..SEQ_SPAN-1;
   port_mask_t : 1..3;
+  enabled_mask_t : 0..3;
   slot_t : 0..PATH_SLOTS-1;
   count_t : 0..PATH_SLOTS;
   wait_t : 0..RESET_WAIT;
 
+  -- A message on a port when it is disabled is exempt from the order check.
   message_t : record
     address : address_t;
     seq : seq_t;
     remaining : 0..SLOW_DELAY;
+    exempt : boolean;
   end;
 
   path_t : record
@@ -58,6 +62,7 @@ var
   now : time_t;
   bucket : bucket_t;
   path_set : array [address_t] of port_mask_t;
+  disabled : array [port_t] of boolean;
 
   -- pipe control
   hold : boolean;
@@ -67,9 +72,8 @@ var
   since_decision : age_t;
   decided : boolean;
 
-  -- sources, paths and destination
+  -- sources and paths
   issued : array [address_t] of seq_t;
-  expected : array [address_t] of seq_t;
   path : array [port_t] of path_t;
   software : software_t;
 
@@ -104,15 +108,49 @@ begin
   return !hold & !sweep_wait & reset_wait = 0;
 end;
 
-function outstanding(address : address_t) : seq_t;
+function outstanding(address : address_t) : 0..2*PATH_SLOTS;
+var count : 0..2*PATH_SLOTS;
 begin
-  return (issued[address] + SEQ_SPAN - expected[address]) % SEQ_SPAN;
+  count := 0;
+  for p : port_t do
+    for s : slot_t do
+      if s < path[p].count & path[p].slots[s].address = address then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- With at most MAX_OUTSTANDING of an address in flight, seq distances stay
+-- below half the span.
+function older(first : seq_t; second : seq_t) : boolean;
+begin
+  return first != second & (second + SEQ_SPAN - first) % SEQ_SPAN < SEQ_SPAN / 2;
+end;
+
+-- the candidates of a group that are not disabled
+function enabled_of(mask : port_mask_t) : enabled_mask_t;
+var result : enabled_mask_t;
+begin
+  result := 0;
+  for p : port_t do
+    if member(p, mask) & !disabled[p] then
+      result := result + (1 << p);
+    end;
+  end;
+  return result;
+end;
+
+function allowed(port : port_t; mask : enabled_mask_t) : boolean;
+begin
+  return ((mask >> port) & 1) = 1;
 end;
 
 -- first valid candidate at or after index tag, candidate i being port i
-function fallback(mask : port_mask_t; tag : address_t) : port_t;
+function fallback(mask : enabled_mask_t; tag : address_t) : port_t;
 begin
-  if member(tag, mask) then
+  if allowed(tag, mask) then
     return tag;
   end;
   return 1 - tag;
@@ -142,6 +180,7 @@ begin
   path[port].slots[path[port].count].address := address;
   path[port].slots[path[port].count].seq := issued[address];
   path[port].slots[path[port].count].remaining := delay_of(port);
+  path[port].slots[path[port].count].exempt := false;
   path[port].count := path[port].count + 1;
   issued[address] := (issued[address] + 1) % SEQ_SPAN;
 end;
@@ -172,6 +211,25 @@ begin
   hold := false;
 end;
 
+procedure request_enable(port : port_t);
+begin
+  if ENABLE_PROCEDURE & !(hold & quiet()) then
+    error "port enable outside HOLD and QUIET";
+  end;
+  disabled[port] := false;
+end;
+
+-- Messages already on a disabled link lose their order guarantee.
+procedure request_disable(port : port_t);
+begin
+  disabled[port] := true;
+  for s : slot_t do
+    if s < path[port].count then
+      path[port].slots[s].exempt := true;
+    end;
+  end;
+end;
+
 procedure request_flush();
 begin
   sweep();
@@ -187,6 +245,9 @@ begin
   for g : address_t do
     path_set[g] := 3;
   end;
+  for p : port_t do
+    disabled[p] := false;
+  end;
   hold := false;
   sweep_wait := false;
   reset_wait := 0;
@@ -195,7 +256,6 @@ begin
   decided := false;
   for a : address_t do
     issued[a] := 0;
-    expected[a] := 0;
   end;
   for p : port_t do
     path[p].count := 0;
@@ -211,34 +271,42 @@ end;
 -- Header decision
 
 -- The congestion vector is free, so an idle bucket may take any valid
--- candidate. A busy bucket fires only with choice 0 to avoid duplicate rules.
+-- candidate. A busy bucket, or a group whose candidates are all disabled,
+-- fires only with choice 0 to avoid duplicate rules.
 ruleset address : address_t; choice : port_t do
   rule "decide"
     hdr_ready() & !decided & outstanding(address) < MAX_OUTSTANDING
-    & (bucket_busy() ? choice = 0 : member(choice, path_set[address]))
+    & ((bucket_busy() | enabled_of(path_set[address]) = 0)
+       ? choice = 0 : allowed(choice, enabled_of(path_set[address])))
   ==>
   var port : port_t;
+      enabled : enabled_mask_t;
   begin
-    if !bucket_busy() then
-      port := choice;
-      if ghost_age <= SKEW_BOUND & port != ghost_owner then
-        error "ownership: bucket took a new port while its flows were busy";
-      end;
-      bucket.valid := true;
-      bucket.port := port;
-      bucket.tag := address;
-      ghost_owner := port;
-    elsif member(bucket.port, path_set[address]) then
-      port := bucket.port;
-    else
-      port := fallback(path_set[address], address);
-    end;
-    bucket.ts := now;
-
-    send(address, port);
+    enabled := enabled_of(path_set[address]);
     decided := true;
     since_decision := 0;
-    ghost_age := 0;
+
+    -- dec_err: no bucket write and no message
+    if enabled != 0 then
+      if !bucket_busy() then
+        port := choice;
+        if ghost_age <= SKEW_BOUND & port != ghost_owner then
+          error "ownership: bucket took a new port while its flows were busy";
+        end;
+        bucket.valid := true;
+        bucket.port := port;
+        bucket.tag := address;
+        ghost_owner := port;
+      elsif allowed(bucket.port, enabled) then
+        port := bucket.port;
+      else
+        port := fallback(enabled, address);
+      end;
+      bucket.ts := now;
+
+      send(address, port);
+      ghost_age := 0;
+    end;
   end;
 end;
 
@@ -251,10 +319,18 @@ ruleset port : port_t do
   var message : message_t;
   begin
     message := path[port].slots[0];
-    if message.seq != expected[message.address] then
-      error "order: message delivered ahead of an earlier one of its address";
+    if !message.exempt then
+      for q : port_t do
+        for s : slot_t do
+          if s < path[q].count & !(q = port & s = 0) then
+            if path[q].slots[s].address = message.address & !path[q].slots[s].exempt
+               & older(path[q].slots[s].seq, message.seq) then
+              error "order: message delivered ahead of an earlier one of its address";
+            end;
+          end;
+        end;
+      end;
     end;
-    expected[message.address] := (expected[message.address] + 1) % SEQ_SPAN;
 
     for s : 0..PATH_SLOTS-2 do
       path[port].slots[s] := path[port].slots[s + 1];
@@ -322,6 +398,34 @@ ruleset group : address_t; mask : port_mask_t do
   ==>
   begin
     request_commit(group, mask);
+  end;
+end;
+
+-- A port can go down at any time, and a disable needs no procedure. One port
+-- down at a time keeps the run under five minutes; a group of one candidate
+-- still loses all its candidates.
+ruleset port : port_t do
+  rule "software disables a port"
+    !disabled[0] & !disabled[1]
+  ==>
+  begin
+    request_disable(port);
+  end;
+
+  rule "software enables a port after QUIET"
+    software = SW_HOLD & quiet() & disabled[port]
+  ==>
+  begin
+    request_enable(port);
+    software := SW_COMMITTED;
+  end;
+
+  -- the hazard of design review finding R25, only in the negative configuration
+  rule "software enables a port without HOLD"
+    !ENABLE_PROCEDURE & software = SW_IDLE & disabled[port]
+  ==>
+  begin
+    request_enable(port);
   end;
 end;
 

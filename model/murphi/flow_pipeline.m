@@ -32,6 +32,12 @@ const
   TAGS : true;
   PROGRESS : false;
 
+  -- Port disable: each header uses the mask of its own P5 cycle, and no stage
+  -- from P5 to P8 holds state that depends on it, so the mask is picked freely
+  -- at each decision, as a mask that can change in any cycle gives.
+  DISABLE : true;
+  MEMBERSHIP_MASK : true;
+
   -- headers in P0 to P9 at once, and the core reset wait (2^16 scaled)
   MAX_IN_PIPE : 3;
   RESET_WAIT : TIME_SPAN;
@@ -170,12 +176,25 @@ begin
   return mode = RUN & headers_in_pipe() < MAX_IN_PIPE;
 end;
 
+-- the group's candidates less the disabled ports
+function enabled_of(group : group_t; off : port_mask_t) : port_mask_t;
+var result : port_mask_t;
+begin
+  result := 0;
+  for p : port_t do
+    if member(p, path_set[group]) & !member(p, off) then
+      result := result + (1 << p);
+    end;
+  end;
+  return result;
+end;
+
 -- the P8 header needs a least-loaded pick when it is unordered or its bucket is idle
-function needs_pick() : boolean;
+function needs_pick(off : port_mask_t) : boolean;
 var header : kind_t;
 begin
   header := kind[DECIDE_STAGE];
-  if header = NONE | path_set[group_of(header)] = 0 then
+  if header = NONE | enabled_of(group_of(header), off) = 0 then
     return false;
   end;
   if header = UNORDERED then
@@ -224,10 +243,8 @@ end;
 
 -- Reference flow table, for an ordered header with a valid candidate
 
-function reference_decide(header : kind_t; pick : port_t) : port_t;
-var mask : port_mask_t;
+function reference_decide(header : kind_t; pick : port_t; mask : port_mask_t) : port_t;
 begin
-  mask := path_set[group_of(header)];
   if !busy_after(reference, 0) then
     return pick;
   end;
@@ -285,10 +302,12 @@ end;
 
 -- Clock edge
 
-ruleset incoming : kind_t; pick : port_t do
+ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
   rule "clock"
     (incoming = NONE | hdr_ready())
-    & (needs_pick() ? member(pick, path_set[group_of(kind[DECIDE_STAGE])]) : pick = 0)
+    & (DISABLE | off = 0)
+    & (kind[DECIDE_STAGE] != NONE | off = 0)
+    & (needs_pick(off) ? member(pick, enabled_of(group_of(kind[DECIDE_STAGE]), off)) : pick = 0)
   ==>
   var header : kind_t;
       mask : port_mask_t;
@@ -309,13 +328,13 @@ ruleset incoming : kind_t; pick : port_t do
     header := kind[DECIDE_STAGE];
     clear_write(next_p9);
     if header != NONE then
-      mask := path_set[group_of(header)];
+      mask := enabled_of(group_of(header), off);
       if flushing() then
         since_decision := 0;
       end;
 
       if ordered(header) & mask != 0 then
-        expected := reference_decide(header, pick);
+        expected := reference_decide(header, pick, mask);
         expected_shared := reference_shared(header);
 
         -- Select the youngest forwarded state, else the SRAM read. A window
@@ -350,7 +369,7 @@ ruleset incoming : kind_t; pick : port_t do
           port := pick;
           take := true;
           next_p9.port := pick;
-        elsif member(source.port, mask) then
+        elsif member(source.port, MEMBERSHIP_MASK ? mask : path_set[group_of(header)]) then
           port := source.port;
           take := false;
           next_p9.port := source.port;

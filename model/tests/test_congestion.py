@@ -50,7 +50,7 @@ def test_average_stays_within_sixteen_bits():
 
 
 def test_quantizer_shift_and_saturation():
-    assert quantize(0xFF80, 0, 0xFF) == 0xFF
+    assert quantize(0xFF80, 0, 0xFF) == 0xFE
     assert quantize(0xFF80, 2, 0xFF) == 0x3F
     assert quantize(0xFF80, 0, 0x30) == 0x30
     assert quantize(0x2F00, 0, 0x30) == 0x2F

@@ -144,7 +144,7 @@ def test_ties_go_to_the_lowest_index_xor_tag():
 
 
 def test_r2_invalid_candidates_never_tie_with_a_saturated_valid_one():
-    levels = [0xFF] * 64
+    levels = [0xFE] * 64
     single = [(0, port) for port in range(16)]
     single[9] = (1, 40)
     for tag in range(16):
@@ -215,7 +215,7 @@ def test_same_address_keeps_one_port_while_busy():
         flow_entry = rng.choice(flows)
         group = rng.choice([1, 2, 4])
         cycle += rng.randint(1, 50)
-        levels = [rng.randrange(256) for _ in range(64)]
+        levels = [rng.randrange(0xFF) for _ in range(64)]
         decision = pipe.decide(header(flow_entry, group), cycle, levels)
         ports.setdefault(flow_entry, set()).add(decision.port)
     assert all(found == {5} for found in ports.values())

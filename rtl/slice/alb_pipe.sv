@@ -15,8 +15,9 @@ module alb_pipe (
   output logic [8:0]   dec_group,
   output logic         dec_err,
 
-  // congestion levels, one copy per pipe
+  // congestion levels and disabled ports, one copy per pipe
   input  logic [511:0] levels,
+  input  logic [63:0]  disabled,
 
   // register access
   input  logic         cfg_write,
@@ -121,7 +122,6 @@ module alb_pipe (
   // P5
   logic [207:0] keys;
   logic [63:0]  port_mask;
-  logic [3:0]   fallback_index;
   logic         any_valid;
   logic [95:0]  ports;
   logic         p5_clock;
@@ -134,12 +134,12 @@ module alb_pipe (
   logic [207:0] p5_keys;
   logic [95:0]  p5_ports;
   logic [63:0]  p5_mask;
-  logic [3:0]   p5_fallback_index;
   logic         p5_stored_idle;
   logic [5:0]   p5_stored_port;
   logic         p5_stored_other;
 
   // P6
+  logic [5:0]   fallback_port;
   logic [12:0]  level1_key [8];
   logic [5:0]   level1_port [8];
   logic [12:0]  level2_key [4];
@@ -423,10 +423,10 @@ module alb_pipe (
   alb_score u_score (
     .candidates    (p4_candidates),
     .levels        (levels),
+    .disabled      (disabled),
     .tag           (p4_tag[3:0]),
     .keys          (keys),
     .port_mask     (port_mask),
-    .fallback_index(fallback_index),
     .any_valid     (any_valid)
   );
 
@@ -460,13 +460,19 @@ module alb_pipe (
     p5_keys <= keys;
     p5_ports <= ports;
     p5_mask <= port_mask;
-    p5_fallback_index <= fallback_index;
     p5_stored_idle <= p4_stored_idle;
     p5_stored_port <= p4_stored_port;
     p5_stored_other <= p4_stored_other;
   end
 
-  // P6: first two levels of the minimum
+  // P6: fallback and the first two levels of the minimum
+  alb_fallback u_fallback (
+    .keys (p5_keys),
+    .ports(p5_ports),
+    .tag  (p5_tag[3:0]),
+    .port (fallback_port)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_level1
     alb_min_select u_select (
       .first_key  (p5_keys[26*i +: 13]),
@@ -513,7 +519,7 @@ module alb_pipe (
     p6_key <= level2_key;
     p6_port <= level2_port;
     p6_mask <= p5_mask;
-    p6_fallback_port <= p5_ports[6*p5_fallback_index +: 6];
+    p6_fallback_port <= fallback_port;
     p6_stored_idle <= p5_stored_idle;
     p6_stored_port <= p5_stored_port;
     p6_stored_member <= p5_mask[p5_stored_port];

@@ -91,6 +91,7 @@ module alb_slice
   // pipes
   for (genvar p = 0; p < P; p++) begin : g_pipe
     logic [511:0] levels;
+    logic [63:0]  disabled;
     logic         pipe_write;
     logic         pipe_read;
     logic         sample;
@@ -100,6 +101,14 @@ module alb_slice
     // per-pipe copy of the levels
     always_ff @(posedge clk) begin
       levels <= cong_level;
+    end
+
+    // Register the disabled ports from the congestion register, never from the
+    // copy, so that the mask stays on the same edge as the levels.
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < 64; e++) begin
+        disabled[e] <= &cong_level[8*e +: 8];
+      end
     end
 
     assign pipe_write = cfg_valid_q & cfg_write_q & (cfg_bcast_q | (cfg_addr_q[4] == 1'(p)));
@@ -117,6 +126,7 @@ module alb_slice
       .dec_group    (dec_group[9*p +: 9]),
       .dec_err      (dec_err[p]),
       .levels       (levels),
+      .disabled     (disabled),
       .cfg_write    (pipe_write),
       .cfg_read     (pipe_read),
       .cfg_offset   (cfg_addr_q[3:0]),

@@ -8,6 +8,7 @@ module alb_cong_filter
   input  logic [2:0]             filter_shift,
   input  logic [2:0]             quant_shift,
   input  logic [LEVEL_WIDTH-1:0] quant_max,
+  input  logic                   disabled,
   output logic [LEVEL_WIDTH-1:0] level
 );
 
@@ -21,6 +22,7 @@ module alb_cong_filter
   logic [AVERAGE_WIDTH-1:0] remainder_mask;
   logic                     exact;
   logic [LEVEL_WIDTH-1:0]   scaled;
+  logic [LEVEL_WIDTH-1:0]   limit;
 
   // register the occupancy pins
   always_ff @(posedge clk) begin
@@ -51,8 +53,16 @@ module alb_cong_filter
   // shift the integer part and saturate
   assign scaled = average[AVERAGE_WIDTH-1:LEVEL_WIDTH] >> quant_shift;
 
+  // Send 0xFF for a disabled port and saturate an enabled one at 0xFE, because the
+  // pipes read the level 0xFF as a disabled port.
+  assign limit = (quant_max == 8'hFF) ? 8'hFE : quant_max;
+
   always_ff @(posedge clk) begin
-    level <= (scaled > quant_max) ? quant_max : scaled;
+    if (disabled) begin
+      level <= 8'hFF;
+    end else begin
+      level <= (scaled > limit) ? limit : scaled;
+    end
   end
 
 endmodule

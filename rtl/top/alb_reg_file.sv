@@ -16,6 +16,7 @@ module alb_reg_file
   output logic [2:0]                filter_shift,
   output logic [2:0]                quant_shift,
   output logic [LEVEL_WIDTH-1:0]    quant_max,
+  output logic [NUM_EGRESS-1:0]     port_disable,
   output logic                      command_valid,
   output logic [GROUP_WIDTH-1:0]    command_group,
   output logic                      command_clear,
@@ -43,6 +44,8 @@ module alb_reg_file
   localparam logic [3:0] SAMPLE_LO = 4'd3;
   localparam logic [3:0] SAMPLE_HI = 4'd4;
   localparam logic [3:0] SAMPLE_DROPS = 4'd5;
+  localparam logic [3:0] PORT_DISABLE_LO = 4'd6;
+  localparam logic [3:0] PORT_DISABLE_HI = 4'd7;
   localparam logic [3:0] PIPE_STATUS = 4'd3;
 
   localparam int SLICE_WIDTH = $clog2(NUM_SLICES);
@@ -79,6 +82,12 @@ module alb_reg_file
   logic                     cfg_start;
   logic                     cong_write;
   logic                     cong_clk;
+  logic                     disable_lo_write;
+  logic                     disable_hi_write;
+  logic                     disable_lo_clk;
+  logic                     disable_hi_clk;
+  logic [31:0]              disable_lo;
+  logic [31:0]              disable_hi;
   logic [31:0]              global_rdata;
   logic [31:0]              slice_rdata;
   logic [1:0]               wait_count;
@@ -132,6 +141,8 @@ module alb_reg_file
       SAMPLE_LO: global_error = write_q;
       SAMPLE_HI: global_error = write_q;
       SAMPLE_DROPS: global_error = 1'b0;
+      PORT_DISABLE_LO: global_error = 1'b0;
+      PORT_DISABLE_HI: global_error = 1'b0;
       default: global_error = 1'b1;
     endcase
   end
@@ -161,6 +172,8 @@ module alb_reg_file
   assign cong_write = global_access & write_q & (offset == CONG_CTRL);
   assign command_valid = global_access & write_q & (offset == SAMPLE_CMD);
   assign drops_clear = global_access & write_q & (offset == SAMPLE_DROPS);
+  assign disable_lo_write = global_access & write_q & (offset == PORT_DISABLE_LO);
+  assign disable_hi_write = global_access & write_q & (offset == PORT_DISABLE_HI);
 
   // The sampler takes the command within two cycles, long before the next request
   // can replace the held write data.
@@ -187,6 +200,39 @@ module alb_reg_file
     end
   end
 
+  // port-disable mask
+  alb_clock_gate u_disable_lo_gate (
+    .clk    (clk),
+    .en     (disable_lo_write | ~rst_n),
+    .scan_en(scan_en),
+    .gclk   (disable_lo_clk)
+  );
+
+  alb_clock_gate u_disable_hi_gate (
+    .clk    (clk),
+    .en     (disable_hi_write | ~rst_n),
+    .scan_en(scan_en),
+    .gclk   (disable_hi_clk)
+  );
+
+  always_ff @(posedge disable_lo_clk) begin
+    if (!rst_n) begin
+      disable_lo <= '0;
+    end else begin
+      disable_lo <= wdata_q;
+    end
+  end
+
+  always_ff @(posedge disable_hi_clk) begin
+    if (!rst_n) begin
+      disable_hi <= '0;
+    end else begin
+      disable_hi <= wdata_q;
+    end
+  end
+
+  assign port_disable = {disable_hi, disable_lo};
+
   // select a global register
   always_comb begin
     case (offset)
@@ -195,6 +241,8 @@ module alb_reg_file
       SAMPLE_LO: global_rdata = sample_value[31:0];
       SAMPLE_HI: global_rdata = sample_value[63:32];
       SAMPLE_DROPS: global_rdata = sample_drops;
+      PORT_DISABLE_LO: global_rdata = disable_lo;
+      PORT_DISABLE_HI: global_rdata = disable_hi;
       default: global_rdata = '0;
     endcase
   end

@@ -40,6 +40,7 @@ module maracas_alb
   logic [2:0]                       filter_shift;
   logic [2:0]                       quant_shift;
   logic [LEVEL_WIDTH-1:0]           quant_max;
+  logic [NUM_EGRESS-1:0]            port_disable;
   logic [CONG_WIDTH-1:0]            cong_level;
   logic [CONG_WIDTH-1:0]            cong_west;
   logic [CONG_WIDTH-1:0]            cong_east;
@@ -83,6 +84,7 @@ module maracas_alb
       .filter_shift(filter_shift),
       .quant_shift (quant_shift),
       .quant_max   (quant_max),
+      .disabled    (port_disable[e]),
       .level       (cong_level[e*LEVEL_WIDTH +: LEVEL_WIDTH])
     );
   end
@@ -145,6 +147,7 @@ module maracas_alb
     .filter_shift      (filter_shift),
     .quant_shift       (quant_shift),
     .quant_max         (quant_max),
+    .port_disable      (port_disable),
     .command_valid     (command_valid),
     .command_group     (command_group),
     .command_clear     (command_clear),
