@@ -1,6 +1,8 @@
 // Flow table
 module alb_flow_table (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic [15:0] now,
 
   // P2 read
   input  logic        read_valid,
@@ -12,6 +14,7 @@ module alb_flow_table (
   output logic [5:0]  stored_port,
   output logic [8:0]  stored_tag,
   output logic [15:0] stored_time,
+  output logic [1:0]  stored_wraps,
 
   // P9 write from the decide register
   input  logic        write,
@@ -33,6 +36,10 @@ module alb_flow_table (
   logic [6:0]  write_row;
   logic [63:0] entry_data;
   logic [63:0] time_data;
+  logic        wrap;
+  logic [1:0]  write_wraps;
+  logic [1:0]  wraps [512];
+  logic [7:0]  row_wraps;
 
   // Write the lane alone: replicate the data and mask the other lanes.
   assign lane_mask = {48'b0, 16'hFFFF} << (16 * write_bucket[1:0]);
@@ -63,11 +70,51 @@ module alb_flow_table (
     .wmask(write_mask)
   );
 
+  // The count wraps at the next edge.
+  assign wrap = now == 16'hFFFF;
+
+  // A timestamp of 0xFFFE or 0xFFFF is written after the count has wrapped once since.
+  assign write_wraps = {1'b0, write_timestamp[15:1] == 15'h7FFF};
+
+  // Count the wraps of the cycle count since each bucket's timestamp, up to two, so that
+  // a bucket idle for more than 65,535 cycles is known as such without a macro access.
+  for (genvar group = 0; group < 32; group++) begin : g_wraps
+    logic group_write;
+    logic group_clock;
+
+    assign group_write = write & (write_bucket[8:4] == group);
+
+    alb_clock_gate u_gate (
+      .clk    (clk),
+      .en     (group_write | wrap),
+      .scan_en(scan_en),
+      .gclk   (group_clock)
+    );
+
+    for (genvar lane = 0; lane < 16; lane++) begin : g_bucket
+      always_ff @(posedge group_clock) begin
+        if (group_write && write_bucket[3:0] == lane) begin
+          wraps[16*group+lane] <= write_wraps;
+        end else if (wrap) begin
+          wraps[16*group+lane] <= {|wraps[16*group+lane], ~|wraps[16*group+lane]};
+        end
+      end
+    end
+  end
+
+  // read the row's wraps with the macros, so that both show the same writes
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      row_wraps <= {wraps[4*read_row+3], wraps[4*read_row+2], wraps[4*read_row+1], wraps[4*read_row]};
+    end
+  end
+
   // select the bucket's lane
   assign entry = entry_row[16*read_lane +: 16];
   assign stored_valid = entry[15];
   assign stored_port = entry[14:9];
   assign stored_tag = entry[8:0];
   assign stored_time = time_row[16*read_lane +: 16];
+  assign stored_wraps = row_wraps[2*read_lane +: 2];
 
 endmodule

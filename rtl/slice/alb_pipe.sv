@@ -83,6 +83,7 @@ module alb_pipe (
   logic [5:0]   stored_port;
   logic [8:0]   stored_tag;
   logic [15:0]  stored_time;
+  logic [1:0]   stored_wraps;
   logic         p3_clock;
   logic         p3_valid;
   logic         p3_ordered;
@@ -95,6 +96,7 @@ module alb_pipe (
   logic [5:0]   p3_stored_port;
   logic [8:0]   p3_stored_tag;
   logic [15:0]  p3_stored_time;
+  logic [1:0]   p3_stored_wraps;
 
   // P4
   logic [55:0]  data0;
@@ -103,7 +105,10 @@ module alb_pipe (
   logic         corrected1;
   logic         uncorrectable0;
   logic         uncorrectable1;
+  logic [15:0]  decide_now;
   logic [15:0]  age;
+  logic [1:0]   wraps;
+  logic         expired;
   logic         stored_idle;
   logic         stored_other;
   logic         p4_clock;
@@ -305,6 +310,8 @@ module alb_pipe (
 
   alb_flow_table u_flow_table (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .now             (now),
     .read_valid      (p1_valid & p1_ordered),
     .read_row        (p1_bucket[8:2]),
     .read_lane       (p2_bucket[1:0]),
@@ -312,6 +319,7 @@ module alb_pipe (
     .stored_port     (stored_port),
     .stored_tag      (stored_tag),
     .stored_time     (stored_time),
+    .stored_wraps    (stored_wraps),
     .write           (decide_write),
     .write_bucket    (decide_bucket),
     .write_state_port(decide_state_port),
@@ -369,6 +377,7 @@ module alb_pipe (
     p3_stored_port <= stored_port;
     p3_stored_tag <= stored_tag;
     p3_stored_time <= stored_time;
+    p3_stored_wraps <= stored_wraps;
   end
 
   // P4: correct both halves and test the bucket for idle
@@ -387,8 +396,14 @@ module alb_pipe (
   );
 
   // Age the bucket against the count that P8 will see, four cycles on; bounds below 8 act as 8.
-  assign age = now + 16'd4 - p3_stored_time;
-  assign stored_idle = ~p3_stored_valid | ((age > skew_bound) & (age > 16'd8));
+  assign decide_now = now + 16'd4;
+  assign age = decide_now - p3_stored_time;
+
+  // The read counted the wraps up to six cycles before P8. A bucket whose timestamp
+  // lies a wrap or more behind P8's count has been idle for 65,536 cycles or more.
+  assign wraps = p3_stored_wraps + {1'b0, decide_now < 16'd6};
+  assign expired = wraps[1] | (wraps[0] & (decide_now >= p3_stored_time));
+  assign stored_idle = ~p3_stored_valid | expired | ((age > skew_bound) & (age > 16'd8));
   assign stored_other = p3_stored_tag != p3_tag;
 
   alb_clock_gate u_p4_gate (
