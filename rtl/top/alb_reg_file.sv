@@ -295,14 +295,19 @@ module alb_reg_file
   end
 
   // Load the response a cycle before the acknowledge toggles. In reset the toggle
-  // follows the request with ERROR, so a request that is pending completes and none
-  // is created when the reset ends.
+  // follows a waiting request with ERROR, so a request that is pending completes and
+  // none is created when the reset ends. The response is left alone while no request
+  // waits, because the AHB side may be reading it after the last acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      response_error <= 1'b1;
-      if (response_error) begin
-        acknowledge_toggle <= request_sync;
+      if (!request_seen) begin
+        response_error <= response_error;
+      end else begin
+        response_error <= 1'b1;
+        if (response_error) begin
+          acknowledge_toggle <= request_sync;
+        end
       end
     end else begin
       case (state)
