@@ -11,8 +11,11 @@ set_wire_values
 
 # Size the outline from the netlist with every flop as its scan twin. The
 # height is fixed by the die's shape, and the width goes to the nearest grid
-# step, which keeps the starting utilization closest to 62%.
+# step, which keeps the starting utilization closest to 62%, but no wider
+# than the slice's area goal of 18,250 um2 allows, since the top's floorplan
+# rests on that width.
 set target_utilization 0.62
+set area_goal 18250.0
 set height 174.96
 set cell_area [scan_cell_area]
 set macro_area [macro_area]
@@ -20,6 +23,7 @@ set tap_area 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set width [expr {round(($cell_area + $macro_area + $tap_area) \
                          / ($target_utilization * $height) / 0.432) * 0.432}]
+  set width [expr {min($width, floor($area_goal / $height / 0.432) * 0.432)}]
   set tap_area [expr {$height / 0.27 * (ceil($width / 25.0) + 2) * 0.108 * 0.27}]
 }
 puts [format "outline %.3f x %.3f um: cells %.0f um2 (scan), macros %.0f um2, taps about %.0f um2" \
