@@ -69,7 +69,7 @@ Bits       Field                   Use
 [95:74]    reserved                ignored
 =========  ======================  ==============================================
 
-``hdr_ready[p]`` is low while any of the following holds for pipe *p*:
+``hdr_ready[p]`` is low while any of the following holds for pipe *p*, and high otherwise:
 
 * the core domain is in reset or initializing (see Resets),
 * the wait after reset or after a flush has not ended,
@@ -98,9 +98,9 @@ Output         Value with ``dec_valid`` high
 Hash
 ----
 
-The flow bucket and tag come from a CRC-32C over the 58-bit message
-M = {source port ID, address}, M[57] = source port ID bit 11 first. The CRC
-register starts at all ones, shifts left one message bit per step with
+The flow bucket and tag come from a CRC with the CRC-32C polynomial over the
+58-bit message M = {source port ID, address}, M[57] = source port ID bit 11
+first. The CRC register starts at all ones, shifts left one message bit per step with
 feedback ``crc[31] ^ M[i]``, and XORs the polynomial 0x1EDC6F41 whenever the
 feedback is 1. There is no reflection and no final inversion. The flow bucket
 is ``crc[8:0]`` and the tag is ``crc[17:9]``.
@@ -256,7 +256,7 @@ Sampling counters
 
 The top keeps a 64-bit counter per path group, shared by all pipes. Every
 other cycle it takes a sample slot, and the slots visit the pipes in turn,
-0 to ``NPIPE`` - 1. A slot increments the counter of the group of the
+0 to ``NPIPE`` - 1. Their phase is not specified. A slot increments the counter of the group of the
 decision that its pipe presented, if that decision was valid without
 ``dec_err``. With a pipe that decides every cycle for N cycles, N a multiple
 of 2 x ``NPIPE``, its sampled decisions number exactly N / (2 x ``NPIPE``).
@@ -283,7 +283,8 @@ fixed number of cycles, including while the core is in reset. Registers from
 0x1000 are in the core domain. They are reached through a request and
 acknowledge crossing, so an access to them takes wait states (about 12
 ``hclk`` cycles) before it completes. Transfers complete in order, one at a
-time.
+time. A core register read returns the value of one ``clk`` cycle between
+the start and the completion of its transfer, every bit from the same cycle.
 
 AHB registers
 ~~~~~~~~~~~~~
@@ -485,8 +486,10 @@ Writing ``PIPE_CTRL.FLUSH`` = 1 stops the pipe taking headers, lets the
 pipeline drain, then clears all 512 buckets (128 cycles). A flush requested
 while the pipe is still sweeping or waiting after a reset or another flush is
 ignored, since the table is already clear or being cleared, and the wait in
-progress is not shortened. ``hdr_ready`` then
-stays low until the bound has passed since the pipe's last decision, so no
+progress is not shortened. A flush whose transfer is in progress as that
+sweep or wait ends may be ignored or taken. ``hdr_ready`` then
+stays low until the bound has passed since the pipe's last decision; the
+bound is ``SKEW_BOUND`` as it stands in each cycle of the wait. So no
 earlier header of an address can still be in flight on another path.
 
 Resets
@@ -513,7 +516,8 @@ headers still in the pipes are lost without a ``dec_valid``.
 ``ahb_hresetn`` (AHB domain). The AHB slave is held in reset while
 ``ahb_hresetn`` is low, and takes a transfer in the first cycle after it
 rises. A core register transfer in progress when the reset asserts is
-abandoned: a write may or may not take effect, and a read returns nothing.
+abandoned: a write may or may not take effect, and if it does, it takes
+effect before the next transfer reaches the core. A read returns nothing.
 An abandoned read of ``CNT_SHARED`` may still have cleared the count.
 The core domain is not affected. A transfer that the slave has not passed to
 the core when the reset asserts is never passed on, even if the reset asserts
@@ -543,8 +547,13 @@ counter read or clear and a sample           the command takes a sample slot; th
 configuration write to a pipe in traffic     headers accepted after the write completes see the
                                              new value; headers in the pipe at that time may
                                              see either value
+``CONG_CTRL`` write in traffic               each field switches at one ``clk`` edge within the
+                                             transfer, not necessarily the same edge for every
+                                             field
 AHB access during a core reset               completes with ERROR, no effect
-core reset during an AHB core transfer       the transfer completes with ERROR
+core reset during an AHB core transfer       completes with ERROR; one whose access the core
+                                             made before the reset reached it may complete
+                                             normally
 ``CNT_SHARED`` read and a shared-bucket      the read returns the count without the event,
 event in the same cycle                      and the count is 1 afterwards
 two ordered decisions of one bucket in       the second compares its tag with the first's,

@@ -50,7 +50,8 @@ register loads at edge 9 too.
 Stage  Work
 =====  =====================================================================
 P0     header register at the slice port, clock-gated by acceptance
-P1     CRC-32C of source and address (bucket, tag), path group, class decode
+P1     CRC with the CRC-32C polynomial of source and address (bucket,
+       tag), path group, class decode
 P2     macro addresses: path-set row, flow-table row; commit and sweep
        requests take the macros here
 P3     macro read; half-row and lane select
