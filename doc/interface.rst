@@ -121,17 +121,18 @@ A header is ordered when bit *class* of ``ORDER_MASK`` is 1. An unordered
 header leaves on the least-loaded candidate and neither reads nor writes its
 bucket. An ordered header reads its bucket {valid, port, tag, timestamp} and
 applies this rule, where *now* is the pipe's 16-bit cycle count in the cycle
-of the decision and the bound is ``max(SKEW_BOUND, 8)``. For two headers of one
-bucket, (now - timestamp) is the number of cycles between their acceptance
-edges.
+of the decision and the bound is ``max(SKEW_BOUND, 8)``. The bucket's age is
+the number of cycles since its last ordered decision, which for two headers
+of one bucket is the number of cycles between their acceptance edges. The
+age is exact for every idle time: the timestamp gives it modulo 2^16, and the
+pipe also counts the wraps of its cycle count since each bucket was written.
 
 
 
 ==========================================  ==================  ==================================
 Bucket                                      Egress port         Bucket written
 ==========================================  ==================  ==================================
-idle: not valid, or                         least-loaded        {1, least-loaded, header tag, now}
-(now - timestamp) mod 2^16 > bound
+idle: not valid, or age > bound             least-loaded        {1, least-loaded, header tag, now}
 busy, stored port is a valid candidate      stored port         {1, stored port, header tag, now}
 busy, stored port is not a valid candidate  fallback            {1, stored port, header tag, now}
 ==========================================  ==================  ==================================
@@ -143,8 +144,7 @@ header that set its port. A group with no valid candidate, or with an
 uncorrectable error in either half, gives ``dec_err`` and writes no bucket,
 ordered or not. A decision sees every bucket write of the decisions before
 it, including the one made in the previous cycle, for the tag as for the port
-and timestamp. A bucket whose timestamp has wrapped looks busy and keeps its
-port, which is safe for ordering.
+and timestamp.
 
 From release 1.3 a candidate whose port is disabled is not a valid
 candidate in any of these rules, whatever its valid bit (see Port disable).
@@ -171,8 +171,7 @@ An event therefore means that the bucket's previous ordered decision, within
 the bound, was for another flow. Two flows that alternate in one bucket count
 an event at nearly every decision, while a bucket used by one flow alone never
 counts. Addresses whose hashes agree in all 18 bits look like one flow and
-never count against each other, though each can count against a third. A bucket whose timestamp has wrapped looks busy here too, and
-counts if its tag differs.
+never count against each other, though each can count against a third.
 
 Use the count to judge how fine the balancing really is. ``CNT_SHARED``
 against the number of ordered decisions over the same interval gives the share
