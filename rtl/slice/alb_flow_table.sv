@@ -38,7 +38,7 @@ module alb_flow_table (
   logic [63:0] time_data;
   logic        wrap;
   logic [1:0]  write_wraps;
-  logic [1:0]  wraps [512];
+  logic [1023:0] wraps;
   logic [7:0]  row_wraps;
 
   // Write the lane alone: replicate the data and mask the other lanes.
@@ -92,20 +92,24 @@ module alb_flow_table (
     );
 
     for (genvar lane = 0; lane < 16; lane++) begin : g_bucket
+      logic [1:0] count;
+
       always_ff @(posedge group_clock) begin
         if (group_write && write_bucket[3:0] == lane) begin
-          wraps[16*group+lane] <= write_wraps;
+          count <= write_wraps;
         end else if (wrap) begin
-          wraps[16*group+lane] <= {|wraps[16*group+lane], ~|wraps[16*group+lane]};
+          count <= {|count, ~|count};
         end
       end
+
+      assign wraps[2*(16*group+lane) +: 2] = count;
     end
   end
 
   // read the row's wraps with the macros, so that both show the same writes
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      row_wraps <= {wraps[4*read_row+3], wraps[4*read_row+2], wraps[4*read_row+1], wraps[4*read_row]};
+      row_wraps <= wraps[8*read_row +: 8];
     end
   end
 
