@@ -207,15 +207,12 @@ check-slvt-final:
 checks: scan-shift flat-timing clock-ir ir-maps
 
 # Rebuild both levels to GDS, sign them off, and run the project's checks on
-# the final files. Every step runs, so that one run shows every failure.
-# Steps joined by + run side by side: the slice's and the top's sign-off,
-# which took about 10 and 20 GB. On a machine with less memory, give
-# SIGNOFF_LEVELS the two steps apart to run them in turn. A sign-off step
-# passes only on the verdict SIGNOFF PASS.
+# the final files. Every step runs, so that one run shows every failure. The
+# slice is signed off before the top, whose levels check reads the slice's
+# whole run. A sign-off step passes only on the verdict SIGNOFF PASS.
 SIGNOFF_CHECKS ?= scan-shift check-clock-alb_slice check-clock-maracas_alb flat-timing clock-ir ir-maps \
   fourstate fourstate-netlist check-floorplan check-slvt-final
-SIGNOFF_LEVELS ?= signoff-alb_slice+signoff-maracas_alb
-SIGNOFF_STEPS = build $(SIGNOFF_LEVELS) $(SIGNOFF_CHECKS)
+SIGNOFF_STEPS = build signoff-alb_slice signoff-maracas_alb $(SIGNOFF_CHECKS)
 # Each whole run writes its figures to runs/signoff.csv, against which the
 # next run is compared; commit that file with the run's record.
 SIGNOFF_RUN_ARGS ?= --record
