@@ -520,10 +520,9 @@ corner at 60.75%), and its whole own area, channels included, at 21.0%.
 Port disable (from release 1.3)
 -------------------------------
 
-Release 1.3 adds the port-disable mask of the interface document as a
-functional ECO on release 1.2. The mask reaches the pipes through the
-existing congestion broadcast, so no pin, macro or outline changes at either
-level.
+Release 1.3 adds the port-disable mask of the interface document. The mask
+reaches the pipes through the existing congestion broadcast, so no pin, macro
+or outline changes at either level.
 
 ``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` are 64 flops in the core
 register file, behind a clock gate enabled by (write OR reset). The
@@ -540,8 +539,8 @@ registers and the per-pipe copies.
 Each pipe forms a 64-bit disabled vector (level = 0xFF) beside its level
 copy. It is either registered from the slice's congestion register at the
 same edge as the copy, or decoded from the copy in P5, whichever times
-better. The patch registers it, because the decode in P5 left the slice's
-ECO 151 ps short of setup on the release's placement. It must not be
+better. It is registered, because the decode in P5 left the slice 151 ps
+short of setup on release 1.2's placement. It must not be
 registered from the copy, which would put the mask a cycle behind the
 levels. P5 folds the vector into each candidate's valid bit
 before the score, the fallback index, the test for any valid candidate
@@ -571,15 +570,10 @@ acknowledge leaves the core at edge *w* + 1, so every header accepted after
 the register port completes the write uses the new mask.
 
 The change costs 64 flops, 64 forces and the clamp at the top, and in each
-pipe 64 compares of eight bits, the candidate gating and, if the vector is
-registered, 64 flops. The RTL, bench and reference-model changes are one
-patch, which make applies to a copy of the frozen release 1.2 sources. Each
-level's ECO script reads release 1.2's final database, places only the new
-and changed cells, drives every new flop from a new leaf buffer of its
-existing clock gate's tree, balanced to its neighbours, and stitches it into
-the nearest scan chain of its clock (R27). A new clock gate (the top's two
-for the mask registers) is fed beside the nearest gate of its clock and
-takes that gate's cell, since synthesis gives the smallest. The repairs'
-buffers are kept out of the top's AHB corner region, as at the release's
-placement. Insertion, skew, the clock-cell IR sum and the scan shift
-simulation are run again on both ECO databases.
+pipe 64 compares of eight bits, the candidate gating and 64 flops for the
+registered vector. Release 1.3 is a new layout of both levels from the
+sources that hold the change. The change was first made as a functional ECO
+on release 1.2's databases: its patch, make include, sign-off configurations
+and layout scripts (``eco/``, ``flow/common/eco_patch.tcl`` and the
+``eco_port_disable.tcl`` scripts) are kept outside the build and run at
+commit 3d27780, as ``runs/2026-12-26-port-disable-misses.rst`` records.
