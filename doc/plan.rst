@@ -449,19 +449,30 @@ Size and outline
 
 The RTL is frozen at commit 68613de. Since the freeze, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-synthesis of the frozen RTL gave the figures below. They replace the plan's
-estimates of 66,000 cells a slice and 30,000 at the top, which assumed 0.1 um2
-a cell.
+synthesis of the frozen RTL gave the first two rows below, which replace the
+plan's estimates of 66,000 cells a slice and 30,000 at the top (they assumed
+0.1 um2 a cell). The outline was set from them. Release 1.3's RTL adds the
+port-disable mask and the flow table's wrap counts, which give the last
+rows. Cell area includes the macros.
 
-===============  ========  =========  =============  ==========================
-Level            Cells     Flops      Cell area      Synthesis run
-===============  ========  =========  =============  ==========================
-``alb_slice``    26,551    5,175      10,570 um2     RTL of commit 68613de
-``maracas_alb``  18,848    2,671      3,890 um2      RTL of commit 68613de
-block            125,052                             four slices and top
-===============  ========  =========  =============  ==========================
+===============  ========  ==========  =============  ==========================
+Level            Cells     Registers   Cell area      Synthesis run
+===============  ========  ==========  =============  ==========================
+``alb_slice``    26,551    5,175       10,570 um2     RTL of commit 68613de
+``maracas_alb``  18,848    2,671       3,890 um2      RTL of commit 68613de
+block            125,052                              four slices and top
+``alb_slice``    38,154    7,545       12,139 um2     RTL of commit 2919e0e
+``maracas_alb``  19,192    2,735       3,954 um2      RTL of commit 2919e0e
+block            171,808                              four slices and top
+===============  ========  ==========  =============  ==========================
 
-The block is about 125,000 cells against the 300,000 that the requirements
+The wrap counts take 2,068 registers and about 10,300 cells a slice (1,397
+um2 before the scan swap). The slice's outline stays at the width below,
+the widest within its area goal, so release 1.3's slice starts at 70.9% in
+place of 62%. The starting-utilization target is therefore missed in the
+slice, and the miss stands in ``signoff/pending``.
+
+The frozen design was about 125,000 cells against the 300,000 that the requirements
 estimate. ``PIPES_PER_SLICE`` is already 2, the top of its range, and no logic
 is added to reach a size. Each level is well under the 110,000 cells that
 sign-off fits on this machine (R12).
@@ -483,7 +494,8 @@ the ceiling.
 At this height the tap command makes seven tap columns in a slice more than
 100 um wide, about 132 um2. The floorplan script derives the width from the
 synthesized netlist, with every flop as its scan twin, and takes the nearest
-step of the 0.432 um grid, which keeps the start closest to 62%. With the
+step of the 0.432 um grid, which keeps the start closest to 62%, up to the
+widest step within the area goal. With the
 shared-bucket counter (182 more flops a slice) the contents need about
 18,250 um2 at 62%, and the nearest step is 241 (104.112 um, 18,215 um2,
 61.8% with the placed taps). Rounding up would give 242 steps, 18,291 um2,
