@@ -228,11 +228,35 @@ proc slice_left {x orient width} {
   }
   return $x
 }
+proc slice_left_below {x orient width} {
+  set x [expr {[on_tracks $x $orient] - 0.048}]
+  while {[under_strap $x] || [under_strap [expr {$x + $width}]]} {
+    set x [expr {$x - 0.048}]
+  }
+  return $x
+}
 set slice_orients {MY MY R0 R0}
 set slice_lefts [list [slice_left $channel MY $slice_width]]
-lappend slice_lefts [slice_left [expr {[lindex $slice_lefts 0] + $slice_width + $channel}] MY $slice_width]
+
+# The free edges for slices 1 and 2 can lie more than a grid step apart, so
+# try slice 1 a few tracks further east and take the pair whose spine comes
+# nearest its width, as long as the die still holds the bump column's pad.
+set first [expr {[lindex $slice_lefts 0] + $slice_width + $channel}]
+set best {}
+for {set step 0} {$step <= 24} {incr step} {
+  set left [slice_left [expr {$first + 0.048 * $step}] MY $slice_width]
+  set end [expr {$left + $slice_width + $spine_width}]
+  foreach right [list [slice_left $end R0 $slice_width] [slice_left_below $end R0 $slice_width]] {
+    set die [expr {[slice_left [expr {$right + $slice_width + $channel}] R0 $slice_width] + $slice_width}]
+    set miss [expr {abs($right - $end)}]
+    if {$die >= $target_width && ($best eq {} || $miss < [lindex $best 0] - 1e-6)} {
+      set best [list $miss $left $right]
+    }
+  }
+}
+lappend slice_lefts [lindex $best 1]
 set spine_left [expr {[lindex $slice_lefts 1] + $slice_width}]
-set spine_right [slice_left [expr {$spine_left + $spine_width}] R0 $slice_width]
+set spine_right [lindex $best 2]
 lappend slice_lefts $spine_right
 lappend slice_lefts [slice_left [expr {$spine_right + $slice_width + $channel}] R0 $slice_width]
 set spine_width [expr {$spine_right - $spine_left}]
