@@ -79,6 +79,11 @@ from = ["u_reset.core_rst_n"]
 reason = "the core reset, read on hclk only through the slave's two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+reason = "the AHB reset, read on clk only through the register file's two-flop synchronizer, which tells the core's reset branch that no transfer can be reading the response"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_write", "u_ahb.request_wdata", "u_ahb.request_address"]
 to = ["u_registers.write_q", "u_registers.wdata_q", "u_registers.address_q"]

@@ -4,6 +4,7 @@ module alb_reg_file
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      ahb_hresetn,
   input  logic                      scan_en,
   input  logic                      core_busy,
   input  logic                      request_toggle,
@@ -59,6 +60,7 @@ module alb_reg_file
 
   state_t                   state;
   logic                     request_sync;
+  logic                     ahb_reset_sync_n;
   logic                     request_seen;
   logic                     capture;
   logic                     capture_clk;
@@ -94,6 +96,15 @@ module alb_reg_file
   logic                     wait_done;
   logic                     rdata_load;
   logic                     rdata_clk;
+
+  // bring the AHB reset into clk
+  alb_sync #(
+    .WIDTH(1)
+  ) u_ahb_reset_sync (
+    .clk(clk),
+    .d  (ahb_hresetn),
+    .q  (ahb_reset_sync_n)
+  );
 
   // bring the request toggle into clk
   alb_sync #(
@@ -296,18 +307,18 @@ module alb_reg_file
 
   // Load the response a cycle before the acknowledge toggles. In reset the toggle
   // follows a waiting request with ERROR, so a request that is pending completes and
-  // none is created when the reset ends. The response is left alone while no request
-  // waits, because the AHB side may be reading it after the last acknowledge.
+  // none is created when the reset ends. While the AHB side runs, the response is
+  // raised only for a waiting request, because that side may be reading it after the
+  // last acknowledge; with both sides in reset it is raised at once, which also gives
+  // the toggles a known state from any start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      if (!request_seen) begin
-        response_error <= response_error;
-      end else begin
+      if (request_seen || !ahb_reset_sync_n) begin
         response_error <= 1'b1;
-        if (response_error) begin
-          acknowledge_toggle <= request_sync;
-        end
+      end
+      if (response_error) begin
+        acknowledge_toggle <= request_sync;
       end
     end else begin
       case (state)

@@ -135,6 +135,7 @@ module maracas_alb
   alb_reg_file u_registers (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .ahb_hresetn       (ahb_hresetn),
     .scan_en           (scan_en),
     .core_busy         (core_busy),
     .request_toggle    (request_toggle),
