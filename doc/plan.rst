@@ -112,14 +112,14 @@ that nobody reads is never visited, since every macro port can be busy in
 every cycle. Each pipe therefore keeps, for each bucket, a 2-bit count of
 the wraps of its cycle count since the bucket's timestamp, saturating at 2,
 in 1,024 flops under 32 clock gates of 16 buckets. The count is written with
-the bucket (1 for a timestamp of 0xFFFE or 0xFFFF, whose wrap comes before
-the write edge, else 0) and counts up at every wrap. It is read with the
-flow-table row in P2, so that it shows the same writes as the macros, and
-P4 adds a wrap when P8's count lies below 6. A bucket whose timestamp is two
-wraps behind P8's count, or one wrap behind with P8's count at or above the
-timestamp, has been idle for 65,536 cycles or more, which is past every
-bound. The counts take about 1,400 um2 of a slice's cells (see Size and
-outline).
+the bucket (1 for a timestamp of 0xFFFE or 0xFFFF, whose wrap comes at or
+before the write edge, else 0) and otherwise counts up at every wrap. It is
+read with the flow-table row in P2, so that it shows the same writes as the
+macros, and P4 adds a wrap when P8's count lies below 6. A bucket whose
+timestamp is two wraps behind P8's count, or one wrap behind with P8's count
+at or above the timestamp, has been idle for 65,536 cycles or more, which is
+past every bound. The counts take about 1,400 um2 of a slice's cells (see
+Size and outline).
 
 Shared-bucket count
 ~~~~~~~~~~~~~~~~~~~

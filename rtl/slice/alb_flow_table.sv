@@ -73,7 +73,8 @@ module alb_flow_table (
   // The count wraps at the next edge.
   assign wrap = now == 16'hFFFF;
 
-  // A timestamp of 0xFFFE or 0xFFFF is written after the count has wrapped once since.
+  // A timestamp of 0xFFFE or 0xFFFF is written with one wrap, at or before the write
+  // edge; the write takes the place of that edge's count.
   assign write_wraps = {1'b0, write_timestamp[15:1] == 15'h7FFF};
 
   // Count the wraps of the cycle count since each bucket's timestamp, up to two, so that
