@@ -19,6 +19,7 @@ module alb_ahb_slave
   output logic [13:0] request_address,
   output logic        request_write,
   output logic [31:0] request_wdata,
+  output logic        reset_sync_n,
   input  logic        acknowledge_toggle,
   input  logic        response_error,
   input  logic [31:0] response_rdata,
@@ -40,7 +41,6 @@ module alb_ahb_slave
   state_t      state;
   state_t      state_next;
   logic        acknowledge_sync;
-  logic        reset_sync_n;
   logic [1:0]  core_state_sync;
   logic        core_in_reset;
   logic        core_initializing;

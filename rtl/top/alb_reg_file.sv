@@ -4,7 +4,7 @@ module alb_reg_file
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      ahb_hresetn,
+  input  logic                      ahb_reset_n,
   input  logic                      scan_en,
   input  logic                      core_busy,
   input  logic                      request_toggle,
@@ -97,12 +97,12 @@ module alb_reg_file
   logic                     rdata_load;
   logic                     rdata_clk;
 
-  // bring the AHB reset into clk
+  // bring the AHB side's synchronized reset into clk
   alb_sync #(
     .WIDTH(1)
   ) u_ahb_reset_sync (
     .clk(clk),
-    .d  (ahb_hresetn),
+    .d  (ahb_reset_n),
     .q  (ahb_reset_sync_n)
   );
 

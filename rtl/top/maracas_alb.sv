@@ -37,6 +37,7 @@ module maracas_alb
 
   logic                             core_rst_n;
   logic                             core_busy;
+  logic                             ahb_reset_sync_n;
   logic [2:0]                       filter_shift;
   logic [2:0]                       quant_shift;
   logic [LEVEL_WIDTH-1:0]           quant_max;
@@ -124,6 +125,7 @@ module maracas_alb
     .request_address   (request_address),
     .request_write     (request_write),
     .request_wdata     (request_wdata),
+    .reset_sync_n      (ahb_reset_sync_n),
     .acknowledge_toggle(acknowledge_toggle),
     .response_error    (response_error),
     .response_rdata    (response_rdata),
@@ -135,7 +137,7 @@ module maracas_alb
   alb_reg_file u_registers (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .ahb_hresetn       (ahb_hresetn),
+    .ahb_reset_n       (ahb_reset_sync_n),
     .scan_en           (scan_en),
     .core_busy         (core_busy),
     .request_toggle    (request_toggle),
