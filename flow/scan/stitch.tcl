@@ -260,7 +260,11 @@ proc enable_loads {net} {
 set enable_net [[$block findBTerm scan_en] getNet]
 unset_dont_touch [get_nets [$enable_net getName]]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# Give a buffer up to 24 enables, and a buffer above them up to 8 buffers,
+# since those lie spread over the level and their wires are long: with 24 a
+# level, the slice's 14 second-level buffers hung on its pin at 0.46 ns of slew.
 set fanout_limit 24
+set upper_limit 8
 set sinks [enable_loads $enable_net]
 foreach term $sinks {
   set pin [[$term getMTerm] getName]
@@ -271,9 +275,9 @@ foreach term $sinks {
 }
 set buffers 0
 set tree_level 0
-while {[llength $sinks] > $fanout_limit} {
+while {[llength $sinks] > ($tree_level == 0 ? $fanout_limit : $upper_limit)} {
   set next {}
-  foreach group [split_by_location $sinks $fanout_limit] {
+  foreach group [split_by_location $sinks [expr {$tree_level == 0 ? $fanout_limit : $upper_limit}]] {
     set x 0
     set y 0
     foreach term $group {
