@@ -55,6 +55,9 @@ fourstate_netlist_command = $(call fourstate_command,$1,$2,$3) -nospecify
 # Run the bench with plus-arguments: $(call bench_command,FILE LIST,TOP,SEED,PLUSARGS)
 bench_command = $(call fourstate_command,$1,$2,$3) $4
 
+# Define a macro for the simulator's compile: $(call sim_define,NAME)
+sim_define = +define+$1
+
 # place and route
 LAYPNR ?= laypnr
 PNR_VERSION = $(shell $(LAYPNR) --version 2>/dev/null | head -1)
