@@ -28,12 +28,13 @@ package alb_ref_pkg;
     logic [63:0]       port_mask;
   } path_set_t;
 
-  // Bucket state of the flow table
+  // Bucket state of the flow table. The stamp is the acceptance edge itself, not its 16 bits,
+  // so that the age is exact for every idle time.
   typedef struct packed {
     logic        valid;
     logic [5:0]  port;
     logic [8:0]  tag;
-    logic [15:0] stamp;
+    logic [63:0] stamp;
   } bucket_t;
 
   // Result of one decision
@@ -570,7 +571,7 @@ module alb_tb;
     int          case_index;
     logic [2:0]  rule;
     logic [5:0]  stored_port;
-    logic [15:0] stored_age;
+    logic [63:0] stored_age;
     logic [15:0] candidates_valid;
     logic        shared;
     logic [63:0] disabled_sure;
@@ -588,7 +589,8 @@ module alb_tb;
     logic [8:0]   bucket;
     logic [8:0]   tag;
     logic [CONG_WIDTH-1:0] levels;
-    logic [15:0]  now;
+    logic [63:0]  now;
+    logic [63:0]  age;
     bucket_t      state;
     int           least;
     int           fallback;
@@ -619,7 +621,7 @@ module alb_tb;
     for (int c = 0; c < candidate_count; c++)
       entry.candidates_valid[c] = set.candidates[c].valid;
     levels = inner_pipe(p) ? levels_now : levels_previous;
-    now = edge_index[15:0];
+    now = 64'(edge_index);
 
     if (set.corrected)
       count_corrected[p]++;
@@ -640,9 +642,10 @@ module alb_tb;
     end
 
     state = flow[p][bucket];
-    idle = !state.valid || (16'(now - state.stamp) > 16'(effective_bound(p)));
+    age = now - state.stamp;
+    idle = !state.valid || age > 64'(effective_bound(p));
     entry.stored_port = state.port;
-    entry.stored_age = state.valid ? 16'(now - state.stamp) : 16'hFFFF;
+    entry.stored_age = state.valid ? age : '1;
     entry.rule = idle ? 3'd2 : (set.port_mask[state.port] ? 3'd3 : 3'd4);
     if (idle) begin
       entry.expected.port = set.candidates[least].port;
@@ -1191,9 +1194,11 @@ module alb_tb;
   bit           ahb_data_active = 1'b0;
   ahb_request_t ahb_data_request;
   bit           ahb_error_first = 1'b0;
+  bit           ahb_error_last = 1'b0;
   int           ahb_wait_states = 0;
   int           ahb_last_wait_states = 0;
   longint       ahb_transfers_done = 0;
+  event         ahb_taken;
 
   function automatic bit pipe_register(logic [15:0] addr, output int first, output int last, output logic [7:0] offset);
     offset = 8'(addr[5:0]);
@@ -1440,7 +1445,7 @@ module alb_tb;
       if (ahb_data_active) begin
         if (ready_sample) begin
           if (response_sample)
-            `CHECK(ahb_error_first, $sformatf("AHB ERROR to %h without its first cycle", ahb_data_request.addr));
+            `CHECK(ahb_error_last, $sformatf("AHB ERROR to %h without its first cycle just before", ahb_data_request.addr));
           else
             `CHECK(!ahb_error_first, $sformatf("AHB response to %h went from ERROR to OKAY", ahb_data_request.addr));
           ahb_last_wait_states = ahb_wait_states;
@@ -1449,6 +1454,7 @@ module alb_tb;
         end else begin
           if (response_sample)
             ahb_error_first = 1'b1;
+          ahb_error_last = response_sample;
           ahb_wait_states++;
           if (ahb_wait_states == 4000)
             fail($sformatf("AHB transfer to %h not complete after 4000 hclk cycles", ahb_data_request.addr));
@@ -1461,8 +1467,10 @@ module alb_tb;
         ahb_data_active = 1'b1;
         ahb_address_active = 1'b0;
         ahb_error_first = 1'b0;
+        ahb_error_last = 1'b0;
         ahb_wait_states = 0;
         register_issue(ahb_data_request);
+        ->ahb_taken;
       end
 
       if (ahb_reset_request) begin
@@ -1493,6 +1501,22 @@ module alb_tb;
     else
       ahb_hwdata <= $urandom;
   end
+
+  // ---------------------------------------------------------------------------------------------
+  // Internal probes
+
+  // Sign-off builds the testbench without these, since there it may not reach inside the
+  // design. Define ALB_TB_PROBES to run them. Their process stands at the end of the module.
+`ifdef ALB_TB_PROBES
+  realtime     acknowledge_seen_time = -1.0;
+  bit          response_held = 1'b0;
+  logic        held_acknowledge;
+  logic        held_request;
+  logic        held_error;
+  logic [31:0] held_rdata;
+  longint      held_windows = 0;
+  longint      held_cycles = 0;
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Register access tasks
@@ -1788,12 +1812,15 @@ module alb_tb;
   // ---------------------------------------------------------------------------------------------
   // Resets
 
-  // Assert rst_n at a random point of a cycle for the given number of rising edges
+  // Assert rst_n at a random point of a cycle, or lead_ns from now, for the given number of rising edges
   realtime core_fall_time;
   int      core_resets_done = 0;
 
-  task automatic core_reset(int cycles);
-    #(random_real(0.05, 0.95) * period_ns);
+  task automatic core_reset(int cycles, real lead_ns = -1.0);
+    if (lead_ns < 0.0)
+      #(random_real(0.05, 0.95) * period_ns);
+    else
+      #(lead_ns);
     rst_n = 1'b0;
     core_fall_time = $realtime;
     occ_force_zero = 1'b1;
@@ -3102,6 +3129,353 @@ module alb_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // 5b. Buckets idle for more than a wrap of the pipe's 16-bit cycle count
+
+  // A bucket is written through a group whose only candidate is the stored port, and its flow
+  // comes back through a group that also holds a less loaded port. The port of the return shows
+  // whether it found the bucket busy (stored port) or idle (least-loaded port).
+  localparam int     IDLE_GROUP = 33;
+  localparam int     IDLE_WRITE_GROUP = 34;
+  localparam int     IDLE_STORED_PORT = 3;
+  localparam int     IDLE_LEAST_PORT = 40;
+  localparam longint COUNT_WRAP = 65536;
+  localparam int     WRAP_SWEEP = 24;
+
+  typedef struct packed {
+    logic [95:0] header;
+    logic [5:0]  port;
+  } planned_t;
+
+  planned_t idle_plan [NPIPE][longint];
+  int       idle_next_bucket [NPIPE];
+  longint   idle_shared [NPIPE];
+  int       idle_busy [NPIPE];
+  int       idle_idle [NPIPE];
+  longint   idle_wrap_edge [NPIPE];
+  int       idle_keep_phase [NPIPE];
+
+  function automatic bit plan_free(int p, longint edge_index);
+    return !idle_plan[p].exists(edge_index);
+  endfunction
+
+  function automatic void plan_header(int p, longint edge_index, logic [95:0] header, int port);
+    if (!plan_free(p, edge_index))
+      fail($sformatf("pipe %0d: two headers planned at edge %0d", p, edge_index));
+    idle_plan[p][edge_index] = '{header: header, port: 6'(port)};
+  endfunction
+
+  // Step through the buckets so that no two plans of a pipe share one
+  function automatic int idle_bucket(int p);
+    int bucket;
+    bucket = idle_next_bucket[p];
+    idle_next_bucket[p] = (bucket + 7) % 512;
+    return bucket;
+  endfunction
+
+  // With a bound of 8, every sixth edge around each wrap is left to the flow kept busy, at
+  // another phase in each pipe of the bound, so that each edge is free of it in one of them.
+  function automatic bit kept_edge(int p, longint edge_index);
+    longint offset;
+    if (idle_keep_phase[p] < 0)
+      return 1'b0;
+    offset = edge_index - idle_wrap_edge[p] + WRAP_SWEEP;
+    for (int wrap = 0; wrap < 2; wrap++)
+      if (offset >= wrap * COUNT_WRAP && offset < wrap * COUNT_WRAP + 2 * WRAP_SWEEP &&
+          (offset - wrap * COUNT_WRAP) % 6 == idle_keep_phase[p])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // First edge from earliest at which a header and its return idle cycles later are both free
+  function automatic longint free_pair(int p, longint earliest, longint idle);
+    longint first;
+    first = earliest;
+    while (!plan_free(p, first) || !plan_free(p, first + idle) || kept_edge(p, first) || kept_edge(p, first + idle))
+      first++;
+    return first;
+  endfunction
+
+  // Write a fresh bucket at edge first and come back idle cycles later, with the same flow or
+  // another flow of the bucket. The return must find the bucket busy exactly when the idle time
+  // is within the bound, and another flow counts a shared-bucket event only then.
+  function automatic void plan_return(int p, longint first, longint idle, longint bound, bit other_flow);
+    int          bucket;
+    logic [95:0] written;
+    logic [95:0] returning;
+    bit          busy;
+    bucket = idle_bucket(p);
+    written = header_in_bucket(IDLE_WRITE_GROUP, 1, bucket);
+    if (other_flow) begin
+      do
+        returning = header_in_bucket(IDLE_GROUP, 1, bucket);
+      while (header_tag(returning) == header_tag(written));
+    end else begin
+      returning = same_flow(written, IDLE_GROUP, 1);
+    end
+    busy = idle <= bound;
+    plan_header(p, first, written, IDLE_STORED_PORT);
+    plan_header(p, first + idle, returning, busy ? IDLE_STORED_PORT : IDLE_LEAST_PORT);
+    if (busy) begin
+      idle_busy[p]++;
+      if (other_flow)
+        idle_shared[p]++;
+    end else begin
+      idle_idle[p]++;
+    end
+  endfunction
+
+  // Plan one header on an edge around a wrap of the count, if its pair fits: 0 writes a bucket
+  // that comes back busy after the bound, 1 one that comes back idle where the count wraps next,
+  // 2 comes back busy to a bucket written the bound before, and 3 idle to one written the bound
+  // and one cycle before.
+  function automatic bit plan_wrap_kind(int p, int kind, longint edge_index, longint start, longint bound);
+    longint first;
+    longint idle;
+    if (kept_edge(p, edge_index) || !plan_free(p, edge_index))
+      return 1'b0;
+    case (kind)
+      0: begin
+        first = edge_index;
+        idle = bound;
+      end
+      1: begin
+        first = edge_index;
+        idle = COUNT_WRAP + 2 + (edge_index % 4);
+        for (longint back = idle_wrap_edge[p] + COUNT_WRAP; back <= idle_wrap_edge[p] + COUNT_WRAP + 9; back++) begin
+          if (back - first > COUNT_WRAP && plan_free(p, back) && !kept_edge(p, back)) begin
+            idle = back - first;
+            break;
+          end
+        end
+      end
+      2: begin
+        first = edge_index - bound;
+        idle = bound;
+      end
+      default: begin
+        first = edge_index - bound - 1;
+        idle = bound + 1;
+      end
+    endcase
+    if (first < start + 45 || first + idle > start + 2 * COUNT_WRAP + 2200 || !plan_free(p, first) ||
+        !plan_free(p, first + idle) || kept_edge(p, first) || kept_edge(p, first + idle))
+      return 1'b0;
+    plan_return(p, first, idle, bound, (edge_index % 3) == 0);
+    return 1'b1;
+  endfunction
+
+  function automatic logic [CONG_WIDTH-1:0] idle_occupancy(int stored_level, int least_level);
+    logic [CONG_WIDTH-1:0] value;
+    for (int port = 0; port < egress_count; port++)
+      value[8*port +: 8] = 8'd90;
+    value[8*IDLE_STORED_PORT +: 8] = 8'(stored_level);
+    value[8*IDLE_LEAST_PORT +: 8] = 8'(least_level);
+    return value;
+  endfunction
+
+  task automatic test_long_idle();
+    int           bound_table [4];
+    longint       bounds [NPIPE];
+    longint       start;
+    longint       last;
+    logic [127:0] set;
+    logic [95:0]  example;
+
+    power_up();
+    set_congestion(32'h00FF_0000);
+
+    // set bounds of 100, 2,048 (the reset value), 0xFFFF and 0 (acting as 8), each on an inner and an outer pipe
+    bound_table = '{100, 2048, 65535, 0};
+    for (int p = 0; p < pipe_count; p++) begin
+      bounds[p] = (bound_table[p % 4] < 8) ? 8 : bound_table[p % 4];
+      reg_write(pipe_reg(p, OFF_SKEW_BOUND), 32'(bound_table[p % 4]));
+    end
+    reg_write(pipe_reg(-1, OFF_ORDER_MASK), 32'hFFFF);
+    set = '0;
+    set[8*1 +: 8] = 8'h80 | 8'(IDLE_STORED_PORT);
+    set[8*14 +: 8] = 8'h80 | 8'(IDLE_LEAST_PORT);
+    load_group(-1, IDLE_GROUP, set);
+    load_group(-1, IDLE_WRITE_GROUP, {120'h0, 8'h80 | 8'(IDLE_STORED_PORT)});
+    occ_mode = OCC_STATIC;
+    occ_static = idle_occupancy(10, 200);
+    wait_commits_applied();
+    wait_running();
+    check_shared_counts("before the long idle times");
+
+    // plan every pipe's headers by acceptance edge
+    start = clk_edge + 100;
+    last = start;
+    for (int p = 0; p < pipe_count; p++) begin
+      longint ready_edge;
+      longint wrap_edge;
+      longint earliest;
+      longint idles [$];
+      bit     others [$];
+      longint final_edge;
+
+      idle_plan[p].delete();
+      idle_next_bucket[p] = random_range(0, 511);
+      idle_shared[p] = 0;
+      idle_busy[p] = 0;
+      idle_idle[p] = 0;
+
+      // A class 1 header at start takes port 3, since port 40 is the busier until start + 40, and
+      // its return 65,586 cycles later must take port 40.
+      if (p == 0) begin
+        example = move_to_bucket(random_header(IDLE_GROUP, 1), idle_bucket(p));
+        plan_header(p, start, example, IDLE_STORED_PORT);
+        plan_header(p, start + 65586, same_flow(example, IDLE_GROUP, 1), IDLE_LEAST_PORT);
+        idle_idle[p]++;
+      end
+
+      // The cycle count starts with the pipe's reset wait, so it wraps close to the edges at which
+      // hdr_ready rose and every 65,536 cycles after, and a header is decided about ten edges
+      // after it is accepted. Around the first wrap of the decisions' count, every edge writes a
+      // bucket that comes back busy after the bound, or idle a wrap later where the count wraps
+      // again. One pipe of a bound does the first before that wrap and the second after it, and
+      // the other pipe the opposite. Edges are taken from the wrap outward, so that the returns
+      // nearest the second wrap come from the writes nearest the first. The count's phase only
+      // aims these headers, and every check holds whatever it is.
+      ready_edge = reset_rise_edge + ready_rise_cycles[p];
+      wrap_edge = ready_edge + COUNT_WRAP * ((start + 200 - ready_edge) / COUNT_WRAP + 1) - 10;
+      idle_wrap_edge[p] = wrap_edge;
+      idle_keep_phase[p] = (bounds[p] >= 2 * WRAP_SWEEP) ? -1 : ((p < pipe_count / 2) ? 5 : 2);
+      for (int step = 0; step < 2 * WRAP_SWEEP; step++) begin
+        longint offset;
+        bit     busy_first;
+        offset = (step % 2) ? -longint'(step / 2 + 1) : longint'(step / 2);
+        busy_first = (offset < 0) == (p < pipe_count / 2);
+        if (!plan_wrap_kind(p, busy_first ? 0 : 1, wrap_edge + offset, start, bounds[p]))
+          void'(plan_wrap_kind(p, busy_first ? 1 : 0, wrap_edge + offset, start, bounds[p]));
+      end
+
+      // Around the second wrap, fill the free edges with returns to buckets written the bound,
+      // or the bound and one cycle, before, or with writes that come back after the bound.
+      for (longint edge_index = wrap_edge + COUNT_WRAP - WRAP_SWEEP; edge_index < wrap_edge + COUNT_WRAP + WRAP_SWEEP;
+           edge_index++) begin
+        int kinds [3];
+        int turn;
+        kinds = '{2, 3, 0};
+        turn = int'(edge_index % 3);
+        for (int tries = 0; tries < 3; tries++)
+          if (plan_wrap_kind(p, kinds[(turn + tries) % 3], edge_index, start, bounds[p]))
+            break;
+      end
+
+      // return within the bound, just past it, and past it after one and two wraps
+      if (bounds[p] < 65535) begin
+        idles = '{1, bounds[p], bounds[p] + 1, bounds[p], 65535,
+                  COUNT_WRAP, COUNT_WRAP + bounds[p], COUNT_WRAP + bounds[p] + 1, COUNT_WRAP + bounds[p],
+                  2 * COUNT_WRAP + 5, 2 * COUNT_WRAP + bounds[p], 2 * COUNT_WRAP + bounds[p] + 1, 2 * COUNT_WRAP + 5};
+        others = '{1, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 1};
+      end else begin
+        idles = '{1, 1000, 65535, 65535, COUNT_WRAP, COUNT_WRAP + 1, 70000, COUNT_WRAP,
+                  2 * COUNT_WRAP - 1, 2 * COUNT_WRAP, 2 * COUNT_WRAP + 5, 2 * COUNT_WRAP + 5};
+        others = '{1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1};
+      end
+      earliest = start + 50;
+      foreach (idles[i]) begin
+        longint first;
+        first = free_pair(p, earliest, idles[i]);
+        plan_return(p, first, idles[i], bounds[p], others[i]);
+        earliest = first + 3;
+      end
+
+      // keep one flow busy over both wraps, back every bound or three cycles sooner
+      begin
+        longint      edge_index;
+        longint      next;
+        logic [95:0] kept;
+        bit          shorter;
+        void'(idle_plan[p].last(next));
+        edge_index = free_pair(p, start + 60, 0);
+        kept = header_in_bucket(IDLE_WRITE_GROUP, 1, idle_bucket(p));
+        plan_header(p, edge_index, kept, IDLE_STORED_PORT);
+        shorter = 1'b0;
+        while (edge_index + bounds[p] < next) begin
+          longint back;
+          back = edge_index + (shorter ? bounds[p] - 3 : bounds[p]);
+          while (!plan_free(p, back) && back > edge_index)
+            back--;
+          if (back == edge_index) begin
+            back = edge_index + bounds[p];
+            while (!plan_free(p, back) && back > edge_index)
+              back--;
+          end
+          if (back == edge_index) begin
+            fail($sformatf("pipe %0d: no free edge for the busy flow after edge %0d", p, edge_index));
+            break;
+          end
+          plan_header(p, back, same_flow(kept, IDLE_GROUP, 1), IDLE_STORED_PORT);
+          idle_busy[p]++;
+          edge_index = back;
+          shorter = !shorter;
+        end
+      end
+
+      // queue the headers in edge order
+      begin
+        longint edge_index;
+        longint previous;
+        void'(idle_plan[p].first(edge_index));
+        previous = edge_index;
+        do begin
+          push_offer(p, idle_plan[p][edge_index].header, int'(edge_index - previous));
+          previous = edge_index;
+        end while (idle_plan[p].next(edge_index));
+        void'(idle_plan[p].first(edge_index));
+        offer_edge[p] = edge_index;
+        final_edge = previous;
+        if (previous > last)
+          last = previous;
+      end
+      progress($sformatf("pipe %0d: bound %0d, %0d headers from edge %0d to %0d, %0d returns busy, %0d idle, %0d shared events",
+                         p, bounds[p], idle_plan[p].num(), start, final_edge, idle_busy[p], idle_idle[p],
+                         idle_shared[p]));
+    end
+
+    // turn the occupancy for headers accepted from start + 40 in pipe 0
+    occ_switch_value = idle_occupancy(200, 10);
+    occ_switch_edge = inner_pipe(0) ? start + 40 : start + 39;
+    log_decisions = 1'b1;
+    traffic(1'b1);
+    while (clk_edge < last) begin
+      wait_clk((last - clk_edge < 16384) ? int'(last - clk_edge) : 16384);
+      progress($sformatf("%0d of %0d cycles of long idle traffic", clk_edge - start, last - start));
+    end
+    wait_drained();
+    log_decisions = 1'b0;
+    occ_switch_edge = -1;
+
+    // check each decision's edge and port against the plan
+    for (int p = 0; p < pipe_count; p++) begin
+      int matched;
+      matched = 0;
+      foreach (decision_log[p][i]) begin
+        log_entry_t entry;
+        planned_t   planned;
+        entry = decision_log[p][i];
+        if (!idle_plan[p].exists(entry.accept_edge)) begin
+          fail($sformatf("pipe %0d: header %h accepted at edge %0d, which no plan holds", p, entry.header,
+                         entry.accept_edge));
+          continue;
+        end
+        planned = idle_plan[p][entry.accept_edge];
+        matched++;
+        `CHECK(entry.header == planned.header && !entry.error && entry.port == planned.port,
+               $sformatf("pipe %0d: header %h accepted at edge %0d (%0d cycles after start) left on port %0d err %0d, planned %h on port %0d",
+                         p, entry.header, entry.accept_edge, entry.accept_edge - start, entry.port, entry.error,
+                         planned.header, planned.port));
+      end
+      `CHECK(matched == idle_plan[p].num(), $sformatf("pipe %0d: %0d of %0d planned headers decided", p, matched,
+                                                      idle_plan[p].num()));
+      decision_log[p].delete();
+      expect_shared(p, idle_shared[p], "long idle times");
+    end
+    progress("long idle times done");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // 6. Flush in traffic with two path delays, the HOLD and QUIET procedure, and a commit while busy
 
   logic [95:0] flows [NPIPE][$];
@@ -3641,6 +4015,90 @@ module alb_tb;
     end
     hclk_jitter = 1'b0;
     progress($sformatf("%0d core transfers completed OKAY while rst_n was low", okay_in_core_reset));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // 8c. Core reset in the nanoseconds after the core answers a read
+
+  // Wait for the clk edge at which the core toggles the acknowledge of the next transfer. The
+  // request toggles three hclk edges after the address phase, and the core answers a global
+  // register at the fifth clk edge after that and a pipe register at the eighth.
+  task automatic acknowledge_edge(int answer_edges, output realtime toggle_time);
+    @(ahb_taken);
+    repeat (3) @(posedge hclk);
+    repeat (answer_edges) @(posedge clk);
+    toggle_time = $realtime;
+  endtask
+
+  // One read of a register at a time, each followed by a core reset at its offset from the
+  // acknowledge toggle. The read must complete with OKAY and the written value, or with ERROR.
+  task automatic reset_after_answer(logic [15:0] addr, logic [31:0] mask, logic [31:0] reset_value,
+                                    int answer_edges, string what);
+    int okay;
+    int errors;
+    okay = 0;
+    errors = 0;
+    for (int step = 0; step <= 30; step++) begin
+      real         offset;
+      logic [31:0] expected;
+      realtime     toggle_time;
+      int          resets_before;
+      int          id;
+      int          response;
+      logic [31:0] data;
+
+      offset = 0.2 * real'(step);
+      expected = (32'h00A5_0301 + 32'(step) * 32'h0001_0101) & mask;
+      reg_write(addr, expected);
+      wait_hclk(4);
+      resets_before = core_resets_done;
+      toggle_time = 0.0;
+      fork
+        begin
+          acknowledge_edge(answer_edges, toggle_time);
+          core_reset(16, offset);
+        end
+      join_none
+      id = ahb_submit(1'b0, addr, '0);
+      ahb_wait(id, response, data);
+      while (core_resets_done == resets_before)
+        @(posedge clk);
+
+`ifdef ALB_TB_PROBES
+      `CHECK(acknowledge_seen_time == toggle_time,
+             $sformatf("%s read: acknowledge toggled at %0.3f ns, the bench placed it at %0.3f ns", what,
+                       acknowledge_seen_time, toggle_time));
+`endif
+      `CHECK(core_fall_time - toggle_time > offset - 0.001 && core_fall_time - toggle_time < offset + 0.001,
+             $sformatf("%s read: rst_n fell %0.3f ns after the acknowledge, not %0.1f ns", what,
+                       core_fall_time - toggle_time, offset));
+      if (response == RESP_OKAY) begin
+        okay++;
+        `CHECK(data == expected, $sformatf("%s read completed OKAY with %h before a core reset %0.1f ns after the acknowledge, written %h",
+                                           what, data, offset, expected));
+      end else begin
+        errors++;
+        `CHECK(response == RESP_ERROR, $sformatf("%s read before a core reset %0.1f ns after the acknowledge: response %0d",
+                                                 what, offset, response));
+      end
+
+      // check the reset value once the core is up
+      wait_core_up();
+      reg_check(addr, reset_value, $sformatf("%s after a core reset %0.1f ns after the acknowledge", what, offset));
+    end
+    progress($sformatf("%s reads with a core reset 0 to 6 ns after the acknowledge: %0d OKAY, %0d ERROR", what, okay,
+                       errors));
+  endtask
+
+  task automatic test_reset_response();
+    power_up();
+    occ_force_zero = 1'b1;
+    hclk_jitter = 1'b0;
+    reset_after_answer(REG_CONG_CTRL, 32'h00FF_0707, 32'h00FF_0002, 5, "CONG_CTRL");
+    reset_after_answer(pipe_reg(3, OFF_SKEW_BOUND), 32'h0000_FFFF, 32'h0000_0800, 8, "SKEW_BOUND of pipe 3");
+`ifdef ALB_TB_PROBES
+    progress($sformatf("held response watched over %0d acknowledges and %0d clk cycles", held_windows, held_cycles));
+`endif
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -5142,6 +5600,17 @@ module alb_tb;
   initial begin
     int position;
     wait (test_started);
+    position = test_position("long_idle");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      test_long_idle();
+      test_turn++;
+    end
+  end
+
+  initial begin
+    int position;
+    wait (test_started);
     position = test_position("flush");
     if (position >= 0) begin
       wait (test_turn == position);
@@ -5168,6 +5637,17 @@ module alb_tb;
     if (position >= 0) begin
       wait (test_turn == position);
       test_reset_offsets();
+      test_turn++;
+    end
+  end
+
+  initial begin
+    int position;
+    wait (test_started);
+    position = test_position("reset_response");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      test_reset_response();
       test_turn++;
     end
   end
@@ -5272,8 +5752,8 @@ module alb_tb;
     end
     foreach (test_list[i]) begin
       case (test_list[i])
-        "virus", "cases", "secded", "saturate", "bucket", "flush", "resets", "reset_offsets",
-        "registers", "counters", "occupancy", "random", "saturation", "port_disable": ;
+        "virus", "cases", "secded", "saturate", "bucket", "long_idle", "flush", "resets", "reset_offsets",
+        "reset_response", "registers", "counters", "occupancy", "random", "saturation", "port_disable": ;
         default: fail($sformatf("unknown test %s", test_list[i]));
       endcase
       if (test_position(test_list[i]) != i)
@@ -5306,5 +5786,40 @@ module alb_tb;
       total += decision_count[p];
     return total;
   endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Held register response
+
+  // This process stands last, so that with the probes the processes above draw the same random
+  // values as without them.
+`ifdef ALB_TB_PROBES
+  // The AHB side may sample the held response at any hclk edge from the acknowledge toggle to the
+  // next request, so it must not change in between, core reset or not. An AHB reset abandons the
+  // transfer, so the hold ends when ahb_hresetn falls, and an acknowledge that does not match the
+  // request toggle, which both resets together can clear, is not read at all. The probes sample
+  // at the falling edge of clk, at which the acknowledge of the last rising edge is seen.
+  always @(negedge clk) begin
+    if (response_held && (dut.u_registers.request_toggle !== held_request || !ahb_hresetn))
+      response_held = 1'b0;
+    if (response_held) begin
+      held_cycles++;
+      `CHECK(dut.u_registers.response_error === held_error && dut.u_registers.response_rdata === held_rdata,
+             $sformatf("held response changed after the acknowledge: response_error %b to %b, response_rdata %h to %h",
+                       held_error, dut.u_registers.response_error, held_rdata, dut.u_registers.response_rdata));
+      if (dut.u_registers.response_error !== held_error || dut.u_registers.response_rdata !== held_rdata)
+        response_held = 1'b0;
+    end
+    if (dut.u_registers.acknowledge_toggle !== held_acknowledge) begin
+      acknowledge_seen_time = clk_edge_time;
+      held_acknowledge = dut.u_registers.acknowledge_toggle;
+      held_request = dut.u_registers.request_toggle;
+      held_error = dut.u_registers.response_error;
+      held_rdata = dut.u_registers.response_rdata;
+      response_held = !$isunknown(held_acknowledge) && held_acknowledge === held_request && ahb_hresetn;
+      if (response_held)
+        held_windows++;
+    end
+  end
+`endif
 
 endmodule
