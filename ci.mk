@@ -8,7 +8,7 @@ CI_CPUS ?= 0-$(shell echo $$(( $(CI_THREADS) - 1 )))
 
 # Steps in the order that CI runs them. A step joins the list once it works
 # from a clean checkout; a listed step whose inputs are missing fails.
-CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb bench-saturation synth equivalence slvt fourstate \
+CI_STEPS ?= model signoff-alb_slice signoff-maracas_alb bench-saturation bench-probes synth equivalence slvt fourstate \
   fourstate-netlist \
   layout slvt-placed early-alb_slice early-maracas_alb floorplan route-check \
   routed-alb_slice routed-maracas_alb equivalence-layout
@@ -41,7 +41,7 @@ CI_A_CPUS ?= 0-3
 CI_A_THREADS ?= 4
 CI_B_CPUS ?= 4-11
 CI_B_THREADS ?= 8
-CI_LANE_A := model signoff-alb_slice signoff-maracas_alb bench-saturation fourstate
+CI_LANE_A := model signoff-alb_slice signoff-maracas_alb bench-saturation bench-probes fourstate
 CI_LANE_B := synth equivalence slvt fourstate-netlist layout
 CI_LANE_C := early-alb_slice
 CI_LANE_D := early-maracas_alb slvt-placed floorplan route-check routed-alb_slice routed-maracas_alb \
@@ -205,6 +205,12 @@ FOURSTATE_TB ?= tests/fourstate/alb_fourstate_tb.sv
 FOURSTATE_FILES = $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*_pkg.sv $(FOURSTATE_RTL_ROOT)/rtl/*/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL_DIRS:%=$(FOURSTATE_RTL_ROOT)/rtl/%/*.sv)))) \
   $(FOURSTATE_TB)
+
+# the runs with the testbench's probes, and the runs that must fail on the RTL faults of tests/cases
+.PHONY: ci-bench-probes
+ci-bench-probes:
+	$(MAKE) --no-print-directory bench-probes bench-fault-idle-wraps bench-fault-response-in-reset \
+	  BENCH_CPUS=$(CI_CPUS) BENCH_THREADS=$(CI_THREADS)
 
 # shared-bucket counter at saturation, and the same run failing on a count that wraps
 .PHONY: ci-bench-saturation

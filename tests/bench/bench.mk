@@ -125,7 +125,59 @@ bench-saturation-wrap:
 	  || { echo "bench-saturation-wrap FAIL: the run failed, but not at a read of the saturated count"; exit 1; }
 	@echo "bench-saturation-wrap PASS: the saturation run fails on a count that wraps"
 
+# Runs with the testbench's probes inside the design, which sign-off's bench
+# may not use: the held register response from each acknowledge to the next
+# request, and the acknowledge's edge in reset_response
+BENCH_PROBES_DIR := $(BENCH_DIR)/probes
+BENCH_PROBES_SEED ?= 1
+BENCH_PROBES_TESTS ?= reset_response resets,secded reset_offsets registers
+
+.PHONY: bench-probes
+bench-probes: private TOOL_THREADS = $(BENCH_THREADS)
+bench-probes:
+	@echo "bench runs with the design probes on $(BENCH_RTL_ROOT)/rtl: $(BENCH_PROBES_TESTS)"
+	@test -s $(BENCH_RTL_ROOT)/rtl/top/maracas_alb.sv || { echo "no RTL of maracas_alb in $(BENCH_RTL_ROOT)/rtl"; exit 1; }
+	@rm -rf $(BENCH_PROBES_DIR)
+	@mkdir -p $(BENCH_PROBES_DIR)
+	@printf '%s\n' $(BENCH_RTL) tb/alb_tb.sv > $(BENCH_PROBES_DIR)/files.f
+	@failed=; for test in $(BENCH_PROBES_TESTS); do \
+	  log=$(BENCH_PROBES_DIR)/$$test.log; code=0; \
+	  $(BENCH_PIN) $(call bench_command,$(BENCH_PROBES_DIR)/files.f,alb_tb,$(BENCH_PROBES_SEED),\
+	    $(call sim_define,ALB_TB_PROBES) +test=$$test) > $$log 2>&1 || code=$$?; \
+	  grep -E '^BENCH FAIL' $$log | head -5 || true; \
+	  if $(call bench_passed,$$log,$$code); then echo "$$test: PASS"; else echo "$$test: FAIL, see $$log"; failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-probes FAIL:$$failed"; exit 1; fi; \
+	echo "bench-probes PASS"
+
+# Each fault of tests/cases/FAULT.patch, put into a copy of the RTL, must fail
+# its run with its message:
+# $(call bench_fault_rules,NAME,PATCH,TEST,PROBES,MESSAGE)
+define bench_fault_rules
+.PHONY: bench-fault-$1
+bench-fault-$1:
+	@echo "$3 run on a copy of $(BENCH_RTL_ROOT)/rtl with $2"
+	@rm -rf $(BENCH_DIR)/fault_$1
+	@mkdir -p $(BENCH_DIR)/fault_$1
+	@cp -r $(BENCH_RTL_ROOT)/rtl $(BENCH_DIR)/fault_$1/
+	@patch -p1 -d $(BENCH_DIR)/fault_$1 < $2
+	@printf '%s\n' $$(BENCH_RTL:$(BENCH_RTL_ROOT)/%=$(BENCH_DIR)/fault_$1/%) tb/alb_tb.sv > $(BENCH_DIR)/fault_$1/files.f
+	@code=0; $(BENCH_PIN) $$(call bench_command,$(BENCH_DIR)/fault_$1/files.f,alb_tb,1,$4 +test=$3) \
+	  > $(BENCH_DIR)/fault_$1/sim.log 2>&1 || code=$$$$?; \
+	  if $$(call bench_passed,$(BENCH_DIR)/fault_$1/sim.log,$$$$code); then \
+	    echo "bench-fault-$1 FAIL: the $3 run passed with $2"; exit 1; \
+	  fi
+	@grep -m1 '^BENCH FAIL.*$5' $(BENCH_DIR)/fault_$1/sim.log \
+	  || { echo "bench-fault-$1 FAIL: the $3 run failed, but not with '$5'"; exit 1; }
+	@echo "bench-fault-$1 PASS: the $3 run fails with $2"
+endef
+$(eval $(call bench_fault_rules,idle-wraps,tests/cases/idle_test_wraps.patch,long_idle,,model port))
+$(eval $(call bench_fault_rules,response-in-reset,tests/cases/response_raised_in_reset.patch,reset_response,\
+  $(call sim_define,ALB_TB_PROBES),held response changed))
+
 FLOW_HELP += \
+  "  bench-probes         reset and register runs with the testbench's probes inside the design" \
+  "  bench-fault-NAME     a run on a copy of the RTL with a fault of tests/cases, which must fail" \
   "  bench-probe          probe of the virus run: every macro enabled and every level bit toggled" \
   "  bench-reset-sync     reset runs with a synchronizer that takes a random extra cycle, over several seeds" \
   "  bench-saturation     CNT_SHARED at saturation, from a deposited count" \
