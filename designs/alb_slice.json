@@ -39,7 +39,8 @@
       "+test=reset_offsets",
       "+test=registers",
       "+test=counters",
-      "+test=port_disable"
+      "+test=port_disable",
+      "+test=long_idle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,9 @@
       "+test=reset_offsets",
       "+test=registers",
       "+test=counters",
-      "+test=port_disable"
+      "+test=port_disable",
+      "+test=long_idle",
+      "+test=reset_response"
     ]
   },
   "spec": "doc/interface.rst",
