@@ -2,8 +2,8 @@
 # against each level's DEF and netlist, and listed in a manifest
 
 # The rules take as PREFIX the start of the variable names that give a design's
-# files: none for the release, ECO_ for an ECO (eco/eco.mk), whose names follow
-# the release's (ECO_LAYOUT_DIR_LEVEL beside LAYOUT_DIR_LEVEL, and so on)
+# files: none for the release, ECO_ for an ECO, whose names follow the
+# release's (ECO_LAYOUT_DIR_LEVEL beside LAYOUT_DIR_LEVEL, and so on)
 HANDOFF_BUILD := $(BUILD)
 HANDOFF_DIR := $(HANDOFF_BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -69,10 +69,11 @@ check_views = $(PYTHON_KLAYOUT) scripts/check_views.py --level $1 --sta $(STA) \
 .PHONY: handoff
 handoff: $(addprefix views-,$(LEVELS)) $(foreach level,$(LEVELS),$(FINAL_DEF_$(level))) $(HANDOFF_SDCS)
 
-# Collect, read back and list a design's hand-off. The ECO's target sets
-# HANDOFF_PREFIX and adds its own prerequisites in eco/eco.mk. A title given
-# for the prefix (ECO_HANDOFF_TITLE) heads the manifest.
-handoff eco-handoff:
+# Collect, read back and list a design's hand-off. A target for another
+# design sets HANDOFF_PREFIX and adds its own prerequisites, as eco/eco.mk did
+# for the port-disable ECO at commit 3d27780. A title given for the prefix
+# (PREFIX_HANDOFF_TITLE) heads the manifest.
+handoff:
 	$(PYTHON) scripts/handoff.py collect --build $($(HANDOFF_PREFIX)HANDOFF_BUILD) --output $($(HANDOFF_PREFIX)HANDOFF_DIR) \
 	  --corners $(VIEW_CORNERS) --modes $(HANDOFF_MODES) --levels $(LEVELS)
 	$(foreach level,$(LEVELS),$(call check_views,$(level),$(HANDOFF_PREFIX)) | tee $($(HANDOFF_PREFIX)HANDOFF_DIR)/check_$(level).txt &&) true
