@@ -374,3 +374,59 @@ reading (R25 to R27).
        without flops.
      - The ECO's clock insertion, skew, clock-cell IR and scan shift runs
        on both ECO databases.
+
+Review of the wrap counts and the held response
+-----------------------------------------------
+
+Two faults of the release 1.2 design were mended for release 1.3: a bucket
+whose idle time lay within the bound of a multiple of 65,536 cycles kept its
+port, and a core reset raised the held register response after its
+acknowledge had toggled. The mends (per-bucket wrap counts, and a reset
+branch that raises the response only for a waiting request) were given, with
+the requirements and the plan, to one further reviewer who had no part in
+them and who worked cases by reading and in simulation (R28 to R30). Both
+faults have runs of their own in the testbench, ``long_idle`` and
+``reset_response``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - The wrap counts take 2,068 registers and about 10,300 cells a slice.
+       In the outline held at the slice's area goal the slice starts at
+       70.9%, against the 62% target. Reaching 62% would need a slice about
+       119 um wide and a die about 545 um wide, 2.85 to 1. No exact design
+       within two flow-table macros a pipe needs less state: a bucket that
+       is never read must change state by itself, and one flop a bucket
+       cannot tell one wrap from several.
+     - serious
+     - None within the area goal. The miss stands in ``signoff/pending``.
+     - The floorplan check (``alb_slice.utilization``).
+   * - R29
+     - The plan said that the wrap of a timestamp of 0xFFFE comes before its
+       write edge. It comes at that edge, and the write takes the place of
+       the edge's count.
+     - minor
+     - The plan and the RTL comment say so.
+     - Bench ``long_idle``, timestamps on both sides of each wrap.
+   * - R30
+     - From an unknown start with both resets asserted, a synthesized top
+       kept ``response_error`` and the acknowledge toggle unknown: the reset
+       branch raised the response only for a waiting request, and whether
+       one waited was itself unknown. The first core access after the
+       resets left ``HREADYOUT`` and ``HRESP`` unknown to the end of the
+       four-state netlist run. The RTL passed only because an unknown
+       condition takes the else branch.
+     - serious
+     - While the AHB side is in reset too, the response is raised at once,
+       as before the mend, since no transfer can then be reading it. The
+       core learns this from the slave's synchronized reset through a
+       two-flop synchronizer.
+     - ``fourstate`` and ``fourstate-netlist``; ``bench-probes`` with the
+       held-response probe.
