@@ -3264,6 +3264,114 @@ module alb_tb;
     return 1'b1;
   endfunction
 
+  // Every bucket's wrap count is tested over the two wraps above and two more. Every pipe's bound
+  // becomes WRAP_COUNT_BOUND once the headers planned above have left.
+  localparam int     WRAP_COUNT_BOUND = 2048;
+  localparam longint WRAP_MARGIN = 40;
+
+  int       wrap_two [NPIPE];
+  int       wrap_one [NPIPE];
+
+  // First edge from earliest up to latest that is free of every plan, or -1
+  function automatic longint free_edge(int p, longint earliest, longint latest);
+    for (longint edge_index = earliest; edge_index <= latest; edge_index++)
+      if (plan_free(p, edge_index) && !kept_edge(p, edge_index))
+        return edge_index;
+    return -1;
+  endfunction
+
+  // Plan the wrap-count returns of every bucket of a pipe. A bucket that the plan above leaves
+  // alone from 6,000 edges before the first wrap is written there and comes back 131,073 cycles
+  // later, after two wraps and with a 16-bit age of 1, so it must be idle. Every bucket is then
+  // written again near the end of the count's range before the third wrap, and comes back after it
+  // within WRAP_COUNT_BOUND with the count below its timestamp, so it must keep port 3. That
+  // return comes back once more one wrap and one cycle later, with the count above its timestamp,
+  // so it must be idle. The two-wrap returns take the buckets in the order 3i mod 512 and the
+  // one-wrap returns in the reverse order, so that of any two buckets that differ in one bit, each
+  // is written while the other counts a wrap, and a write that reached the other's count would
+  // show at its return. That order also keeps such buckets at least 128 places apart, far more
+  // than the ten cycles from a bucket's read to its write.
+  function automatic void plan_wrap_counts(int p, longint bound);
+    longint      first_wrap;
+    longint      third_wrap;
+    longint      last_use [512];
+    logic [8:0]  last_tag [512];
+    logic [95:0] flow_of [512];
+    longint      written [512];
+    longint      edge_index;
+    longint      next;
+
+    // find each bucket's last header in the plan so far
+    for (int b = 0; b < 512; b++)
+      last_use[b] = -1;
+    if (idle_plan[p].first(edge_index)) begin
+      do begin
+        int b;
+        b = int'(header_bucket(idle_plan[p][edge_index].header));
+        last_use[b] = edge_index;
+        last_tag[b] = header_tag(idle_plan[p][edge_index].header);
+      end while (idle_plan[p].next(edge_index));
+    end
+    first_wrap = idle_wrap_edge[p];
+    third_wrap = first_wrap + 2 * COUNT_WRAP;
+    wrap_two[p] = 0;
+    wrap_one[p] = 0;
+
+    // write the buckets that the plan leaves alone and return after two wraps
+    next = first_wrap - 6000;
+    for (int i = 0; i < 512; i++) begin
+      int     b;
+      longint first;
+      b = (3 * i) % 512;
+      flow_of[b] = header_in_bucket(IDLE_WRITE_GROUP, 1, b);
+      if (last_use[b] >= first_wrap - 6000)
+        continue;
+      first = free_edge(p, next, first_wrap - 3050);
+      if (first < 0)
+        continue;
+      plan_header(p, first, flow_of[b], IDLE_STORED_PORT);
+      plan_header(p, first + 2 * COUNT_WRAP + 1, same_flow(flow_of[b], IDLE_GROUP, 1), IDLE_LEAST_PORT);
+      if (last_use[b] >= 0 && first - last_use[b] <= bound && last_tag[b] != header_tag(flow_of[b]))
+        idle_shared[p]++;
+      idle_idle[p]++;
+      wrap_two[p]++;
+      next = first + 1;
+    end
+
+    // write every bucket near the end of the range before the third wrap
+    next = third_wrap - 1000;
+    for (int i = 0; i < 512; i++) begin
+      int b;
+      b = (3 * i) % 512;
+      written[b] = free_edge(p, next, third_wrap - WRAP_MARGIN);
+      if (written[b] < 0) begin
+        fail($sformatf("pipe %0d: no free edge before the third wrap for bucket %0d", p, b));
+        return;
+      end
+      plan_header(p, written[b], flow_of[b], IDLE_STORED_PORT);
+      next = written[b] + 1;
+    end
+
+    // return after the third wrap, busy, and once more after the fourth, idle
+    next = third_wrap + WRAP_MARGIN;
+    for (int i = 511; i >= 0; i--) begin
+      int     b;
+      longint back;
+      b = (3 * i) % 512;
+      back = free_edge(p, next, written[b] + WRAP_COUNT_BOUND);
+      if (back < 0) begin
+        fail($sformatf("pipe %0d: no free edge after the third wrap for bucket %0d", p, b));
+        return;
+      end
+      plan_header(p, back, same_flow(flow_of[b], IDLE_GROUP, 1), IDLE_STORED_PORT);
+      plan_header(p, back + COUNT_WRAP + 1, same_flow(flow_of[b], IDLE_GROUP, 1), IDLE_LEAST_PORT);
+      idle_busy[p]++;
+      idle_idle[p]++;
+      wrap_one[p]++;
+      next = back + 1;
+    end
+  endfunction
+
   function automatic logic [CONG_WIDTH-1:0] idle_occupancy(int stored_level, int least_level);
     logic [CONG_WIDTH-1:0] value;
     for (int port = 0; port < egress_count; port++)
@@ -3280,6 +3388,8 @@ module alb_tb;
     longint       last;
     logic [127:0] set;
     logic [95:0]  example;
+    longint       raise_edge;
+    longint       bound_edge;
 
     power_up();
     set_congestion(32'h00FF_0000);
@@ -3305,6 +3415,8 @@ module alb_tb;
     // plan every pipe's headers by acceptance edge
     start = clk_edge + 100;
     last = start;
+    raise_edge = start;
+    bound_edge = longint'(1) << 62;
     for (int p = 0; p < pipe_count; p++) begin
       longint ready_edge;
       longint wrap_edge;
@@ -3413,6 +3525,15 @@ module alb_tb;
         end
       end
 
+      // plan the wrap-count returns after the headers above
+      begin
+        longint edge_index;
+        void'(idle_plan[p].last(edge_index));
+        if (edge_index > raise_edge)
+          raise_edge = edge_index;
+      end
+      plan_wrap_counts(p, bounds[p]);
+
       // queue the headers in edge order
       begin
         longint edge_index;
@@ -3432,6 +3553,10 @@ module alb_tb;
       progress($sformatf("pipe %0d: bound %0d, %0d headers from edge %0d to %0d, %0d returns busy, %0d idle, %0d shared events",
                          p, bounds[p], idle_plan[p].num(), start, final_edge, idle_busy[p], idle_idle[p],
                          idle_shared[p]));
+      progress($sformatf("pipe %0d: wrap counts of %0d buckets seen after two wraps, of %0d after one wrap",
+                         p, wrap_two[p], wrap_one[p]));
+      if (idle_wrap_edge[p] + 2 * COUNT_WRAP - 1000 < bound_edge)
+        bound_edge = idle_wrap_edge[p] + 2 * COUNT_WRAP - 1000;
     end
 
     // turn the occupancy for headers accepted from start + 40 in pipe 0
@@ -3439,6 +3564,17 @@ module alb_tb;
     occ_switch_edge = inner_pipe(0) ? start + 40 : start + 39;
     log_decisions = 1'b1;
     traffic(1'b1);
+
+    // Raise every bound once the plan above has left the pipes, so that no decision falls between
+    // the old and the new bound while the write lands.
+    while (clk_edge < raise_edge + 2 * LATENCY) begin
+      wait_clk((raise_edge + 2 * LATENCY - clk_edge < 16384) ? int'(raise_edge + 2 * LATENCY - clk_edge) : 16384);
+      progress($sformatf("%0d of %0d cycles of long idle traffic", clk_edge - start, last - start));
+    end
+    reg_write(pipe_reg(-1, OFF_SKEW_BOUND), 32'(WRAP_COUNT_BOUND));
+    progress($sformatf("every bound set to %0d for the wrap counts", WRAP_COUNT_BOUND));
+    if (clk_edge >= bound_edge)
+      fail($sformatf("bound written at edge %0d, after the writes before the third wrap from %0d", clk_edge, bound_edge));
     while (clk_edge < last) begin
       wait_clk((last - clk_edge < 16384) ? int'(last - clk_edge) : 16384);
       progress($sformatf("%0d of %0d cycles of long idle traffic", clk_edge - start, last - start));
