@@ -504,16 +504,20 @@ over the specification's goal of 18,250 um2.
 The top's die is set by the row of slices and the bump columns. Four slices
 of 104.112 um take 416.448 um. The spine's width is the largest of three
 needs: 22.9 um for the counter macros and their halos, 29.1 um for the 512
-occupancy pins at the free M5 and M7 tracks between the straps, and 37.9 um
-for its logic, taps and SRAMs at 62% over the 174.96 um between the strips.
-The west and plain channels then share the rest of the width that brings the
-whole pad of the bump column at x = 475 (467 to 483 um) onto the die, about
-9.56 um each. Each slice's left edge lies on the M5 tracks (a mirrored slice
-needs x = 0.024 mod 0.048) and clear of the top's M7 straps, since a strap
-across a slice's edge put partial V6 arrays there that break the cut spacing.
-That moves slices 1 to 3 east by up to 1.8 um: the west channel is
-9.576 um, the plain channels 10.512 um, the spine 37.896 um (228.312 to
-266.208 um) and the die 484.974 um wide. The height is the slices'
+occupancy pins at the free M5 and M7 tracks between the straps, and 38.6 um
+(release 1.2: 37.9 um) for its logic, taps and SRAMs at 62% over the
+174.96 um between the strips. The west and plain channels then share the
+rest of the width that brings the whole pad of the bump column at x = 475
+(467 to 483 um) onto the die, about 9.33 um each. Each slice's left edge
+lies on the M5 tracks (a mirrored slice needs x = 0.024 mod 0.048) and clear
+of the top's M7 straps, since a strap across a slice's edge put partial V6
+arrays there that break the cut spacing. The free edges for slice 2 can lie
+more than a grid step apart, so the script tries slice 1 up to 24 tracks
+further east and takes the pair whose spine comes nearest its width. In
+release 1.3 the west channel is 9.336 um, the plain channels 9.744 and
+9.360 um, the spine 38.808 um (227.304 to 266.112 um) and the die
+483.732 um wide (release 1.2: 484.974 um, with a 37.896 um spine). The
+height is the slices'
 174.96 um, a south strip of 4.32 um for the port buffers and the sample
 wires, and a north strip of 11.88 um: 191.16 um. The AHB corner is
 7.776 x 11.88 um.
@@ -522,19 +526,19 @@ wires, and a north strip of 11.88 um: 191.16 um. The AHB corner is
 Level            Width (um)   Height (um)   Area (um2)      Goal (um2)
 ===============  ===========  ============  ==============  ==================
 ``alb_slice``    104.112      174.96        18,215          18,250
-``maracas_alb``  484.974      191.16        92,708          93,000
+``maracas_alb``  483.732      191.16        92,470          93,000
 ===============  ===========  ============  ==============  ==================
 
-The die is 2.537 to 1, inside the 2.4 to 2.6 that the outline must meet. The
-top's regions start at 61.9% of their own area (the spine at 61.88%, the AHB
-corner at 60.75%), and its whole own area, channels included, at 21.0%.
+The die is 2.531 to 1, inside the 2.4 to 2.6 that the outline must meet. The
+top's regions start at 61.5% of their own area (the spine at 61.53%, the AHB
+corner at 61.02%), and its whole own area, channels included, at 21.6%.
 
 Port disable (from release 1.3)
 -------------------------------
 
 Release 1.3 adds the port-disable mask of the interface document. The mask
-reaches the pipes through the existing congestion broadcast, so no pin, macro
-or outline changes at either level.
+reaches the pipes through the existing congestion broadcast, so it needs no
+new pin or macro at either level.
 
 ``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` are 64 flops in the core
 register file, behind a clock gate enabled by (write OR reset). The
