@@ -70,13 +70,18 @@ reason = "asynchronous core reset pin, synchronized by two flops before use"
 # are held from the toggle until its acknowledge returns
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_toggle", "u_registers.acknowledge_toggle", "u_reset.core_busy", "u_ahb.reset_sync_n"]
-reason = "request and acknowledge toggles of the register handshake, the core's busy flag and the AHB side's synchronized reset, each taken through a two-flop synchronizer"
+from = ["u_ahb.request_toggle", "u_registers.acknowledge_toggle", "u_reset.core_busy"]
+reason = "request and acknowledge toggles of the register handshake, and the core's busy flag, each taken through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.core_rst_n"]
 reason = "the core reset, read on hclk only through the slave's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb.u_reset_sync.q"]
+reason = "the AHB side's synchronized reset, read on clk only through the register file's two-flop synchronizer, which tells the core's reset branch that no transfer can be reading the response"
 
 [[crossing]]
 scheme = "qualified"
