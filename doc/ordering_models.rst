@@ -12,8 +12,9 @@ decision with an atomic reference flow table.
 
 Both models are in ``model/murphi`` and run with rumur, which generates a C
 verifier from each model. They are kept at the smallest size at which
-requests collide: two addresses in one bucket, two ports and a timestamp of a
-few bits with the same wrap rule as the 16-bit one.
+requests collide: two addresses in one bucket and two ports. The message
+model counts each bucket's age exactly, and the pipeline model holds a cycle
+count of four bits with the flow table's wrap counts.
 
 Running the models
 ------------------
@@ -25,16 +26,16 @@ Run every configuration with::
 The default target generates each model's C with rumur (``--threads 2
 --pack-state off``), compiles it with ``cc -O2 -mcx16``, and runs it pinned to
 two cores (``CPUS``, default ``0,1``). Each run writes its log to
-``build/murphi/<run>.log`` and prints its state count and the line of its
-error, if any. A configuration other than the base one is made by a ``sed``
-edit of one constant into ``build/murphi/<run>.m``, and make stops if the edit
-did not apply.
+``build/murphi/<run>.log`` (``BUILD`` moves the folder) and prints its state
+count and the line of its error, if any. A configuration other than the base
+one is made by ``sed`` edits of constants into ``build/murphi/<run>.m``, and
+make stops if any edit did not change its line.
 
 Make fails if a positive run finds an error, or if a negative run does not
 stop on one of the errors expected of it. ``make -C model/murphi pass`` and
-``make -C model/murphi fail`` run each half alone. A full run takes about 15
-minutes on two cores, most of it in the pipeline model's positive runs. The
-models are not part of CI.
+``make -C model/murphi fail`` run each half alone. A full run takes about
+19 minutes on two cores, most of it in the positive runs. The models are not
+part of CI.
 
 Message model
 -------------
@@ -52,9 +53,9 @@ Item                                    Size in the model
 ======================================  ==============================================
 addresses                               2, in one bucket, group 0 and group 1, tag 0 and 1
 ports and paths                         2: port 0 on a slow path (3 cycles), port 1 on a fast path (1 cycle)
-timestamp                               3 bits (wraps at 8)
+bucket age                              exact, counted to one past the bound
 skew bound                              2 cycles, the slow delay less the fast delay
-wait after the core reset               8 cycles, one timestamp span, as 65,536 is at 16 bits
+wait after the core reset               3 cycles, one more than the bound, as 65,536 is one more than the largest bound
 messages in flight per address          at most 2, sequence numbers modulo 4
 path sets                               any non-empty subset of the two ports per group
 decisions                               at most one a cycle
@@ -100,6 +101,22 @@ The tag of the read data is compared with the header's as the read data
 leaves P3, and the result goes on to P8 with the idle test. P8 compares a
 forwarded state's tag itself.
 
+The model also holds the pipe's cycle count and, with the bucket, its
+timestamp and its count of the wraps of the cycle count since that
+timestamp, as the RTL does. The write at the end of P9 sets the count to 1
+for a timestamp in the last two cycles of the span, whose wrap comes before
+the write lands, and to 0 otherwise. Each wrap adds one, up to 2. The count
+is read with the row at the end of P2, and the idle test adds one more wrap
+when the decision's count is below 6, for the six edges from the read to P8.
+The bucket is idle when the count is 2 or more, when it is 1 and the
+decision's count is at or above the timestamp, or when (now - timestamp)
+exceeds the bound. The core reset sets the cycle count to 0.
+
+With the wrap count, three headers in the pipe take a run far past the time
+limit (Idle rule across wraps). The runs with three headers (``THREE_HEADERS``) therefore hold
+each bucket's exact age in place of its timestamp and count (``EXACT_AGE``),
+which is the rule that the count gives, and the runs with the count hold two.
+
 A reference flow table decides each header atomically in its P8 cycle, from
 the same least-loaded candidate. The congestion vector is free, so any valid
 candidate can be the least-loaded one at any decision.
@@ -110,15 +127,17 @@ Item                                    Size in the model
 stages                                  P0 to P9, every stage cycle by cycle
 headers                                 address 0 (group 0, tag 0), address 1 (group 1, tag 1), unordered (group 0)
 tags                                    1 bit, stored in the macro, P9 and every window entry
-headers in P0 to P9 at once             at most 3
+headers in P0 to P9 at once             at most 2 with the wrap count, 3 with exact ages
 buckets                                 1
 ports                                   2
-timestamp                               4 bits (wraps at 16)
-skew bound                              8 cycles, the minimum
+cycle count and timestamp               4 bits (wraps at 16)
+wrap count                              0 to 2
+bucket age (exact ages, reference)      counted to one past the bound
+skew bound                              8 cycles, the minimum, and 15 (one less than the span, as 0xFFFF) in ``flow_pipeline_largest_bound``
 window                                  6 entries
 path sets (group 0, group 1)            {0,1} {0,1}; {0,1} {1}; {0,1} {0}; {0} {1}; {0,1} none
-wait after the core reset               16 cycles, one timestamp span
-core reset                              one a run, in ``flow_pipeline_reset`` only
+wait after the core reset               16 cycles, one span of the count
+core reset                              one a run, in the runs named ``reset`` only
 ======================================  ==============================================
 
 The model checks these properties:
@@ -133,6 +152,14 @@ The model checks these properties:
   and holding another tag, taken from P9, the window or the read data) must
   equal the compare against the reference bucket, which is the state that a
   header 8 or more cycles behind reads.
+* Idle. An ordered header that finds its bucket busy (from P9, the window or
+  its read data) while the reference bucket has been idle for more than the
+  bound is an error. With the ownership check, which fails the opposite
+  case, each decision's idle test must equal the reference's.
+* Idle rule (an invariant). In every cycle without a write in P9, the macros'
+  idle test at the current count must equal the reference's, so that no
+  bucket is busy after more than the bound or idle within it, however long
+  it has been idle.
 * Progress. From every state a state must be reachable in which headers are
   accepted, and rumur's deadlock check fails a state in which no rule changes
   the state.
@@ -144,17 +171,27 @@ to the five-minute limit. The runs with tags
 (``TAGS``) leave out the progress property, and the runs with the progress
 property (``PROGRESS``) give every header the same tag, so that the tag
 state collapses. No control of the pipe depends on a tag, so the progress
-check loses nothing. Rumur's deadlock check runs in every configuration.
+check loses nothing. Rumur's deadlock check runs in every configuration,
+limited to states with no enabled rule in ``flow_order_never_quiet``.
 
 The pipeline model leaves out other buckets, so the bucket compare at P7 always
 matches and only the write flag selects a window entry. It also leaves out the
-other lanes of the macro row, the count itself (only the compare that
-increments it), SEC-DED, path-set changes in traffic, more than three headers in the pipe at
-once, a second core reset in one run, and the length of the sweep (one cycle
-here, 128 in the design).
+other lanes of the macro row and their wrap counts, the count itself (only the
+compare that increments it), SEC-DED, path-set changes in traffic, more than
+three headers in the pipe at once (two with the wrap count), a second core
+reset in one run, and the length of the sweep (one cycle here, 128 in the
+design). With two headers, no decision meets two writes of its bucket in P9
+and the window at once, so the choice of the youngest of several writes is
+checked with exact ages only. A read-new macro is run with exact ages only
+too, since its count would miss five edges rather than six and would see a
+write's count without the wrap at the same edge, which is another design.
 
 Results
 -------
+
+This section and Port disable keep the figures of earlier versions of the
+models, which kept the timestamp to a few bits with the 16-bit wrap rule. The
+figures of the current models are in Idle rule across wraps.
 
 Each figure below comes from the run named in the first column, made with
 ``make -C model/murphi`` on two cores at the commit that added the stored
@@ -211,10 +248,19 @@ leaves to the designer:
 * Time is scaled down. The message model's bound equals the slow delay less
   the fast delay, the smallest bound that keeps order with the strict idle
   test. The pipeline model keeps the real minimum bound of 8 and a 4-bit
-  timestamp.
-* The pipeline model keeps each timestamp as its age, (now - ts) mod 16, which
-  is the quantity that the idle test reads. The cycle count itself is left out
-  of the state.
+  cycle count, so that each path of the idle test is reached: the age alone
+  with no wrap and with one, a wrap count of 1 with the count at or above the
+  timestamp, and a count at its limit.
+* The message model decides atomically and holds no wrap count. Its buckets
+  count their age exactly, which is the rule that the wrap count gives.
+* The pipeline model places the read of the wrap count, the six edges that
+  the idle test adds and the write of the count as the RTL's stage registers
+  do (the row's counts loaded with the read address at the end of P2, the
+  test at P4 on the count four cycles on, the write with the macros at the
+  end of P9). A write wins over a wrap at the same edge.
+* Fields that no later test reads are left undefined to hold the state count
+  down: a bucket's timestamp, port and tag once its wrap count is at 2, and
+  the reference's port and tag once it is idle.
 * The idle test of the read data is taken against the cycle count of the
   decision, which is five cycles ahead of P3 (four ahead of P4). The plan
   places the test at P4 without saying which count it uses.
@@ -226,7 +272,7 @@ leaves to the designer:
   makes the wait longer than the specification's only when the pipe was
   already empty. The message model counts from the last decision exactly.
 * The count since the last decision saturates above the bound and never
-  wraps, unlike the bucket timestamp, so QUIET stays set in an idle pipe.
+  wraps, so QUIET stays set in an idle pipe.
 * A core reset clears every stage's valid bit, the P9 and window write flags
   and the macros at once. Software sees the reset and starts its path-set
   procedure again. Each run allows one core reset, because a reset can leave
@@ -353,10 +399,8 @@ of a case the same bucket.
 Port disable (from release 1.3)
 -------------------------------
 
-Release 1.3 changes both models through its patch. ``make model`` runs the
-release 1.2 models and then the patched ones from the copy that the patch
-makes. The patched models keep every
-configuration above and add the port-disable mask.
+Release 1.3 adds the port-disable mask to both models, which keep every
+configuration above.
 
 The message model gains a mask of disabled ports. A port can be disabled at
 any time, without a procedure, and is enabled under the HOLD and QUIET
@@ -492,3 +536,150 @@ The counterexamples become these bench cases:
        cycles 1 to 8 (one run per spacing).
      - Second A on F by fallback at every spacing, and the bucket's port
        stays P.
+
+Idle rule across wraps
+----------------------
+
+The interface document states the idle rule for every idle time: a bucket is
+idle when it is not valid or when more than the bound has passed since its
+last ordered decision. The earlier models kept the timestamp to a few bits
+with the 16-bit wrap rule, and their reference buckets used the same rule, so
+a bucket idle for a whole span looked busy to the pipe and to the reference
+alike, and no run could see it. Both models now take the rule, and the
+pipeline model holds the flow table's wrap count as Pipeline model describes.
+
+The message model's buckets count their age exactly, and the model has no
+cycle count left. Its reset wait falls from 8 cycles to 3, one more than the
+bound, and the negative run with a wait of 2 still fails.
+
+The pipeline model gains the cycle count, the wrap count and the two idle
+checks. With the count and three headers in the pipe, a trial of the base
+run was stopped after 264 seconds at 21 million states, with 4 million still
+queued and the queue still growing. The runs with the count therefore hold
+two headers, and the runs with three hold exact ages. The run with the count
+and a core reset leaves the tags out, since with them it took 301 seconds.
+With exact ages, the core reset run with the progress check keeps the
+port-disable mask, which the earlier models had to leave out.
+
+The figures below come from one ``make model`` of the models as this section
+describes them, pinned to two cores with two threads, in 19 minutes. The
+earlier figures come from the models before the wrap count, run the same way
+on the same machine just before (22 minutes), so the times of the two
+columns are comparable. A run that the earlier models did not have shows a
+dash there. In the second column, "three, exact" stands for three headers
+with exact ages (``THREE_HEADERS``). The earlier figures of the pipeline runs
+come from three headers and 4-bit timestamps with the wrap rule, and
+``flow_pipeline_reset`` then left the mask out. ``flow_pipeline_idle_test_now``
+stopped on the port compare then.
+
+=============================================  ======================================================  =================================  =============  ===============  ==========  ========
+Run                                            Change from the base model                              Result                             States before  Time before (s)  States      Time (s)
+=============================================  ======================================================  =================================  =============  ===============  ==========  ========
+``flow_order``                                 none                                                    no error                           14,636,496     235              1,559,557   21
+``flow_pipeline``                              none (wrap count, two headers, tags, mask)              no error                           8,128,660      124              11,262,720  148
+``flow_pipeline_wraps_reset``                  one core reset, no tags                                 no error                           -              -                12,404,560  167
+``flow_pipeline_largest_bound``                bound 15, no tags                                       no error                           -              -                6,265,520   78
+``flow_pipeline_three_headers``                three headers, exact ages                               no error                           -              -                2,945,635   42
+``flow_pipeline_progress``                     three, exact, progress, no tags                         no error                           3,522,412      198              1,169,555   65
+``flow_pipeline_reset``                        three, exact, one core reset, progress, no tags         no error                           6,465,160      197              2,339,190   101
+``flow_pipeline_reset_tags``                   three, exact, one core reset                            no error                           16,257,400     262              5,891,350   93
+``flow_pipeline_read_new``                     three, exact, read-new                                  no error                           7,185,124      116              2,895,967   43
+``flow_pipeline_window_5_read_new``            three, exact, read-new, window of 5                     no error                           5,981,254      85               1,963,533   31
+``flow_order_no_hold``                         commit allowed without HOLD                             order                              7,863          0                5,899       0
+``flow_order_flush_no_wait``                   no wait after a flush                                   ownership                          219            0                166         0
+``flow_order_short_reset_wait``                reset wait of 2 cycles                                  ownership                          660            0                469         0
+``flow_order_never_quiet``                     QUIET never rises                                       progress (headers accepted again)  1,024,448      27               120,060     3
+``flow_pipeline_window_5``                     three, exact, window of 5                               ownership                          926,969        8                924,334     9
+``flow_pipeline_forward_decision``             three, exact, P9 holds the decision's port              data                               74,452         1                76,719      1
+``flow_pipeline_idle_test_now``                three, exact, idle test at its own stage's count        idle                               2,341,460      23               2,322,738   26
+``flow_pipeline_write_decision_port``          three, exact, macro 0 takes the decision's port         data                               74,408         0                73,257      1
+``flow_pipeline_never_quiet``                  three, exact, flush wait never ends, progress, no tags  deadlock                           61,652         0                61,677      0
+``flow_pipeline_window_no_tag``                three, exact, window entries without the tag            shared                             72,106         1                74,760      1
+``flow_pipeline_tag_on_new_port``              three, exact, macro 0 written on a new port only        data                               74,641         1                74,052      1
+``flow_order_enable_no_hold``                  enable allowed without HOLD                             order                              75,363         1                22,707      0
+``flow_pipeline_membership_no_mask``           three, exact, membership test without the mask          decision                           53,760         0                53,451      0
+``flow_pipeline_no_wrap_count``                16-bit test alone                                       idle rule                          -              -                1,930,864   19
+``flow_pipeline_no_completion``                no wraps added at P4                                    idle                               -              -                5,285,286   61
+``flow_pipeline_completion_7``                 seven edges added at P4                                 ownership                          -              -                1,194,637   11
+``flow_pipeline_no_write_wraps``               write sets the count to 0                               idle rule                          -              -                3,874,489   44
+``flow_pipeline_wraps_to_1``                   count stops at 1                                        idle rule                          -              -                4,759,265   55
+``flow_pipeline_largest_bound_no_wrap_count``  bound 15, no tags, 16-bit test alone                    idle rule                          -              -                1,107,713   11
+=============================================  ======================================================  =================================  =============  ===============  ==========  ========
+
+Findings of the wrap count:
+
+* With the wrap count, every ordered decision of the pipeline equals the
+  atomic one, no decision finds a bucket busy after more than the bound or
+  idle within it, and the macros' idle test equals the rule in every cycle.
+  This holds at the minimum bound, at the bound one less than the span and
+  across a core reset (runs ``flow_pipeline``,
+  ``flow_pipeline_largest_bound`` and ``flow_pipeline_wraps_reset``).
+* The 16-bit test alone keeps a bucket busy one span after its last decision
+  (run ``flow_pipeline_no_wrap_count``, 16 cycles after the decision). With
+  the bound one less than the span, the 16-bit age never exceeds the bound,
+  so a written bucket never becomes idle again (run
+  ``flow_pipeline_largest_bound_no_wrap_count``, also 16 cycles after).
+* Each part of the count is needed. Without the six edges added at P4, a
+  header that reads its bucket before a wrap and decides after it, exactly
+  one span after the last decision, finds the bucket busy (run
+  ``flow_pipeline_no_completion``). Seven edges take a bucket decided at
+  count 14 as idle when it is met 8 cycles later, at count 6 (run
+  ``flow_pipeline_completion_7``). A write that sets the count to 0 for a
+  timestamp of 14 misses the wrap at its own edge, and the bucket is busy
+  again one span later (run ``flow_pipeline_no_write_wraps``). A count that
+  stops at 1 keeps a bucket decided at count 15 busy 17 cycles later (run
+  ``flow_pipeline_wraps_to_1``).
+* With exact ages and three headers, every earlier finding holds, and each
+  earlier negative run still stops on its error. ``flow_pipeline_idle_test_now``
+  now stops on the idle check, which comes before the port compare.
+* The message model finds no order, ownership or progress error with exact
+  ages (run ``flow_order``). ``flow_order_never_quiet`` is run with rumur's
+  deadlock check limited to states with no enabled rule
+  (``--deadlock-detection stuck``), because a pipe stuck waiting for QUIET
+  now changes no state, and the default check would stop the run before the
+  progress check fails.
+
+The counterexamples become these bench cases. Counts are the pipe's 16-bit
+cycle count in the header's P8 cycle. The count starts from 0 when the core
+reset ends, so a bench can place a decision at a given count from its own
+cycle count. Use bound 8 unless the case names another, and give every
+address of a case the same bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case (run)
+     - Header sequence and spacing
+     - Expected decisions
+   * - ``idle_after_span`` (``flow_pipeline_no_wrap_count``,
+       ``flow_pipeline_largest_bound_no_wrap_count``)
+     - A with F least-loaded, then A again 65,536 and, in a second run,
+       65,544 cycles later with P least-loaded. Repeat with bound 0xFFFF and
+       A again 65,535 and 65,536 cycles later.
+     - The second A on P, and with bound 0xFFFF on F at 65,535 cycles and on
+       P at 65,536.
+   * - ``wrap_before_decision`` (``flow_pipeline_no_completion``)
+     - A decided at count 0 to 5 (one run per count) with F least-loaded,
+       then A again exactly 65,536 cycles later with P least-loaded, so that
+       its read comes before the wrap and its decision after it.
+     - The second A on P.
+   * - ``busy_across_wrap`` (``flow_pipeline_completion_7``)
+     - A decided at count 0xFFFE with F least-loaded, then A again 8 cycles
+       later (decided at count 6) and, in a second run, 9 cycles later, with
+       P least-loaded.
+     - The second A on F at 8 cycles and on P at 9.
+   * - ``wrap_at_write`` (``flow_pipeline_no_write_wraps``)
+     - A decided at count 0xFFFE and, in a second run, 0xFFFF, with F
+       least-loaded, then A again 65,536 cycles later with P least-loaded.
+     - The second A on P.
+   * - ``second_wrap`` (``flow_pipeline_wraps_to_1``)
+     - A decided at count 0xFFFF with F least-loaded, then A again 65,543
+       cycles later (decided at count 6, so that its read comes after the
+       second wrap) with P least-loaded.
+     - The second A on P.
+
+The reference model's unit tests cover idle times around one, two and three
+wraps and the shared-bucket event after a wrap, which ``CNT_SHARED`` must not
+count once more than the bound has passed (Reference model, Running the
+tests).

@@ -38,8 +38,14 @@ def effective_bound(skew_bound):
     return max(skew_bound & 0xFFFF, MINIMUM_BOUND)
 
 
+# Timestamps are whole cycle counts, so an idle time of any length compares
+# exactly. The pipe's 16-bit count and its wrap counts give the same result.
 def is_idle(bucket, now, bound):
-    return not bucket.valid or ((now - bucket.timestamp) & 0xFFFF) > bound
+    if not bucket.valid:
+        return True
+    if now < bucket.timestamp:
+        raise ValueError(f"cycle {now} is before the bucket's timestamp {bucket.timestamp}")
+    return now - bucket.timestamp > bound
 
 
 def decide(lookup, levels, tag, ordered, bucket, now, bound):
@@ -52,7 +58,6 @@ def decide(lookup, levels, tag, ordered, bucket, now, bound):
     if not ordered:
         return Outcome(False, best, UNORDERED, None)
 
-    now &= 0xFFFF
     if is_idle(bucket, now, bound):
         return Outcome(False, best, IDLE, Bucket(True, best, tag & 0x1FF, now))
 

@@ -1,18 +1,16 @@
 -- Flow-bucket ordering across paths
 
 const
-  -- timestamp and skew bound, scaled down with the same wrap rule
-  TIME_BITS : 3;
-  TIME_SPAN : 8;
+  -- skew bound, scaled down
   SKEW_BOUND : 2;
 
   -- path delays in cycles: port 0 is the slow path, port 1 the fast one
   SLOW_DELAY : 3;
   FAST_DELAY : 1;
 
-  -- The core reset wait is 2^16 cycles, one full timestamp span, so it scales
-  -- to TIME_SPAN here.
-  RESET_WAIT : TIME_SPAN;
+  -- The core reset wait of 2^16 cycles is one more than the largest bound, and
+  -- scales to one more than the bound here.
+  RESET_WAIT : SKEW_BOUND + 1;
 
   -- source credits and sequence numbers
   MAX_OUTSTANDING : 2;
@@ -27,7 +25,6 @@ const
 type
   address_t : 0..1;
   port_t : 0..1;
-  time_t : 0..TIME_SPAN-1;
   age_t : 0..SKEW_BOUND+1;
   seq_t : 0..SEQ_SPAN-1;
   port_mask_t : 1..3;
@@ -49,17 +46,18 @@ type
     count : count_t;
   end;
 
+  -- The bucket's age counts the cycles since its last ordered decision, up to
+  -- one past the bound.
   bucket_t : record
     valid : boolean;
     port : port_t;
     tag : address_t;
-    ts : time_t;
+    age : age_t;
   end;
 
   software_t : enum { SW_IDLE, SW_HOLD, SW_COMMITTED };
 
 var
-  now : time_t;
   bucket : bucket_t;
   path_set : array [address_t] of port_mask_t;
   disabled : array [port_t] of boolean;
@@ -95,7 +93,7 @@ end;
 
 function bucket_busy() : boolean;
 begin
-  return bucket.valid & ((now + TIME_SPAN - bucket.ts) % TIME_SPAN) <= SKEW_BOUND;
+  return bucket.valid & bucket.age <= SKEW_BOUND;
 end;
 
 function quiet() : boolean;
@@ -171,7 +169,7 @@ begin
   bucket.valid := false;
   undefine bucket.port;
   undefine bucket.tag;
-  undefine bucket.ts;
+  undefine bucket.age;
 end;
 
 procedure send(address : address_t; port : port_t);
@@ -240,7 +238,6 @@ end;
 
 startstate
 begin
-  now := 0;
   sweep();
   for g : address_t do
     path_set[g] := 3;
@@ -302,7 +299,7 @@ ruleset address : address_t; choice : port_t do
       else
         port := fallback(enabled, address);
       end;
-      bucket.ts := now;
+      bucket.age := 0;
 
       send(address, port);
       ghost_age := 0;
@@ -347,7 +344,6 @@ rule "tick"
   !head_due()
 ==>
 begin
-  now := (now + 1) % TIME_SPAN;
   decided := false;
 
   for p : port_t do
@@ -363,6 +359,9 @@ begin
   end;
   if ghost_age <= SKEW_BOUND then
     ghost_age := ghost_age + 1;
+  end;
+  if bucket.valid & bucket.age <= SKEW_BOUND then
+    bucket.age := bucket.age + 1;
   end;
 
   if reset_wait > 0 then

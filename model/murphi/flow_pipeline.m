@@ -1,7 +1,7 @@
 -- Flow-table pipeline, cycle by cycle
 
 const
-  -- timestamp and skew bound, scaled down with the same wrap rule
+  -- cycle count and skew bound, scaled down
   TIME_SPAN : 16;
   SKEW_BOUND : 8;
 
@@ -14,6 +14,21 @@ const
   -- decision, so it adds five to the cycle count to use the decision's own
   -- timestamp.
   IDLE_TEST_AHEAD : 5;
+
+  -- Each bucket counts the wraps of the cycle count since its timestamp, up to
+  -- WRAP_LIMIT. The count read at the end of P2 misses the wraps of the six
+  -- edges before P8, which the idle test adds (COMPLETION). The count written
+  -- with a bucket holds the wraps since its timestamp (WRITE_WRAPS). Without
+  -- the count the test reads the timestamp's age alone.
+  WRAP_COUNT : true;
+  WRAP_LIMIT : 2;
+  COMPLETION : 6;
+  WRITE_WRAPS : true;
+
+  -- With three headers in the pipe, the wrap count takes a run far past the
+  -- time limit. The runs with three headers hold each bucket's exact age in
+  -- place of its timestamp and count, which is the rule that the count gives.
+  EXACT_AGE : false;
 
   WINDOW_DEPTH : 6;
   READ_OLD : true;
@@ -39,7 +54,7 @@ const
   MEMBERSHIP_MASK : true;
 
   -- headers in P0 to P9 at once, and the core reset wait (2^16 scaled)
-  MAX_IN_PIPE : 3;
+  MAX_IN_PIPE : 2;
   RESET_WAIT : TIME_SPAN;
 
 type
@@ -47,6 +62,7 @@ type
   tag_t : 0..1;
   group_t : 0..1;
   time_t : 0..TIME_SPAN-1;
+  wraps_t : 0..WRAP_LIMIT;
   age_t : 0..SKEW_BOUND+1;
   stage_t : 0..LAST_STAGE;
   window_index_t : 0..WINDOW_DEPTH-1;
@@ -57,13 +73,25 @@ type
   -- two addresses of one bucket and a header of an unordered class
   kind_t : enum { NONE, ADDRESS_0, ADDRESS_1, UNORDERED };
 
-  -- Every timestamp is kept as its age, (now - ts) mod TIME_SPAN, which is
-  -- the quantity that the idle test reads. The cycle count is left out.
+  -- A bucket as the macros and its wrap count hold it, or with its exact age
+  -- instead. Once the bucket is idle to every read, the idle test reads
+  -- neither its timestamp nor, where every write takes the tag and the window
+  -- carries it, its port and tag, so they are left undefined.
   entry_t : record
     valid : boolean;
     port : port_t;
     tag : tag_t;
-    age : time_t;
+    ts : time_t;
+    wraps : wraps_t;
+    age : age_t;
+  end;
+
+  -- the reference bucket, with its exact age up to one past the bound
+  reference_t : record
+    valid : boolean;
+    port : port_t;
+    tag : tag_t;
+    age : age_t;
   end;
 
   -- Stored state as seen by the header, carried from P4 to P8. The tag is
@@ -74,7 +102,7 @@ type
     other : boolean;
   end;
 
-  -- Bucket next state, whose timestamp is the decision cycle (age 1 in P9).
+  -- Bucket next state, whose timestamp is the decision cycle, one before P9.
   -- The take flag is kept only where the tag is written with a new port alone.
   write_t : record
     write : boolean;
@@ -96,8 +124,11 @@ var
   p9 : write_t;
   window : array [window_index_t] of write_t;
 
-  -- flow-table macros, one bucket
+  -- flow-table macros and wrap count, one bucket
   table : entry_t;
+
+  -- cycle count
+  now : time_t;
 
   -- control
   mode : mode_t;
@@ -106,7 +137,7 @@ var
   reset_done : boolean;
 
   -- reference flow table, atomic at the decision
-  reference : entry_t;
+  reference : reference_t;
 
 -- Helpers
 
@@ -136,15 +167,97 @@ begin
   return ((mask >> port) & 1) = 1;
 end;
 
-function busy_after(entry : entry_t; cycles : 0..IDLE_TEST_AHEAD) : boolean;
+-- The pipe's idle test of a stored bucket at cycle count decide_now, with
+-- the wraps that its count has not seen added.
+function stored_idle(entry : entry_t; decide_now : time_t; missed : 0..1) : boolean;
+var wraps : 0..WRAP_LIMIT+1;
 begin
-  return entry.valid & ((entry.age + cycles) % TIME_SPAN) <= SKEW_BOUND;
+  if !entry.valid then
+    return true;
+  end;
+  if WRAP_COUNT then
+    wraps := entry.wraps + missed;
+    if wraps >= 2 then
+      return true;
+    end;
+    if wraps = 1 & decide_now >= entry.ts then
+      return true;
+    end;
+  end;
+  return (decide_now + TIME_SPAN - entry.ts) % TIME_SPAN > SKEW_BOUND;
 end;
 
-procedure advance(var entry : entry_t);
+-- the idle test of the P3 read data, taken at the decision's cycle count
+function read_idle(entry : entry_t) : boolean;
+var decide_now : time_t;
 begin
-  if entry.valid then
-    entry.age := (entry.age + 1) % TIME_SPAN;
+  if !entry.valid then
+    return true;
+  end;
+  if EXACT_AGE then
+    return entry.age + IDLE_TEST_AHEAD > SKEW_BOUND;
+  end;
+  decide_now := (now + IDLE_TEST_AHEAD) % TIME_SPAN;
+  return stored_idle(entry, decide_now, (decide_now < COMPLETION) ? 1 : 0);
+end;
+
+-- the idle test of the macros in the current cycle
+function table_idle() : boolean;
+begin
+  if !table.valid then
+    return true;
+  end;
+  if EXACT_AGE then
+    return table.age > SKEW_BOUND;
+  end;
+  return stored_idle(table, now, 0);
+end;
+
+function reference_busy() : boolean;
+begin
+  return reference.valid & reference.age <= SKEW_BOUND;
+end;
+
+procedure forget_port_and_tag(var entry : entry_t);
+begin
+  if TAG_EVERY_WRITE & WINDOW_TAG then
+    undefine entry.port;
+    undefine entry.tag;
+  end;
+end;
+
+-- Count a wrap of the cycle count, or write the wraps since the new
+-- timestamp, and drop the fields that an expired bucket no longer needs.
+procedure count_wraps(var entry : entry_t; written : boolean);
+begin
+  if EXACT_AGE | !WRAP_COUNT then
+    return;
+  end;
+  if written then
+    entry.wraps := (WRITE_WRAPS & entry.ts >= TIME_SPAN - 2) ? 1 : 0;
+  elsif entry.valid & now = TIME_SPAN - 1 & entry.wraps < WRAP_LIMIT then
+    entry.wraps := entry.wraps + 1;
+  end;
+  if entry.valid & entry.wraps = WRAP_LIMIT & WRAP_LIMIT >= 2 then
+    undefine entry.ts;
+    forget_port_and_tag(entry);
+  end;
+end;
+
+-- Age an entry by one cycle where the macros hold exact ages.
+procedure age_entry(var entry : entry_t);
+begin
+  if entry.valid & entry.age <= SKEW_BOUND then
+    entry.age := entry.age + 1;
+  end;
+end;
+
+procedure set_count(value : time_t);
+begin
+  if EXACT_AGE then
+    undefine now;
+  else
+    now := value;
   end;
 end;
 
@@ -216,7 +329,17 @@ begin
   entry.valid := false;
   undefine entry.port;
   undefine entry.tag;
+  undefine entry.ts;
+  undefine entry.wraps;
   undefine entry.age;
+end;
+
+procedure clear_reference();
+begin
+  reference.valid := false;
+  undefine reference.port;
+  undefine reference.tag;
+  undefine reference.age;
 end;
 
 procedure clear_write(var slot : write_t);
@@ -245,7 +368,7 @@ end;
 
 function reference_decide(header : kind_t; pick : port_t; mask : port_mask_t) : port_t;
 begin
-  if !busy_after(reference, 0) then
+  if !reference_busy() then
     return pick;
   end;
   if member(reference.port, mask) then
@@ -257,12 +380,12 @@ end;
 -- a busy bucket of another tag counts one shared-bucket event
 function reference_shared(header : kind_t) : boolean;
 begin
-  return busy_after(reference, 0) & reference.tag != bucket_tag(header);
+  return reference_busy() & reference.tag != bucket_tag(header);
 end;
 
 procedure reference_update(header : kind_t; pick : port_t);
 begin
-  if !busy_after(reference, 0) then
+  if !reference_busy() then
     reference.valid := true;
     reference.port := pick;
   end;
@@ -284,15 +407,20 @@ begin
   end;
 end;
 
+-- The count read with a read-new macro would miss five edges, not six, and
+-- would see a write's count but not the same edge's wrap, so a read-new macro
+-- is run with exact ages only.
 ruleset pair : pair_t do
   startstate "path sets loaded"
   begin
+    assert EXACT_AGE | READ_OLD "read-new macro with the wrap count";
     for g : group_t do
       path_set[g] := path_set_pair(pair, g);
     end;
     clear_pipe();
     clear_entry(table);
-    clear_entry(reference);
+    clear_reference();
+    set_count(0);
     mode := RUN;
     undefine since_decision;
     reset_wait := 0;
@@ -318,7 +446,7 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
       next_p9 : write_t;
       expected : port_t;
       expected_shared : boolean;
-      before : entry_t;
+      before : reference_t;
       read_now : entry_t;
   begin
     -- Keep the reference as it stands after the decision in P9
@@ -386,10 +514,13 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
           next_p9.decision := port;
         end;
 
+        if source.busy & !reference_busy() then
+          error "idle: bucket idle for more than the bound taken as busy";
+        end;
         if expected != port then
           error "decision: port differs from the reference flow table";
         end;
-        if take & busy_after(reference, 0) then
+        if take & reference_busy() then
           error "ownership: new port taken while the reference bucket is busy";
         end;
         if (source.busy & source.other) != expected_shared then
@@ -408,7 +539,11 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
       read_now := table;
     end;
     if p9.write then
-      table.age := 1;
+      if EXACT_AGE then
+        table.age := 1;
+      else
+        table.ts := (now + TIME_SPAN - 1) % TIME_SPAN;
+      end;
       if TAG_EVERY_WRITE | p9.take then
         table.valid := true;
         table.port := WRITE_DECISION_PORT ? p9.decision : p9.port;
@@ -421,13 +556,14 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
     if !READ_OLD then
       read_now := table;
     end;
+    count_wraps(table, p9.write);
 
     -- Idle test of the read data, at the decision's timestamp
     for s := DECIDE_STAGE to 5 by -1 do
       stored[s] := stored[s - 1];
     end;
     if ordered(kind[READ_STAGE]) then
-      stored[4].busy := busy_after(read_data, IDLE_TEST_AHEAD);
+      stored[4].busy := !read_idle(read_data);
       if stored[4].busy then
         stored[4].port := read_data.port;
       else
@@ -466,7 +602,7 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
       end;
     case SWEEP:
       clear_entry(table);
-      clear_entry(reference);
+      clear_reference();
       mode := SWEEP_WAIT;
     case SWEEP_WAIT:
       if since_decision > SKEW_BOUND then
@@ -481,11 +617,26 @@ ruleset incoming : kind_t; pick : port_t; off : port_mask_t do
     else
     end;
 
-    -- Age every timestamp by one cycle
-    advance(table);
-    advance(reference);
-    if ordered(kind[READ_STAGE]) then
-      advance(read_data);
+    -- Count the cycle and age the exact ages
+    if EXACT_AGE then
+      age_entry(table);
+      if table.valid & table.age > SKEW_BOUND then
+        forget_port_and_tag(table);
+      end;
+      if ordered(kind[READ_STAGE]) then
+        age_entry(read_data);
+      end;
+    else
+      now := (now + 1) % TIME_SPAN;
+    end;
+
+    -- No decision reads the reference's port and tag once it is idle.
+    if reference.valid & reference.age <= SKEW_BOUND then
+      reference.age := reference.age + 1;
+      if reference.age > SKEW_BOUND then
+        undefine reference.port;
+        undefine reference.tag;
+      end;
     end;
   end;
 end;
@@ -514,11 +665,19 @@ begin
   reset_done := true;
   clear_pipe();
   clear_entry(table);
-  clear_entry(reference);
+  clear_reference();
+  set_count(0);
   undefine since_decision;
   mode := RESET_HOLD;
   reset_wait := RESET_WAIT;
 end;
+
+-- Idle rule
+
+-- Outside the cycle between a decision and its write, the stored bucket is
+-- idle in exactly the cycles in which the reference bucket is.
+invariant "the stored bucket is idle exactly when more than the bound has passed"
+  p9.write | table_idle() = !reference_busy();
 
 -- Progress
 

@@ -2,6 +2,8 @@
 
 import random
 
+import pytest
+
 from alb import flow, scoring
 from alb.crc import flow_hash
 from alb.pathset import Candidate
@@ -74,14 +76,73 @@ def test_bound_has_a_minimum_of_eight():
         assert decide([(1, 9), (1, 5)], stored, now=age, bound=bound, levels=levels).rule == rule
 
 
-def test_age_is_taken_modulo_two_to_the_sixteen():
+def test_age_counts_across_a_wrap_of_the_16_bit_count():
     stored = flow.Bucket(True, 9, 0, 0xFFF0)
     levels = levels_with(p5=0x10)
     assert decide([(1, 9), (1, 5)], stored, now=0x10005, bound=21, levels=levels).rule == flow.KEEP
     assert decide([(1, 9), (1, 5)], stored, now=0x10005, bound=20, levels=levels).rule == flow.IDLE
 
 
-def test_wrapped_timestamp_looks_busy():
+WRAP = 1 << 16
+
+# idle times at the bound and around one, two and three wraps of the 16-bit count
+IDLE_TIMES = sorted({time for bound in (8, 20, 0xFFFF) for time in (bound, bound + 1)} |
+                    {wraps * WRAP + offset for wraps in (1, 2, 3) for offset in (-21, -9, -8, -1, 0, 1, 8, 9)})
+
+# where the timestamp sits in the 16-bit count
+TIMESTAMPS = [0x20000, 0x20001, 0x27FFF, 0x2FFF0, 0x2FFFE, 0x2FFFF]
+
+
+@pytest.mark.parametrize("skew_bound", [0, 20, 0xFFFF])
+@pytest.mark.parametrize("timestamp", TIMESTAMPS)
+def test_bucket_is_idle_exactly_when_more_than_the_bound_has_passed(skew_bound, timestamp):
+    bound = flow.effective_bound(skew_bound)
+    stored = flow.Bucket(True, 9, 0, timestamp)
+    levels = levels_with(p5=0x10)
+    for time in IDLE_TIMES:
+        outcome = decide([(1, 9), (1, 5)], stored, now=timestamp + time, bound=bound, levels=levels)
+        expected = (flow.IDLE, 5) if time > bound else (flow.KEEP, 9)
+        assert (outcome.rule, outcome.port) == expected, f"idle for {time} cycles"
+
+
+@pytest.mark.parametrize("wraps", [1, 2])
+def test_a_small_bound_ends_just_inside_and_just_outside_after_wraps(wraps):
+    # The last decision comes just before a wrap, and the header 8 or 9 cycles after it.
+    levels = levels_with(p5=0x10)
+    for timestamp in (wraps * WRAP - 4, wraps * WRAP - 1):
+        stored = flow.Bucket(True, 9, 0, timestamp)
+        assert decide([(1, 9), (1, 5)], stored, now=timestamp + 8, levels=levels).rule == flow.KEEP
+        assert decide([(1, 9), (1, 5)], stored, now=timestamp + 9, levels=levels).rule == flow.IDLE
+
+        # idle for the whole span, less and more than the bound
+        for time in (wraps * WRAP - 8, wraps * WRAP - 9, wraps * WRAP + 8, wraps * WRAP + 9):
+            assert decide([(1, 9), (1, 5)], stored, now=timestamp + time, levels=levels).rule == flow.IDLE
+
+
+@pytest.mark.parametrize("wraps", [1, 2])
+def test_the_largest_bound_ends_just_inside_and_just_outside_after_wraps(wraps):
+    levels = levels_with(p5=0x10)
+    for timestamp in (wraps * WRAP - 0xFFFF, wraps * WRAP - 1, wraps * WRAP, wraps * WRAP + 0x7FFF):
+        stored = flow.Bucket(True, 9, 0, timestamp)
+        assert decide([(1, 9), (1, 5)], stored, now=timestamp + 0xFFFF, bound=0xFFFF, levels=levels).rule == flow.KEEP
+        assert decide([(1, 9), (1, 5)], stored, now=timestamp + WRAP, bound=0xFFFF, levels=levels).rule == flow.IDLE
+        assert decide([(1, 9), (1, 5)], stored, now=timestamp + 2 * WRAP, bound=0xFFFF, levels=levels).rule == flow.IDLE
+
+
+def test_a_bucket_written_under_the_largest_bound_becomes_idle_again():
+    flow_entry = (0x123, 0x456789)
+    for gap, expected in ((0xFFFF, (flow.KEEP, 5)), (0x10000, (flow.IDLE, 6)), (0x2FFFF, (flow.IDLE, 6))):
+        pipe = Pipe(0)
+        pipe.write(0x04, 0xFFFF)
+        pipe.write(0x10, 0x8685)
+        pipe.write(0x30, 3)
+        first = pipe.decide(header(flow_entry, 3), 40, levels_with(p5=0x10, p6=0x20))
+        assert first.port == 5
+        later = pipe.decide(header(flow_entry, 3), 40 + gap, levels_with(p5=0x30, p6=0x20))
+        assert (later.rule, later.port) == expected, f"gap {gap:#x}"
+
+
+def test_timestamp_a_wrap_behind_is_idle():
     pipe = Pipe(0)
     pipe.write(0x04, 100)
     pipe.write(0x10, 0x8685)
@@ -90,8 +151,13 @@ def test_wrapped_timestamp_looks_busy():
     levels = levels_with(p5=0x10, p6=0x20)
     first = pipe.decide(header(flow_entry, 3), 0, levels)
     assert first.port == 5
-    later = pipe.decide(header(flow_entry, 3), (1 << 16) + 50, levels_with(p5=0x30, p6=0x20))
-    assert (later.rule, later.port) == (flow.KEEP, 5)
+    later = pipe.decide(header(flow_entry, 3), WRAP + 50, levels_with(p5=0x30, p6=0x20))
+    assert (later.rule, later.port) == (flow.IDLE, 6)
+
+
+def test_a_cycle_before_the_timestamp_is_refused():
+    with pytest.raises(ValueError):
+        decide([(1, 9)], flow.Bucket(True, 9, 0, 100), now=99)
 
 
 def test_unordered_header_neither_reads_nor_writes_its_bucket():

@@ -153,12 +153,26 @@ def test_addresses_of_equal_hash_look_like_one_flow():
     assert read_shared(pipe) == 0
 
 
-def test_wrapped_timestamp_looks_busy_and_counts():
+@pytest.mark.parametrize("bound, first_cycle, second_cycle, counts", [
+    (20, 0, (1 << 16) + 5, False),
+    (20, 0xFFFA, 0x1000E, True),
+    (20, 0xFFFA, 0x1000F, False),
+    (20, 0x1FFFF, 0x30000, False),
+    (0xFFFF, 0, 0xFFFF, True),
+    (0xFFFF, 0, 0x10000, False),
+    (0xFFFF, 0x8000, 0x17FFF, True),
+    (0xFFFF, 0x8000, 0x18000, False),
+    (0xFFFF, 0xFFFF, 0x20000, False),
+])
+def test_event_after_a_wrap_counts_only_within_the_bound(bound, first_cycle, second_cycle, counts):
     first, second = two_flows()
-    pipe = shared_pipe()
-    run(pipe, [(first, A_GROUP, 0, 0)], start=0)
-    decisions = run(pipe, [(second, B_GROUP, 5, 0)], start=1 << 16)
-    assert decisions[0].rule == flow.KEEP and decisions[0].shared
+    pipe = shared_pipe(bound=bound)
+    run(pipe, [(first, A_GROUP, 0, 0)], start=first_cycle)
+    decisions = run(pipe, [(second, B_GROUP, second_cycle - first_cycle, 0)], start=first_cycle)
+    assert decisions[0].rule == (flow.KEEP if counts else flow.IDLE)
+    assert decisions[0].port == (5 if counts else 6)
+    assert decisions[0].shared == counts
+    assert read_shared(pipe) == int(counts)
 
 
 def test_saturates_and_holds_until_read():
