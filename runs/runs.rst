@@ -498,3 +498,33 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,708 die
+   * - `release-1-3-layout <2026-12-27-release-1-3-layout.rst>`_ L
+     - b275c80
+     - ``alb_slice``
+     - trial sign-off on the working tree, all but record passed
+     - +21.0
+     - 0
+     - +16.1
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-3-layout <2026-12-27-release-1-3-layout.rst>`_ M
+     - 2a8a479
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +21.0
+     - 0
+     - +16.1
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `release-1-3-layout <2026-12-27-release-1-3-layout.rst>`_ M
+     - 2a8a479
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +12.9
+     - 0
+     - +8.8
+     - 0
+     - 0 (DRC PASS)
+     - 92,470 die

@@ -3,18 +3,18 @@ alb_slice,bench_decision_latency_cycles,10
 alb_slice,bench_pipe_gps,1.11
 alb_slice,bench_virus_window_end_ns,62694.1
 alb_slice,bench_virus_window_start_ns,59090.5
-alb_slice,cell_area_um2,5362.23
+alb_slice,cell_area_um2,7213.16
 alb_slice,core_area_um2,18215.4
 alb_slice,die_area_um2,18215.4
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,3
-alb_slice,hold_slack_ns,0.017731
+alb_slice,hold_slack_ns,0.016086
 alb_slice,period_ns,0.9009
-alb_slice,power_mw,62.4476
-alb_slice,setup_slack_ns,0.020216
-alb_slice,synth_cells,26567
-alb_slice,timed_endpoints,25004
-alb_slice,wire_length_um,427389
+alb_slice,power_mw,64.4027
+alb_slice,setup_slack_ns,0.020986
+alb_slice,synth_cells,38146
+alb_slice,timed_endpoints,33884
+alb_slice,wire_length_um,476125
 alb_slice_port_disable,bench_decision_latency_cycles,10
 alb_slice_port_disable,bench_pipe_gps,1.11
 alb_slice_port_disable,bench_virus_window_end_ns,62694.1
@@ -35,19 +35,19 @@ maracas_alb,bench_decision_latency_cycles,10
 maracas_alb,bench_pipe_gps,1.11
 maracas_alb,bench_virus_window_end_ns,62694.1
 maracas_alb,bench_virus_window_start_ns,59090.5
-maracas_alb,cell_area_um2,3370.41
-maracas_alb,core_area_um2,92707.6
-maracas_alb,die_area_um2,92707.6
-maracas_alb,excepted_endpoints,354
+maracas_alb,cell_area_um2,3371.54
+maracas_alb,core_area_um2,92470.2
+maracas_alb,die_area_um2,92470.2
+maracas_alb,excepted_endpoints,358
 maracas_alb,exceptions,9
-maracas_alb,hold_slack_ns,0.013208
+maracas_alb,hold_slack_ns,0.008758
 maracas_alb,max_delays_ns,13.4009
 maracas_alb,period_ns,0.9009
-maracas_alb,power_mw,276.524
-maracas_alb,setup_slack_ns,0.008867
-maracas_alb,synth_cells,18795
-maracas_alb,timed_endpoints,16980
-maracas_alb,wire_length_um,264268
+maracas_alb,power_mw,283.865
+maracas_alb,setup_slack_ns,0.012905
+maracas_alb,synth_cells,19259
+maracas_alb,timed_endpoints,17248
+maracas_alb,wire_length_um,267753
 maracas_alb_port_disable,bench_decision_latency_cycles,10
 maracas_alb_port_disable,bench_pipe_gps,1.11
 maracas_alb_port_disable,bench_virus_window_end_ns,62694.1
