@@ -10,19 +10,20 @@ connect its pins and power, close timing at its ports and bring it out of
 reset. The ports and registers themselves are specified in *MARACAS-ALB
 interface*.
 
-The block is signed off. Run E of *IR drop in the power virus's window*
-(``runs/2026-12-25-virus-ir.rst``), ``make signoff`` on a clean build of
-commit 94e18c5, ended SIGNOFF PASS at the slice and at the top with power
-taken over the power virus's sustained window, and every project check of
-the run passed, the summed IR drop at the clock cells included.
+This note describes release 1.3. Run M of *Release 1.3: a new layout with
+the wrap counts and the held response*
+(``runs/2026-12-27-release-1-3-layout.rst``), ``make signoff`` on a clean
+clone of commit 2a8a479, ended SIGNOFF PASS at the slice and at the
+top, with power taken over the power virus's sustained window. Two targets
+are missed: the slice's starting utilization and the IR sum at the clock
+cells (see Open items).
 
-Power, IR, clock, pin-map and timing figures below come from run E and name
-it. Run E changed the power grid of both levels (the slice's edge rows, the
-slice's M6 pitch, the top's M7, M8 and M9) and with it the placement and
-routing, but no pin position. Figures that still come from the earlier
-sign-off run of e5bf6ea say so. The power virus and its IR maps are recorded
-in *Power virus over its sustained window* and, for run E, in *IR drop in
-the power virus's window*.
+Pin-map, outline, power and IR figures below come from run M and name it.
+Figures that name an earlier run (run E of *IR drop in the power virus's
+window*, or the sign-off run of e5bf6ea) were measured on release 1.1's or
+1.2's layout, which had the same pins on each slice and a top 1.242 um
+wider, and were not measured again. The power virus and its IR maps are
+recorded in *Power virus over its sustained window*.
 
 Hand-off files
 --------------
@@ -50,9 +51,9 @@ File                            Contents
 The corners are the kit's: ``slow`` is SS at 0.63 V and 100 C, ``typical``
 TT at 0.70 V and 25 C, and ``fast`` FF at 0.77 V and 0 C. The kit has one set
 of extraction rules, so the three SPEF files differ only in the corner that
-wrote them. ``make handoff`` on run E's build (commit 8cf49dc, the layouts
-of 94e18c5) read every view back with CHECK VIEWS PASS at both levels, and
-the manifest lists 36 files.
+wrote them. ``make handoff`` on run M's build (commit 2a8a479) read every
+view back with CHECK VIEWS PASS at both levels, and the manifest lists 36
+files.
 
 Before the manifest is written, ``scripts/check_views.py`` reads every view
 back and stops the target on a mismatch. KLayout reads the LEF and the GDS,
@@ -100,7 +101,7 @@ difference in shared-path pessimism of its own launching registers. The
 register is the one whose largest offset is least. The ``func`` files keep
 the registers that the project's constraints pick.
 
-The pins and offsets of release 1.2's hand-off (run G's build) are:
+The pins and offsets of release 1.2's hand-off (run G's build) were:
 
 =========================  ==================================  ===================================
 Item                       ``alb_slice``                       ``maracas_alb``
@@ -153,50 +154,25 @@ The checks and the figures of the last run are in the run record
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.2's hand-off is still built by ``make handoff``. Release 1.3 adds
-the port-disable mask as an ECO on release 1.2's routed databases, and you
-get its hand-off with ``make eco-handoff``. That target runs the ECO of both
-levels where its inputs changed, writes the ECO's views and collects the
-same files as ``make handoff`` in ``build/eco/port_disable/handoff``, with
-the same read-back check and a manifest whose first line names release 1.3.
-The top's files are written and checked with the ECO slice's views, and its
-GDS holds the ECO slice. The ECO changes no pin, outline or constraint, so
-its stand-alone SDCs are written from the same project constraints as
-release 1.2's, on the ECO's final databases.
+Release 1.3 is a new layout of both levels, and ``make handoff`` builds its
+hand-off. It changes no pin, pin order, outline or constraint of either
+level, but every cell is placed and routed again, so read each ``shift``
+file's own header comment for its pin and offsets. ``make handoff`` on run
+M's build read every view back with CHECK VIEWS PASS at both levels, and the
+manifest lists 36 files (677.2 MB). Both levels' ``func`` and ``shift``
+files agreed with the project's constraints on every worst endpoint within
+0.00 ps. The ``shift`` files refer their port delays to:
 
-``make eco-handoff`` on run J's build (commit ac8a3ef, record *Port-disable
-ECO: runs I and J*) read every view back with CHECK VIEWS PASS at both
-levels, and the manifest lists 36 files (652.8 MB). The pins and offsets of
-the ``shift`` files differ from release 1.2's, because the ECO added
-registers and clock buffers at both levels, so read each file's own header
-comment:
+=====================  ======================================  =====================================
+Item                   ``alb_slice``                           ``maracas_alb``
+=====================  ======================================  =====================================
+project's pin          ``g_pipe[1].u_pipe.p3_stored_time[2]``  ``u_ahb.ahb_hrdata[27]``
+pin in the hand-off    ``g_pipe[1].levels[150]``               ``u_ahb.u_core_state_sync``
+                                                               ``.first_stage[1]``
+arrival offset, early  -0.798 and -2.433 ps                    0.413 and 1.503 ps
+and late
+=====================  ======================================  =====================================
 
-=============================  =====================================  =============================
-Item                           ``alb_slice``                          ``maracas_alb``
-=============================  =====================================  =============================
-project's pin in ``shift``     ``g_pipe[1].u_pipe.u_regs``            ``u_ahb.request_address[1]``
-                               ``.skew_bound[6]``
-pin in the hand-off            ``g_pipe[1].u_pipe.u_regs``            ``u_ahb.u_reset_sync.q``
-                               ``.corrected_count[5]``
-arrival offset, early and      -3.129 and -4.721 ps                   -1.329 and 1.628 ps
-late
-shared-path offset on outputs  0 ps                                   up to 12.055 ps
-worst endpoints compared,      6 and 6, within 0.00 ps                15 and 14, within 0.00 ps
-``func`` and ``shift``
-worst setup and hold slack,    -3.36 ps (``cong_out[402]``) and       -1.17 ps (``occupancy_q[3]`` of
-slow corner, ``func``          +49.38 ps                              ``g_egress[10]``) and +36.44 ps
-=============================  =====================================  =============================
-
-The slack figures are those of the hand-off session at the slow corner, on
-the flow's own extraction, not of sign-off. That session reads both ECO
-levels a few picoseconds short of setup, where sign-off, on its own
-extraction, reads +17.6 ps at the slice and +2.4 ps at the top. On
-release 1.2 the same session reads +14.79 ps and +6.34 ps against sign-off's
-+20.2 ps and +8.9 ps. Allow for that difference when you time the ECO's
-views in your own flow. Note that the read-back check compares the
-netlist's ports with the DEF, not its cells. Given release 1.2's slice
-netlist in place of the ECO's, the check still passed, so tell the two
-releases apart by the SHA-256 in each manifest.
 
 Outline and placement
 ---------------------
@@ -204,14 +180,14 @@ Outline and placement
 ========================  ====================  ============  ==========================
 Level                     Outline (um)          Aspect        Run
 ========================  ====================  ============  ==========================
-``alb_slice``             104.112 x 174.96      0.60          sign-off run of e5bf6ea
-``maracas_alb``           484.974 x 191.16      2.54 to 1     sign-off run of e5bf6ea
+``alb_slice``             104.112 x 174.96      0.60          run M, commit 2a8a479
+``maracas_alb``           483.732 x 191.16      2.53 to 1     run M, commit 2a8a479
 ========================  ====================  ============  ==========================
 
 Place the block unrotated (R0). The four slices stand in a row along the
 south edge, 4.32 um above it, with ``u_slice0`` at the west end. Slices 0 and
 1 are mirrored, so that every slice's own west edge faces the top's spine,
-which stands between slices 1 and 2 (x = 228.312 to 266.208 um). Headers
+which stands between slices 1 and 2 (x = 227.304 to 266.112 um). Headers
 enter and decisions leave on the south edge, and occupancy enters on the
 north edge over the spine. The register port, both resets, ``hclk``,
 ``scan_en`` and the ``hclk`` chain are at the north end of the west edge, and
@@ -228,8 +204,8 @@ Pin map
 
 The tables below are generated from the LEF views by
 ``scripts/handoff_pins.py --lef alb_slice=... --lef maracas_alb=...
---update doc/integration.rst``, here from the views of run E (commit
-94e18c5). Run it again on every new hand-off. Runs of one bus are listed in
+--update doc/integration.rst``, here from the views of run M (commit
+2a8a479). Run it again on every new hand-off. Runs of one bus are listed in
 their order along each edge, from west to east on the south and north edges
 and from south to north on the west and east edges. Slices 0 and 1 are
 mirrored, so the south edge carries pipes 1, 0, 3, 2, 4, 5, 6, 7 from west to
@@ -291,78 +267,78 @@ VSS         ground  M1 M2 M5 M6  991
 
 The abstract blocks M1, M2, M3, M4, M5, M6, V1, V2, V3, V4, V5 over the whole outline, with openings only at the signal pins.
 
-``maracas_alb``: 484.974 x 191.160 um, 1567 signal pins, generated from ``maracas_alb.lef``.
+``maracas_alb``: 483.732 x 191.160 um, 1567 signal pins, generated from ``maracas_alb.lef``.
 
 =====  ===============================================  ======  ======  =========  =======
 Edge   Pins, in order                                   Dir     Layers  From (um)  To (um)
 =====  ===============================================  ======  ======  =========  =======
-south  dec_group[17:9]                                  output  M5      20.940     22.092
-south  dec_port[11:6]                                   output  M5      22.236     22.956
-south  dec_err[1]                                       output  M5      23.100     23.100
-south  dec_valid[1]                                     output  M5      23.244     23.244
-south  hdr_data[191:96]                                 input   M5      23.388     37.068
-south  hdr_ready[1]                                     output  M5      37.212     37.212
-south  hdr_valid[1]                                     input   M5      37.356     37.356
-south  scan_out[3:0]                                    output  M5      59.916     61.356
-south  scan_in[3:0]                                     input   M5      61.836     63.276
-south  dec_group[8:0]                                   output  M5      83.052     84.204
-south  dec_port[5:0]                                    output  M5      84.348     85.068
-south  dec_err[0]                                       output  M5      85.212     85.212
-south  dec_valid[0]                                     output  M5      85.356     85.356
-south  hdr_data[95:0]                                   input   M5      85.500     99.180
-south  hdr_ready[0]                                     output  M5      99.324     99.324
-south  hdr_valid[0]                                     input   M5      99.468     99.468
-south  dec_group[35:27]                                 output  M5      135.564    136.716
-south  dec_port[23:18]                                  output  M5      136.860    137.580
-south  dec_err[3]                                       output  M5      137.724    137.724
-south  dec_valid[3]                                     output  M5      137.868    137.868
-south  hdr_data[383:288]                                input   M5      138.012    151.692
-south  hdr_ready[3]                                     output  M5      151.836    151.836
-south  hdr_valid[3]                                     input   M5      151.980    151.980
-south  scan_out[7:4]                                    output  M5      174.540    175.980
-south  scan_in[7:4]                                     input   M5      176.460    177.900
-south  dec_group[26:18]                                 output  M5      197.676    198.828
-south  dec_port[17:12]                                  output  M5      198.972    199.692
-south  dec_err[2]                                       output  M5      199.836    199.836
-south  dec_valid[2]                                     output  M5      199.980    199.980
-south  hdr_data[287:192]                                input   M5      200.124    213.804
-south  hdr_ready[2]                                     output  M5      213.948    213.948
-south  hdr_valid[2]                                     input   M5      214.092    214.092
-south  hdr_valid[4]                                     input   M5      280.428    280.428
-south  hdr_ready[4]                                     output  M5      280.572    280.572
-south  hdr_data[384:479]                                input   M5      280.716    294.396
-south  dec_valid[4]                                     output  M5      294.540    294.540
-south  dec_err[4]                                       output  M5      294.684    294.684
-south  dec_port[24:29]                                  output  M5      294.828    295.548
-south  dec_group[36:44]                                 output  M5      295.692    296.844
-south  scan_in[8:11]                                    input   M5      316.620    318.060
-south  scan_out[8:11]                                   output  M5      318.540    319.980
-south  hdr_valid[5]                                     input   M5      342.540    342.540
-south  hdr_ready[5]                                     output  M5      342.684    342.684
-south  hdr_data[480:575]                                input   M5      342.828    356.508
-south  dec_valid[5]                                     output  M5      356.652    356.652
-south  dec_err[5]                                       output  M5      356.796    356.796
-south  dec_port[30:35]                                  output  M5      356.940    357.660
-south  dec_group[45:53]                                 output  M5      357.804    358.956
-south  hdr_valid[6]                                     input   M5      395.052    395.052
-south  hdr_ready[6]                                     output  M5      395.196    395.196
-south  hdr_data[576:671]                                input   M5      395.340    409.020
-south  dec_valid[6]                                     output  M5      409.164    409.164
-south  dec_err[6]                                       output  M5      409.308    409.308
-south  dec_port[36:41]                                  output  M5      409.452    410.172
-south  dec_group[54:62]                                 output  M5      410.316    411.468
-south  scan_in[12:15]                                   input   M5      431.244    432.684
-south  scan_out[12:15]                                  output  M5      433.164    434.604
-south  hdr_valid[7]                                     input   M5      457.164    457.164
-south  hdr_ready[7]                                     output  M5      457.308    457.308
-south  hdr_data[672:767]                                input   M5      457.452    471.132
-south  dec_valid[7]                                     output  M5      471.276    471.276
-south  dec_err[7]                                       output  M5      471.420    471.420
-south  dec_port[42:47]                                  output  M5      471.564    472.284
-south  dec_group[63:71]                                 output  M5      472.428    473.580
-north  occ_data, 255 bits of [256:0] in mixed order     input   M5 M7   232.764    246.684
-north  clk                                              input   M5      247.260    247.260
-north  occ_data, 257 bits of [511:254] in rising order  input   M5 M7   247.740    261.756
+south  dec_group[17:9]                                  output  M5      20.700     21.852
+south  dec_port[11:6]                                   output  M5      21.996     22.716
+south  dec_err[1]                                       output  M5      22.860     22.860
+south  dec_valid[1]                                     output  M5      23.004     23.004
+south  hdr_data[191:96]                                 input   M5      23.148     36.828
+south  hdr_ready[1]                                     output  M5      36.972     36.972
+south  hdr_valid[1]                                     input   M5      37.116     37.116
+south  scan_out[3:0]                                    output  M5      59.676     61.116
+south  scan_in[3:0]                                     input   M5      61.596     63.036
+south  dec_group[8:0]                                   output  M5      82.812     83.964
+south  dec_port[5:0]                                    output  M5      84.108     84.828
+south  dec_err[0]                                       output  M5      84.972     84.972
+south  dec_valid[0]                                     output  M5      85.116     85.116
+south  hdr_data[95:0]                                   input   M5      85.260     98.940
+south  hdr_ready[0]                                     output  M5      99.084     99.084
+south  hdr_valid[0]                                     input   M5      99.228     99.228
+south  dec_group[35:27]                                 output  M5      134.556    135.708
+south  dec_port[23:18]                                  output  M5      135.852    136.572
+south  dec_err[3]                                       output  M5      136.716    136.716
+south  dec_valid[3]                                     output  M5      136.860    136.860
+south  hdr_data[383:288]                                input   M5      137.004    150.684
+south  hdr_ready[3]                                     output  M5      150.828    150.828
+south  hdr_valid[3]                                     input   M5      150.972    150.972
+south  scan_out[7:4]                                    output  M5      173.532    174.972
+south  scan_in[7:4]                                     input   M5      175.452    176.892
+south  dec_group[26:18]                                 output  M5      196.668    197.820
+south  dec_port[17:12]                                  output  M5      197.964    198.684
+south  dec_err[2]                                       output  M5      198.828    198.828
+south  dec_valid[2]                                     output  M5      198.972    198.972
+south  hdr_data[287:192]                                input   M5      199.116    212.796
+south  hdr_ready[2]                                     output  M5      212.940    212.940
+south  hdr_valid[2]                                     input   M5      213.084    213.084
+south  hdr_valid[4]                                     input   M5      280.332    280.332
+south  hdr_ready[4]                                     output  M5      280.476    280.476
+south  hdr_data[384:479]                                input   M5      280.620    294.300
+south  dec_valid[4]                                     output  M5      294.444    294.444
+south  dec_err[4]                                       output  M5      294.588    294.588
+south  dec_port[24:29]                                  output  M5      294.732    295.452
+south  dec_group[36:44]                                 output  M5      295.596    296.748
+south  scan_in[8:11]                                    input   M5      316.524    317.964
+south  scan_out[8:11]                                   output  M5      318.444    319.884
+south  hdr_valid[5]                                     input   M5      342.444    342.444
+south  hdr_ready[5]                                     output  M5      342.588    342.588
+south  hdr_data[480:575]                                input   M5      342.732    356.412
+south  dec_valid[5]                                     output  M5      356.556    356.556
+south  dec_err[5]                                       output  M5      356.700    356.700
+south  dec_port[30:35]                                  output  M5      356.844    357.564
+south  dec_group[45:53]                                 output  M5      357.708    358.860
+south  hdr_valid[6]                                     input   M5      393.804    393.804
+south  hdr_ready[6]                                     output  M5      393.948    393.948
+south  hdr_data[576:671]                                input   M5      394.092    407.772
+south  dec_valid[6]                                     output  M5      407.916    407.916
+south  dec_err[6]                                       output  M5      408.060    408.060
+south  dec_port[36:41]                                  output  M5      408.204    408.924
+south  dec_group[54:62]                                 output  M5      409.068    410.220
+south  scan_in[12:15]                                   input   M5      429.996    431.436
+south  scan_out[12:15]                                  output  M5      431.916    433.356
+south  hdr_valid[7]                                     input   M5      455.916    455.916
+south  hdr_ready[7]                                     output  M5      456.060    456.060
+south  hdr_data[672:767]                                input   M5      456.204    469.884
+south  dec_valid[7]                                     output  M5      470.028    470.028
+south  dec_err[7]                                       output  M5      470.172    470.172
+south  dec_port[42:47]                                  output  M5      470.316    471.036
+south  dec_group[63:71]                                 output  M5      471.180    472.332
+north  occ_data, 255 bits of [256:0] in rising order    input   M5 M7   232.188    246.108
+north  clk                                              input   M5      246.732    246.732
+north  occ_data, 257 bits of [511:254] in rising order  input   M5 M7   247.184    261.228
 west   scan_in[16:18]                                   input   M4      1.020      1.404
 west   scan_out[16:18]                                  output  M4      1.596      1.980
 west   scan_out[19]                                     output  M4      181.020    181.020
@@ -426,34 +402,27 @@ in the bumps and the package is not in these figures:
 ==================================  ======  ===================  ============================
 Share at the virus's power          Limit   Measured             Run
 ==================================  ======  ===================  ============================
-inside a slice                      0.5%    VDD 0.286%,          run E, slice sign-off
-                                            VSS 0.254%
-bumps to the slice pins and the     1.9%    VDD 0.989%,          run E, top sign-off
-top's cells                                 VSS 0.954%
-clock buffers and gates, both       1.6%    1.466%, 0 of 1,412   ``make clock-ir`` in run E
+inside a slice                      0.5%    VDD 0.29%,           run M, slice sign-off
+                                            VSS 0.322%
+bumps to the slice pins and the     1.9%    VDD 0.688%,          run M, top sign-off
+top's cells                                 VSS 0.675%
+clock buffers and gates, both       1.6%    1.658%, 3 of 2,494   ``make clock-ir`` in run M
 levels and both rails summed                over
 ==================================  ======  ===================  ============================
 
-The worst clock cell is ``clkbuf_memory_7`` of slice 0 (0.423% inside the
-slice and 1.043% from the top at the slice, both rails), and the worst of
-the top's own is ``clkbuf_leaf_55_clk`` (1.359%). Each rail alone, summed
-over both levels, reaches 0.735% (VDD) and 0.743% (VSS) at a clock cell. At
-1.25 times, scaled linearly (estimates): 0.357% and 0.318% in the slice,
-1.236% and 1.192% at the top, 1.833% at the worst clock cell. The top's VDD
-and VSS drops are highest at the occupancy port buffers under the north pin
-zone over the spine. The top's figures carry each slice as its abstract with
-the slice's own power, fed into the slice's M6 rows at its middle column, so
+The worst clock cell is ``clkbuf_leaf_106_clk`` of slice 0 (0.439% inside
+the slice and 1.219% from the top at the slice, both rails), a leaf buffer
+of the congestion level registers at the slice's north-west corner. The top's figures carry each slice as its abstract with the
+slice's own power, fed into the slice's M6 rows at its middle column, so
 they are estimates.
 
-Power in the virus's sustained window is 62.45 mW a slice and 275.75 mW for
-the block at TT (run E), of which the top's own logic and counters take
-about 25.9 mW and the slices' SRAMs 20.60 mW each. Sign-off counts the
-activity over the 4,000 cycles of the window alone, whose start and end the
-bench prints as figures, and leaves out the initialization wait before it.
-Over the whole virus run the block drew 119.55 mW (run C of the closure
-sign-off, commit 6a8afdd). The SRAMs count at the specification's 3.0 mW
-(256x128), 1.8 mW (128x64 two-port) and 1.6 mW (256x64) of internal power
-on typical-only views, so the block's power and drop are estimates.
+Power in the virus's sustained window is 64.40 mW a slice and 283.86 mW
+for the block at TT (run M). Sign-off counts the activity over the 4,000
+cycles of the window alone, whose start and end the bench prints as figures,
+and leaves out the initialization wait before it. The SRAMs count at the
+specification's 3.0 mW (256x128), 1.8 mW (128x64 two-port) and 1.6 mW
+(256x64) of internal power on typical-only views, so the block's power and
+drop are estimates.
 
 Clocks
 ------
@@ -517,12 +486,12 @@ both at 10 ns in ``shift``. The constraints carry 27 ps of setup and 8 ps of
 hold uncertainty and a 5% derate (10% on the SRAMs). The two clocks are
 asynchronous and the only crossings are inside the block.
 
-In run E the top met every budget with +25.3 ps of setup at slow and
-+7.5 ps of hold at fast, timing the slices by their Liberty views, so those
-figures are estimates. Flat timing of both netlists with each slice copy's
-parasitics (``make flat-timing``) read +14.8 ps of setup and +16.2 ps of
-hold at slow in ``func``, +14.6 ps of hold at fast in ``func``, and +7.2 ps
-of hold at fast in ``shift``, the least of every corner and mode.
+In run M the top met every budget with +12.9 ps of setup at slow and
++8.8 ps of hold at fast, timing the slices by their Liberty views, so
+those figures are estimates. Flat timing of both netlists with each slice
+copy's parasitics (``make flat-timing``) read +12.8 ps of setup at slow in ``func``, +13.1 ps of
+hold at fast in ``func``, and +9.1 ps of hold at fast in ``shift``, the
+least of every corner and mode.
 Paths through an SRAM rest on its typical-only view at every corner and are
 estimates.
 
@@ -592,10 +561,6 @@ which the functional models leave out.
 Open items
 ----------
 
-None: ``signoff/pending`` is empty after run E. The static IR drop that left
-run D of the closure sign-off (commit e9eba89) SIGNOFF OPEN was closed by
-the grid changes recorded in *IR drop in the power virus's window*. The
-weaknesses that remain are listed in the README.
-
-The crossing and placement checks that the sign-off run of e5bf6ea failed
-passed in runs C, D and E, after commits bb6edbb and 6a8afdd.
+``signoff/pending`` lists two misses of run M, which the README gives with
+their causes: the slice's starting utilization (70.9% against 62%) and the
+IR sum at the clock cells (1.658% against 1.6%).
