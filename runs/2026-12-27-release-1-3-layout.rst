@@ -167,9 +167,12 @@ The clock-cell IR sum
 The worst cells are leaf buffers of the congestion level registers at the
 slice's own north-west corner, beside its ``cong`` pins: in slice 0,
 mirrored, that corner lies at the channel to slice 1, and in slice 3 at the
-channel to slice 2. The slice draws 9.4 mW within 40 um of the worst cell,
-4.4 mW of it in the repairs' buffers on the level broadcast and 2.2 mW in
-the level registers. Release 1.2's worst cell was ``u_slice1`` at 1.546%,
+channel to slice 2. The slice draws 9.4 mW within 40 um of the worst cell:
+3.36 mW in 876 buffers of the setup repair's rebuffering, 0.94 mW in 1,134
+hold buffers and 0.55 mW in 255 input buffers, most of them on the level
+broadcast from the ``cong`` pins, and 2.19 mW in the level registers of the
+slice and its pipes. A fix has to take repair buffering off the broadcast
+at that corner or give the corner more supply; neither was tried. Release 1.2's worst cell was ``u_slice1`` at 1.546%,
 next to the spine. No fix was tried. The first rows of
 ``build/checks/clock_ir.tsv``::
 
