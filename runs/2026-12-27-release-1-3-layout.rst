@@ -193,12 +193,16 @@ Two mutants survived the top's bench:
   copy with the synchronizer's input tied high ends with the run's
   watchdog), so the four-state runs of CI and ``make signoff`` catch it.
 * 29, ``~|count`` stuck at 0 in the wrap count of bucket 289 of
-  ``u_slice1.g_pipe[0]`` (pipe 2), which keeps that count at 0 across a
-  wrap. Its ``long_idle`` run in sign-off's simulator passed. The same
-  fault put by hand into bucket 289 of every pipe fails ``long_idle`` in
-  the project's simulator, pipe 2 included (four failing headers in pipe
-  2), so the difference between the two runs was not found. It stays a
-  listed weakness.
+  ``u_slice1.g_pipe[0]`` (pipe 2). In the mutated netlist the OR under that
+  NOT is held at 0, so the count runs 0, 1, 3 and stays at 3, where the
+  design's runs 0, 1, 2. A count of 3 reads as two wraps or more like 2,
+  except in the six cycles after a wrap, where P4 adds one and the 2-bit sum
+  wraps to 0: a bucket idle for more than two wraps then looks busy if its
+  16-bit age is within the bound. ``long_idle`` returns its two-wrap buckets
+  at a 16-bit age of 1, never in those six cycles, so the mutant passed. (A
+  count held at 0 in the same bucket, which was first taken for this
+  mutant, fails ``long_idle`` both in the project's simulator and in
+  Verilator built with sign-off's options.)
 
 Pictures
 ~~~~~~~~
@@ -237,4 +241,5 @@ Not done
 * ``signoff run --release`` was not run on run M's build.
 * No fix of the clock-cell IR sum was tried.
 * The slice's starting utilization has no fix within the area goal.
-* Mutant 29 has no test that catches it in sign-off's run.
+* Mutant 29 was not caught by run M's bench; see above for the test that
+  followed it.
