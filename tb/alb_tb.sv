@@ -3154,6 +3154,19 @@ module alb_tb;
   longint   idle_wrap_edge [NPIPE];
   int       idle_keep_phase [NPIPE];
 
+  // P4 adds a wrap to the count read in P2 while P8's count lies below WRAP_WINDOW. The buckets
+  // of window_buckets come back in those cycles after two wraps, and idle_bucket skips them.
+  localparam int     WRAP_WINDOW = 6;
+  localparam int     WINDOW_BUCKET = 289;
+  int       window_buckets [NPIPE][$];
+
+  function automatic bit window_bucket(int p, int bucket);
+    foreach (window_buckets[p][i])
+      if (window_buckets[p][i] == bucket)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit plan_free(int p, longint edge_index);
     return !idle_plan[p].exists(edge_index);
   endfunction
@@ -3167,8 +3180,10 @@ module alb_tb;
   // Step through the buckets so that no two plans of a pipe share one
   function automatic int idle_bucket(int p);
     int bucket;
-    bucket = idle_next_bucket[p];
-    idle_next_bucket[p] = (bucket + 7) % 512;
+    do begin
+      bucket = idle_next_bucket[p];
+      idle_next_bucket[p] = (bucket + 7) % 512;
+    end while (window_bucket(p, bucket));
     return bucket;
   endfunction
 
@@ -3271,6 +3286,7 @@ module alb_tb;
 
   int       wrap_two [NPIPE];
   int       wrap_one [NPIPE];
+  int       wrap_window [NPIPE];
 
   // First edge from earliest up to latest that is free of every plan, or -1
   function automatic longint free_edge(int p, longint earliest, longint latest);
@@ -3291,9 +3307,17 @@ module alb_tb;
   // is written while the other counts a wrap, and a write that reached the other's count would
   // show at its return. That order also keeps such buckets at least 128 places apart, far more
   // than the ten cycles from a bucket's read to its write.
+  //
+  // The window buckets are written 100 to 1,500 cycles before the first wrap and come back one a
+  // cycle from the third wrap's idle_wrap_edge, at P8 counts 0 to 5. Their 16-bit age is then
+  // within the bound, and only P4's added wrap makes them idle. The count's phase only aims these
+  // returns, which must be idle whatever it is. The window buckets take their one-wrap check at
+  // the fourth wrap instead, written before it and back after it within the bound, so they have
+  // no one-wrap return with the count above the timestamp.
   function automatic void plan_wrap_counts(int p, longint bound);
     longint      first_wrap;
     longint      third_wrap;
+    longint      fourth_wrap;
     longint      last_use [512];
     logic [8:0]  last_tag [512];
     logic [95:0] flow_of [512];
@@ -3314,8 +3338,29 @@ module alb_tb;
     end
     first_wrap = idle_wrap_edge[p];
     third_wrap = first_wrap + 2 * COUNT_WRAP;
+    fourth_wrap = third_wrap + COUNT_WRAP;
     wrap_two[p] = 0;
     wrap_one[p] = 0;
+    wrap_window[p] = 0;
+
+    // write the window buckets before the first wrap and return in the window after the third
+    next = first_wrap - 1500;
+    foreach (window_buckets[p][count]) begin
+      int     b;
+      longint first;
+      b = window_buckets[p][count];
+      flow_of[b] = header_in_bucket(IDLE_WRITE_GROUP, 1, b);
+      first = free_edge(p, next, first_wrap - 100);
+      if (first < 0) begin
+        fail($sformatf("pipe %0d: no free edge before the first wrap for window bucket %0d", p, b));
+        return;
+      end
+      plan_header(p, first, flow_of[b], IDLE_STORED_PORT);
+      plan_header(p, third_wrap + count, same_flow(flow_of[b], IDLE_GROUP, 1), IDLE_LEAST_PORT);
+      idle_idle[p]++;
+      wrap_window[p]++;
+      next = first + 1;
+    end
 
     // write the buckets that the plan leaves alone and return after two wraps
     next = first_wrap - 6000;
@@ -3323,6 +3368,8 @@ module alb_tb;
       int     b;
       longint first;
       b = (3 * i) % 512;
+      if (window_bucket(p, b))
+        continue;
       flow_of[b] = header_in_bucket(IDLE_WRITE_GROUP, 1, b);
       if (last_use[b] >= first_wrap - 6000)
         continue;
@@ -3343,6 +3390,8 @@ module alb_tb;
     for (int i = 0; i < 512; i++) begin
       int b;
       b = (3 * i) % 512;
+      if (window_bucket(p, b))
+        continue;
       written[b] = free_edge(p, next, third_wrap - WRAP_MARGIN);
       if (written[b] < 0) begin
         fail($sformatf("pipe %0d: no free edge before the third wrap for bucket %0d", p, b));
@@ -3358,6 +3407,8 @@ module alb_tb;
       int     b;
       longint back;
       b = (3 * i) % 512;
+      if (window_bucket(p, b))
+        continue;
       back = free_edge(p, next, written[b] + WRAP_COUNT_BOUND);
       if (back < 0) begin
         fail($sformatf("pipe %0d: no free edge after the third wrap for bucket %0d", p, b));
@@ -3368,6 +3419,34 @@ module alb_tb;
       idle_busy[p]++;
       idle_idle[p]++;
       wrap_one[p]++;
+      next = back + 1;
+    end
+
+    // write the window buckets before the fourth wrap and return after it, busy
+    next = fourth_wrap - 1000;
+    foreach (window_buckets[p][i]) begin
+      int b;
+      b = window_buckets[p][i];
+      written[b] = free_edge(p, next, fourth_wrap - WRAP_MARGIN);
+      if (written[b] < 0) begin
+        fail($sformatf("pipe %0d: no free edge before the fourth wrap for window bucket %0d", p, b));
+        return;
+      end
+      plan_header(p, written[b], flow_of[b], IDLE_STORED_PORT);
+      next = written[b] + 1;
+    end
+    next = fourth_wrap + WRAP_MARGIN;
+    foreach (window_buckets[p][i]) begin
+      int     b;
+      longint back;
+      b = window_buckets[p][i];
+      back = free_edge(p, next, written[b] + WRAP_COUNT_BOUND);
+      if (back < 0) begin
+        fail($sformatf("pipe %0d: no free edge after the fourth wrap for window bucket %0d", p, b));
+        return;
+      end
+      plan_header(p, back, same_flow(flow_of[b], IDLE_GROUP, 1), IDLE_STORED_PORT);
+      idle_busy[p]++;
       next = back + 1;
     end
   endfunction
@@ -3430,6 +3509,16 @@ module alb_tb;
       idle_shared[p] = 0;
       idle_busy[p] = 0;
       idle_idle[p] = 0;
+
+      // pick bucket 289 and five more for the window after the third wrap
+      window_buckets[p].delete();
+      window_buckets[p].push_back(WINDOW_BUCKET);
+      while (window_buckets[p].size() < WRAP_WINDOW) begin
+        int bucket;
+        bucket = random_range(0, 511);
+        if (!window_bucket(p, bucket))
+          window_buckets[p].push_back(bucket);
+      end
 
       // A class 1 header at start takes port 3, since port 40 is the busier until start + 40, and
       // its return 65,586 cycles later must take port 40.
@@ -3555,6 +3644,14 @@ module alb_tb;
                          idle_shared[p]));
       progress($sformatf("pipe %0d: wrap counts of %0d buckets seen after two wraps, of %0d after one wrap",
                          p, wrap_two[p], wrap_one[p]));
+      begin
+        string listed;
+        listed = "";
+        foreach (window_buckets[p][i])
+          listed = {listed, (i > 0) ? ", " : "", $sformatf("%0d", window_buckets[p][i])};
+        progress($sformatf("pipe %0d: %0d buckets back at P8 counts 0 to %0d after the third wrap (%s)", p,
+                           wrap_window[p], WRAP_WINDOW - 1, listed));
+      end
       if (idle_wrap_edge[p] + 2 * COUNT_WRAP - 1000 < bound_edge)
         bound_edge = idle_wrap_edge[p] + 2 * COUNT_WRAP - 1000;
     end
