@@ -209,7 +209,8 @@ FOURSTATE_FILES = $(sort $(wildcard $(FOURSTATE_RTL_ROOT)/rtl/*_pkg.sv $(FOURSTA
 # the runs with the testbench's probes, and the runs that must fail on the RTL faults of tests/cases
 .PHONY: ci-bench-probes
 ci-bench-probes:
-	$(MAKE) --no-print-directory bench-probes bench-fault-idle-wraps bench-fault-response-in-reset \
+	$(MAKE) --no-print-directory bench-probes bench-fault-idle-wraps bench-fault-wrap-count-three \
+	  bench-fault-response-in-reset \
 	  BENCH_CPUS=$(CI_CPUS) BENCH_THREADS=$(CI_THREADS)
 
 # shared-bucket counter at saturation, and the same run failing on a count that wraps

@@ -172,6 +172,7 @@ bench-fault-$1:
 	@echo "bench-fault-$1 PASS: the $3 run fails with $2"
 endef
 $(eval $(call bench_fault_rules,idle-wraps,tests/cases/idle_test_wraps.patch,long_idle,,model port))
+$(eval $(call bench_fault_rules,wrap-count-three,tests/cases/wrap_count_three.patch,long_idle,,model port))
 $(eval $(call bench_fault_rules,response-in-reset,tests/cases/response_raised_in_reset.patch,reset_response,\
   $(call sim_define,ALB_TB_PROBES),held response changed))
 
