@@ -202,7 +202,15 @@ Two mutants survived the top's bench:
   at a 16-bit age of 1, never in those six cycles, so the mutant passed. (A
   count held at 0 in the same bucket, which was first taken for this
   mutant, fails ``long_idle`` both in the project's simulator and in
-  Verilator built with sign-off's options.)
+  Verilator built with sign-off's options.) After run M, ``long_idle``
+  returns six buckets of every pipe, bucket 289 among them, after two
+  wraps at P8 counts 0 to 5 (24fcb2b). With the mutation put by hand into
+  bucket 289 of every pipe it fails in both simulators, as it fails on
+  ``tests/cases/wrap_count_three.patch`` in CI (fcacc28). Sign-off's
+  ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks, as
+  CI runs them, passed at both levels on that testbench, with mutant 21 the
+  only survivor (the slice caught all 50). Run M's release was not signed
+  off again with it.
 
 Pictures
 ~~~~~~~~
@@ -241,5 +249,5 @@ Not done
 * ``signoff run --release`` was not run on run M's build.
 * No fix of the clock-cell IR sum was tried.
 * The slice's starting utilization has no fix within the area goal.
-* Mutant 29 was not caught by run M's bench; see above for the test that
-  followed it.
+* Mutant 29 was not caught by run M's bench. The test that followed it was
+  checked by sign-off's function checks alone, not by a whole sign-off.
