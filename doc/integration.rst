@@ -155,9 +155,11 @@ Release 1.3
 ~~~~~~~~~~~
 
 Release 1.3 is a new layout of both levels, and ``make handoff`` builds its
-hand-off. It changes no pin, pin order, outline or constraint of either
-level, but every cell is placed and routed again, so read each ``shift``
-file's own header comment for its pin and offsets. ``make handoff`` on run
+hand-off. It changes no pin name, pin order or constraint of either level,
+and the slice keeps its outline and pin places. The top's die is 1.242 um
+narrower (483.732 um), so its slices and pins lie at new places (see Pin
+map). Every cell is placed and routed again, so read each ``shift`` file's
+own header comment for its pin and offsets. ``make handoff`` on run
 M's build read every view back with CHECK VIEWS PASS at both levels, and the
 manifest lists 36 files (677.2 MB). Both levels' ``func`` and ``shift``
 files agreed with the project's constraints on every worst endpoint within
