@@ -66,7 +66,7 @@ MERGE_INPUTS_maracas_alb := $(VIEW_LEF_alb_slice) $(FINAL_GDS_alb_slice)
 # One stage of a level: $(call route_stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE)
 define route_stage
 $(LAYOUT_DIR_$1)/$2.inputs: FORCE $(LAYOUT_DIR_$1)/$4.odb $(ROUTE_INPUTS_$1)
-	$$(call update_stamp,$(LAYOUT_DIR_$1)/$4.odb $(ROUTE_INPUTS_$1) $(ROUTE_FLOW_COMMON) \
+	$$(call update_stamp,$(LAYOUT_DIR_$1)/$4.odb $(SYNTH_SDC_$1) $(ROUTE_INPUTS_$1) $(ROUTE_FLOW_COMMON) \
 	  $(wildcard flow/$1/fences.tcl) flow/$1/$3.tcl,$(call layout_env,$1) $(ROUTE_ENV_$1))
 
 $(LAYOUT_DIR_$1)/$2.odb: private PNR_THREADS = $(ROUTE_THREADS)
@@ -112,7 +112,7 @@ $(FINAL_GDS_$1): private PNR_CPUS = $(ROUTE_CPUS)
 # Write each corner's views in a session of its own, then the netlist and constraints
 $(VIEWS_DIR_$1)/inputs: FORCE $(LAYOUT_DIR_$1)/final.odb $(VIEW_INPUTS_$1)
 	$$(call update_stamp,$(LAYOUT_DIR_$1)/final.odb $(VIEW_INPUTS_$1) $(ROUTE_FLOW_COMMON) $(VIEW_SCRIPTS) \
-	  flow/$1/views.tcl scripts/abstract_lef.py $(SYNTH_SHIFT_SDC_$1),$(call layout_env,$1) $(VIEW_SHIFT_ENV_$1))
+	  flow/$1/views.tcl scripts/abstract_lef.py $(SYNTH_SDC_$1) $(SYNTH_SHIFT_SDC_$1),$(call layout_env,$1) $(VIEW_SHIFT_ENV_$1))
 
 $(VIEW_FILES_$1): private PNR_THREADS = $(ROUTE_THREADS)
 $(VIEW_FILES_$1): private PNR_CPUS = $(ROUTE_CPUS)

@@ -2,7 +2,8 @@
 #
 # Each stage reads the database of the one before and writes its own, with a
 # DEF beside it, under build/<level>/layout. A stage is redone when the hash of
-# its inputs changes (update_stamp in the Makefile).
+# its inputs changes (update_stamp in the Makefile). Every stage reads the
+# level's constraints again, so they count among its inputs.
 
 # The router's command line, PNR, comes from tools/tools.mk. Runs are pinned to
 # fixed cores so that they repeat.
@@ -71,7 +72,7 @@ $(LAYOUT_DIR_$1)/floorplan.odb: $(LAYOUT_DIR_$1)/floorplan.inputs
 	@$(call draw_layout,$1,floorplan)
 
 $(LAYOUT_DIR_$1)/pdn.inputs: FORCE $(LAYOUT_DIR_$1)/floorplan.odb
-	$$(call update_stamp,$(LAYOUT_DIR_$1)/floorplan.odb $(PDN_SCRIPTS) flow/$1/pdn.tcl,)
+	$$(call update_stamp,$(LAYOUT_DIR_$1)/floorplan.odb $(SYNTH_SDC_$1) $(PDN_SCRIPTS) flow/$1/pdn.tcl,)
 
 $(LAYOUT_DIR_$1)/pdn.odb: $(LAYOUT_DIR_$1)/pdn.inputs
 	$$(call run_layout,$1,flow/$1/pdn.tcl,$(LAYOUT_DIR_$1)/pdn.log)
@@ -79,7 +80,8 @@ $(LAYOUT_DIR_$1)/pdn.odb: $(LAYOUT_DIR_$1)/pdn.inputs
 	@$(call draw_layout,$1,pdn)
 
 $(LAYOUT_DIR_$1)/place.inputs: FORCE $(LAYOUT_DIR_$1)/pdn.odb
-	$$(call update_stamp,$(LAYOUT_DIR_$1)/pdn.odb $(PLACE_SCRIPTS) $(wildcard flow/$1/fences.tcl) flow/$1/place.tcl,)
+	$$(call update_stamp,$(LAYOUT_DIR_$1)/pdn.odb $(SYNTH_SDC_$1) $(PLACE_SCRIPTS) $(wildcard flow/$1/fences.tcl) \
+	  flow/$1/place.tcl,)
 
 $(LAYOUT_DIR_$1)/place.odb: $(LAYOUT_DIR_$1)/place.inputs
 	$$(call run_layout,$1,flow/$1/place.tcl,$(LAYOUT_DIR_$1)/place.log)
@@ -103,7 +105,7 @@ $(eval $(call layout_rules,maracas_alb,$(ABSTRACT_LEF) $(ABSTRACT_LIBS)))
 # The slice's abstract: the LEF, and each corner's timing view from a session of
 # its own, so that no corner takes another's clock-to-output.
 $(ABSTRACT_DIR)/inputs: FORCE $(LAYOUT_DIR_alb_slice)/place.odb
-	$(call update_stamp,$(LAYOUT_DIR_alb_slice)/place.odb flow/common/setup.tcl \
+	$(call update_stamp,$(LAYOUT_DIR_alb_slice)/place.odb $(SYNTH_SDC_alb_slice) flow/common/setup.tcl \
 	  flow/alb_slice/abstract.tcl,)
 
 $(ABSTRACT_LEF) $(ABSTRACT_LIBS) &: $(ABSTRACT_DIR)/inputs
