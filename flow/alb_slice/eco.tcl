@@ -42,9 +42,11 @@ for {set round 1} {$round <= 3 && [routed_misses $setup_slack $hold_slack]} {inc
     $round $setup_slack $hold_slack [sta::max_slew_violation_count]]
 }
 
-# Route the clock leaf nets with wiring loops again: the router left four on
-# M1, which it does not count, and the route check fails them
-mend_wiring_loops
+# Route the clock leaf nets with wiring loops again: the router leaves a few
+# on M1, which it does not count, and the route check fails them. A second
+# routing can close a loop again, so repeat while any is left.
+for {set pass 1} {$pass <= 3 && [mend_wiring_loops] > 0} {incr pass} {
+}
 
 # Mend the markers that the router left, where wiring alone can
 if {[router_markers $results/eco.drc.rpt] > 0} {
