@@ -70,6 +70,44 @@ proc repair_routed {hold_margin} {
   fill_rows
 }
 
+# Route again, from scratch, the signal nets of every marker in a router
+# report that the marker repair left; returns the number of nets rerouted
+proc reroute_marker_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(\S+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend names $name
+          }
+        }
+      }
+    }
+  }
+  close $file
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  puts "router markers left on [llength $names] nets, routed again: $names"
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1
+  fill_rows
+  return [llength $names]
+}
+
 # Route again the nets whose wiring closes a loop, which the router does not
 # count as a marker; returns the number of nets rerouted
 proc mend_wiring_loops {} {

@@ -136,6 +136,36 @@ proc slew_violators {} {
   return $pins
 }
 
+# The nets and buffers of the scan enable tree, from the port through every
+# buffer and inverter to the flops' enables
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set insts [dict create]
+  set front [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set insts [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
 # In up to three rounds: split the long wires into pins over the limit, and
 # route the changes again. repair_design runs only where a pin over the limit
 # has no long wire: on the global route's estimate it found 89 pins over the
@@ -147,8 +177,29 @@ for {set round 1} {$round <= 3 && $tree_slew > 0} {incr round} {
   global_route -start_incremental
   set split [split_long_wires $violators]
   puts "scan_en: $split of [llength $violators] pins over the limit had their wires split in round $round"
+  # Repair the rest on the tree alone. With the case analysis lifted,
+  # repair_design also buffered 168 functional nets, occupancy inputs among
+  # them, and left the top 68 ps short of setup.
   if {$split < [llength $violators]} {
+    lassign [scan_enable_tree] tree_nets tree_insts
+    set block [ord::get_db_block]
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $tree_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![$inst isDoNotTouch] && ![dict exists $tree_insts [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
     repair_design
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
   }
   detailed_placement
   global_route -end_incremental
@@ -157,6 +208,11 @@ for {set round 1} {$round <= 3 && $tree_slew > 0} {incr round} {
     mend_router_markers
   }
   fill_rows
+
+  # Extraction stops on a short, so route the nets of any marker left again
+  for {set pass 1} {$pass <= 2 && [router_markers $results/eco.drc.rpt] > 0} {incr pass} {
+    reroute_marker_nets $results/eco.drc.rpt
+  }
   extract_corners {slow fast}
   set tree_slew [sta::max_slew_violation_count]
   puts "scan_en: $tree_slew pins over their slew limit after round $round"
