@@ -378,8 +378,9 @@ Power
 -----
 
 The block has one supply, VDD and VSS, at 0.7 V typical. The top builds M7
-straps over the whole outline every 2.7 um and joins the slices' M6 power
-pins, which run every 2.7 um. M8 and M9 carry power only. The grid was
+straps of each rail every 2.7 um, with a second one of each rail beside it
+over the slices, and joins the slices' M6 power pins, which run every
+2.7 um. M8 and M9 carry power only. The grid was
 designed and analysed for bumps on a 50 um array with centres at
 (25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
 is even. On this outline that is 40 bumps, ten columns at x = 25 to 475 um

@@ -325,9 +325,16 @@ so both are filled with straps as wide as the kit allows (2 um), in VDD and
 VSS pairs every 6.25 um, eight pairs to the bump pitch, with a pair centred
 on every bump column (M9) and bump row (M8). Each bump's 16 um pad lands on the two
 straps of its rail that lie under it, and the IR runs feed each rail at points
-every 1.6 um along those straps under every pad. The top builds M7 straps over
-everything at a 2.7 um pitch and joins the slices' M6 straps, which are the
-slices' power pins. Each slice builds its own grid up to M6: M1 and M2 rails,
+every 1.6 um along those straps under every pad. The top builds M7 straps at
+a 2.7 um pitch, VSS and VDD 1.344 um apart. Over the slices each strap has a
+twin of its own rail in the gap beside it, 0.128 to 0.134 um from its
+neighbours, since the top routes no signal on M7 there. The M7 straps join
+the slices' M6 straps, which are the slices' power pins. A slice's current
+climbs into the M7 straps and runs along them to the M8 rows, so the twins
+halve the resistance of that part of its path. The twins are drawn after
+routing, so that the top's placement and routing do not depend on them.
+
+Each slice builds its own grid up to M6: M1 and M2 rails,
 M5 columns in VDD and VSS pairs 0.12 um wide on a 2.16 um pitch, and M6 rows
 on a 2.7 um pitch, which are its pins. The 2.16 um pitch puts a column over
 every short row beside a memory. At 5.4 um those rows were fed along their M1
@@ -337,21 +344,20 @@ rows' outer rails lack via stacks under the pin rows; those stretches of the
 edge rows hold no logic (a placement blockage wherever a point of the row lies
 more than half a column pitch from a stack).
 
-The spine's logic lies between bump rows. At the first full pass only the top's
-M7 straps fed it, and seven of its clock cells saw up to 1.79% summed over
-both levels. The spine therefore has a lower mesh of its own under the M7
-straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 1.08 um pitch and
+The spine's logic lies between bump rows, where the top's M7 straps alone
+would leave its clock cells near 1.8% summed over both levels. The spine
+therefore has a lower mesh of its own under the M7 straps: M1 and M2 rails, M5 columns in VDD and VSS pairs on a 1.08 um pitch and
 M6 rows on a 2.7 um pitch. The M5 pitch is half the slices', because a
 spine clock buffer lost 0.13% a rail between M5 and the cell with columns on
 2.16 um, with the slices' current drawn next to the spine. The clock root's buffers stand at
 the spine's north-west corner, under the pad of the bump column at x = 225, not
 at the die's exact centre.
 
-The power virus's sustained window draws about 62 mW a slice and 275 mW for
-the block. The first grid sized for it (M9 pairs on the bump columns alone,
-M8 pairs every 10 um, both 1.6 um wide, M7 and the slices' M6 at 5.4 um, three
-feed points a bump) dropped 2.40% on the top's VDD and 0.77% on the slice's
-south edge rail, and the slices' clock cells summed to 4.47%.
+The power virus's sustained window draws about 63 mW a slice and 280 mW for
+the block. A sparser grid (M9 pairs on the bump columns alone, M8 pairs every
+10 um, both 1.6 um wide, M7 and the slices' M6 at 5.4 um, three feed points a
+bump) drops 2.40% on the top's VDD at that load, and puts the slices' clock
+cells at 4.47% summed.
 
 The static-drop limit is 3% at 1.25 times the virus's power, which is 2.4% at
 the virus's power since drop scales with current. It is shared as 0.5% inside
@@ -410,9 +416,8 @@ repeaters and clock buffers that the flow inserts after global placement are
 legalized there. Every channel is at most 12 um wide (high, for a strip). No
 register stands in a channel.
 
-The north strip was 12.96 um at the first full pass, sized for 231 nets over
-slice 1 on M4 and M6 between cell rows. At 11.88 um those layers alone would
-run at about 65%. The strip therefore keeps rows only where repeaters and
+The north strip carries about 231 nets over slice 1. At its 11.88 um, M4 and
+M6 between cell rows would run at about 65%. The strip therefore keeps rows only where repeaters and
 clock buffers need them, which leaves most of M2 free for routing, and the
 slices' sample outputs move to their south edge, whose strip has sideways
 tracks that the port nets hardly use.
@@ -448,31 +453,25 @@ Size and outline
 ----------------
 
 The RTL is frozen at commit 68613de. Since the freeze, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
-synthesis of the frozen RTL gave the first two rows below, which replace the
-plan's estimates of 66,000 cells a slice and 30,000 at the top (they assumed
-0.1 um2 a cell). The outline was set from them. Release 1.3's RTL adds the
-port-disable mask and the flow table's wrap counts, which give the last
-rows. Cell area includes the macros.
+reason from a report, a review or a failing test, named in its commit.
+Synthesis of the RTL gives the rows below, in place of the estimates of
+66,000 cells a slice and 30,000 at the top (which assumed 0.1 um2 a cell).
+Cell area includes the macros.
 
 ===============  ========  ==========  =============  ==========================
 Level            Cells     Registers   Cell area      Synthesis run
 ===============  ========  ==========  =============  ==========================
-``alb_slice``    26,551    5,175       10,570 um2     RTL of commit 68613de
-``maracas_alb``  18,848    2,671       3,890 um2      RTL of commit 68613de
-block            125,052                              four slices and top
 ``alb_slice``    38,154    7,545       12,139 um2     RTL of commit 2919e0e
 ``maracas_alb``  19,192    2,735       3,954 um2      RTL of commit 2919e0e
 block            171,808                              four slices and top
 ===============  ========  ==========  =============  ==========================
 
-The wrap counts take 2,068 registers and about 10,300 cells a slice (1,397
-um2 before the scan swap). The slice's outline stays at the width below,
-the widest within its area goal, so release 1.3's slice starts at 70.9% in
-place of 62%. The starting-utilization target is therefore missed in the
+The flow table's wrap counts take 2,068 registers and about 10,300 cells a
+slice (1,397 um2 before the scan swap). The slice's outline is the widest
+within its area goal, so the slice starts at 70.9% in place of 62%. The starting-utilization target is therefore missed in the
 slice, and the miss stands in ``signoff/pending``.
 
-The frozen design was about 125,000 cells against the 300,000 that the requirements
+The design is about 172,000 cells against the 300,000 that the requirements
 estimate. ``PIPES_PER_SLICE`` is already 2, the top of its range, and no logic
 is added to reach a size. Each level is well under the 110,000 cells that
 sign-off fits on this machine (R12).
@@ -505,7 +504,7 @@ The top's die is set by the row of slices and the bump columns. Four slices
 of 104.112 um take 416.448 um. The spine's width is the largest of three
 needs: 22.9 um for the counter macros and their halos, 29.1 um for the 512
 occupancy pins at the free M5 and M7 tracks between the straps, and 38.6 um
-(release 1.2: 37.9 um) for its logic, taps and SRAMs at 62% over the
+for its logic, taps and SRAMs at 62% over the
 174.96 um between the strips. The west and plain channels then share the
 rest of the width that brings the whole pad of the bump column at x = 475
 (467 to 483 um) onto the die, about 9.33 um each. Each slice's left edge
@@ -513,10 +512,9 @@ lies on the M5 tracks (a mirrored slice needs x = 0.024 mod 0.048) and clear
 of the top's M7 straps, since a strap across a slice's edge put partial V6
 arrays there that break the cut spacing. The free edges for slice 2 can lie
 more than a grid step apart, so the script tries slice 1 up to 24 tracks
-further east and takes the pair whose spine comes nearest its width. In
-release 1.3 the west channel is 9.336 um, the plain channels 9.744 and
-9.360 um, the spine 38.808 um (227.304 to 266.112 um) and the die
-483.732 um wide (release 1.2: 484.974 um, with a 37.896 um spine). The
+further east and takes the pair whose spine comes nearest its width. The
+west channel is 9.336 um, the plain channels 9.744 and 9.360 um, the spine
+38.808 um (227.304 to 266.112 um) and the die 483.732 um wide. The
 height is the slices'
 174.96 um, a south strip of 4.32 um for the port buffers and the sample
 wires, and a north strip of 11.88 um: 191.16 um. The AHB corner is
@@ -533,12 +531,12 @@ The die is 2.531 to 1, inside the 2.4 to 2.6 that the outline must meet. The
 top's regions start at 61.5% of their own area (the spine at 61.53%, the AHB
 corner at 61.02%), and its whole own area, channels included, at 21.6%.
 
-Port disable (from release 1.3)
--------------------------------
+Port disable
+------------
 
-Release 1.3 adds the port-disable mask of the interface document. The mask
-reaches the pipes through the existing congestion broadcast, so it needs no
-new pin or macro at either level.
+The port-disable mask of the interface document reaches the pipes through
+the existing congestion broadcast, so it needs no new pin or macro at either
+level.
 
 ``PORT_DISABLE_LO`` and ``PORT_DISABLE_HI`` are 64 flops in the core
 register file, behind a clock gate enabled by (write OR reset). The
@@ -555,8 +553,8 @@ registers and the per-pipe copies.
 Each pipe forms a 64-bit disabled vector (level = 0xFF) beside its level
 copy. It is either registered from the slice's congestion register at the
 same edge as the copy, or decoded from the copy in P5, whichever times
-better. It is registered, because the decode in P5 left the slice 151 ps
-short of setup on release 1.2's placement. It must not be
+better. It is registered, because the decode in P5 leaves the slice about
+150 ps short of setup. It must not be
 registered from the copy, which would put the mask a cycle behind the
 levels. P5 folds the vector into each candidate's valid bit
 before the score, the fallback index, the test for any valid candidate
@@ -587,9 +585,6 @@ the register port completes the write uses the new mask.
 
 The change costs 64 flops, 64 forces and the clamp at the top, and in each
 pipe 64 compares of eight bits, the candidate gating and 64 flops for the
-registered vector. Release 1.3 is a new layout of both levels from the
-sources that hold the change. The change was first made as a functional ECO
-on release 1.2's databases: its patch, make include, sign-off configurations
-and layout scripts (``eco/``, ``flow/common/eco_patch.tcl`` and the
-``eco_port_disable.tcl`` scripts) are kept outside the build and run at
-commit 3d27780, as ``runs/2026-12-26-port-disable-misses.rst`` records.
+registered vector. The change as a functional ECO on the earlier databases
+(``eco/``, ``flow/common/eco_patch.tcl`` and the ``eco_port_disable.tcl``
+scripts) is kept outside the build and runs at commit 3d27780.

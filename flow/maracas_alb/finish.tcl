@@ -5,6 +5,80 @@ source $flow_dir/common/clock.tcl
 source $flow_dir/common/route.tcl
 load_clocked_stage eco
 
+# Over the slices, give each M7 strap a twin of its own rail, with the same
+# vias to the slice's M6 pins and to the M8 rows, in the gap beside it: VDD
+# 0.672 um west of a VDD strap and VSS 0.678 um west of a VSS strap, which
+# leaves 0.128 to 0.134 um to each neighbour. A slice's current climbs from
+# its M6 rows into the M7 straps and runs along them to the M8 rows, so the
+# twins halve the resistance of that part of its path. They go in after
+# routing, where the top has no signal on M7 over the slices, so that they
+# change nothing in the top's placement and routing, whose repair reacts to
+# any change of the grid. pdngen keeps one stripe pattern a layer in a grid,
+# and a grid over the slices cuts the core grid's straps there, so the twins
+# are drawn here. The marker count below covers them.
+set block [ord::get_db_block]
+set outlines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "alb_slice"} {
+    set box [$inst getBBox]
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set tech [ord::get_db_tech]
+set twins 0
+foreach net {VDD VSS} shift {-0.672 -0.678} {
+  set dx [ord::microns_to_dbu $shift]
+  foreach swire [[$block findNet $net] getSWires] {
+    # Find the straps whose twin lies over a slice, and their vias there
+    set straps {}
+    set vias [dict create]
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        foreach outline $outlines {
+          lassign $outline left bottom right top
+          if {[$box xMin] + $dx >= $left && [$box xMax] <= $right \
+                && [$box yMin] < $top && [$box yMax] > $bottom} {
+            lappend straps [list [$box xMin] [expr {max([$box yMin], $bottom)}] \
+              [$box xMax] [expr {min([$box yMax], $top)}]]
+          }
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] in {M6 M7}} {
+        lassign [$box getViaXY] x y
+        dict lappend vias $x [list $via $y]
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x1 + $dx}] $y1 [expr {$x2 + $dx}] $y2 STRIPE
+      incr twins
+      dict for {x entries} $vias {
+        if {$x <= $x1 || $x >= $x2} {
+          continue
+        }
+        foreach entry $entries {
+          lassign $entry via y
+          if {$y >= $y1 && $y <= $y2} {
+            odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
+          }
+        }
+      }
+    }
+  }
+}
+if {$twins == 0} {
+  error "no M7 strap over a slice to double"
+}
+puts "$twins M7 straps doubled over the slices"
+
 # Count the router's markers, wiring faults and antennas afresh
 detailed_route -check_only -output_drc $results/final.drc.rpt
 set violations [detailed_route_num_drvs]
