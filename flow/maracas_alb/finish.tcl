@@ -15,13 +15,15 @@ load_clocked_stage eco
 # change nothing in the top's placement and routing, whose repair reacts to
 # any change of the grid. pdngen keeps one stripe pattern a layer in a grid,
 # and a grid over the slices cuts the core grid's straps there, so the twins
-# are drawn here. The marker count below covers them.
+# are drawn here. They stop 0.5 um inside a slice's south and north edges,
+# clear of the strips' signal wires, and the marker count below covers them.
 set block [ord::get_db_block]
+set inset [ord::microns_to_dbu 0.5]
 set outlines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "alb_slice"} {
     set box [$inst getBBox]
-    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend outlines [list [$box xMin] [expr {[$box yMin] + $inset}] [$box xMax] [expr {[$box yMax] - $inset}]]
   }
 }
 set tech [ord::get_db_tech]
@@ -53,7 +55,7 @@ foreach net {VDD VSS} shift {-0.672 -0.678} {
       }
       if {[[$via getBottomLayer] getName] in {M6 M7}} {
         lassign [$box getViaXY] x y
-        dict lappend vias $x [list $via $y]
+        dict lappend vias $x [list $via $y [$box yMin] [$box yMax]]
       }
     }
     foreach strap $straps {
@@ -64,9 +66,12 @@ foreach net {VDD VSS} shift {-0.672 -0.678} {
         if {$x <= $x1 || $x >= $x2} {
           continue
         }
+        # Copy only the vias that lie wholly over the slice: an M8 row
+        # across the slice's edge has its via half in the strip beside it,
+        # where the top's signal wires run on M7
         foreach entry $entries {
-          lassign $entry via y
-          if {$y >= $y1 && $y <= $y2} {
+          lassign $entry via y bottom top
+          if {$bottom >= $y1 && $top <= $y2} {
             odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
           }
         }
@@ -79,9 +84,16 @@ if {$twins == 0} {
 }
 puts "$twins M7 straps doubled over the slices"
 
-# Count the router's markers, wiring faults and antennas afresh
+# Count the router's markers, wiring faults and antennas afresh, and stop on
+# any marker that touches a supply net, such as a twin against a signal wire
 detailed_route -check_only -output_drc $results/final.drc.rpt
 set violations [detailed_route_num_drvs]
+set report [open $results/final.drc.rpt]
+set supply_markers [regexp -all -line {^\s*srcs:.*\mnet:(VDD|VSS)\M} [read $report]]
+close $report
+if {$supply_markers > 0} {
+  error "$supply_markers router markers touch VDD or VSS, see $results/final.drc.rpt"
+}
 set wiring_faults [check_routed_wiring]
 set antennas [check_antennas -report_file $results/final.antenna.rpt]
 
