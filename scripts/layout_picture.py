@@ -16,10 +16,13 @@ def view_commands(args, png_file):
     """Display settings, labels and the image, run inside the viewer's window"""
     commands = [
         "gui::set_display_controls {Tracks/*} visible false",
-        "gui::set_display_controls {Nets/Power} visible false",
-        "gui::set_display_controls {Nets/Ground} visible false",
         "gui::set_display_controls {Misc/Instances/Names} visible false",
     ]
+    if not args.power:
+        commands += [
+            "gui::set_display_controls {Nets/Power} visible false",
+            "gui::set_display_controls {Nets/Ground} visible false",
+        ]
 
     # Hide every layer above the top layer, cuts included
     if args.top_layer:
@@ -64,7 +67,8 @@ def view_commands(args, png_file):
             f"{tcl_word(text)}",
         ]
 
-    commands.append(f"save_image -width {args.width} {tcl_word(png_file)}")
+    area = f"-area {{{' '.join(str(value) for value in args.area)}}} " if args.area else ""
+    commands.append(f"save_image {area}-width {args.width} {tcl_word(png_file)}")
     return commands
 
 
@@ -80,6 +84,9 @@ def main():
     parser.add_argument("--label", action="append", default=[], metavar="INSTANCE[=TEXT][@COLOR]",
                         help="write TEXT (default the instance name) at the instance's centre")
     parser.add_argument("--label-color", default="black", help="colour of labels that name none")
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this window, in um")
+    parser.add_argument("--power", action="store_true", help="draw the power and ground nets too")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -97,7 +104,7 @@ def main():
     commands = [f"read_lef {tcl_word(lef)}" for lef in lefs]
     commands.append(f"read_def {tcl_word(os.path.abspath(args.def_file))}")
     view_script = None
-    if args.top_layer or args.label:
+    if args.top_layer or args.label or args.area or args.power:
         # Display controls act only inside the viewer's window, which
         # gui::show opens off screen and closes after the script.
         with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as view:
