@@ -528,3 +528,33 @@ decided something has a record beside this file.
      - 0
      - 0 (DRC PASS)
      - 92,470 die
+   * - `clock-ir-twins <2026-12-27-clock-ir-twins.rst>`_ trials
+     - working tree
+     - ``maracas_alb``
+     - final stage, trial layouts (twins in the grid stage)
+     - -68.4 to +6.3
+     - -171.5 to 0
+     - +10.7 to +11.7
+     - 0
+     - 0 markers
+     - 92,470 die
+   * - `clock-ir-twins <2026-12-27-clock-ir-twins.rst>`_ N
+     - 964b94e
+     - ``alb_slice``
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +21.0
+     - 0
+     - +16.1
+     - 0
+     - 0 (DRC PASS)
+     - 18,215 die
+   * - `clock-ir-twins <2026-12-27-clock-ir-twins.rst>`_ N
+     - 964b94e
+     - ``maracas_alb``
+     - whole sign-off, SIGNOFF PASS (release 1.3 not cut)
+     - +12.9
+     - 0
+     - +8.8
+     - 0
+     - 0 (DRC PASS)
+     - 92,470 die
