@@ -10,19 +10,13 @@ connect its pins and power, close timing at its ports and bring it out of
 reset. The ports and registers themselves are specified in *MARACAS-ALB
 interface*.
 
-This note describes release 1.3. Run M of *Release 1.3: a new layout with
-the wrap counts and the held response*
-(``runs/2026-12-27-release-1-3-layout.rst``), ``make signoff`` on a clean
-clone of commit 2a8a479, ended SIGNOFF PASS at the slice and at the
-top, with power taken over the power virus's sustained window. Two targets
-are missed: the slice's starting utilization and the IR sum at the clock
-cells (see Open items).
-
-Pin-map, outline, power and IR figures below come from run M and name it.
-Figures that name an earlier run (run E of *IR drop in the power virus's
-window*, or the sign-off run of e5bf6ea) were measured on release 1.1's or
-1.2's layout, which had the same pins on each slice and a top 1.242 um
-wider, and were not measured again. The power virus and its IR maps are
+This note describes release 1.3 as built by run N of *Release 1.3: M7 twins
+over the slices for the clock-cell IR sum*
+(``runs/2026-12-27-clock-ir-twins.rst``), ``make signoff`` on a clean clone
+of commit 964b94e, which ended SIGNOFF PASS at the slice and at the top,
+with power taken over the power virus's sustained window. One target is
+missed: the slice's starting utilization (see Open items). Figures below
+name the run that measured them. The power virus and its IR maps are
 recorded in *Power virus over its sustained window*.
 
 Hand-off files
@@ -51,9 +45,9 @@ File                            Contents
 The corners are the kit's: ``slow`` is SS at 0.63 V and 100 C, ``typical``
 TT at 0.70 V and 25 C, and ``fast`` FF at 0.77 V and 0 C. The kit has one set
 of extraction rules, so the three SPEF files differ only in the corner that
-wrote them. ``make handoff`` on run M's build (commit 2a8a479) read every
+wrote them. ``make handoff`` on run N's build (commit 964b94e) read every
 view back with CHECK VIEWS PASS at both levels, and the manifest lists 36
-files.
+files (678.7 MB).
 
 Before the manifest is written, ``scripts/check_views.py`` reads every view
 back and stops the target on a mismatch. KLayout reads the LEF and the GDS,
@@ -67,10 +61,10 @@ analysis in that mode (``scan_en`` in both). Each model's supply voltage must
 be its corner's, and the median clock-to-output must fall from slow to
 typical to fast, which catches a model that took another corner's timing.
 The check was seen to fail on a LEF with one pin removed, on a Liberty view
-with one output made an input, and on a slow view given as the fast one. In
-the sign-off run of e5bf6ea it passed at both levels, with a median
-clock-to-output of 710.3, 500.9 and 382.1 ps at the top's slow, typical and
-fast corners (564.1, 389.4 and 289.8 ps in the slice).
+with one output made an input, and on a slow view given as the fast one. On
+run N's build it passed at both levels, with a median clock-to-output of
+683.7, 482.4 and 367.5 ps at the top's slow, typical and fast corners
+(572.6, 400.1 and 302.8 ps in the slice).
 
 Constraints
 ~~~~~~~~~~~
@@ -101,36 +95,30 @@ difference in shared-path pessimism of its own launching registers. The
 register is the one whose largest offset is least. The ``func`` files keep
 the registers that the project's constraints pick.
 
-The pins and offsets of release 1.2's hand-off (run G's build) were:
+The pins and offsets of run N's hand-off are:
 
-=========================  ==================================  ===================================
-Item                       ``alb_slice``                       ``maracas_alb``
-=========================  ==================================  ===================================
-project's pin              ``g_pipe[1].u_pipe.u_regs``         ``u_ahb.request_wdata[30]``
-                           ``.g_stage[0].staged_value[10]``
-pin in the hand-off        ``g_pipe[0].u_pipe.u_regs``         ``u_ahb.u_reset_sync.q``
-                           ``.error_count[18]``
-arrival offset, early and  2.742 and -1.539 ps                 -1.377 and 1.641 ps
-late
-shared-path offset on      0 ps                                4.007 ps (``ahb_hrdata``,
-outputs                                                        ``scan_out[19]``), 12.056 ps
-                                                               (``ahb_hreadyout``, ``ahb_hresp``)
-=========================  ==================================  ===================================
+=====================  ======================================  =====================================
+Item                   ``alb_slice``                           ``maracas_alb``
+=====================  ======================================  =====================================
+project's pin          ``g_pipe[1].u_pipe.p3_stored_time[2]``  ``u_ahb.ahb_hrdata[27]``
+pin in the hand-off    ``g_pipe[1].levels[150]``               ``u_ahb.u_core_state_sync``
+                                                               ``.first_stage[1]``
+arrival offset, early  -0.798 and -2.433 ps                    0.413 and 1.503 ps
+and late
+shared-path offset on  up to 6.906 ps                          0 ps
+outputs
+=====================  ======================================  =====================================
 
 An input delay takes the late offset on ``-max`` and the early one on
 ``-min``. An output delay takes the early offset less the shared-path
 offset on ``-max``, and the late offset plus the shared-path offset on
-``-min``, each with the opposite sign. The top's ``ahb_hrdata`` outputs
-therefore read ``-max 4005.384`` and ``-min -5.648`` in place of 4000 and 0.
-The offsets are fixed at the slow corner, so two cases give other figures
-than the project's constraints. At the fast corner the top's ``hclk``
-outputs are 7.1 to 14.1 ps tighter and its ``hclk`` inputs within 1.8 ps.
-In a session without on-chip-variation analysis, which removes no
-shared-path pessimism (the OpenSTA session of ``check_views.py`` runs so),
-the outputs are 7.0 to 15.1 ps tighter at the slow corner. These figures
-come from six outputs of both offset groups and four inputs of the top, and
-their runs are in the run record *Stand-alone hand-off constraints*. The
-slice's ``shift`` file was not timed at the fast corner.
+``-min``, each with the opposite sign. The offsets are fixed at the slow corner, so
+at the fast corner, and in a session without on-chip-variation analysis,
+which removes no shared-path pessimism (the OpenSTA session of
+``check_views.py`` runs so), a moved pin's outputs read a few picoseconds
+tighter than with the project's constraints. The run record *Stand-alone
+hand-off constraints* measured up to 15.1 ps on an earlier build, whose
+offsets were larger; those of run N were not timed at the fast corner.
 
 ``check_views.py`` reads each SDC alone in OpenSTA with only the hand-off
 netlist, the kit's slow Liberty, the SRAM views, the slice's hand-off view
@@ -151,29 +139,8 @@ never more than 10 ps.
 The checks and the figures of the last run are in the run record
 *Stand-alone hand-off constraints*.
 
-Release 1.3
-~~~~~~~~~~~
-
-Release 1.3 is a new layout of both levels, and ``make handoff`` builds its
-hand-off. It changes no pin name, pin order or constraint of either level,
-and the slice keeps its outline and pin places. The top's die is 1.242 um
-narrower (483.732 um), so its slices and pins lie at new places (see Pin
-map). Every cell is placed and routed again, so read each ``shift`` file's
-own header comment for its pin and offsets. ``make handoff`` on run
-M's build read every view back with CHECK VIEWS PASS at both levels, and the
-manifest lists 36 files (677.2 MB). Both levels' ``func`` and ``shift``
-files agreed with the project's constraints on every worst endpoint within
-0.00 ps. The ``shift`` files refer their port delays to:
-
-=====================  ======================================  =====================================
-Item                   ``alb_slice``                           ``maracas_alb``
-=====================  ======================================  =====================================
-project's pin          ``g_pipe[1].u_pipe.p3_stored_time[2]``  ``u_ahb.ahb_hrdata[27]``
-pin in the hand-off    ``g_pipe[1].levels[150]``               ``u_ahb.u_core_state_sync``
-                                                               ``.first_stage[1]``
-arrival offset, early  -0.798 and -2.433 ps                    0.413 and 1.503 ps
-and late
-=====================  ======================================  =====================================
+On run N's build both levels' ``func`` and ``shift`` files agreed with the
+project's constraints on every worst endpoint within 0.00 ps.
 
 
 Outline and placement
@@ -182,8 +149,8 @@ Outline and placement
 ========================  ====================  ============  ==========================
 Level                     Outline (um)          Aspect        Run
 ========================  ====================  ============  ==========================
-``alb_slice``             104.112 x 174.96      0.60          run M, commit 2a8a479
-``maracas_alb``           483.732 x 191.16      2.53 to 1     run M, commit 2a8a479
+``alb_slice``             104.112 x 174.96      0.60          run N, commit 964b94e
+``maracas_alb``           483.732 x 191.16      2.53 to 1     run N, commit 964b94e
 ========================  ====================  ============  ==========================
 
 Place the block unrotated (R0). The four slices stand in a row along the
@@ -206,8 +173,8 @@ Pin map
 
 The tables below are generated from the LEF views by
 ``scripts/handoff_pins.py --lef alb_slice=... --lef maracas_alb=...
---update doc/integration.rst``, here from the views of run M (commit
-2a8a479). Run it again on every new hand-off. Runs of one bus are listed in
+--update doc/integration.rst``, here from the views of run N (commit
+964b94e). Run it again on every new hand-off. Runs of one bus are listed in
 their order along each edge, from west to east on the south and north edges
 and from south to north on the west and east edges. Slices 0 and 1 are
 mirrored, so the south edge carries pipes 1, 0, 3, 2, 4, 5, 6, 7 from west to
@@ -405,22 +372,25 @@ in the bumps and the package is not in these figures:
 ==================================  ======  ===================  ============================
 Share at the virus's power          Limit   Measured             Run
 ==================================  ======  ===================  ============================
-inside a slice                      0.5%    VDD 0.29%,           run M, slice sign-off
+inside a slice                      0.5%    VDD 0.29%,           run N, slice sign-off
                                             VSS 0.322%
-bumps to the slice pins and the     1.9%    VDD 0.688%,          run M, top sign-off
-top's cells                                 VSS 0.675%
-clock buffers and gates, both       1.6%    1.658%, 3 of 2,494   ``make clock-ir`` in run M
-levels and both rails summed                over
+bumps to the slice pins and the     1.9%    VDD 0.660%,          run N, top sign-off
+top's cells                                 VSS 0.637%
+clock buffers and gates, both       1.6%    1.509%, none of      ``make clock-ir`` in run N
+levels and both rails summed                2,494 over
 ==================================  ======  ===================  ============================
 
 The worst clock cell is ``clkbuf_leaf_106_clk`` of slice 0 (0.439% inside
-the slice and 1.219% from the top at the slice, both rails), a leaf buffer
-of the congestion level registers at the slice's north-west corner. The top's figures carry each slice as its abstract with the
-slice's own power, fed into the slice's M6 rows at its middle column, so
-they are estimates.
+the slice and 1.070% from the top at the slice, both rails), a leaf buffer
+of the congestion level registers at the slice's own north-west corner. The
+clock-cell figure takes the top's drop from a run that feeds each slice
+cell's current into the slice's M5 and M6 grid at the cell's place. The
+top's sign-off figures carry each slice as its abstract with the slice's
+own power, fed into the slice's M6 rows at its middle column. All are
+estimates.
 
 Power in the virus's sustained window is 64.40 mW a slice and 283.86 mW
-for the block at TT (run M). Sign-off counts the activity over the 4,000
+for the block at TT (run N). Sign-off counts the activity over the 4,000
 cycles of the window alone, whose start and end the bench prints as figures,
 and leaves out the initialization wait before it. The SRAMs count at the
 specification's 3.0 mW (256x128), 1.8 mW (128x64 two-port) and 1.6 mW
@@ -433,20 +403,21 @@ Clocks
 ``clk`` enters on the north edge at the centre of the spine (x = 247.260 um)
 and ``hclk`` on the west edge (y = 181.500 um). Insertion delay runs from the
 block pin to every register and SRAM clock pin, flat through both levels
-(``make check-clock-maracas_alb`` in run E, 24,039 ``clk`` and 110 ``hclk``
+(``make check-clock-maracas_alb`` in run N, 32,857 ``clk`` and 110 ``hclk``
 sinks, the same in both modes):
 
 =========  ===========================  ==========  =====================  ==========
 Corner     ``clk`` insertion (ps)       Skew (ps)   ``hclk`` (ps)          Skew (ps)
 =========  ===========================  ==========  =====================  ==========
-slow       489.3 to 561.6               72.3        99.8 to 105.1          5.3
-typical    347.4 to 399.5               52.0        68.2 to 73.3           5.1
-fast       265.0 to 307.1               42.1        50.3 to 55.7           5.4
+slow       474.0 to 550.0               76.0        104.8 to 110.7         5.9
+typical    339.5 to 390.6               51.1        72.3 to 77.7           5.4
+fast       261.3 to 301.2               39.9        53.5 to 59.4           5.9
 =========  ===========================  ==========  =====================  ==========
 
 The limits are 650 ps of insertion and 120 ps of skew. Inside the slice, from
-its own ``clk`` pin, insertion is 311.1 to 352.1 ps at slow, 222.0 to 250.6 ps
-at typical and 169.0 to 192.4 ps at fast (``make check-clock-alb_slice``).
+its own ``clk`` pin, insertion is 299.0 to 345.2 ps at slow, 216.4 to 245.8 ps
+at typical and 167.2 to 190.2 ps at fast (``make check-clock-alb_slice`` in
+run N).
 The Liberty models carry the insertion in their clock-to-output and setup
 and hold values, so balance your tree to the block's ``clk`` pin and not to
 its registers.
@@ -459,15 +430,14 @@ registers, so it assumes that the registers outside the block are clocked at
 that time too. The project's constraints get the arrival from the sign-off
 command's SDC helper (``at_mean_arrival``). The hand-off SDCs carry it as
 ``-reference_pin`` on one register clock pin instead (see Constraints above).
-In the sign-off run of
-e5bf6ea that mean was 521.9, 363.8 and 273.4 ps for ``clk`` and 103.2, 72.2
-and 54.5 ps for ``hclk`` at slow, typical and fast, and every port register
-of ``clk`` lay within 12.9 ps of it at slow in ``func``. The ``.latency`` files of run E hold a mean
-taken in the views' own session, over every register of the level: 471.36,
-333.98 and 254.42 ps at the top, which also averages in the ``hclk``
-registers, and 299.11, 215.69 and 168.34 ps inside the slice. The sign-off
-means above were not read again for run E. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
-every output loaded with 10 fF in the constraints.
+In run N's sign-off of the top that mean was 507.2, 353.9 and 266.4 ps for
+``clk`` and 101.2, 70.6 and 53.4 ps for ``hclk`` at slow, typical and fast,
+and every port register of ``clk`` lay within 5.1 ps of it. The
+``.latency`` files of run N hold a mean taken in the views' own session,
+over every register of the level: 457.89, 322.16 and 244.17 ps at the top,
+which also averages in the ``hclk`` registers, and 288.26, 208.40 and
+163.10 ps inside the slice. Every input is driven by ``BUFx2_ASAP7_75t_R``
+and every output loaded with 10 fF in the constraints.
 
 =====================================  ============  =========  ================
 Ports                                  Mode          Clock      Budget outside
@@ -489,7 +459,7 @@ both at 10 ns in ``shift``. The constraints carry 27 ps of setup and 8 ps of
 hold uncertainty and a 5% derate (10% on the SRAMs). The two clocks are
 asynchronous and the only crossings are inside the block.
 
-In run M the top met every budget with +12.9 ps of setup at slow and
+In run N the top met every budget with +12.9 ps of setup at slow and
 +8.8 ps of hold at fast, timing the slices by their Liberty views, so
 those figures are estimates. Flat timing of both netlists with each slice
 copy's parasitics (``make flat-timing``) read +12.8 ps of setup at slow in ``func``, +13.1 ps of
@@ -529,11 +499,10 @@ which core register accesses complete with ERROR and ``PORT_STATUS`` shows
 poll ``PORT_STATUS`` until both bits are 0, then load the path sets and set
 ``CONG_CTRL``, ``SKEW_BOUND`` and ``ORDER_MASK`` as the interface's
 *Register port* and *Path-set changes* sections describe. Headers can be
-offered once ``hdr_ready`` is high. In the sign-off run of e5bf6ea the
-four-state reset simulation passed on the RTL and on both synthesized
-netlists, with ``PORT_STATUS`` at 0 after 49 reads, and in the virus run of
-sign-off's power check every pipe was ready 65,542 cycles after ``rst_n``
-rose.
+offered once ``hdr_ready`` is high. In run N the four-state reset
+simulation passed on the RTL and on both synthesized netlists, with
+``PORT_STATUS`` at 0 after 49 reads, and in the virus run of sign-off's power
+check every pipe was ready 65,542 cycles after ``rst_n`` rose.
 
 Scan
 ----
@@ -541,21 +510,22 @@ Scan
 Every flop is a scan flop with only an inverting output, so a chain may
 invert. There are 20 chains, shifted at 100 MHz with ``scan_en`` high. The
 lengths are those that ``make scan-shift-maracas_alb`` traced in the final
-netlists of run E (the same as in the sign-off run of e5bf6ea), which then
-shifted 1,404 pattern bits through every chain without an error:
+netlists of run N, which then shifted 1,951 pattern bits through every chain
+without an error:
 
 ========================  ==========  ======================  ============
 Chains                    Clock       Length (flops)          Inverting
 ========================  ==========  ======================  ============
-``[4k]`` to ``[4k+2]``,   ``clk``     1,340 each              no
+``[4k]`` to ``[4k+2]``,   ``clk``     1,887 each              yes
 slice *k*
-``[4k+3]``, slice *k*     ``clk``     1,337                   yes
-``[16]``, top             ``clk``     855                     yes
-``[17]``, ``[18]``, top   ``clk``     853 each                yes
+``[4k+3]``, slice *k*     ``clk``     1,884                   no
+``[16]``, top             ``clk``     878                     no
+``[17]``, top             ``clk``     875                     yes
+``[18]``, top             ``clk``     874                     no
 ``[19]``, top             ``hclk``    110                     no
 ========================  ==========  ======================  ============
 
-The chains hold all 24,099 flops of the block. The slice chains' pins lie on
+The chains hold all 32,917 flops of the block. The slice chains' pins lie on
 the south edge beside their slice. The pins of chains 16 to 18 lie at the
 south end of the west edge, and those of chain 19 beside ``scan_en`` at its
 north end. The models of mode ``shift`` hold the arcs of the chain ports,
@@ -564,6 +534,5 @@ which the functional models leave out.
 Open items
 ----------
 
-``signoff/pending`` lists two misses of run M, which the README gives with
-their causes: the slice's starting utilization (70.9% against 62%) and the
-IR sum at the clock cells (1.658% against 1.6%).
+``signoff/pending`` lists one miss of run N, which the README gives with its
+cause: the slice's starting utilization (70.9% against 62%).
